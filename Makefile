@@ -1,0 +1,57 @@
+# ==============================================================================
+# Makefile   Tulcea-RDU build, checks and sign-off
+# ==============================================================================
+
+SHELL    := /bin/bash
+LEVELS   := rdu_part tulcea_rdu
+SIGNOFF  := signoff
+BUILD    := build
+
+RTL_TOP  := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tulcea_rdu.json'))['files']))")
+
+.PHONY: all lint bench mutants early model ci signoff clean
+
+all: bench
+
+# ------------------------------------------------------------------------------
+# RTL checks
+# ------------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module tulcea_rdu $(RTL_TOP) rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v 2>&1 | tee $(BUILD)/lint.log
+	! grep -q '%Error' $(BUILD)/lint.log
+
+# ------------------------------------------------------------------------------
+# Function: lock, design and bench at both levels
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench --out $(BUILD)/ci/rdu_part.bench
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench --out $(BUILD)/ci/tulcea_rdu.bench
+
+mutants:
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --only mutants --out $(BUILD)/ci/tulcea_rdu.mutants
+
+# ------------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ------------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model all
+
+# ------------------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# CI and sign-off
+# ------------------------------------------------------------------------------
+
+ci: bench
+
+clean:
+	rm -rf $(BUILD)/ci

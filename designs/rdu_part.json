@@ -1,0 +1,47 @@
+{
+  "top": "rdu_part",
+  "files": [
+    "rtl/rdu_pkg.sv",
+    "rtl/rdu_sync.sv",
+    "rtl/rdu_reset_sync.sv",
+    "rtl/rdu_clock_gate.sv",
+    "rtl/rdu_sram_64x64.sv",
+    "rtl/rdu_sram_128x64.sv",
+    "rtl/rdu_ring_node.sv",
+    "rtl/rdu_part_regs.sv",
+    "rtl/rdu_part_in.sv",
+    "rtl/rdu_tracker.sv",
+    "rtl/rdu_wb_table.sv",
+    "rtl/rdu_data_buf.sv",
+    "rtl/rdu_core_out.sv",
+    "rtl/rdu_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "link_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tulcea_rdu_tb",
+    "files": [
+      "rtl/rdu_link_rx.sv",
+      "rtl/rdu_ingress.sv",
+      "rtl/rdu_decode.sv",
+      "rtl/rdu_top_regs.sv",
+      "rtl/tulcea_rdu.sv",
+      "model/rdu_ref_pkg.sv",
+      "tb/tulcea_rdu_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rdu_ref_pkg.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rdu_part/config.mk", "sdc": ["flow/rdu_part/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
