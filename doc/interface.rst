@@ -349,20 +349,25 @@ holds.
 
 ``link_rst_n`` resets every link-domain register of both levels, the
 configuration registers included, and empties every buffer, table and
-queue. In-flight responses are lost. While the reset is asserted, and
-until its synchronizer releases the logic behind a port, no credit is
-returned, ``fill<k>_ready``, ``wbn<k>_ready`` and ``core<k>_valid`` are
-low, and ``link_valid`` is ignored. ``link_rst_n`` must be held low for at
-least 4 ``ring_clk`` cycles. The ring domain keeps running. A ring request
-to a node whose link domain is in reset completes with
-``ring_out_error`` high and never hangs.
+queue. In-flight responses are lost. From the first ``link_clk`` edge
+after the reset is asserted, and until its synchronizer releases the logic
+behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
+and ``core<k>_valid`` are low, and ``link_valid`` is ignored.
+``link_rst_n`` must be held low for at least 4 ``ring_clk`` cycles, so
+that every ring node sees the reset through its synchronizer. The ring
+domain keeps running. A ring request to a node whose link domain is in
+reset completes with ``ring_out_error`` high and never hangs. Because the
+ring node sees the link reset through a synchronizer, a request that
+meets the assertion or the release within 3 ``ring_clk`` cycles may
+either complete normally or with the error.
 
 7.2 Ring reset
 --------------
 
 ``ring_rst_n`` resets the ring nodes only. A ring request in flight is
-lost without a response. The configuration registers, status counters and
-all traffic are unchanged. ``ring_in_ready`` is low while the reset is
+lost without a response, although a write whose handshake with the link
+domain has already started still lands. The configuration registers,
+status counters and all traffic are otherwise unchanged. ``ring_in_ready`` is low while the reset is
 asserted and until the top's ring node has left reset. The first request
 that ``ring_in_ready`` allows is served.
 
@@ -392,8 +397,10 @@ Address      Name        Access  Reset        Description
 0x00         ``ID``      RO      0x52440100   Block and level identifier
 0x01         ``SCRATCH`` RW      0x00000000   Configuration scratch register
 0x02         ``FLITS``   RO      0            Flits taken from ``link_flit``
-0x03         ``DROPS``   RO      0            Headers with a reserved kind
-0x04         ``STATUS``  RO      0            Bits 6:0: flits in the ingress buffer
+0x03         ``DROPS``   RO      0            Headers with a reserved kind, counted as
+                                              the decoder issues their flit
+0x04         ``STATUS``  RO      0            Bits 6:0: flits between the link input
+                                              register and the decoder (0 to 64)
 ============ =========== ======= ============ ===================================================
 
 8.3 Partition node (nodes 1 to 4)
@@ -426,8 +433,8 @@ Port                Dir   Width  Description
 =================== ===== ====== ==========================================================
 ``fwd_in``          in    552    Slot bus from the west (section 9.1)
 ``fwd_out``         out   552    Slot bus to the east, tags advanced one hop
-``credit_in``       in    9      Credit lanes from the east, 3 bits a partition
-``credit_out``      out   9      Own lane in bits 2:0, ``credit_in[5:0]`` in bits 8:3
+``credit_in``       in    12     Credit lanes from the east, 3 bits a partition
+``credit_out``      out   12     Own lane in bits 2:0, ``credit_in[8:0]`` in bits 11:3
 ``ring_fwd_in_*``   in    43     Ring request from the west: ``valid``, ``write``,
                                  ``node[2:0]``, ``addr[5:0]``, ``wdata[31:0]``
 ``ring_fwd_out_*``  out   43     Ring request to the east, ``node`` less one
@@ -455,8 +462,11 @@ Bits     Field            Description
 137:136  ``second_hops``  Hops to the second destination
 ======== ================ ===================================================================
 
-A partition takes a lane whose ``first_valid`` is set with ``first_hops``
-zero, or whose ``second_valid`` is set with ``second_hops`` zero. On the
+A lane with both valid bits clear carries nothing (an empty slot, a
+reserved kind, or a slot that a partition further west has taken), and
+its other fields have no meaning. A partition takes a lane whose
+``first_valid`` is set with ``first_hops`` zero, or whose
+``second_valid`` is set with ``second_hops`` zero. On the
 first destination of a packed completion it completes the IDs in the base
 ID's group, and on the second the others. It passes the lane east with
 both hop counts less one and the valid bit of the destination it took
@@ -470,4 +480,7 @@ decoder holds a slot credit count for each partition, zero after reset.
 After its own reset release a partition returns its ``STAGE_DEPTH``
 credits, at most four a cycle, and then one for each slot that leaves its
 staging buffer. A lane value is the number of credits returned in that
-cycle (0 to 4). Each hop registers the lanes once.
+cycle (0 to 4). Each hop registers the lanes once, so partition 0's
+``credit_out`` holds the lanes of partitions 0 to 3 in bits 2:0 to 11:9,
+each one cycle older than the one below it. ``u_part3.credit_in`` is
+tied low.

@@ -27,7 +27,7 @@ package rdu_pkg;
   localparam int LANE_W       = 138;
   localparam int BUS_W        = 4 * LANE_W;
   localparam int CREDIT_W     = 3;
-  localparam int CREDIT_BUS_W = 3 * CREDIT_W;
+  localparam int CREDIT_BUS_W = 4 * CREDIT_W;
   localparam int BEAT_W       = 256;
   localparam int HEADER_W     = 32;
   localparam int RING_ADDR_W  = 6;
