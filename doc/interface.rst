@@ -223,7 +223,8 @@ protocol error with an undefined result.
 
 A fill names an ID of the group and records its core, line address and
 kind. A read fill reserves one of the partition's 64 data buffer lines
-until its response has left the core port. ``fill<k>_ready`` is high only
+until beat 1 of its response has been read from the data buffer into the
+core port's output FIFO. ``fill<k>_ready`` is high only
 while a line is free for the fill beyond every fill already accepted, so
 an accepted fill never waits for a line. It can also be low for a few
 cycles while the tracker write port is busy. It does not depend on
@@ -239,7 +240,10 @@ protocol error and replaces the old entry.
 
 A notice names the ID, core and line of a writeback. It writes the
 writeback's tracker entry and allocates a writeback table entry. The
-table has ``WB_DEPTH`` (16) entries. ``wbn<k>_ready`` is high only while a
+table has ``WB_DEPTH`` (16) entries. A partition must never have two
+outstanding writebacks to one line: the request side sends a second
+notice for a line only after the first writeback's completion has been
+delivered. ``wbn<k>_ready`` is high only while a
 table entry is free beyond every notice already accepted, so an accepted
 notice never waits for an entry. It does not depend on ``wbn<k>_valid``,
 on the fill port or on data buffer lines, so a read waiting for a line
