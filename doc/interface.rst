@@ -274,22 +274,27 @@ on average for the fill ports to keep up.
 
 A read response whose line address equals that of an outstanding
 writeback of the same partition is held until that writeback completes.
-The writeback's completion is delivered to its core, and the reads held
-behind it follow in the order in which they arrived. A read response to
-a line with no outstanding writeback is delivered without holding.
+The writeback's completion is delivered to its core. Each read held behind
+it is then placed in its own core's order right after that completion, in
+the order in which the held reads arrived. A read response to a line with
+no outstanding writeback is delivered without holding.
 
-While any released read is still waiting to be delivered, every later read
-response of the partition that is not held by an outstanding writeback is
-delivered after it. This keeps every line's reads in arrival order after a
-completion that releases several reads at once.
+Released reads wait on one release list until their cores' queues have
+room. While the release list holds a read, every later read response of
+the partition that is not held by an outstanding writeback joins the
+release list behind it, and no later completion is processed. This keeps
+each core's reads of one line in arrival order after a completion that
+releases several reads at once.
 
 5.2 Per-core order
 ------------------
 
 The beats for one core leave its core port in the order in which their
-responses were processed, except that a held read leaves after its
-writeback's completion. Beats of different cores may interleave, at
-response boundaries only.
+responses were processed. A held read counts as processed when the
+completion that releases it is processed, right after that completion.
+Beats of different cores may interleave, at response boundaries only, and
+are not ordered with respect to each other. This includes reads of one
+line and a held read against the completion that released it.
 
 5.3 Meetings in one cycle
 -------------------------
@@ -312,6 +317,8 @@ in one flit, retirement first                   delivered after the writeback's 
                                                 every read released before it
 Read response and retirement on one line,       The read is held, and released by that retirement
 in one flit, read first
+Retirement, then a completion in one cycle,     The completion waits until every read released before
+while the release list holds a read             it has left the release list
 Several retirements in one cycle                Processed in slot order, and within a packed completion
                                                 in ID order. Each releases its held reads in turn
 Two completions for one core in one cycle       Queued in slot and ID order
