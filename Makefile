@@ -17,11 +17,16 @@ all: bench
 # RTL checks
 # ------------------------------------------------------------------------------
 
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+# The kit's clock-gate cell is a black box for lint.
+$(BUILD)/lint/icg_stub.v:
+	@mkdir -p $(@D)
+	echo 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); assign GCLK = CLK & (ENA | SE); endmodule' > $@
+
+lint: $(BUILD)/lint/icg_stub.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module tulcea_rdu $(RTL_TOP) rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v 2>&1 | tee $(BUILD)/lint.log
-	! grep -q '%Error' $(BUILD)/lint.log
+	  $(BUILD)/lint/icg_stub.v 2>&1 | tee $(BUILD)/lint/lint.log
+	! grep -q '%Error' $(BUILD)/lint/lint.log
 
 # ------------------------------------------------------------------------------
 # Function: lock, design and bench at both levels

@@ -31,11 +31,26 @@
       "rtl/rdu_decode.sv",
       "rtl/rdu_top_regs.sv",
       "rtl/tulcea_rdu.sv",
+      "tb/rdu_tb_if.sv",
       "model/rdu_ref_pkg.sv",
+      "tb/rdu_traffic_pkg.sv",
+      "tb/rdu_bench_pkg.sv",
       "tb/tulcea_rdu_tb.sv"
     ],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=bursty",
+      "+test=slots",
+      "+test=holds",
+      "+test=limits",
+      "+test=ring",
+      "+test=link_reset",
+      "+test=ring_reset",
+      "+test=stress"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdu_ref_pkg.sv",

@@ -30,11 +30,29 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tulcea_rdu_tb",
-    "files": ["model/rdu_ref_pkg.sv", "tb/tulcea_rdu_tb.sv"],
+    "files": [
+      "tb/rdu_tb_if.sv",
+      "model/rdu_ref_pkg.sv",
+      "tb/rdu_traffic_pkg.sv",
+      "tb/rdu_bench_pkg.sv",
+      "tb/tulcea_rdu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=bursty",
+      "+test=slots",
+      "+test=holds",
+      "+test=limits",
+      "+test=ring",
+      "+test=link_reset",
+      "+test=ring_reset",
+      "+test=stress"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdu_ref_pkg.sv",
