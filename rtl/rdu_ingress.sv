@@ -24,7 +24,6 @@ module rdu_ingress
 
   localparam int BANKS      = FLIT_W / 64;
   localparam int ADDR_W     = $clog2(INGRESS_FLITS);
-  localparam int BACKLOG_W  = $clog2(INGRESS_FLITS + 1);
 
   // ==========================================================================
   // State
@@ -34,16 +33,14 @@ module rdu_ingress
   logic [FLIT_W-1:0]    head_second;
   logic [1:0]           head_count;
   logic                 landing;
-  logic [BACKLOG_W-1:0] backlog;
+  logic                 backlog_any;
   logic [ADDR_W-1:0]    write_ptr;
-  logic [ADDR_W-1:0]    read_ptr;
+  logic [ADDR_W-1:0]    fetch_ptr;
 
   logic [1:0]           head_count_next;
-  logic [BACKLOG_W-1:0] backlog_next;
-  logic                 backlog_any;
-  logic                 bypass_open;
+  logic [ADDR_W-1:0]    write_ptr_next;
+  logic [ADDR_W-1:0]    fetch_ptr_next;
   logic                 direct;
-  logic                 sram_write;
   logic                 commit;
   logic                 arrive;
   logic [FLIT_W-1:0]    arrive_flit;
@@ -59,59 +56,45 @@ module rdu_ingress
   // Control
   // ==========================================================================
 
-  // A flit goes straight to the head only when nothing older waits in the
-  // SRAMs or on their read port, and the head has room before any pop. The
-  // pop is left out so that the late issue decision never reaches an SRAM pin.
-  assign direct     = in_valid && bypass_open;
-  assign sram_write = in_valid && !bypass_open;
+  // Every flit is written to the SRAMs, so their write port never waits for
+  // the late issue decision. A flit also goes straight to the head when no
+  // older flit is still to be fetched and the head keeps room after this
+  // cycle's pop, so one stall of the decoder costs one cycle and no SRAM read.
+  assign head_kept = head_count - {1'b0, pop};
+  assign direct    = in_valid && !backlog_any && !landing && (head_kept != 2'd2);
 
-  // A read is taken only if its flit will find a head entry one cycle later
-  // even with no pop then. The SRAMs read the oldest backlog address in every
-  // cycle with a backlog, so only the pointer and flags depend on the pop.
-  always_comb begin
-    commit = 1'b0;
-    if (backlog_any) begin
-      case ({1'b0, head_count} + {2'b00, landing})
-        3'd0:    commit = 1'b1;
-        3'd1:    commit = 1'b1;
-        3'd2:    commit = pop;
-        default: commit = 1'b0;
-      endcase
-    end
-  end
-
-  assign arrive      = landing || direct;
-  assign arrive_flit = landing ? read_flit : in_flit;
-  assign head_kept   = head_count - {1'b0, pop};
+  // A fetch is taken only if its flit will find a head entry one cycle later
+  // even with no pop then. The SRAMs read the fetch address in every cycle
+  // with a backlog, so only the pointer and flags depend on the pop.
+  assign arrive          = landing || direct;
+  assign head_count_next = head_kept + {1'b0, arrive};
+  assign commit          = backlog_any && (head_count_next != 2'd2);
+  assign arrive_flit     = landing ? read_flit : in_flit;
 
   // first entry takes the second on a pop, else the arriving flit
   assign first_load      = (pop && (head_count == 2'd2)) || (arrive && (head_kept == 2'd0));
   assign second_load     = arrive && (head_kept == 2'd1);
   assign first_load_flit = (head_count == 2'd2) ? head_second : arrive_flit;
 
-  assign head_count_next = head_kept + {1'b0, arrive};
-  assign backlog_next    = backlog + BACKLOG_W'(sram_write) - BACKLOG_W'(commit);
+  assign write_ptr_next  = write_ptr + ADDR_W'(in_valid);
+  assign fetch_ptr_next  = fetch_ptr + ADDR_W'(direct || commit);
 
-  // Backlog and bypass flags are kept as registers of their own, decoded from
-  // the next state, so that the SRAM enables are one gate from a flip-flop.
+  // The backlog flag is a register of its own, decoded from the next
+  // pointers, so that the SRAM read enable comes straight from a flip-flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_count  <= 2'd0;
       landing     <= 1'b0;
-      backlog     <= '0;
       backlog_any <= 1'b0;
-      bypass_open <= 1'b1;
       write_ptr   <= '0;
-      read_ptr    <= '0;
+      fetch_ptr   <= '0;
       flits       <= '0;
     end else begin
       head_count  <= head_count_next;
       landing     <= commit;
-      backlog     <= backlog_next;
-      backlog_any <= (backlog_next != '0);
-      bypass_open <= (backlog_next == '0) && !commit && (head_count_next != 2'd2);
-      write_ptr   <= write_ptr + ADDR_W'(sram_write);
-      read_ptr    <= read_ptr + ADDR_W'(commit);
+      backlog_any <= (fetch_ptr_next != write_ptr_next);
+      write_ptr   <= write_ptr_next;
+      fetch_ptr   <= fetch_ptr_next;
       flits       <= flits + 7'(in_valid) - 7'(pop);
     end
   end
@@ -149,23 +132,23 @@ module rdu_ingress
   // Backlog SRAMs
   // ==========================================================================
 
-  // The write pointer meets the read pointer only with all 64 entries
-  // written, and the link credits never allow a write then.
+  // The link credits keep at most 64 flits between the write and the pop, so
+  // a write never lands on a flit that is still to be read.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(sram_write && (backlog == BACKLOG_W'(INGRESS_FLITS))));
+      assert (!(in_valid && (flits == 7'(INGRESS_FLITS))));
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rdu_sram_64x64 u_sram (
       .clk        (clk),
-      .write_en   (sram_write),
+      .write_en   (in_valid),
       .write_addr (write_ptr),
       .write_data (in_flit[64*b +: 64]),
       .write_mask ({64{1'b1}}),
       .read_en    (backlog_any),
-      .read_addr  (read_ptr),
+      .read_addr  (fetch_ptr),
       .read_data  (read_flit[64*b +: 64])
     );
   end
