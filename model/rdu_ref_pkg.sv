@@ -14,8 +14,15 @@ package rdu_ref_pkg;
   localparam int ALL_IDS      = 1024;
   localparam int DATA_LINES   = 64;
   localparam int TABLE_DEPTH  = rdu_pkg::WB_DEPTH;
+  localparam int CORE_QUEUE   = rdu_pkg::QUEUE_DEPTH;
   localparam int NODES        = 5;
   localparam int CORES        = 16;
+
+  // A line is freed when beat 1 of its read enters the core port's output
+  // FIFO of four beats, so up to two reads of a group hold no line while
+  // their beats wait at the port.
+  localparam int FIFO_BEATS   = 4;
+  localparam int EARLY_LINES  = FIFO_BEATS / 2;
 
   // slot header kinds
   localparam int SLOT_NULL    = 0;
@@ -98,25 +105,23 @@ package rdu_ref_pkg;
     int           group;
     int           id;
     bit           is_read;
+    bit           is_writeback;
     int           core;
     int           state;
     logic [45:0]  line;
     logic [511:0] data;
     bit   [3:0]   quarters;
-    longint       order;
-    longint       flit;
     bit           held;
     rdu_writeback holder;
-    longint       release_order = -1;
+    longint       place = -1;
     bit           started;
-    rdu_item      after[$];
 
     function string describe();
       if (!is_read)
-        return $sformatf("completion %03x (core %0d)", id, core);
+        return $sformatf("completion %03x", id);
       if (held)
-        return $sformatf("read %03x (core %0d, held behind %03x)", id, core, holder.id);
-      return $sformatf("read %03x (core %0d)", id, core);
+        return $sformatf("read %03x (held behind %03x)", id, holder.id);
+      return $sformatf("read %03x", id);
     endfunction
   endclass
 
@@ -139,14 +144,14 @@ package rdu_ref_pkg;
     rdu_item      pending    [GROUPS][$];
     rdu_item      by_id      [int];
     rdu_item      open_read  [GROUPS];
-    rdu_item      retired_on_line [longint];
-    longint       retired_flit    [longint];
+    longint       places;
+
+    // writebacks whose completion has not left the core port, by line
+    int           wb_undelivered [longint];
 
     // slot stream
     int           quarters_left;
     rdu_item      quarter_item;
-    longint       order;
-    longint       flit_index;
 
     // counters and configuration
     longint       flits;
@@ -174,8 +179,7 @@ package rdu_ref_pkg;
         writeback[i]  = null;
       end
       wb_on_line.delete();
-      retired_on_line.delete();
-      retired_flit.delete();
+      wb_undelivered.delete();
       by_id.delete();
       for (int g = 0; g < GROUPS; g++) begin
         pending[g].delete();
@@ -201,8 +205,8 @@ package rdu_ref_pkg;
     function void fill(int group, int local_id, int core, logic [45:0] line, bit dataless);
       int id = group * GROUP_IDS + local_id;
       if (entry_kind[id] != ENTRY_IDLE)
-        messages.push_back($sformatf("fill%0d: fill to outstanding ID %03x (stimulus fault)",
-                                     group, id));
+        messages.push_back($sformatf("fill%0d: fill to outstanding ID %03x (stimulus fault, %s)",
+                                     group, id, "interface section 4.2"));
       entry_kind[id] = dataless ? ENTRY_DATALESS : ENTRY_READ;
       entry_core[id] = core;
       entry_line[id] = line;
@@ -215,20 +219,23 @@ package rdu_ref_pkg;
       longint       key = line_key(group, line);
       rdu_writeback record;
       if (entry_kind[id] != ENTRY_IDLE)
-        messages.push_back($sformatf("wbn%0d: notice to outstanding ID %03x (stimulus fault)",
-                                     group, id));
-      if (wb_on_line.exists(key))
-        messages.push_back($sformatf("wbn%0d: second writeback on line %012x (stimulus fault)",
-                                     group, line));
-      record          = new();
-      record.id       = id;
-      record.core     = core;
-      record.line     = line;
-      entry_kind[id]  = ENTRY_WRITEBACK;
-      entry_core[id]  = core;
-      entry_line[id]  = line;
-      writeback[id]   = record;
-      wb_on_line[key] = record;
+        messages.push_back($sformatf("wbn%0d: notice to outstanding ID %03x (stimulus fault, %s)",
+                                     group, id, "interface section 4.2"));
+      if (wb_undelivered.exists(key))
+        messages.push_back($sformatf("wbn%0d: notice %03x for line %012x %s %03x %s", group, id,
+                                     line, "before the delivery of the completion of writeback",
+                                     wb_undelivered[key],
+                                     "to that line (stimulus fault, interface section 4.3)"));
+      record              = new();
+      record.id           = id;
+      record.core         = core;
+      record.line         = line;
+      entry_kind[id]      = ENTRY_WRITEBACK;
+      entry_core[id]      = core;
+      entry_line[id]      = line;
+      writeback[id]       = record;
+      wb_on_line[key]     = record;
+      wb_undelivered[key] = id;
       table_used[group]++;
     endfunction
 
@@ -238,7 +245,6 @@ package rdu_ref_pkg;
 
     function void flit(logic [511:0] data);
       flits++;
-      flit_index++;
       for (int s = 0; s < 4; s++)
         slot(data[128*s +: 128]);
     endfunction
@@ -283,20 +289,18 @@ package rdu_ref_pkg;
       item.state   = int'(header[111:108]);
       item.line    = entry_line[id];
       item.data    = '0;
-      item.order   = ++order;
-      item.flit    = flit_index;
       entry_kind[id] = ENTRY_IDLE;
       responses[group]++;
 
-      // hold rule, and a read that follows a retirement in one flit
+      // a held read takes its place when its writeback completes
       key = line_key(group, item.line);
       if (wb_on_line.exists(key)) begin
         item.held   = 1'b1;
         item.holder = wb_on_line[key];
         item.holder.held.push_back(item);
         held[group]++;
-      end else if (retired_on_line.exists(key) && retired_flit[key] == flit_index) begin
-        item.after.push_back(retired_on_line[key]);
+      end else begin
+        item.place = ++places;
       end
 
       pending[group].push_back(item);
@@ -326,22 +330,18 @@ package rdu_ref_pkg;
         item.core  = entry_core[id];
         item.state = state;
         item.line  = entry_line[id];
-        item.order = ++order;
-        item.flit  = flit_index;
+        item.place = ++places;
         responses[group]++;
 
-        // retirement releases the held reads
+        // retirement places the held reads right behind it, in arrival order
         if (entry_kind[id] == ENTRY_WRITEBACK) begin
           longint key = line_key(group, entry_line[id]);
+          item.is_writeback = 1'b1;
           record = writeback[id];
-          foreach (record.held[h]) begin
-            record.held[h].release_order = item.order;
-            record.held[h].after.push_back(item);
-          end
+          foreach (record.held[h])
+            record.held[h].place = ++places;
           wb_on_line.delete(key);
-          retired_on_line[key] = item;
-          retired_flit[key]    = flit_index;
-          writeback[id]        = null;
+          writeback[id] = null;
           table_used[group]--;
         end
 
@@ -359,7 +359,8 @@ package rdu_ref_pkg;
       int kind = int'(header[17:16]);
 
       if (header[31:23] != '0)
-        report(group, $sformatf("reserved header bits set, header %08x", header));
+        report(group, $sformatf("reserved header bits set, header %08x (interface section 3)",
+                                header));
 
       // second beat of a read
       if (open_read[group] != null) begin
@@ -371,8 +372,8 @@ package rdu_ref_pkg;
           finish(item);
           return;
         end
-        report(group, $sformatf("expected beat 1 of %s, seen header %08x",
-                                item.describe(), header));
+        report(group, $sformatf("expected beat 1 of %s next, seen header %08x (%s)",
+                                item.describe(), header, "interface section 3"));
         finish(item);
       end
 
@@ -388,12 +389,14 @@ package rdu_ref_pkg;
       rdu_item item;
 
       if (header[18]) begin
-        report(group, $sformatf("beat 1 of ID %03x without its beat 0", id));
+        report(group, $sformatf("beat 1 of ID %03x without its beat 0 (interface section 3)",
+                                id));
         return;
       end
       item = due(id);
       if (item == null || !item.is_read || item.started) begin
-        report(group, $sformatf("data beat for ID %03x, which has no read response due", id));
+        report(group, $sformatf("data beat for ID %03x, which has no read response due%s", id,
+                                " (interface section 2.3)"));
         return;
       end
 
@@ -427,7 +430,8 @@ package rdu_ref_pkg;
                                   i, lane));
         item = due(id);
         if (item == null || item.is_read) begin
-          report(group, $sformatf("completion for ID %03x, which has no completion due", id));
+          report(group, $sformatf("completion for ID %03x, which has no completion due%s", id,
+                                  " (interface section 2.3)"));
           continue;
         end
 
@@ -471,49 +475,22 @@ package rdu_ref_pkg;
     // Ordering
     // ------------------------------------------------------------------------
 
-    // Y must leave before X
-    function bit must_precede(rdu_item y, rdu_item x);
-      if (y.core == x.core && y.order < x.order) begin
-        if (!y.held)
-          return 1'b1;
-        if (y.release_order >= 0 && x.order > y.release_order)
-          return 1'b1;
-      end
-      if (y.held && x.held && y.holder == x.holder && y.order < x.order)
-        return 1'b1;
-      if (y.held && y.release_order >= 0 && x.is_read && !x.held && x.order > y.release_order)
-        return 1'b1;
-      return 1'b0;
-    endfunction
-
-    function string order_rule(rdu_item y, rdu_item x);
-      if (y.core == x.core)
-        return " (one core, interface section 5.2)";
-      return " (across cores, interface section 5.1)";
-    endfunction
-
+    // Only the order of one core is checked, because beats of different cores
+    // may pass each other at the port, even on one line or across a release.
     function void check_order(int group, rdu_item x);
-      if (x.held && x.release_order < 0) begin
-        report(group, $sformatf("%s delivered while writeback %03x is outstanding",
-                                x.describe(), x.holder.id));
+      if (x.held && x.place < 0) begin
+        report(group, $sformatf("core %0d: %s delivered while writeback %03x is outstanding (%s)",
+                                x.core, x.describe(), x.holder.id, "interface section 5.1"));
         return;
-      end
-      foreach (x.after[i]) begin
-        if (!x.after[i].started) begin
-          report(group, $sformatf("%s delivered ahead of %s%s", x.describe(),
-                                  x.after[i].describe(), order_rule(x.after[i], x)));
-          return;
-        end
       end
       foreach (pending[group][i]) begin
         rdu_item y = pending[group][i];
-        if (y == x || y.started)
+        if (y == x || y.started || y.core != x.core || y.place < 0 || y.place > x.place)
           continue;
-        if (must_precede(y, x)) begin
-          report(group, $sformatf("%s delivered ahead of %s%s", x.describe(), y.describe(),
-                                  order_rule(y, x)));
-          return;
-        end
+        report(group, $sformatf("core %0d: expected %s before %s, seen %s first (%s)",
+                                x.core, y.describe(), x.describe(), x.describe(),
+                                "interface section 5.2"));
+        return;
       end
     endfunction
 
@@ -527,7 +504,25 @@ package rdu_ref_pkg;
       by_id.delete(item.id);
       if (item.is_read)
         lines_used[item.group]--;
+      if (item.is_writeback) begin
+        longint key = line_key(item.group, item.line);
+        if (wb_undelivered.exists(key) && wb_undelivered[key] == item.id)
+          wb_undelivered.delete(key);
+      end
       freed.push_back(item.id);
+    endfunction
+
+    // lines still reserved inside the block, at the least
+    function int lines_reserved_floor(int group);
+      int early = 0;
+      foreach (pending[group][i]) begin
+        rdu_item item = pending[group][i];
+        if (item.is_read && item.place >= 0 && item.quarters == 4'hf)
+          early++;
+      end
+      if (early > EARLY_LINES)
+        early = EARLY_LINES;
+      return lines_used[group] - early;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -82,6 +82,8 @@ package rdu_bench_pkg;
     logic [31:0]     held_header    [GROUPS];
     logic [255:0]    held_data      [GROUPS];
     longint          first_beat_at  [int];
+    longint          delivered_rank [int];
+    longint          deliveries;
     longint          beats_total;
 
     // ring
@@ -210,12 +212,13 @@ package rdu_bench_pkg;
     function void link_transfers();
       // ready rules
       for (int g = 0; g < GROUPS; g++) begin
-        if (bus.fill_ready[g] && model.lines_used[g] >= DATA_LINES)
-          fail($sformatf("fill%0d: fill_ready high with all %0d data lines reserved",
-                         g, DATA_LINES));
+        if (bus.fill_ready[g] && model.lines_reserved_floor(g) >= DATA_LINES)
+          fail($sformatf("fill%0d: fill_ready high with %0d reads holding lines, %0d %s (%s)",
+                         g, model.lines_used[g], EARLY_LINES, "freed ahead of the port at most",
+                         "interface section 4.2"));
         if (bus.wbn_ready[g] && model.table_used[g] >= TABLE_DEPTH)
-          fail($sformatf("wbn%0d: wbn_ready high with all %0d writeback entries in use",
-                         g, TABLE_DEPTH));
+          fail($sformatf("wbn%0d: wbn_ready high with all %0d writeback entries in use (%s)",
+                         g, TABLE_DEPTH, "interface section 4.3"));
       end
 
       // fills and notices
@@ -322,8 +325,11 @@ package rdu_bench_pkg;
     function void drain_model();
       while (model.messages.size() > 0)
         fail(model.messages.pop_front());
-      while (model.freed.size() > 0)
-        traffic.delivered(model.freed.pop_front());
+      while (model.freed.size() > 0) begin
+        int id = model.freed.pop_front();
+        delivered_rank[id] = ++deliveries;
+        traffic.delivered(id);
+      end
     endfunction
 
     function void plan_link_side(bit low);
@@ -507,6 +513,7 @@ package rdu_bench_pkg;
         fail($sformatf("stimulus reuses ID %03x before its response was delivered", id));
       traffic.claim(request);
       first_beat_at.delete(id);
+      delivered_rank.delete(id);
       return request;
     endfunction
 
@@ -1557,8 +1564,196 @@ package rdu_bench_pkg;
       holds_release_burst();
       holds_completion_after_release();
       holds_duplicate();
+      holds_counterexamples();
       wait_credits(200);
       check_counters();
+    endtask
+
+    // ========================================================================
+    // Protocol model counterexamples, core group 0
+    // ========================================================================
+
+    // IDs in the order in which their responses left the core port
+    function string delivery_order(rdu_request requests[$]);
+      rdu_request sorted[$] = requests;
+      string      text      = "";
+      sorted.sort() with (delivered_rank.exists(item.id) ? delivered_rank[item.id] : 1 << 40);
+      foreach (sorted[i])
+        text = {text, $sformatf(" %03x", sorted[i].id)};
+      return text;
+    endfunction
+
+    function bit left_before(rdu_request first, rdu_request second);
+      return delivered_rank.exists(first.id) && delivered_rank.exists(second.id) &&
+             delivered_rank[first.id] < delivered_rank[second.id];
+    endfunction
+
+    // Case 1: a completion of core 1 behind a read that the same packed
+    // completion released, then the same with two headers in one flit.
+    task case_completion_behind_release();
+      string variant_name;
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [45:0]  line     = prng.line();
+        rdu_request   read     = make_request(8'h10, ENTRY_READ, 1, line);
+        rdu_request   dataless = make_request(8'h01, ENTRY_DATALESS, 1, prng.line());
+        rdu_request   victim   = make_request(8'h00, ENTRY_WRITEBACK, 1, line);
+        logic [127:0] slots[$];
+
+        post_and_wait({read, dataless});
+        post_and_wait({victim});
+        read.response_slots(slots);
+        send_slots(slots);
+        wait_cycles(30);
+
+        if (variant == 0) begin
+          variant_name = "one packed header";
+          send_slots({comp_header(victim.id, 2, 5)});
+        end else begin
+          variant_name = "two headers in one flit";
+          send_slots({comp_header(victim.id, 1, 5), comp_header(dataless.id, 1, 5)});
+        end
+        wait_idle(500, "case 1");
+        $display("%s: case 1, %s, core 1 received%s", test_name, variant_name,
+                 delivery_order({victim, read, dataless}));
+      end
+    endtask
+
+    // Case 2 as the request side must run it: the second notice for line A
+    // waits until the first writeback's completion has been delivered.
+    task case_second_writeback();
+      logic [45:0]  line        = prng.line();
+      rdu_request   first_read  = make_request(8'h10, ENTRY_READ, 1, line);
+      rdu_request   first_wb    = make_request(8'h00, ENTRY_WRITEBACK, 1, line);
+      rdu_request   second_read;
+      rdu_request   second_wb;
+      logic [127:0] slots[$];
+
+      post_and_wait({first_read});
+      post_and_wait({first_wb});
+      first_read.response_slots(slots);
+      send_slots(slots);
+      wait_cycles(30);
+      send_slots({comp_header(first_wb.id, 1, 6)});
+      wait_delivered({first_wb}, 300, "case 2 first writeback");
+
+      second_wb   = make_request(8'h01, ENTRY_WRITEBACK, 1, line);
+      second_read = make_request(8'h11, ENTRY_READ, 1, line);
+      post_and_wait({second_wb});
+      post_and_wait({second_read});
+      slots.delete();
+      second_read.response_slots(slots);
+      send_slots(slots);
+      wait_cycles(60);
+      send_slots({comp_header(second_wb.id, 1, 7)});
+      wait_idle(500, "case 2");
+    endtask
+
+    // Case 3: reads of one line by cores 1 and 0, first on an idle port, then
+    // with a read of core 1 ahead, so that round robin lets core 0 pass.
+    task case_line_across_cores();
+      string variant_name = "idle port";
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [45:0]  line  = prng.line();
+        rdu_request   first = make_request(8'h10, ENTRY_READ, 1, line);
+        rdu_request   later = make_request(8'h11, ENTRY_READ, 0, line);
+        rdu_request   reads[$];
+        logic [127:0] slots[$];
+
+        // three reads of core 1 ahead, two of them filling the output FIFO
+        if (variant == 1) begin
+          variant_name = "core 1 busy";
+          for (int i = 0; i < 3; i++)
+            reads.push_back(new_read(0, 1));
+          ready_mode[0] = READY_LOW;
+        end
+        reads.push_back(first);
+        reads.push_back(later);
+        post_and_wait(reads);
+        foreach (reads[i])
+          reads[i].response_slots(slots);
+        send_slots(slots);
+        wait_cycles(40);
+        ready_mode[0] = READY_HIGH;
+        wait_idle(500, "case 3");
+        $display("%s: case 3, %s, order at the port%s, core 0 passed core 1: %0d", test_name,
+                 variant_name, delivery_order(reads), left_before(later, first));
+      end
+    endtask
+
+    // Case 4: the completion of core 0 that releases a read of core 1 waits
+    // behind earlier reads of core 0 while core 1 is granted.
+    task case_release_across_cores();
+      logic [45:0]  line   = prng.line();
+      rdu_request   read   = make_request(8'h10, ENTRY_READ, 1, line);
+      rdu_request   victim = make_request(8'h00, ENTRY_WRITEBACK, 0, line);
+      rdu_request   ahead[$];
+      logic [127:0] slots[$];
+
+      for (int i = 0; i < 3; i++)
+        ahead.push_back(new_read(0, 0));
+      post_and_wait({read});
+      post_and_wait({victim});
+      post_and_wait(ahead);
+      read.response_slots(slots);
+      send_slots(slots);
+      wait_cycles(30);
+
+      ready_mode[0] = READY_LOW;
+      slots.delete();
+      foreach (ahead[i])
+        ahead[i].response_slots(slots);
+      send_slots(slots);
+      wait_cycles(30);
+      send_slots({comp_header(victim.id, 1, 8)});
+      wait_cycles(30);
+      ready_mode[0] = READY_HIGH;
+      wait_idle(500, "case 4");
+      $display("%s: case 4, order at the port%s, read passed its releasing completion: %0d",
+               test_name, delivery_order({ahead[0], ahead[1], ahead[2], victim, read}),
+               left_before(read, victim));
+    endtask
+
+    // Case 5: core 1's queue is filled with completions behind a stalled
+    // port, so the released read 010 waits on the release list when the
+    // later read 011 of its core and line arrives.
+    task case_read_behind_release();
+      logic [45:0]  line   = prng.line();
+      rdu_request   first  = make_request(8'h10, ENTRY_READ, 1, line);
+      rdu_request   later  = make_request(8'h11, ENTRY_READ, 1, line);
+      rdu_request   victim = make_request(8'h00, ENTRY_WRITEBACK, 0, line);
+      rdu_request   fillers[$];
+      logic [127:0] slots[$];
+
+      for (int i = 0; i < FIFO_BEATS + CORE_QUEUE; i++)
+        fillers.push_back(new_dataless(0, 1));
+      post_and_wait({first, later});
+      post_and_wait({victim});
+      post_and_wait(fillers);
+      first.response_slots(slots);
+      send_slots(slots);
+      wait_cycles(30);
+
+      // one completion a flit, so that each takes a queue entry of its own
+      ready_mode[0] = READY_LOW;
+      foreach (fillers[i])
+        send_slots({comp_header(fillers[i].id, 1, 9)}, 3);
+      wait_cycles(60);
+      send_slots({comp_header(victim.id, 1, 10)});
+      slots.delete();
+      later.response_slots(slots);
+      send_slots(slots, 4);
+      wait_cycles(40);
+      ready_mode[0] = READY_HIGH;
+      wait_idle(500, "case 5");
+      $display("%s: case 5, core 1 received%s", test_name, delivery_order({first, later}));
+    endtask
+
+    task holds_counterexamples();
+      case_completion_behind_release();
+      case_second_writeback();
+      case_line_across_cores();
+      case_release_across_cores();
+      case_read_behind_release();
     endtask
 
     // ========================================================================

@@ -246,6 +246,15 @@ package rdu_traffic_pkg;
       alive[request.id]   = request;
     endfunction
 
+    // a writeback of the line is outstanding or its completion undelivered
+    function bit line_written_back(int group, logic [45:0] line);
+      foreach (alive[id])
+        if (alive[id].kind == ENTRY_WRITEBACK && alive[id].group() == group &&
+            alive[id].line == line)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // New requests
     // ------------------------------------------------------------------------
@@ -283,6 +292,8 @@ package rdu_traffic_pkg;
         request.line  = prng.line();
         request.run   = run;
         request.kind  = prng.chance(writeback_permille) ? ENTRY_WRITEBACK : ENTRY_DATALESS;
+        while (request.kind == ENTRY_WRITEBACK && line_written_back(request.group(), request.line))
+          request.line = prng.line();
         claim(request);
         comp_in_flight[request.group()]++;
         run.members.push_back(request);
