@@ -32,15 +32,13 @@ DECISION_MODEL   := rdu_decision.m
 
 # The collide size is the one in the model file. The retire size lets one
 # packed completion retire four writebacks that hold four reads, and it has
-# one core and no dataless results to stay under the time limit. A cover
-# that is never hit fails the run.
+# one core to stay under the time limit. A cover that is never hit fails
+# the run.
 DECISION_RETIRE_SIZES := -e 's/^  CORE_COUNT .*/  CORE_COUNT     : 1;/' \
                          -e 's/^  ADDRESS_COUNT .*/  ADDRESS_COUNT  : 4;/' \
                          -e 's/^  WB_DEPTH .*/  WB_DEPTH       : 4;/' \
                          -e 's/^  BUFFER_LINES .*/  BUFFER_LINES   : 4;/' \
-                         -e 's/^  QUEUE_DEPTH .*/  QUEUE_DEPTH    : 4;/' \
-                         -e 's/^  DATALESS .*/  DATALESS       : false;/'
-
+                         -e 's/^  QUEUE_DEPTH .*/  QUEUE_DEPTH    : 4;/'
 
 .PHONY: decision decision-collide decision-retire
 
