@@ -240,7 +240,7 @@ protocol error and replaces the old entry.
 
 A notice names the ID, core and line of a writeback. It writes the
 writeback's tracker entry and allocates a writeback table entry. The
-table has ``WB_DEPTH`` (16) entries. A partition must never have two
+table has ``WB_DEPTH`` (8) entries. A partition must never have two
 outstanding writebacks to one line: the request side sends a second
 notice for a line only after the first writeback's completion has been
 delivered. ``wbn<k>_ready`` is high only while a

@@ -5,7 +5,7 @@
 package rdu_pkg;
 
   // sizes
-  localparam int WB_DEPTH     = 16;
+  localparam int WB_DEPTH     = 8;
   localparam int STAGE_DEPTH  = 32;
   localparam int QUEUE_DEPTH  = 8;
   localparam int SCAN_CHAINS  = 8;
