@@ -10,7 +10,9 @@
 -- cycle, which covers the round-robin arbiter and the output FIFO), the ring,
 -- resets, a notice to a line whose writeback is outstanding, and the limit
 -- of four pushes a queue (no queue here is deeper than four). List links are
--- written at once, where the RTL writes them a cycle later behind a bypass.
+-- written at once, where the RTL writes them a cycle later behind a bypass,
+-- and lanes taken ahead of a waiting completion leave the register, where
+-- the RTL masks them until the register is taken whole.
 -- A pop is taken as the end of the previous cycle, so a line freed by a pop
 -- is free in the cycle that follows. The second size in the Makefile has one
 -- core.
@@ -549,7 +551,7 @@ begin
     end;
   end;
 
-  cover "results stalled by queue room" result_stalled;
+  cover "results presented again" result_stalled;
 
   -- release list drain
   Drain(room, drain_busy);
@@ -631,9 +633,9 @@ end;
 -- Environment: responses into the tracker result register
 -- ============================================================================
 
--- A real queue holds more entries than there are lanes. A queue of two here
--- would never take three pushes, so one register carries at most two results
--- of one core.
+-- One register carries at most QUEUE_DEPTH results of one core. The block's
+-- queue is deeper than the four lanes, and a shallower one would stall such
+-- a register for good.
 function LaneOpen(core : Core) : boolean;
 var
   count : LaneCount;

@@ -100,6 +100,7 @@ module rdu_wb_table
   logic [LANES-1:0]                       lane_after_read;
   logic [LANES-1:0][WB_DEPTH-1:0]         lane_retires;
 
+  logic [LANES-1:0]                       read_select;
   logic                                   read_valid;
   logic [LINE_W-1:0]                      read_line;
   logic [CORE_W-1:0]                      read_core;
@@ -133,7 +134,8 @@ module rdu_wb_table
     end
   end
 
-  // the read lane's fields
+  // The read's fields are selected without the done lanes, which keeps the
+  // done mask off the line compare. read_valid alone drops a done read.
   always_comb begin
     read_valid    = |lane_read;
     read_line     = '0;
@@ -142,11 +144,12 @@ module rdu_wb_table
     read_state    = '0;
     read_buf_line = '0;
     for (int k = 0; k < LANES; k++) begin
-      read_line     = read_line     | ({LINE_W{lane_read[k]}}     & result_line[k]);
-      read_core     = read_core     | ({CORE_W{lane_read[k]}}     & result_core[k]);
-      read_id       = read_id       | ({LOCAL_ID_W{lane_read[k]}} & result_id[k]);
-      read_state    = read_state    | ({STATE_W{lane_read[k]}}    & result_state[k]);
-      read_buf_line = read_buf_line | ({LINE_IDX_W{lane_read[k]}} & result_buf_line[k]);
+      read_select[k] = result_valid[k] && (result_kind[k] == TRK_READ);
+      read_line      = read_line     | ({LINE_W{read_select[k]}}     & result_line[k]);
+      read_core      = read_core     | ({CORE_W{read_select[k]}}     & result_core[k]);
+      read_id        = read_id       | ({LOCAL_ID_W{read_select[k]}} & result_id[k]);
+      read_state     = read_state    | ({STATE_W{read_select[k]}}    & result_state[k]);
+      read_buf_line  = read_buf_line | ({LINE_IDX_W{read_select[k]}} & result_buf_line[k]);
     end
   end
 
