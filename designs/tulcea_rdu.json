@@ -56,7 +56,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rdu_ref_pkg.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "rdu_part"],
   "platform": "asap7",
   "flow": {"config": "flow/tulcea_rdu/config.mk", "sdc": ["flow/tulcea_rdu/func.sdc"]},
   "goal": {"figure": "bench_link_gbyte_s", "claimed": null},
