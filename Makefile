@@ -9,7 +9,7 @@ BUILD    := build
 
 RTL_TOP  := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tulcea_rdu.json'))['files']))")
 
-.PHONY: all lint bench mutants early model ci signoff clean
+.PHONY: all lint bench mutants early model ci clean
 
 all: bench
 
@@ -37,7 +37,7 @@ bench:
 	$(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench --out $(BUILD)/ci/tulcea_rdu.bench
 
 mutants:
-	$(SIGNOFF) run signoff/tulcea_rdu.toml --only mutants --out $(BUILD)/ci/tulcea_rdu.mutants
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/tulcea_rdu.mutants
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -53,10 +53,16 @@ model:
 -include flow/flow.mk
 
 # ------------------------------------------------------------------------------
-# CI and sign-off
+# CI
 # ------------------------------------------------------------------------------
 
-ci: bench
+# Constraints and taps of each level before routing. The top is judged on its
+# netlist, synthesized against the placed partition's views.
+early: $(PART_BUILD)/5_global_place.odb $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/rdu_part.toml --early $(PART_BUILD)/5_global_place.odb --out $(BUILD)/ci/rdu_part.early
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --early $(TOP_BUILD)/1_synth.v --out $(BUILD)/ci/tulcea_rdu.early
+
+ci: bench mutants ci-flow early
 
 clean:
 	rm -rf $(BUILD)/ci

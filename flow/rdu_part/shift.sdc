@@ -1,0 +1,100 @@
+# ==============================================================================
+# shift.sdc   Partition constraints, scan shift mode
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name link_clk -period 10000 [get_ports link_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan shift: every scan flip-flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# link_clk interfaces
+# ------------------------------------------------------------------------------
+
+set link_outside [at_mean_arrival link_clk]
+
+# Every port takes 40% of the shift period.
+set link_inputs  [get_ports {fwd_in[*] credit_in[*] core_ready
+                             fill_valid fill_id[*] fill_core[*] fill_line[*] fill_kind
+                             wbn_valid wbn_id[*] wbn_core[*] wbn_line[*]
+                             scan_en scan_in[*]}]
+set link_outputs [get_ports {fwd_out[*] credit_out[*] core_valid core_header[*] core_data[*]
+                             fill_ready wbn_ready scan_out[*]}]
+set_input_delay  {*}$link_outside -max 4000 $link_inputs
+set_input_delay  {*}$link_outside -min 0    $link_inputs
+set_output_delay {*}$link_outside -max 4000 $link_outputs
+set_output_delay {*}$link_outside -min 0    $link_outputs
+
+# ------------------------------------------------------------------------------
+# ring_clk interfaces
+# ------------------------------------------------------------------------------
+
+set ring_outside [at_mean_arrival ring_clk]
+
+set ring_inputs  [get_ports {ring_fwd_in_* ring_ret_in_*}]
+set ring_outputs [get_ports {ring_fwd_out_* ring_ret_out_*}]
+set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay  {*}$ring_outside -min 0    $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Both resets assert asynchronously and are released through the two-stage
+# synchronizers of each level, so their timing against the clocks has no
+# meaning. Each is bounded instead: the top brings it to the farthest
+# partition within half a link cycle, and the partition to its synchronizers
+# within the other half. The zero input delay only names the clock.
+set_input_delay 0 -clock link_clk [get_ports link_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 500 -ignore_clock_latency -from [get_ports {link_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {link_rst_n ring_rst_n}]
+
+# ------------------------------------------------------------------------------
+# Clock crossings
+# ------------------------------------------------------------------------------
+
+# The ring node and the link-domain registers meet only through a four-phase
+# handshake with two-stage synchronizers, and the data is held until the
+# synchronized request or acknowledge is seen. Each crossing is bounded to one
+# link cycle, and its hold check has no meaning between asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks link_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,212 @@
+# ==============================================================================
+# floorplan.tcl   Top outline, shared region, partitions, pins and taps
+# ==============================================================================
+
+set build      $::env(BUILD_DIR)
+set part_build $::env(PART_BUILD)
+set platform   $::env(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+source flow/common/libraries.tcl
+suppress_message PPL 70
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $part_build/rdu_part.lef
+
+read_verilog $build/1_synth.v
+link_design tulcea_rdu
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+
+proc grid_floor {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+proc grid_ceil {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Partitions sit on a 0.432 um step in x and 2.16 um in y, common multiples
+# of the site, the row and the M4 and M5 pitches, so that their pins stay on
+# the top's tracks.
+set part_master [$db findMaster rdu_part]
+set part_width  [expr {double([$part_master getWidth]) / $dbu}]
+set part_height [expr {double([$part_master getHeight]) / $dbu}]
+set part_pitch  [grid_ceil [expr {$part_width + 10.8}] 0.432]
+set channel     [expr {$part_pitch - $part_width}]
+
+# The shared region holds the top's own cells and SRAMs at 49% over the
+# partitions' height, every flip-flop counted as its scan flip-flop. It is at
+# least as wide as the two SRAM columns with their pin channels and a strip
+# of the same width for the link input registers along the west edge.
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set shared_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master eq $part_master} {
+    continue
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    set master $scan_master
+  }
+  set shared_area [expr {$shared_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set sram_width    8.36
+set sram_height   28.0
+set sram_channel  8.64
+set margin        1.08
+set part_bottom   6.48
+set die_height    [expr {$part_height + 2 * $part_bottom}]
+set shared_width  [expr {max($shared_area / 0.49 / ($die_height - 2 * $margin), 3 * $sram_channel + 2 * $sram_width)}]
+set shared_width  [grid_ceil $shared_width 0.432]
+set part_left     [expr {$margin + $shared_width + $channel}]
+set die_width     [expr {$part_left + 3 * $part_pitch + $part_width + 2 * $margin}]
+set die_width     [grid_ceil $die_width 0.432]
+
+puts [format "Top cell and SRAM area %.1f um2, shared region %.2f um, channels %.2f um, outline %.2f x %.2f um" \
+  $shared_area $shared_width $channel $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Signals route on M2 to M7; M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set core_left   $margin
+set core_bottom $margin
+set core_top    [expr {$die_height - $margin}]
+set shared_right [expr {$margin + $shared_width}]
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# Four upright copies in a row east of the shared region, u_part0 first, so
+# that each slot bus hop is a straight abutment across a channel.
+set partitions [instances_of rdu_part]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found $partitions"
+}
+foreach name $partitions index {0 1 2 3} {
+  set x [expr {$part_left + $index * $part_pitch}]
+  place_macro -macro_name $name -location [list $x $part_bottom] -orientation R0 -exact
+}
+
+# ------------------------------------------------------------------------------
+# Ingress SRAMs
+# ------------------------------------------------------------------------------
+
+# Two columns of four on the east side of the shared region, upright with an
+# 8.64 um channel on their west pin side. SRAM k holds flit bits 64k to
+# 64k+63 and stands in row k/2 from the south, so that it faces the link pins
+# of its bits.
+set srams [instances_of fakeregfile_64x64]
+if {[llength $srams] != 8} {
+  error "expected eight ingress SRAMs, found $srams"
+}
+set row_gap      [expr {($core_top - $core_bottom - 4 * $sram_height) / 5}]
+set column_x     [list \
+  [grid_floor [expr {$shared_right - 2 * $sram_width - $sram_channel}] 0.054] \
+  [grid_floor [expr {$shared_right - $sram_width}] 0.054]]
+foreach name $srams index {0 1 2 3 4 5 6 7} {
+  set x [lindex $column_x [expr {$index % 2}]]
+  set y [grid_floor [expr {$core_bottom + $row_gap + ($index / 2) * ($sram_height + $row_gap)}] 0.048]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+}
+
+set halo 1.08
+foreach column {0 1} {
+  set right [expr {int(([lindex $column_x $column] - $halo) * $dbu)}]
+  set left  [expr {int(([lindex $column_x $column] - $sram_channel) * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $left [expr {int($core_bottom * $dbu)}] $right [expr {int($core_top * $dbu)}]]
+  $blockage setSoft
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc ports_like {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# West edge, south to north: the ring, the lower half of the flit, the link
+# clock, reset and control, and the upper half of the flit.
+set flit  [ports_like {link_flit\[*}]
+set half  [expr {[llength $flit] / 2}]
+set west  [concat \
+  [ports_like ring_*] \
+  [lrange $flit 0 [expr {$half - 1}]] \
+  link_clk link_rst_n link_valid link_credit \
+  [lrange $flit $half end]]
+set west_pitch [grid_floor [expr {($core_top - $core_bottom) / [llength $west]}] 0.048]
+set y [expr {[grid_floor [expr {($core_bottom + $core_top - ([llength $west] - 1) * $west_pitch) / 2 - 0.012}] 0.048] + 0.012}]
+foreach name $west {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
+  set y [expr {$y + $west_pitch}]
+}
+
+# Each group's core, fill and notice port stands straight over or under the
+# partition pin that it connects to, on M5.
+foreach name [concat [ports_like core*] [ports_like fill*] [ports_like wbn*]] {
+  set net [[$block findBTerm $name] getNet]
+  set pin ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $part_master} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    error "port $name does not reach a partition pin"
+  }
+  set x [expr {double([[$pin getBBox] xCenter]) / $dbu}]
+  set y [expr {[string match core* $name] ? $die_height : 0}]
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+}
+
+# Scan at the south-west corner
+set x [expr {$core_left + 2.0}]
+foreach name [concat scan_en [ports_like {scan_in\[*}] [ports_like {scan_out\[*}]] {
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+  set x [expr {$x + 0.48}]
+}
+
+# ------------------------------------------------------------------------------
+# Taps and rows
+# ------------------------------------------------------------------------------
+
+tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+write_db $build/2_floorplan.odb
