@@ -983,9 +983,9 @@ package rdu_bench_pkg;
       set_ready(READY_HIGH);
       wait_credits(200);
 
-      // idle link
+      // idle link, a different core in each partition
       for (int p = 0; p < GROUPS; p++) begin
-        rdu_request read = new_read(p, 3);
+        rdu_request read = new_read(p, 3 + 4 * p);
         int         tag_header = new_tag();
         int         latency;
         post_and_wait({read});
@@ -1902,6 +1902,36 @@ package rdu_bench_pkg;
       wait_idle(2000, "last data line");
     endtask
 
+    // Partition 2 keeps nearly every line in use while random cores drain, so
+    // lines return out of order and the free list runs down to one or two.
+    task limits_line_churn();
+      int           group = 2;
+      rdu_request   reads[$];
+      logic [127:0] slots[$];
+
+      ready_mode[group] = READY_LOW;
+      for (int i = 0; i < DATA_LINES; i++)
+        reads.push_back(new_read(group));
+      post_and_wait(reads);
+      foreach (reads[i])
+        reads[i].response_slots(slots);
+      send_slots(slots);
+      wait_cycles(200);
+
+      // each new read is answered as soon as its fill is taken
+      ready_mode[group]     = READY_RANDOM;
+      ready_permille[group] = 300;
+      for (int i = 0; i < DATA_LINES; i++) begin
+        rdu_request read = new_read(group);
+        post_and_wait({read});
+        slots.delete();
+        read.response_slots(slots);
+        send_slots(slots);
+      end
+      ready_mode[group] = READY_HIGH;
+      wait_idle(3000, "line churn");
+    endtask
+
     // one core port held low for a long time under traffic
     task limits_stalled_port();
       traffic_defaults(SPREAD_RANDOM);
@@ -1923,6 +1953,7 @@ package rdu_bench_pkg;
       limits_lines_reserved();
       limits_table_full();
       limits_last_entry();
+      limits_line_churn();
       limits_stalled_port();
       wait_credits(200);
       check_counters();
@@ -1949,6 +1980,12 @@ package rdu_bench_pkg;
       // scratch writes, read back
       for (int node = 0; node < NODES; node++)
         ring_write(node, REG_SCRATCH, 32'h5a00_0000 | (32'(node) << 16) | 32'(prng.below(65536)));
+      for (int node = 0; node < NODES; node++)
+        expect_register(node, REG_SCRATCH);
+
+      // top bits, each write passing the node written next
+      for (int node = NODES - 1; node >= 0; node--)
+        ring_write(node, REG_SCRATCH, 32'h8000_0000 | (32'(node) << 24) | 32'(prng.below(1 << 24)));
       for (int node = 0; node < NODES; node++)
         expect_register(node, REG_SCRATCH);
 
@@ -2087,16 +2124,17 @@ package rdu_bench_pkg;
     // Run: ring reset
     // ========================================================================
 
-    task ring_reset_once(int hold_cycles);
+    task ring_reset_once(int hold_cycles, bit ring_busy = 1'b1);
       rdu_ring_request in_flight;
       rdu_ring_request waiting;
       bit              accepted;
       int              node = 2;
 
-      in_flight = ring_post(1'b0, 3, REG_SCRATCH, '0);
+      if (ring_busy)
+        in_flight = ring_post(1'b0, 3, REG_SCRATCH, '0);
       wait_ring_cycles(3);
       #(1.7);
-      accepted       = ring_current == in_flight;
+      accepted       = in_flight != null && ring_current == in_flight;
       bus.ring_rst_n = 1'b0;
 
       // a request offered throughout the reset is served first after it
@@ -2111,7 +2149,8 @@ package rdu_bench_pkg;
       // a request accepted before the reset is lost, one still offered is served
       if (accepted && !in_flight.lost)
         fail("ring request in flight at ring reset was answered");
-      if (!accepted && (!in_flight.done || in_flight.lost || in_flight.error))
+      if (in_flight != null && !accepted &&
+          (!in_flight.done || in_flight.lost || in_flight.error))
         fail("ring request offered across a ring reset was not served");
       if (waiting.lost || waiting.error || waiting.rdata != model.scratch[node])
         fail($sformatf("first ring request after ring reset: error %0b lost %0b %s",
@@ -2133,6 +2172,8 @@ package rdu_bench_pkg;
       wait_cycles(400);
       ring_reset_once(12);
       wait_cycles(300);
+      ring_reset_once(3, 1'b0);
+      wait_cycles(200);
       stop_traffic(4000, "ring reset traffic");
       traffic_on = 1'b0;
       wait_credits(200);
