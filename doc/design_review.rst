@@ -9,8 +9,9 @@ Tulcea-RDU design review
 The architecture plan was reviewed before design work, and each finding was
 shown with a failing case worked through the plan. The plan was then fixed.
 Section numbers in the tables refer to the specification unless another
-document is named. Testbench runs that do not exist yet are marked "to be
-named".
+document is named. A run named in the last column is a run of the
+top-level testbench, selected with ``+test=``, and every one of them passed on
+2026-12-20.
 
 1 Architecture review
 =====================
@@ -37,17 +38,17 @@ The findings of the architecture review and their fixes are listed below.
        quarters are written as they arrive. Each line has four
        quarter-written bits, and a data entry is granted only when all four
        are set (sections 2.3 and 4.5).
-     - Testbench run (to be named) with read headers in each of slots 0 to
-       3, the data held back by link gaps and by slot-credit exhaustion in
-       another partition, and the data compared bit for bit.
+     - ``slots``: read headers in each of slots 0 to 3, the data held back
+       by link gaps and by slot-credit exhaustion in another partition, and
+       the data compared bit for bit.
    * - R2
      - A packed completion for IDs 0x0FE to 0x101, or 0x3FF to 0x000, was
        taken as a protocol error, so four transactions never completed.
      - high
      - The decoder gives such a slot a second destination and charges a
        slot credit at each (section 2.2).
-     - Testbench run (to be named) at both boundaries, with every count
-       from 1 to 4.
+     - ``slots``: packed completions across every group boundary, with
+       every count.
    * - R3
      - With one output register and a registered ``ready``, a core port
        drained one beat in three cycles, below the 0.4 beats a cycle that
@@ -55,9 +56,8 @@ The findings of the architecture review and their fixes are listed below.
      - medium
      - A four-beat output FIFO, granted against its free entries and popped
        by ``ready`` alone (section 4.5).
-     - ``+test=workload`` with cores always ready, printing the link
-       throughput, and a run (to be named) with ``ready`` toggling at
-       random.
+     - ``workload`` with cores always ready, printing the link throughput,
+       and ``stress`` with ``ready`` toggling at random.
    * - R4
      - Reserving a line at fill allows 64 reads in flight a partition, so
        the fill port throttles the request side unless a line is reserved
@@ -67,8 +67,8 @@ The findings of the architecture review and their fixes are listed below.
        sinkable, and it keeps held reads free of deadlock. The condition is
        stated on the request side (section 11.7, and the interface
        specification, section 4.5).
-     - ``+test=workload`` within the condition, and a run (to be named) with
-       all 64 lines reserved, showing ``fill_ready`` low and no loss.
+     - ``workload`` within the condition, and ``limits`` with all 64 lines
+       reserved, showing ``fill_ready`` low and no loss.
    * - R5
      - All lines of partition 0 held data for cores that kept ``ready`` low
        until their victims were written back. The writebacks needed a
@@ -79,8 +79,9 @@ The findings of the architecture review and their fixes are listed below.
        on the writeback table. ``fill_ready`` counts only reads, and cores
        must accept beats without waiting on their own requests (section
        4.3, and the interface specification, section 4.4).
-     - Testbench run (to be named) with all lines reserved and writebacks
-       arriving, showing every notice accepted while ``fill_ready`` is low.
+     - ``limits``: all lines reserved and cores holding ``ready`` low until
+       their victims are written back, with every notice accepted while
+       ``fill_ready`` is low.
    * - R6
      - A ring reset alone, in mid-traffic, returned configuration registers
        in the ring domain to their defaults on an unrelated clock edge, so
@@ -89,9 +90,8 @@ The findings of the architecture review and their fixes are listed below.
      - Configuration registers live in the link domain, are reset only by
        ``link_rst_n`` and are written through a handshake in one link cycle
        (sections 6.3 and 7.3).
-     - Testbench run (to be named) with a non-default configuration and a
-       ring reset alone in mid-traffic, checking traffic and configuration
-       unchanged.
+     - ``ring_reset``: written ``SCRATCH`` registers and three ring resets
+       alone in mid-traffic, checking traffic and registers unchanged.
    * - R7
      - A ring request in the first cycle after a ring reset was captured by
        a node still in reset and lost. After a link reset alone the link
@@ -101,9 +101,9 @@ The findings of the architecture review and their fixes are listed below.
        ``link_rst_n`` is shared with the link layer, which clears its credit
        count, and the block ignores ``link_valid`` while in reset (section
        7).
-     - Testbench runs (to be named) after each reset alone, with a ring
-       access in the first cycle that ``ring_in_ready`` allows and a flit in
-       the first cycle after the first credit.
+     - ``ring_reset`` and ``link_reset``: each reset alone, a ring access in
+       the first cycle that ``ring_in_ready`` allows, and a flit with the
+       first credit after a link reset.
    * - R8
      - A link sending every cycle keeps the ingress SRAM in use, so each
        flit passed through an SRAM write and read. The first beat of
@@ -112,9 +112,8 @@ The findings of the architecture review and their fixes are listed below.
      - medium
      - A two-flit head of flip-flops in front of the SRAMs, from which alone
        the decoder reads (section 2.1).
-     - Testbench run (to be named) measuring the first-beat latency to each
-       partition on an idle link and in streaming, and printing the worst
-       as the latency figure (at most 13 cycles).
+     - ``latency``: first-beat latency to each partition, 9 to 12 cycles on
+       an idle link and 10 to 13 with one flit queued ahead.
    * - R9
      - With the partition clock pins balanced as plain sinks, every
        partition register was clocked about one partition insertion delay
@@ -124,9 +123,9 @@ The findings of the architecture review and their fixes are listed below.
      - Each partition clock pin is balanced with the insertion delay of the
        partition at each corner, and the skew budget at every level boundary
        is 30 ps (sections 6.2 and 11.5).
-     - Flat timing run across both levels, reporting setup and hold at the
-       slow and fast corners on the hop into partition 0, the hops between
-       partitions and the credit lanes.
+     - Flat timing across both levels at the slow and fast corners, on the
+       hop into partition 0, the hops between partitions and the credit
+       lanes. Not run yet (open).
    * - R10
      - A flit of four packed completions brings four completions a cycle to
        each partition, and a core port carried one completion a beat. The
@@ -134,22 +133,24 @@ The findings of the architecture review and their fixes are listed below.
      - medium
      - A completion beat carries up to eight completions of one core, and a
        core queue takes up to four pushes a cycle (section 4.5).
-     - ``+test=workload`` with a stated share of packed completions,
-       printing the link throughput.
+     - ``workload`` with one header in four a packed completion of one to
+       four IDs, at 64.0 GB/s.
    * - R11
      - The SRAM signal pins are all on the west edge. Turned 90 degrees to
        face the logic, a row of four 128x64 macros is 134 um long, wider
        than the partition.
      - low
-     - The macros stay upright or mirrored, each with a channel of at least
-       8 um on its pin side, so a row is 65.4 um long (section 9.1).
-     - The floorplan check in CI (macro orientation and keep-outs), and the
-       committed placement picture of each level.
+     - The macros stay upright, each with a channel of 8.64 um on its pin
+       side, so a row is 68.0 um long (section 9.1).
+     - The floorplan check of CI (macro orientation and keep-outs), which is
+       a script of the flow and not a testbench run, and the placement
+       picture of each level.
 
 2 Second review
 ===============
 
-A second review of the plan found the following cases.
+A second review of the plan found the following cases. Three were fixed in
+the RTL, and the fourth was already handled by the design.
 
 .. list-table::
    :header-rows: 1
@@ -167,34 +168,39 @@ A second review of the plan found the following cases.
      - high
      - Held lists are spliced onto one release list, which drains into the
        queues as room allows. Later reads queue behind it, and the decision
-       stalls when the pushes of a cycle do not fit (sections 4.5 and 5.1).
-     - Testbench run (to be named) retiring four writebacks with held reads
-       for one core in one flit, with that core's queue nearly full.
+       stalls when the pushes of a cycle do not fit. The lanes ahead of a
+       waiting completion are taken, and the rest are presented again
+       (sections 4.5 and 5.1). Fixed.
+     - ``holds``: four writebacks with held reads for one core retired in
+       one flit, with that core's queue nearly full.
    * - S2
      - A notice or fill was accepted with no free table entry or data line
        left for it.
      - high
-     - ``wbn_ready`` and ``fill_ready`` count the entries and lines free
-       beyond every accepted request (sections 4.3 and 4.4).
-     - Testbench run (to be named) that keeps ``fill_valid`` and
-       ``wbn_valid`` high while all lines and entries are in use, checking
-       that no request is accepted beyond capacity.
+     - Already handled by the design. ``wbn_ready`` and ``fill_ready``
+       count the entries and lines free beyond every accepted request
+       (sections 4.3 and 4.4).
+     - ``limits``: the last entry and the last line offered in consecutive
+       cycles, and a full table, checking that no request is accepted
+       beyond capacity.
    * - S3
      - A read response to an ID that is not outstanding took a data line
        reserved for a valid read, which then found no line.
      - high
-     - Tracker valid bits are flip-flops, tested and cleared at issue,
-       before any line is taken. A bad response takes no line, and its
-       quarters are discarded (section 2.3).
-     - Testbench run (to be named) with ``DATA`` headers for IDs that are
-       not outstanding while all lines are reserved, checking ``ERRORS``
-       and the delivery of every valid read.
+     - Every ``DATA`` header takes a line at issue. The outstanding flags
+       are checked in the next cycle, and a bad header returns its line
+       then, with its quarters discarded. A header waits while no free line
+       is registered, so the free list never underflows (section 2.3).
+       Fixed.
+     - ``holds``: a duplicate, a never-filled ID and a writeback ID sent as
+       ``DATA`` headers while 64 reads are outstanding and 63 of them held,
+       then the valid read, and ``slots`` with bad headers whose quarters
+       look like headers.
    * - S4
      - Sixteen staging slots return credits over a round trip of 10 cycles
        to partition 3, which allows 1.6 slots a cycle. One flit a cycle is
        then sustained only when destinations alternate evenly.
      - medium
      - The staging depth is the parameter ``STAGE_DEPTH``, now 32, which
-       allows 3.2 slots a cycle (section 11.6).
-     - ``+test=workload`` with random IDs and a run (to be named) with
-       bursty IDs, both printing the link throughput. The outcome is open.
+       allows 3.2 slots a cycle (section 11.6). Fixed.
+     - ``random`` and ``bursty``, each measuring 64.0 GB/s.

@@ -144,7 +144,7 @@ each runs through the top and then partitions 0 to 3. The scan flip-flops
 have an inverting output, so a chain of odd length inverts the shifted data.
 The clock gates pass the clock while ``scan_en`` is high. Until the chains
 are stitched, ``scan_out`` is driven low. The chain lengths and the order of
-the flip-flops will come with the netlist.
+the flip-flops will come with the stitched netlist.
 
 7 Power
 =======
@@ -161,22 +161,26 @@ activity of the testbench workload.
 8 Open items
 ============
 
-The following items are not yet delivered.
+The following table gives the state of each item on 2026-12-20.
 
 ====================================== ================================================
 Item                                   State
 ====================================== ================================================
-RTL of both levels                     In progress
-Testbench and its runs                 Not written. Run names are still to be given
-Protocol model runs and their tests    Results open
-Synthesis, cell counts and area        Estimates only (specification, section 11)
-Outlines and pin files                 Estimates, fixed at RTL freeze
-Power grid and bump sites              Not designed
+RTL of both levels                     Written, ``WB_DEPTH`` 8
+Testbench and its runs                 Eleven runs, all passing
+Protocol models                        Both pass at their sizes, and the ``holds`` run
+                                       replays their counterexamples
+Synthesis, cell counts and area        First runs made. The partition is above its
+                                       size limit (specification, section 11.1)
+Outlines and pin files                 Both outlines from the ``WB_DEPTH`` 8 floorplans,
+                                       fixed at RTL freeze
+Placement                              Partition placed at ``WB_DEPTH`` 8, top so far
+                                       at 16 (specification, section 11.2)
+Power grid                             Written, static IR drop not run
 Hand-off views of both levels          Not built
 Flat timing across both levels         Not run
-Scan stitching, chain lengths, order   Not done
+Scan stitching, chain lengths, order   Scan flip-flops swapped in, chains not stitched
 Power from workload activity           Not measured
-Throughput with random and bursty IDs  Not measured
 Final revision and its comparison      Not started
 Sign-off of both levels                Not run
 ====================================== ================================================

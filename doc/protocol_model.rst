@@ -22,22 +22,24 @@ the architecture plan.
 Both models are compiled by rumur into a C verifier, built with
 ``cc -O2 -mcx16``, which explores the whole state space. ``make model``
 runs both outside CI, and ``make -C model messages`` or ``make -C model
-decision`` runs one. A run fails on any error, on a deadlock, and when it
-takes more than five minutes. Build products go to ``build/model/``.
+decision`` runs one, the latter at both of its sizes. A run fails on any
+error, on a deadlock, and when it takes more than five minutes. Build products go to ``build/model/``.
 
-The following table gives the result of the message model at the sizes of
-section 2.1. The figures of the decision model belong in section 3.
+The following table gives the result of each model at its sizes
+(sections 2.1 and 3.1), from ``make -C model messages`` and ``make -C model
+decision`` of 2026-12-20.
 
-============ ============ ============== ========== ==================
-Model        States       Rules fired    Run time   Result
-============ ============ ============== ========== ==================
-Messages     3,675,524    16,726,410     170 s      No error
-============ ============ ============== ========== ==================
+================== ============ ============ ========== ======= ========= ==========
+Model              States       Bits a state Run time   Threads Memory    Result
+================== ============ ============ ========== ======= ========= ==========
+Messages           3,675,524    365          170 s      2       360 MB    No error
+Decision, collide  4,801,598    208          46 to 54 s 4       245 MB    No error
+Decision, retire   4,743,921    325          83 to 86 s 4       318 MB    No error
+================== ============ ============ ========== ======= ========= ==========
 
-The run time is the verifier alone on two threads, and it ranged from
-157 s to 176 s over the runs made. Generating and compiling the verifier
-adds about 20 s. Each state takes 365 bits, and the run needs
-about 360 MB.
+The message model fired 16,726,410 rules, and its run time ranged from
+157 s to 176 s over the runs made. Run times are the verifier alone.
+Generating and compiling a verifier adds about 20 s.
 
 2 Message model
 ===============
@@ -75,7 +77,7 @@ Item                         Model     Block
 Cores in the group           2         16
 Line addresses               2         2\ :sup:`46`
 Data buffer lines            2         64
-Writeback table entries      2         ``WB_DEPTH`` (16)
+Writeback table entries      2         ``WB_DEPTH`` (8)
 Core queue depth             2         ``QUEUE_DEPTH`` (8)
 Read IDs                     2         Any of 256
 Dataless or writeback IDs    3         Any of 256
@@ -150,8 +152,8 @@ packed completion is always taken by group 0 as its second destination.
 -------------
 
 The interface specification left the following rules open. The model
-takes each as stated, and section 4 gives the wording that the
-specification needs.
+takes each as stated, and section 4 lists where the interface
+specification now states them.
 
 #. A held read takes its place in its core's order when the completion that
    releases it is processed. A completion of its core that is processed
@@ -167,7 +169,10 @@ specification needs.
    takes no line, because the ready cannot depend on the kind.
 #. A data line stays reserved until both beats of its read have left the
    core port, and the writeback table entry is free again as soon as its
-   completion is processed.
+   completion is processed. The RTL frees the
+   line earlier, when beat 1 is read into the output FIFO (the interface
+   specification, section 4.2). The model keeps the later point, so it
+   does not check the reuse of a line whose beat 1 is still in the FIFO.
 
 2.5 Counterexamples
 -------------------
@@ -264,54 +269,134 @@ with completions before step 4. Core 1 must receive 0x10 before 0x11.
 3 Decision pipeline model
 =========================
 
-The decision model covers one partition cycle by cycle, from the tracker
-result register of up to four lanes through the writeback table, the held
-lists, the release list, the per-core queues and the line reservation. Its
-sizes, what it leaves out, its state counts and run times, and its
-counterexamples belong in this section, and its figures also go into the
-table of section 1.
+3.1 Structure and sizes
+-----------------------
 
-The decision model must follow rules 1 and 2 of section 2.4. The planned
-decision takes no result of a cycle when one push does not fit, and
-presents all of them again. Rule 2 does not fit that scheme when a
-retirement releases a read and a later lane of the same cycle holds a
-completion. If the completion waits for that read, nothing is taken and the
-same cycle comes back forever. If it waits only for reads released in
-earlier cycles, it passes the read. The decision must therefore take the
-results ahead of the waiting completion and present only the rest again.
+The decision model covers one partition cycle by cycle, from the tracker
+result register of four lanes through the writeback table, the held lists,
+the release list and its drain slot, the per-core queues and the line
+reservation. The environment notices writebacks, issues responses into the
+result register and pops the queues, and every action of one cycle is
+taken in a fixed order, because they commute. The decision follows the
+rules of the specification, section 5.1, as the RTL implements them.
+
+The model runs at two sizes, listed below. The collide size is the one in
+the model file. For the retire size the Makefile edits the sizes, so that
+one packed completion can retire four writebacks that each hold a read.
+
+=============================== ======== ======== ==============================
+Item                            Collide  Retire   Block
+=============================== ======== ======== ==============================
+Cores                           2        1        16
+Line addresses                  2        4        2\ :sup:`46`
+Writeback table entries         2        4        ``WB_DEPTH`` (8)
+Data buffer lines               3        4        64
+Core queue depth                2        4        ``QUEUE_DEPTH`` (8)
+Lanes                           4        4        4
+Dataless completions            yes      yes      yes
+=============================== ======== ======== ==============================
+
+A collide run with four data lines took 295 s, too close to the limit of
+five minutes, so the collide size keeps three. Two cores at the retire size
+did not finish, so that size has one core. The cover "every entry completed
+in one register, each holding a read" is hit 22 times at the retire size,
+and a cover that is never hit fails the run.
+
+3.2 Checks
+----------
+
+Each check in the following table was seen to fail on a copy of the model
+with one fault.
+
+=============== ==============================================================
+Property        Check
+=============== ==============================================================
+Ownership       Every used data line is in exactly one lane, held list,
+                release list, drain slot or queue. The lists are well formed,
+                and the reserved-line count matches the outstanding reads and
+                the lines in use.
+Data            A pushed read carries its own line, ID and core.
+Order           The hold decision equals the hold rule. A held read is never
+                pushed before its writeback's completion. Reads of one line
+                are pushed in arrival order. For each core, a read never
+                overtakes an earlier read of that core. No completion is
+                processed while the release list holds a read.
+Deadlock        The deadlock check of rumur, and a drain mode in which the
+                environment stops issuing and a weighted backlog must fall in
+                every cycle.
+=============== ==============================================================
+
+3.3 Left out
+------------
+
+The model leaves out the link, decoder and tracker timing, responses to
+IDs that are not outstanding, quarter writes and the response state, and
+the order inside a core queue (a core pops any entry, which covers the
+round-robin arbiter and the output FIFO). It also leaves out the ring,
+resets, a notice to a line whose writeback is outstanding, and the limit of
+four pushes a queue. List links are written at once in the model. The RTL
+writes them one cycle later and reads them through a bypass. Lanes taken
+ahead of a waiting completion leave the register in the model, where the
+RTL keeps them and masks them with ``lane_done``.
+
+3.4 Counterexamples
+-------------------
+
+The model found five counterexamples, each of which set a rule of the
+partition. They are listed below, with line L and writeback W.
+
+#. A queue shallower than the four lanes deadlocks, because a register
+   whose lanes all belong to one core never fits. ``QUEUE_DEPTH`` must be
+   at least 4, and it is 8.
+#. The release list was read from its register only. A notice W on line L
+   holds read R1 on L. The next register holds W's completion and then
+   read R2 on L, and R2 was pushed ahead of R1. A read now treats the
+   release list as non-empty once an earlier lane of its cycle has spliced
+   a non-empty held list.
+#. Two writebacks on one line let a read pass the second. This is a rule
+   of the request side (the interface specification, section 4.3), as in
+   case 2 of section 2.5.
+#. A completion passed a waiting read. The register holds read R on L,
+   W's completion and a dataless completion of another core. Completions
+   now wait while the release list or the drain slot may hold a read.
+#. With that wait, a decision that takes a register whole never made
+   progress, and the model reported a deadlock. The table now takes the
+   lanes ahead of the waiting completion and records them in a
+   ``lane_done`` mask, and the tracker presents the same register again
+   until its last lane has been taken.
+
+Three further rules came from timing rather than from counterexamples, and
+the model follows them. The head of the release list moves into a
+registered drain slot before it is pushed, which costs a released read one
+more cycle. The room check counts every lane presented, a held read
+included. After a read followed by a retirement in one register, the later
+completions of that register wait a cycle.
+
+The ``holds`` run of the testbench replays cases 2, 4 and 5 at the ports
+with a retirement followed by a read of its line in one flit, four
+retirements in one flit that release reads of one core while its queue is
+nearly full, and a completion that follows reads waiting on the release
+list, both in later flits and in the flit of the retirement. Case 3 is
+excluded by the request-side assertion of the testbench, and case 1 by the
+value of ``QUEUE_DEPTH``.
 
 4 Interface rules
 =================
 
-The message model shows that the interface specification is silent or too
-strong in the sections below. The wording given for each is proposed for
-it.
+The message model showed that the interface specification was silent or too
+strong in places. Its wording now states the rules of section 2.4, in the
+sections listed below.
 
-**Section 5.1, first paragraph.** The sentence on the held reads following
-the completion is read as an order at the port, which the per-core queues
-do not give across cores. It should read: "The writeback's completion is
-delivered to its core. Each read held behind it is then placed in its own
-core's order, right after that completion, in the order in which the held
-reads arrived."
-
-**Section 5.1, second paragraph.** The last sentence should read: "This
-keeps the reads of one line in arrival order for each core after a
-completion that releases several reads at once."
-
-**Section 5.2.** The first sentence should read: "The beats for one core
-leave its core port in the order in which their responses were processed.
-A held read counts as processed when the completion that releases it is
-processed, right after that completion." The last sentence should read:
-"Beats of different cores may interleave, at response boundaries only, and
-are not ordered with respect to each other. This includes reads of one line
-and a held read against the completion that released it."
-
-**Section 4.3.** Add: "A core group never has two writebacks of one line
-outstanding. A notice for a line that already has an outstanding writeback
-in its group is a protocol error, and the order of the reads of that line
-is then undefined."
-
-**Section 5.3.** Add a row for a retirement that releases a read of a core,
-followed in the same packed completion by a completion for that core. The
-outcome reads: "The completion is delivered after the reads that the
-retirement released."
+================ ==============================================================
+Section          Rule now stated
+================ ==============================================================
+4.3              A partition never has two outstanding writebacks to one line
+5.1              Each held read is placed in its own core's order right after
+                 the completion that releases it. While the release list holds
+                 a read, later unheld reads join it and no later completion is
+                 processed
+5.2              Beats of different cores are not ordered, which includes reads
+                 of one line and a held read against its releasing completion
+5.3              A completion after a retirement in one cycle waits until the
+                 reads released before it have left the release list
+================ ==============================================================

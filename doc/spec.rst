@@ -19,9 +19,10 @@ registers of both levels. The block is implemented in ASAP7.
 
 The ports, encodings, registers, ordering rules and reset behaviour seen
 from outside are defined in the interface specification and are not repeated
-here. Figures that depend on synthesis or placement are marked (est.) and
-will be replaced by the figures of the first runs. Figures that rest on the
-typical-only SRAM timing view are estimates as well.
+here. Cell counts, areas and timing come from the first synthesis and
+placement runs of 2026-12-20, each named by its flow target. Figures that
+rest on the typical-only SRAM timing view, and figures not yet measured, are
+marked (est.).
 
 1 Design
 ========
@@ -31,15 +32,17 @@ typical-only SRAM timing view are estimates as well.
 
 The design has two levels. The partition is hardened once and placed four
 times, with no parameter override and no strap pins. The following table
-summarizes both levels. Section 11 derives the counts.
+summarizes both levels, with the top's own logic from ``top-place`` and the
+partition from ``part-synth`` at ``WB_DEPTH`` 8. Section 11 compares the
+counts with their estimates.
 
-=========== ============== ==================== ======= ================= ==============
-Level       Module         Instances            SRAMs   Flip-flops (est.) Cells (est.)
-=========== ============== ==================== ======= ================= ==============
-Top         ``tulcea_rdu`` one for each link    8       2,400             11,900 (top only)
-Partition   ``rdu_part``   ``u_part0`` to       8       13,100            44,300
+=========== ============== ==================== ======= ============ =================
+Level       Module         Instances            SRAMs   Flip-flops   Cells
+=========== ============== ==================== ======= ============ =================
+Top         ``tulcea_rdu`` one for each link    8       2,457        11,095 (top only)
+Partition   ``rdu_part``   ``u_part0`` to       8       13,104       71,359
                            ``u_part3``
-=========== ============== ==================== ======= ================= ==============
+=========== ============== ==================== ======= ============ =================
 
 1.2 Units
 ---------
@@ -55,9 +58,9 @@ Module               Level       Function
 ``rdu_top_regs``     top         Registers of node 0
 ``rdu_part_in``      partition   Hop register, lane take and forward, credit lanes, slot staging,
                                  in-order issue
-``rdu_tracker``      partition   Tracker SRAMs, valid and kind flip-flops, fill and notice writes
+``rdu_tracker``      partition   Tracker SRAMs, outstanding flags and check, fill and notice writes
 ``rdu_data_buf``     partition   Data buffer SRAMs, line free list, quarter-written bits
-``rdu_wb_table``     partition   Writeback table, held lists, release list, hold-or-issue decision
+``rdu_wb_table``     partition   Writeback table, held and release lists, hold-or-issue decision
 ``rdu_core_out``     partition   Per-core queues, round-robin arbiter, output FIFO, core port
 ``rdu_part_regs``    partition   Registers of nodes 1 to 4
 ``rdu_ring_node``    both        Ring node in the ring domain, handshake to the link domain
@@ -96,16 +99,18 @@ path of an uncontended read response.
 Cycle    Unit                  Register or step
 ======== ===================== ==============================================================
 1        ``rdu_link_rx``       Link input register
-2        ``rdu_ingress``       Ingress head register. The flit comes straight from the link
-                               input register while the SRAM backlog is empty and the head
-                               has room. The decoder classifies the head and checks credits.
+2        ``rdu_ingress``       Ingress head register and SRAM write. The flit is loaded
+                               straight from the link input register when no older flit
+                               waits to be fetched from the SRAMs and the head keeps room
+                               after the pop of the cycle. The decoder classifies the head
+                               and checks credits.
 3        ``rdu_decode``        Decode register, driving the slot bus into partition 0
 4 to 7   ``rdu_part_in``       Hop register of partitions 0 to 3
-h        ``rdu_part_in``       Issue: tracker valid check, line allocation for a ``DATA``
-                               header, tracker SRAM read address, write of the quarters
-                               that can go in this cycle
-h+1      ``rdu_tracker``       Tracker SRAM output, taken into the result register at the
-                               end of the cycle
+h        ``rdu_part_in``       Issue: line allocation for a ``DATA`` header, tracker SRAM
+                               read address, write of the quarters that can go in this
+                               cycle
+h+1      ``rdu_tracker``       Tracker SRAM output and the check of the outstanding flags,
+                               both taken into the result register at the end of the cycle
 h+2      ``rdu_wb_table``      Hold-or-issue decision, table update, queue push
 h+3      ``rdu_core_out``      Arbiter grant, data buffer read address of beat 0
 h+4      ``rdu_core_out``      Data buffer output written into the output FIFO
@@ -117,7 +122,17 @@ for partition 3. A flit that waits one cycle in the head behind an earlier
 flit adds one cycle, which brings partition 3 to 13 cycles, the bound set by
 the cores' miss budget. The path is the same under sustained traffic,
 because the decoder reads only the head registers and never waits for an
-SRAM read.
+SRAM read. The ``latency`` run of the testbench (2026-12-20) measured the
+following first-beat latencies, in cycles.
+
+=============== ============ ==========================
+Partition       Idle link    One flit queued ahead
+=============== ============ ==========================
+0               9            10
+1               10           11
+2               11           12
+3               12           13
+=============== ============ ==========================
 
 In the uncontended case quarters 0 and 2 both use SRAM pair 0, so quarter 2
 waits one cycle in staging and is written with quarter 3 in cycle h+1. All
@@ -164,14 +179,20 @@ issue stops at the first slot that would break one of these rules:
 A slot that leaves for issue, from the staging buffer or through the bypass,
 returns one slot credit.
 
-At issue the ID is checked against the tracker valid and kind flip-flops. A
-``DATA`` header is good only if its ID is valid with kind read, and a
-``COMP`` ID only if it is valid with kind dataless or writeback. A good
-response clears the valid bit in the issue cycle. A good ``DATA`` header
-takes the next free line, which is kept ready in a register, and its
-quarters are written to that line as they issue. A bad response is counted
-in ``ERRORS`` and dropped. For a bad ``DATA`` header no line is taken and
-its four quarters are discarded when they issue.
+Each ID has two outstanding flags in flip-flops, one for a read and one
+for a dataless request or writeback. The ID is checked one cycle after
+issue, beside the tracker SRAM read, against the flags as they were at
+issue. A ``DATA`` header is good only if its read flag is set, and a
+``COMP`` ID only if its other flag is set. A good response clears its flag.
+A fill or notice sets its flag one cycle after its tracker write, so that a
+response never finds a flag without its entry.
+
+Every ``DATA`` header takes the next free line at issue, from a register
+that the free list keeps loaded, and waits in the issue window while that
+register is empty. Its quarters are written to the line as they issue,
+without waiting for the check. A header found not outstanding returns its
+line in the next cycle, and its quarters are discarded. A bad response is
+counted in ``ERRORS`` and dropped.
 
 3 Memories
 ==========
@@ -186,8 +207,9 @@ partition. The following table gives their use.
 ============== ======================= ============ ========== ==================================================
 Use            Macro                   Size (um)    Count      Organization
 ============== ======================= ============ ========== ==================================================
-Ingress        ``fakeregfile_64x64``   8.36 x 28.0  8, top     Side by side, 64 flits of 512 bits. Only the
-                                                               backlog behind the head is stored.
+Ingress        ``fakeregfile_64x64``   8.36 x 28.0  8, top     Side by side, 64 flits of 512 bits. Every flit
+                                                               is written, and only the backlog behind the
+                                                               head is read back.
 Tracker        ``fakeregfile_64x64``   8.36 x 28.0  4 each     Bank ID[1:0], row ID[7:2]. Entry: line (46 bits),
                                                     partition  core (4), kind (2), writeback index (5), spare (7)
 Data buffer    ``fakeregfile_128x64``  8.36 x 33.6  4 each     Address {line, beat}. SRAMs 0 and 1 hold bits
@@ -211,8 +233,8 @@ Array                      Level       Entries x bits   Flip-flops
 ========================== =========== ================ ============
 Ingress head               top         2 x 513          1,026
 Slot staging               partition   32 x 133         4,256
-Tracker valid and kind     partition   256 x 3          768
-Writeback table            partition   16 x 60          960
+Outstanding flags          partition   256 x 2          512
+Writeback table            partition   8 x 60           480
 Held reads                 partition   64 x 23          1,472
 Quarter-written bits       partition   64 x 4           256
 Per-core queues            partition   16 x 8 x 19      2,432
@@ -252,10 +274,11 @@ decoder issues a flit, so a flit taken at edge 0 gives its credit on
 
 A partition returns slot credits as the interface specification, section
 9.2, describes. The count of a partition goes out on ``credit_out[2:0]`` and
-the lanes of the partitions east of it on ``credit_out[8:3]``, all from
+the lanes of the partitions east of it on ``credit_out[11:3]``, all from
 registers, so the lane of partition p passes p + 1 registers on its way to
 the decoder. The ``credit_in`` of partition 3 is tied to zero at the top.
-Section 11.6 derives the round trip.
+A partition starts returning its 32 initial credits, at most four a cycle,
+4 cycles after its reset release. Section 11.6 derives the round trip.
 
 4.3 Data lines
 --------------
@@ -263,21 +286,22 @@ Section 11.6 derives the round trip.
 A read fill reserves one of the 64 data buffer lines of its partition. The
 line itself is taken from the free list when the ``DATA`` header issues, so
 the quarters are written as they arrive, and it returns to the free list
-after beat 1 has been read from the data buffer. The free list allows one
-allocation and one release a cycle.
+when beat 1 is read from the data buffer into the output FIFO. The free
+list allows one allocation and one release a cycle.
 
 ``fill_ready`` comes from a registered count of available lines. The count
 starts at 64, falls by one for each accepted read fill and rises by one for
 each line freed. ``fill_ready`` is high only while the count is at least one
 and the fill skid buffer has room. An accepted fill therefore never waits
-for a line, and a response always finds one. A writeback takes no line, so a
-read waiting for a line cannot block the writeback that would release it.
+for a line. A good response finds one at the latest when a bad header has
+given back the line that it took. A writeback takes no line, so a read
+waiting for a line cannot block the writeback that would release it.
 
 4.4 Writeback entries
 ---------------------
 
 ``wbn_ready`` is built the same way from a count of free writeback table
-entries, which starts at ``WB_DEPTH``, falls with each accepted notice and
+entries, which starts at ``WB_DEPTH`` (8), falls with each accepted notice and
 rises with each entry retired. An entry retired by a completion is counted
 free from the next cycle. Fill and notice writes to the tracker pass through
 two-entry skid buffers, and ``wbn_ready`` also needs room in the notice skid
@@ -287,10 +311,13 @@ buffer.
 ------------------------
 
 Each of the 16 cores of a partition has a queue of ``QUEUE_DEPTH`` (8)
-entries that takes up to four pushes a cycle. If the pushes of one decision
-cycle do not fit the free entries of their queues, no result of that cycle
-is taken and all of them are presented again in the next cycle. Nothing is
-dropped.
+entries that takes up to four pushes a cycle. The decision counts every lane
+presented in a cycle against the free entries of its core's queue, a held
+read included, so that the room check does not wait for the line compare.
+If the lanes do not fit, none is taken and the tracker presents the same
+result register again in the next cycle. Nothing is dropped.
+``QUEUE_DEPTH`` must be at least 4, the number of lanes, or a register whose
+lanes all belong to one core never fits.
 
 A round-robin arbiter chooses among the cores whose queue head is ready. A
 data entry is ready when all four of its quarters are written, and a
@@ -314,54 +341,58 @@ cycle, at most one of them a read, in slot order:
 
 * A read whose line matches an outstanding table entry that no earlier
   lane of this cycle has retired joins the tail of that entry's held list.
-* Otherwise, if the release list is not empty, the read joins its tail.
+* Otherwise, if the release list or the drain slot holds a read, or an
+  earlier lane of this cycle spliced a non-empty held list, the read joins
+  the tail of the release list.
 * Otherwise the read is pushed to its core's queue.
 * A writeback completion is pushed to its core's queue, splices its held
-  list (if any) onto the tail of the release list and frees its entry at
-  once.
+  list (if any) onto the tail of the release list and frees its entry.
 * A dataless completion is pushed to its core's queue.
 
-After the lane pushes, the release list hands one read a cycle to its core's
-queue, when that queue has room and has taken fewer than four pushes in the
-cycle. A notice allocated in cycle t is matched from cycle t+1.
+A completion of either kind waits while the release list or the drain slot
+may hold a read. This is the case when either holds a read at the start of
+the cycle, when an earlier lane retired an entry with a held list, and when
+an earlier lane is a retirement that follows a read of the same register,
+because that read may have joined the retired list. The table then takes
+the lanes ahead of the first waiting completion and records them in a
+``lane_done`` mask, and the tracker presents the same register again until
+its last lane has been taken.
+
+The head of the release list moves into a registered drain slot, and from
+there it is pushed to its core's queue when that queue has room at the
+start of the cycle. A released read therefore takes one cycle more than a
+read that is pushed directly. While the slot holds a read no lane pushes.
+A notice allocated in cycle t is matched from cycle t+1.
 
 The held lists and the release list are linked lists through the data buffer
 line indices, using a 64 x 6-bit next array, so they need no storage beyond
-a head and tail for each list. The table, the lists and the queues are all
-updated in the decision cycle, and the next cycle needs no bypass.
+a head and tail for each list. The links decided in a cycle are registered
+and written into the next array one cycle later, and the drain reads the
+array through those registers.
 
 5.2 Protocol models
 -------------------
 
-The ordering rules are model-checked in two Murphi models, at the smallest
-sizes at which requests collide. The message model covers one core group
-with two cores, two line addresses, two data lines, two writeback entries
-and queues of two, and lets packed completions cross the group boundary in
-both directions. It leaves out cycle timing, credits, the ingress buffer,
-resets, the ring, the response state, erroneous responses and the output
-FIFO. The pipeline model follows the hold-or-issue decision cycle by cycle,
-with four lanes, two cores, four line addresses, four writeback entries and
-four data lines. It leaves out the link, the decoder, staging and tracker
-timing, erroneous responses, quarter writes, the output FIFO and arbiter,
-the ring, resets and the limit of four pushes a queue.
+The ordering rules are model-checked in two Murphi models, whose sizes,
+results and omissions are given in the protocol models document, sections
+2 and 3. The
+message model covers one core group at its ports. The decision model
+follows this decision cycle by cycle at two sizes, and both models pass.
+The rules that they set are listed below.
 
-The models settle three rules, and the message model gives a counterexample
-when any of them is removed:
-
-* A completion for a core is not taken while a read of that core that was
-  not held waits on the release list, or joins it in the same cycle.
-  Otherwise the completion would overtake an earlier read of its core. The
-  decision then stalls as it does when the pushes do not fit, and the
-  release list keeps draining. ``rdu_wb_table`` counts such reads for each
-  core.
+* A completion waits while the release list or the drain slot may hold a
+  read, and the lanes ahead of it are taken alone (section 5.1).
+* A read joins the release list once an earlier lane of its cycle has
+  spliced a non-empty held list.
+* ``QUEUE_DEPTH`` is at least the number of lanes (section 4.5).
 * The request side sends no writeback notice for a line while an earlier
-  writeback to that line is outstanding. The core group cannot own the line
-  again before the completion, so this holds by construction.
+  writeback to that line is outstanding (the interface specification,
+  section 4.3).
 * Reads of one line for different cores are ordered only within the port of
   each core, because the core ports drain independently.
 
-The run results of both models, and the testbench runs made from their
-counterexamples, are open.
+The ``holds`` run of the testbench replays the counterexamples at the
+ports.
 
 6 Clocking
 ==========
@@ -435,9 +466,9 @@ a new handshake. The port-level behaviour is given in the interface
 specification, section 7.1.
 
 After release the slot credit counters of the decoder start at zero, and
-each partition returns its credits only after its synchronizer has released
-it. The two levels can therefore leave reset one cycle apart without losing
-a slot.
+each partition starts returning its credits 4 cycles after its synchronizer
+has released it. The two levels can therefore leave reset one cycle apart
+without losing a slot.
 
 7.3 Ring reset alone
 --------------------
@@ -460,14 +491,14 @@ that length is odd.
 Chains stay within one clock domain. Chains 0 to 6 hold the link domain and
 chain 7 the ring domain. Chain k of the top passes through chain k of
 partitions 0 to 3 in order. No chain ends on the first stage of a
-synchronizer. The chain lengths are estimated below from the flip-flop
-counts of section 11.1.
+synchronizer. The chains are not stitched yet, so their lengths are
+estimated below from the flip-flop counts of section 1.1.
 
 =============== ============== ===================== =====================
 Chains          Domain         Length in a level     Length through the
                                (est.)                block (est.)
 =============== ============== ===================== =====================
-0 to 6          ``link_clk``   top 330, partition    7,800
+0 to 6          ``link_clk``   top 340, partition    7,780
                                1,860
 7               ``ring_clk``   about 90 a level      450
 =============== ============== ===================== =====================
@@ -485,44 +516,64 @@ output FIFO entries and queue entries) where this saves power.
 9.1 Partition
 -------------
 
-The partition is a 2:3 rectangle, tall side north to south, of 113.94 x
-170.91 um (est., section 11.3), and uses M1 to M6. It is laid out along its
-data flow:
+The partition is a 2:3 rectangle, tall side north to south, and uses M1 to
+M6. Signals route on M2 to M6 and the clock on M4 to M6. The floorplan
+script sizes it from the synthesized netlist. It sums the area of every
+cell and SRAM, with each flip-flop counted at the area of the ``SDFHx1``
+scan flip-flop that replaces it, and divides the sum by 0.49. The core
+width and height then step together by 10 sites and 3 rows (0.54 by 0.81
+um), so that the ratio stays exactly 2:3, and margins of 1.08 um and 1.62
+um give the outline. Section 11.3 gives the result.
 
-* The hop register and the staging buffer stand along the west edge, where
-  the slot bus enters.
-* The four data buffer SRAMs form a row under the north edge. The core port
-  logic and output FIFO lie just south of them, and the core port wires cross
-  the SRAMs on M5 and M6.
-* The four tracker SRAMs form a row above the south edge, next to the fill
-  and notice inputs.
-* The decision, writeback table and queues fill the middle band.
-* The forward bus and credit lanes leave on the east edge at the heights at
-  which they enter on the west edge.
+The partition is laid out along its data flow:
 
-Every signal pin of an SRAM is on its west edge (M4), and a macro turned 90
-degrees would make a row of four 128x64 macros 134 um long. The macros
-therefore stay upright (R0, or mirrored about the vertical axis so that the
-pins face east). Each gets a channel of at least 8 um on its pin side, open
-to the middle band, for its 210 signal wires and their hold buffers. A row
-of four is then 4 x (8.36 + 8) = 65.4 um long, inside the 113.94 um width.
+* The four data buffer SRAMs form a row under the north edge, next to the
+  core port, and the four tracker SRAMs form a row above the south edge,
+  next to the fill and notice ports. Both rows are flush with the east edge.
+* Every signal pin of an SRAM is on its west edge (M4), and a macro turned
+  90 degrees would make a row of four 128x64 macros 134 um long. The macros
+  therefore stay upright (R0), each with a channel of 8.64 um on its pin
+  side, open to the middle band. A soft blockage over each channel, 1.08
+  um short of the macro, keeps logic out and leaves room for the pin wires
+  and their hold buffers.
+* The side pins stand on M4 in the middle band between the SRAM rows, so
+  that no east pin is behind a macro. Each west pin has its east
+  counterpart at the same height, so that the copies abut across a channel
+  with straight wires. From south to north they are the ring return and
+  forward pins, the ring clock and reset, the lower half of ``fwd_in``, the
+  link clock, reset and scan pins, the upper half of ``fwd_in``, and the
+  credit lanes.
+* The core port is spread over the north edge and the fill and notice
+  ports over the south edge, on M5 in bus order from west to east.
+* Tap cells stand every 25 um.
 
 9.2 Top
 -------
 
-The top is 558.76 x 183.33 um (est.) and uses M1 to M7, with M8 and M9 for
-power only. The shared region, 58 um wide at the west, holds the link input
-registers along the west edge, the head registers and decoder, and the
-ingress SRAMs in two columns of four on its east side, each column with an 8
-um channel on its pin side. The slot bus crosses the SRAM columns on M6 to
-reach partition 0.
+The top uses M1 to M7 for signals, with M8 and M9 for power only. Its
+floorplan script places the four partitions upright in a row, ``u_part0``
+at the west, so that each hop of the slot bus is a straight abutment across
+a channel. They stand on a step of 0.432 um in x and 2.16 um in y, common
+multiples of the site, the row and the M4 and M5 pitches, so that their pins
+stay on the top's tracks. The partition pitch is the partition width plus
+10.8 um, rounded up to that step, which leaves a plain channel of 10.8 to
+11.2 um. Rows of 6.48 um between each partition and the north and south
+edges hold the top's port buffers.
 
-The four partitions follow in a row to the east, separated by plain channels
-of 10 um. Each partition's core port pins lie under the north edge of the
-top above it, and its fill and notice pins over the south edge below it. The
-rows between a partition and the north and south edges of the top (6.21 um
-each) hold the port buffers of the top. A channel of 5 um east of partition
-3 holds the ties of its ``credit_in`` and ring return inputs.
+The shared region at the west holds the top's own cells and SRAMs at 49%
+over the height of the top, counted as for the partition. It is at least
+as wide as the two SRAM columns with their channels and a strip of the same
+width for the link input registers along the west edge, which is 42.77 um
+after rounding. In the runs so far this minimum decided its width. The eight ingress SRAMs stand upright in two columns of four on its
+east side, each column with an 8.64 um channel on its west pin side under a
+soft blockage. SRAM k holds flit bits 64k to 64k+63 and stands in row k/2
+from the south, so that it faces the link pins of its bits.
+
+The west pins are on M4, from south to north the ring, the lower half of
+``link_flit``, the link clock, reset, valid and credit, and the upper half
+of ``link_flit``. Each core, fill and notice port stands on M5 straight over
+or under the partition pin that it connects to. The scan pins are on M5 at
+the south-west corner.
 
 10 Power
 ========
@@ -553,99 +604,155 @@ Block       3%      21 mV
 11.1 Cell count
 ---------------
 
-The flip-flop count follows from the storage of each unit and is a firm
-estimate. The other cells are estimated from the multiplexer inputs and
-compare bits of each unit, at about 0.7 cells for each two-input multiplexer
-equivalent, and are a rough estimate until synthesis gives figures. The
-following table gives the partition by unit.
+The partition was synthesized with the project's settings as a hierarchy
+of units mapped to ASAP7 (``part-synth``, 2026-12-20). The following table
+gives its cell count at each step.
 
-==================== ================= ====================
-Unit                 Flip-flops (est.) Other cells (est.)
-==================== ================= ====================
-``rdu_part_in``      4,857             5,600
-``rdu_tracker``      1,426             3,600
-``rdu_data_buf``     334               1,600
-``rdu_wb_table``     2,450             5,600
-``rdu_core_out``     3,774             10,900
-Ring and registers   297               600
-Total                13,138            27,900
-==================== ================= ====================
+===================================================== ========== ==========
+Netlist                                               WB_DEPTH   Cells
+===================================================== ========== ==========
+First full count                                      16         76,262
+After the completion wait of the writeback table      16         75,246
+Package value                                         8          71,359
+===================================================== ========== ==========
+
+The following table compares the units with their estimates, which were
+made from the storage, multiplexer inputs and compare bits of each unit,
+with hold buffers counted separately. The synthesized counts are those of
+each unit's own mapping at ``WB_DEPTH`` 16 and do not add up exactly to the
+partition's count.
+
+==================================== ============== ====================
+Unit                                 Estimate       Synthesized
+==================================== ============== ====================
+``rdu_part_in``                      10,457         15,529
+``rdu_tracker``                      5,026          10,313
+``rdu_data_buf``                     1,934          3,070
+``rdu_wb_table``                     8,050          17,599
+``rdu_core_out``                     14,674         23,248
+``rdu_part_regs``, ``rdu_ring_node`` 897            1,715
+Hold buffers                         3,280          not yet inserted
+Total                                44,318         75,246
+==================================== ============== ====================
 
 Each SRAM input needs 55 ps of hold against a flip-flop clock-to-output of
-about 35 ps at the fast corner, so room is kept for up to five hold buffers
-on each switching SRAM input. With full write masks tied, a partition has 4
-x 78 + 4 x 80 = 632 such inputs, or up to 3,160 hold buffers, and its inputs
-add about 120. The partition is then 13,138 + 27,900 + 3,280 = 44,318 cells
-(est.). Each writeback table entry accounts for about 400 of them (60
-flip-flops, 184 compare bits with their trees, and the update logic), so a
-``WB_DEPTH`` of 8 or 24 moves the partition by about 3,200 cells either way.
+about 35 ps at the fast corner, so the hold buffer estimate allows up to
+five buffers on each of the 632 switching SRAM inputs and about 120 more at
+the partition's inputs. The staging buffer of ``rdu_part_in`` holds 4,384
+flip-flops. At ``WB_DEPTH`` 8 the writeback table is 14,477 cells, and each
+table entry costs about 500 cells of the partition.
 
-The top holds 2,415 flip-flops, about 3,000 other logic cells, 2,253 port
-buffers, 552 repeaters on the slot bus and up to 3,720 hold buffers at its
-SRAMs and input ports, which is 11,940 cells (est.).
+The partition stays far above both estimates with ``WB_DEPTH`` at 8. That is
+the smallest accepted depth and so the one nearest the estimate of 21,000
+cells in the statement of work, and across the accepted range of 8 to 24 the
+depth moves the partition by only about 8,000 cells. The excess lies in
+every unit, most of all in the writeback table and the core port logic. No
+function is removed and no logic is added to reach a size. The
+specification's size limit for the partition is 42,000 cells, and the size
+check allows 1.5 times that, 63,000 synthesized cells. At 71,359 cells the
+check is missed.
+
+The top's own logic placed as 11,095 cells with 2,457 flip-flops
+(``top-place``, 2026-12-20). This is within the statement of work's
+estimate of 15,000 cells and below this document's earlier estimate of
+11,940, which included up to 3,720 hold buffers.
 
 11.2 Area and utilization
 -------------------------
 
-Utilization is the area of cells and macros over the core area. The
-partition area is derived as follows (est.):
+Utilization is the area of cells and macros over the core area. The first
+full-size placements were made at ``WB_DEPTH`` 16 (``part-place`` and
+``top-place``), and the partition was placed again at ``WB_DEPTH`` 8
+(``part-place``), all on 2026-12-20. Their results are given below. Timing
+is setup at SS with scan flip-flops, OCV and the clock uncertainty.
 
-* SRAMs: 4 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 936.3 + 1,123.6 = 2,059.9 um2.
-* Scan flip-flops: 13,138 x 0.3645 um2 (``SDFHx1``) = 4,788.8 um2.
-* Other logic: 27,900 x 0.09 um2 = 2,511.0 um2.
-* Hold buffers: 3,280 x 0.0583 um2 = 191.3 um2.
-* Total: 9,551.0 um2.
+============================ ================ ================ ================
+Figure                       Partition, 8     Partition, 16    Top, 16
+============================ ================ ================ ================
+Core area                    25,828.0 um2     26,901.8 um2     135,740 um2
+Standard cell area           10,623.4 um2     11,138.9 um2
+Tap and end cap area         127.0 um2
+Macro area                   2,059.9 um2      2,059.9 um2      112,979 um2
+Utilization                  49.6%            49.5%            84.6%
+Cells                        70,805           74,560           11,095
+Flip-flops                   13,104           13,597           2,457
+SLVT cells                   8.7%             8.5%             4.4%
+Setup WNS                    6.1 ps           -0.6 ps          -17.3 ps
+Setup TNS                    0.0 ps           -0.6 ps
+============================ ================ ================ ================
 
-At 49% this needs a core of 9,551.0 / 0.49 = 19,492 um2.
+At ``WB_DEPTH`` 8 the partition meets setup, with its worst path in the
+core port logic at 24 logic levels. The worst path of the top at
+``WB_DEPTH`` 16 runs from ``link_rst_n`` to the reset pin of ``u_part3``.
+The macro area of the top is its four partitions and eight SRAMs. The top
+has not yet been placed with the ``WB_DEPTH`` 8 partition.
 
 11.3 Outlines
 -------------
 
-A 2:3 core of 19,492 um2 is sqrt(19,492 / 1.5) = 114.0 um wide. The width is
-a multiple of ten placement sites (0.054 um) and the height a multiple of
-three rows (0.27 um), so that both land on the grid with a ratio of exactly
-2:3. The nearest such outline is 2,110 sites by 633 rows, or 113.94 x 170.91
-um = 19,473.5 um2, which gives 9,551.0 / 19,473.5 = 49.0% (est.). The
-outline is fixed from the synthesized netlist at RTL freeze.
+The floorplan script derives each outline from the synthesized netlist, as
+section 9 describes. For the partition at ``WB_DEPTH`` 8 (``part-floorplan``,
+2026-12-20) it counted 12,647.9 um2 of cells and SRAMs, which at 49% needs
+25,812 um2. The following table gives the resulting outline.
 
+==================== ==================== ==============
+Figure               Size                 Area
+==================== ==================== ==============
+Die                  133.38 x 200.07 um   26,685.3 um2
+Core                 131.22 x 196.83 um   25,828.0 um2
+==================== ==================== ==============
+
+The core holds 729 rows of 2,430 sites, and the counted area fills it to
+49.0%. The outline is fixed from the synthesized netlist at RTL freeze.
+
+Of the 12,647.9 um2, the SRAMs take 2,059.9 um2 and the logic 10,588.0 um2.
 The final revision adds about 8% of logic and drives the data buffer write
 masks, which adds up to 4 x 64 x 5 = 1,280 hold buffers (74.6 um2). Its
-utilization is then (7,491.1 x 1.08 + 74.6 + 2,059.9) / 19,473.5 = 52.5%
+utilization is then (10,588.0 x 1.08 + 74.6 + 2,059.9) / 25,828.0 = 52.5%
 (est.), in the same outline.
 
-The top is 4 partitions of 113.94 um, 4 channels of 10 um, the shared region
-of 58 um and 5 um east of partition 3, so 558.76 um wide. Its height is the
-partition's 170.91 um and two rows of 6.21 um for the port buffers, so
-183.33 um. The shared region (58 x 183.33 = 10,633 um2) holds 1,872.6 um2 of
-SRAM and 1,637.4 um2 of cells (est.). The SRAM columns take 2 x (8.36 + 8) =
-32.7 um of its width, and the cells fill the remaining 25.3 um to 35%
-(est.), which leaves room for the slot bus repeaters and the clock root.
+The top outline follows from the partition outline. Its height is the
+partition's and two rows of 6.48 um, and its width is the shared region,
+four partitions with three channels, and the margins. For the ``WB_DEPTH``
+8 partition (``top-floorplan``, 2026-12-20) the script counted 3,246.3 um2
+of the top's own cells and SRAMs, so the two SRAM columns set the shared
+region to its minimum of 42.77 um. The following table gives the outline,
+with channels of 10.91 um.
+
+==================== ==================== ==============
+Figure               Size                 Area
+==================== ==================== ==============
+Die                  623.38 x 213.03 um   132,797.8 um2
+Core                 621.22 x 210.87 um   130,995.8 um2
+==================== ==================== ==============
 
 11.4 Pins per edge
 ------------------
 
-Pins are placed on every second track, which is 0.096 um on M4 and M5 and
-0.128 um on M6. East and west edges use M4 and M6, north and south edges M5.
-The partition's clock, reset and scan pins are on its west edge. The
-following table compares the pins of each edge with its capacity.
+Pins are placed on M4 on the east and west edges and on M5 on the north
+and south edges. The capacity below counts every second track, which is
+0.096 um on both layers. The partition's side pins use only the middle
+band of 133.04 um between the SRAM rows, at a pitch of 0.192 um, and the
+north and south pins the core width. The following table compares the pins
+of each edge of the ``WB_DEPTH`` 8 partition with its capacity.
 
 ========================= =========== =========== ========== ======= ======
-Edge                      Length (um) Layers      Capacity   Pins    Used
+Edge                      Length (um) Layer       Capacity   Pins    Used
 ========================= =========== =========== ========== ======= ======
-Partition west            170.91      M4, M6      3,115      659     21%
-Partition east            170.91      M4, M6      3,115      638     20%
-Partition north           113.94      M5          1,186      290     24%
-Partition south           113.94      M5          1,186      121     10%
-Top west                  183.33      M4, M6      3,341      596     18%
-Top north, per partition  113.94      M5          1,186      290     24%
-Top south, per partition  113.94      M5          1,186      121     10%
+Partition west            133.04      M4          1,385      662     48%
+Partition east            133.04      M4          1,385      641     46%
+Partition north           131.22      M5          1,366      290     21%
+Partition south           131.22      M5          1,366      121     9%
 ========================= =========== =========== ========== ======= ======
 
-The partition's west edge holds ``fwd_in`` (552), ``credit_out`` (9), the
-forward ring input (43), the ring return output (34) and 21 clock, reset and
-scan pins. The top's west edge holds the link interface (514), the ring
-interface (78) and four clock and reset pins, and its 17 scan pins are on
-the south edge below the shared region.
+The partition's west edge holds ``fwd_in`` (552), ``credit_out`` (12), the
+forward ring input (43), the ring return output (34) and 21 clock, reset
+and scan pins. The east edge holds the same pins without the 21. The top's
+west edge holds the link interface (514), the ring interface (78) and four
+clock and reset pins, 596 in all, over the core height of 210.87 um (27%
+of its capacity). The top's north and south
+pins of each group stand over and under the partition's pins, and its 17
+scan pins are on the south edge below the shared region.
 
 11.5 Timing budgets
 -------------------
@@ -699,7 +806,7 @@ Decision, result register to queues       1000 - 90 - 35 - 30 - 30      815
 The link input path needs about 40 ps for its port buffer and up to 30 um of
 wire, so the link input registers stand within 30 um of their pins. The
 decision has 815 ps for about 20 logic levels, or about 40 ps a level. The
-hop across a partition is 114 um of M6 (about 1.35 kOhm and 20 fF), which a
+hop across a partition is 133 um of M6 (about 1.6 kOhm and 23 fF), which a
 buffered wire covers well inside 370 ps.
 
 Hold is the tighter side at the level boundaries. From the decode register
@@ -730,7 +837,8 @@ cycle at most, one header and four quarters in two cycles, because each SRAM
 pair takes one quarter a cycle. The staging buffer therefore does not limit
 a partition below its issue rate. With 16 entries the limit would be 1.6
 slots a cycle, enough only when the destinations alternate evenly. The
-throughput with random and bursty IDs is measured by the testbench (open).
+``random`` and ``bursty`` runs of the testbench (2026-12-20) each measured
+64.0 GB/s, one flit a cycle.
 
 11.7 Data lines and the request side
 ------------------------------------
