@@ -388,8 +388,8 @@ module rdu_tracker
 
   // A fill or notice that replaces an outstanding read gives back its line,
   // unless the read's own response clears the ID in the same cycle and so
-  // keeps the line until it leaves the core port. The refund is applied a
-  // cycle late to keep the check out of fill_ready.
+  // keeps the line until beat 1 is read into the output FIFO. The refund is
+  // applied a cycle late to keep the check out of fill_ready.
   logic                    fill_replaces_read;
   logic                    notice_replaces_read;
   logic [1:0]              refund_count;

@@ -72,4 +72,21 @@ is not judged before the clock tree. The SRAM timing rests on their
 typical-only view, so every figure that passes through an SRAM is an
 estimate.
 
+4 Floorplan check
+=================
+
+``scripts/check_floorplan.tcl`` passed on run 3's placed database
+(outline 133.38 x 200.07 um, utilization 49.6%). On a copy with planted
+faults (``tests/cases/floorplan_faults.tcl``) it failed as intended.
+
+.. code-block:: text
+
+   FAIL SRAM u_tracker/g_bank\[0\].u_sram/u_macro is placed R180, not upright
+   FAIL the fakeregfile_64x64 SRAMs are not four in one row
+   FAIL row ROW_1_1 lies in the keep-out of SRAM u_tracker/g_bank\[0\].u_sram/u_macro
+   FAIL port core_valid is on the west edge, not the north
+   FAIL ports fwd_in[7] and fwd_out[7] stand at 50.256 and 50.304 um
+   FAIL the flow lets signals route up to level 7, not 6
+   check_floorplan: rdu_part FAIL, 6 faults
+
 .. image:: images/rdu_part_placed.png

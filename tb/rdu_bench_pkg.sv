@@ -1794,7 +1794,7 @@ package rdu_bench_pkg;
       wait_idle(3000, "all lines reserved");
     endtask
 
-    // a full writeback table: a seventeenth notice waits for a retirement
+    // a full writeback table: one more notice waits for a retirement
     task limits_table_full();
       int           group = 1;
       rdu_request   victims[$];
@@ -1833,8 +1833,9 @@ package rdu_bench_pkg;
       wait_idle(2000, "writeback table full");
     endtask
 
-    // Fifteen entries in use, notices W16 and W17 offered in consecutive cycles;
-    // likewise fills 64 and 65 after 63 reserved lines.
+    // All entries but one in use, and the last two notices (w16 and w17)
+    // offered in consecutive cycles. Likewise fills 64 and 65 after 63
+    // reserved lines.
     task limits_last_entry();
       rdu_request   victims[$];
       rdu_request   reads[$];
