@@ -65,7 +65,7 @@ proc path_levels {path_end} {
       continue
     }
     set cell [get_property $inst ref_name]
-    if {[regexp {^(SDF|DFF|fakeregfile|rdu_part)} $cell]} {
+    if {[regexp {^(SDF|DFF|ICG|fakeregfile|rdu_part)} $cell]} {
       continue
     }
     incr levels
@@ -79,21 +79,10 @@ proc path_levels {path_end} {
 puts $report [format "  %-12s %10s" "setup WNS" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]]
 puts $report [format "  %-12s %10s" "setup TNS" [format "%.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
 puts $report ""
-# A path from a register lists the clock port ahead of its clock pin.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
 puts $report [format "  %8s  %6s  %7s  %-12s  %-44s  %s" slack levels buffers capture startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  set pins  [[$path_end path] pins]
-  set start [lindex $pins end]
-  if {[get_full_name $start] in $clock_ports} {
-    set start [lindex $pins end-1]
-  }
+  set path  [$path_end path]
+  set start [[$path start_path] pin]
   lassign [path_levels $path_end] levels buffers
   set clock [$path_end target_clk]
   if {[$path_end is_path_delay]} {
@@ -105,7 +94,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoi
   }
   puts $report [format "  %8.1f  %6d  %7d  %-12s  %-44s  %s" \
     [sta::time_sta_ui [$path_end slack]] $levels $buffers $group \
-    [get_full_name $start] [get_full_name [lindex $pins 0]]]
+    [get_full_name $start] [get_full_name [$path_end pin]]]
 }
 close $report
 
