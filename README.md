@@ -20,8 +20,8 @@ This is the trial netlist: full RTL at full size, a passing self-checking
 testbench, protocol models, constraints by mode, and both levels placed.
 Clock trees, routing, GDS and the whole sign-off run are not done yet, so
 **the design is not signed off**. The figures below come from commit
-`d63f487` (`WB_DEPTH` 8; later commits change comments and documents
-only), from the runs named in the last
+`d63f487` (`WB_DEPTH` 8; later commits change only comments, documents
+and the layout of the placed report), from the runs named in the last
 column, all of 2026-12-20 (records in `runs/`). Placement figures are on
 ideal clocks and estimated wires, and every figure through an SRAM rests
 on its typical-only timing view, so they are estimates.
