@@ -487,7 +487,7 @@ package rdu_bench_pkg;
     endfunction
 
     // ========================================================================
-    // Sequence helpers
+    // Sequence building blocks
     // ========================================================================
 
     task wait_cycles(int count);
