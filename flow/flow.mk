@@ -18,6 +18,7 @@ LIBRARIES    := $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/dont_use.tcl
 
 .PHONY: part-synth part-floorplan part-pdn part-scan part-global-place part-place part-views
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place
+.PHONY: part-route part-final top-route top-final
 .PHONY: ci-flow flow-always
 
 # ------------------------------------------------------------------------------
@@ -45,7 +46,7 @@ define stage
 $(call stamp,$(1)/stamps/$(3).sha,$(4) $(5))
 
 $(1)/$(3).odb: $(1)/stamps/$(3).sha
-	$$(call run_stage,$(1),$(2),$(4),$(3))
+	$$(call run_stage,$(1),$(2),$(4),$(3)) || { rm -f $$@; false; }
 endef
 
 # ------------------------------------------------------------------------------
@@ -108,12 +109,62 @@ part-scan:         $(PART_BUILD)/4_scan.odb
 part-global-place: $(PART_BUILD)/5_global_place.odb
 part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_detail_place.png
 
+# Scan stitching, clock tree, routing and the final database. Each stage from
+# the tree on repairs setup at the slow corner and hold at the fast one.
+BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
+
+# back_end BUILD, DESIGN, SDC, EXTRA
+define back_end
+$(call stage,$(1),$(2),7_stitch,$(FLOW_DIR)/common/scan_stitch.tcl,\
+  $(1)/6_detail_place.odb)
+$(call stage,$(1),$(2),8_clock_tree,$(FLOW_DIR)/common/clock_tree.tcl,\
+  $(1)/7_stitch.odb $(BACK_END) $(3) $(4))
+$(call stage,$(1),$(2),9_global_route,$(FLOW_DIR)/common/global_route.tcl,\
+  $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4))
+$(call stage,$(1),$(2),10_detail_route,$(FLOW_DIR)/common/detail_route.tcl,\
+  $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl)
+$(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/10_detail_route.odb)
+
+$(1)/final.odb: $(1)/stamps/final.sha
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/final.tcl,11_final,ROUTED_DB=10_detail_route.odb) || { rm -f $$@; false; }
+endef
+
+$(eval $(call back_end,$(PART_BUILD),rdu_part,$(PART_SDC)))
+
+part-route: $(PART_BUILD)/10_detail_route.odb
+part-final: $(PART_BUILD)/final.gds
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The platform's KLayout technology with this level's LEF files, and the
+# flow's own DEF-to-GDS merge. The register files ship no GDS and stay black
+# boxes.
+ASAP7     := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+CELL_GDS  := $(foreach vt,L SL R,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# stream BUILD, DESIGN, LEFS, GDS
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(abspath $(1))
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(2) -rd in_def=$(abspath $(1))/final.def -rd in_files="$(4)" -rd seal_file= \
+	  -rd out_file=$(abspath $(1))/final.gds -rd tech_file=$(abspath $(1))/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/12_stream.log
+endef
+
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
+	$(call stream,$(PART_BUILD),rdu_part,$(CELL_LEFS),$(CELL_GDS))
+
 # Views for the top: the LEF abstract and a Liberty view of each corner, every
 # one written in a session of its own.
 PART_CORNERS := SS TT FF
 PART_VIEWS   := $(PART_BUILD)/rdu_part.lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/rdu_part_$(corner).lib)
 
-$(eval $(call stamp,$(PART_BUILD)/stamps/views.sha,$(PART_BUILD)/6_detail_place.odb \
+$(eval $(call stamp,$(PART_BUILD)/stamps/views.sha,$(PART_BUILD)/final.odb \
   $(FLOW_DIR)/rdu_part/abstract.tcl $(FLOW_DIR)/rdu_part/timing_model.tcl $(PART_SDC) $(LIBRARIES)))
 
 $(PART_VIEWS) &: $(PART_BUILD)/stamps/views.sha
@@ -147,6 +198,14 @@ top-scan:         $(TOP_BUILD)/4_scan.odb
 top-global-place: $(TOP_BUILD)/5_global_place.odb
 top-place:        $(TOP_BUILD)/6_detail_place.odb $(TOP_BUILD)/reports/6_detail_place.png
 
+$(eval $(call back_end,$(TOP_BUILD),tulcea_rdu,$(TOP_SDC),$(PART_VIEWS)))
+
+top-route: $(TOP_BUILD)/10_detail_route.odb
+top-final: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PART_BUILD)/final.gds
+	$(call stream,$(TOP_BUILD),tulcea_rdu,$(CELL_LEFS) $(abspath $(PART_BUILD))/rdu_part.lef,$(CELL_GDS) $(abspath $(PART_BUILD))/final.gds)
+
 # ------------------------------------------------------------------------------
 # Layout pictures
 # ------------------------------------------------------------------------------
@@ -165,3 +224,15 @@ ci-flow: $(PART_BUILD)/5_global_place.odb
 	CHECK_DB=$(PART_BUILD)/5_global_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-always:
+
+# ------------------------------------------------------------------------------
+# Bump sites
+# ------------------------------------------------------------------------------
+
+# The top's feed points in its sign-off configuration come from the bump plan
+# and its M9 straps; this fails when the configuration no longer matches.
+.PHONY: top-bumps
+top-bumps: $(TOP_BUILD)/3_pdn.odb
+	BUMP_DB=$(TOP_BUILD)/3_pdn.odb BUMP_TOML=$(TOP_BUILD)/bumps.toml \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/tulcea_rdu/bumps.tcl
+	sed -n '/^# begin bumps/,/^# end bumps/p' signoff/tulcea_rdu.toml | sed '1d;$$d' | diff - $(TOP_BUILD)/bumps.toml

@@ -8,8 +8,8 @@ patience = 2
 
 [files]
 synth = "build/flow/rdu_part/1_synth.v"
-odb   = "build/flow/rdu_part/6_final.odb"
-gds   = "build/flow/rdu_part/6_final.gds"
+odb   = "build/flow/rdu_part/final.odb"
+gds   = "build/flow/rdu_part/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -86,9 +86,13 @@ set_input_delay  {*}$link_outside -min 0   $fill_inputs
 set_output_delay {*}$link_outside -max 550 $fill_outputs
 set_output_delay {*}$link_outside -min 0   $fill_outputs
 
-# Scan, half the period
-set scan_inputs  [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Scan, half the period. Chains 0 to 6 hold link_clk flip-flops and chain 7
+# the ring_clk ones, so chain 7's ports are timed to ring_clk (ring_clk
+# interfaces below).
+set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                             scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                             scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$link_outside -max 500 $scan_inputs
 set_input_delay  {*}$link_outside -min 0   $scan_inputs
 set_output_delay {*}$link_outside -max 500 $scan_outputs
@@ -108,6 +112,12 @@ set_input_delay  {*}$ring_outside -max 5010 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 5010 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# Scan chain 7, half the period
+set_input_delay  {*}$ring_outside -max 5000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -47,13 +47,17 @@ set_load 5 [all_outputs]
 
 set link_outside [at_mean_arrival link_clk]
 
-# Every port takes 40% of the shift period.
+# Every port takes 40% of the shift period. Scan chain 7 holds the ring_clk
+# flip-flops, so its ports are timed to ring_clk.
 set link_inputs  [get_ports {fwd_in[*] credit_in[*] core_ready
                              fill_valid fill_id[*] fill_core[*] fill_line[*] fill_kind
                              wbn_valid wbn_id[*] wbn_core[*] wbn_line[*]
-                             scan_en scan_in[*]}]
+                             scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                             scan_in[4] scan_in[5] scan_in[6]}]
 set link_outputs [get_ports {fwd_out[*] credit_out[*] core_valid core_header[*] core_data[*]
-                             fill_ready wbn_ready scan_out[*]}]
+                             fill_ready wbn_ready
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                             scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$link_outside -max 4000 $link_inputs
 set_input_delay  {*}$link_outside -min 0    $link_inputs
 set_output_delay {*}$link_outside -max 4000 $link_outputs
@@ -65,8 +69,10 @@ set_output_delay {*}$link_outside -min 0    $link_outputs
 
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs  [get_ports {ring_fwd_in_* ring_ret_in_*}]
-set ring_outputs [get_ports {ring_fwd_out_* ring_ret_out_*}]
+set ring_inputs  [get_ports {ring_fwd_in_* ring_ret_in_*
+                             scan_in[7]}]
+set ring_outputs [get_ports {ring_fwd_out_* ring_ret_out_*
+                             scan_out[7]}]
 set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs

@@ -8,13 +8,19 @@ set corner   $::env(VIEW_CORNER)
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.
 source flow/common/libraries.tcl
-read_db $build/6_detail_place.odb
+read_db $build/final.odb
 source flow/common/parasitics.tcl
 
-set timing_view 1
+# The routed partition with its built trees: each clock pin's arcs carry the
+# insertion delay of this corner (min_ and max_clock_tree_path), which the
+# top's tree builder balances against, and every arc its clock latency.
+set timing_view      1
+set clock_tree_built 1
 read_sdc flow/rdu_part/func.sdc
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_timing_model -library_name rdu_part_$corner -cell_name rdu_part $build/rdu_part_$corner.lib
 
 # ------------------------------------------------------------------------------

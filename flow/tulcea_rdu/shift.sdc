@@ -53,13 +53,17 @@ set_load 5 [all_outputs]
 
 set link_outside [at_mean_arrival link_clk]
 
-# Every port takes 40% of the shift period.
+# Every port takes 40% of the shift period. Scan chain 7 holds the ring_clk
+# flip-flops, so its ports are timed to ring_clk.
 set link_inputs  [get_ports {link_flit[*] link_valid core*_ready
                              fill*_valid fill*_id[*] fill*_core[*] fill*_line[*] fill*_kind
                              wbn*_valid wbn*_id[*] wbn*_core[*] wbn*_line[*]
-                             scan_en scan_in[*]}]
+                             scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                             scan_in[4] scan_in[5] scan_in[6]}]
 set link_outputs [get_ports {link_credit core*_valid core*_header[*] core*_data[*]
-                             fill*_ready wbn*_ready scan_out[*]}]
+                             fill*_ready wbn*_ready
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                             scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$link_outside -max 4000 $link_inputs
 set_input_delay  {*}$link_outside -min 0    $link_inputs
 set_output_delay {*}$link_outside -max 4000 $link_outputs
@@ -71,8 +75,10 @@ set_output_delay {*}$link_outside -min 0    $link_outputs
 
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs  [get_ports {ring_in_valid ring_in_write ring_in_node[*] ring_in_addr[*] ring_in_wdata[*]}]
-set ring_outputs [get_ports {ring_in_ready ring_out_*}]
+set ring_inputs  [get_ports {ring_in_valid ring_in_write ring_in_node[*] ring_in_addr[*] ring_in_wdata[*]
+                             scan_in[7]}]
+set ring_outputs [get_ports {ring_in_ready ring_out_*
+                             scan_out[7]}]
 set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs

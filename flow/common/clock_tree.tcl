@@ -1,0 +1,156 @@
+# ==============================================================================
+# clock_tree.tcl   Clock trees, then setup and hold repair on the built trees
+# ==============================================================================
+
+set build  $::env(BUILD_DIR)
+set design $::env(DESIGN)
+
+source flow/common/corners.tcl
+read_db $build/7_stitch.odb
+source flow/common/dont_use.tcl
+source flow/common/parasitics.tcl
+
+set scan_en_free 1
+read_sdc flow/$design/func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Register-file clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, which clocks them well
+# before the flip-flops around them. Their clock pins come off before the tree
+# is built and go on the nearest leaf of their own branch after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend sram_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# At the top, each partition's clock pins carry the partition's insertion delay
+# of the corner read first (max_clock_tree_path in its view), and the tree
+# builder balances the top's flip-flops against it.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# The leaves of a branch are the nets that drive flip-flop clock pins, below
+# the net that the register file had. Dummy loads of the tree builder drive
+# nothing.
+proc branch_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $name]} {
+        set drives_flop 1
+      }
+    }
+    if {$drives_flop} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {0 0}
+}
+
+foreach item $sram_clocks {
+  lassign $item iterm net
+  lassign [[$iterm getInst] getLocation] x y
+  set best $net
+  set best_distance ""
+  foreach leaf [branch_leaves $net] {
+    lassign [net_driver_location $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "Register file [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Repair on the built tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc flow/$design/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/8_clock_tree.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file $build/reports/8_clock_tree.rpt
+set report [open $report_file w]
+foreach corner $corners {
+  puts $report [format "%-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
+}
+close $report
+report_clock_skew -setup -digits 1 >> $report_file
+report_clock_skew -hold -digits 1 >> $report_file
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+puts [exec cat $report_file]

@@ -1,0 +1,36 @@
+# ==============================================================================
+# detail_route.tcl   Detailed routing
+# ==============================================================================
+
+set build  $::env(BUILD_DIR)
+set design $::env(DESIGN)
+
+read_db $build/9_global_route.odb
+source flow/$design/routing.tcl
+if {![grt::have_routes]} {
+  error "the database has no global route"
+}
+
+# The seed is fixed, so that a run at the same thread count repeats exactly.
+detailed_route \
+  -output_drc $build/reports/10_detail_route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer [expr {$design eq "rdu_part" ? "M6" : "M7"}] \
+  -or_seed 42 \
+  -verbose 1
+
+write_db $build/10_detail_route.odb
+
+# Markers left by the router are counted here and judged by sign-off's
+# routing check; the ECO stage takes them up.
+set markers 0
+if {[file exists $build/reports/10_detail_route_drc.rpt]} {
+  set channel [open $build/reports/10_detail_route_drc.rpt r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "detailed route markers: $markers"

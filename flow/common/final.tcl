@@ -1,0 +1,22 @@
+# ==============================================================================
+# final.tcl   Filler cells and the final database, DEF and netlist
+# ==============================================================================
+
+set build  $::env(BUILD_DIR)
+set design $::env(DESIGN)
+
+read_db $build/$::env(ROUTED_DB)
+
+# Fillers carry only the supply rails, so they go in after routing without a
+# new route. Decap cells, whose M1 could meet the signal wires, are left out.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog $build/final.v

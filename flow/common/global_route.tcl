@@ -1,0 +1,99 @@
+# ==============================================================================
+# global_route.tcl   Global routing, repair on its parasitics, antenna repair
+# ==============================================================================
+
+set build  $::env(BUILD_DIR)
+set design $::env(DESIGN)
+
+source flow/common/corners.tcl
+read_db $build/8_clock_tree.odb
+source flow/common/dont_use.tcl
+source flow/common/parasitics.tcl
+source flow/$design/routing.tcl
+
+set scan_en_free     1
+set clock_tree_built 1
+read_sdc flow/$design/func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/reports/9_congestion.rpt
+
+# An overflow stops the stage here: detailed routing starts only from a
+# global route without one.
+proc overflow_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[string match *violation* $line] || [string match *congestion* [string tolower $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing; it
+# stays in the flow so that a rule set that has them is repaired.
+repair_antennas
+check_placement -verbose
+global_connect
+
+set overflow [overflow_count $build/reports/9_congestion_repaired.rpt]
+if {$overflow > 0} {
+  write_db $build/9_global_route_overflow.odb
+} else {
+  write_db $build/9_global_route.odb
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report_file $build/reports/9_global_route.rpt
+set report [open $report_file w]
+puts $report "global route overflow markers: $overflow"
+foreach corner $corners {
+  puts $report [format "%-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+puts [exec cat $report_file]
+
+if {$overflow > 0} {
+  error "global route leaves $overflow overflow markers ($build/reports/9_congestion_repaired.rpt)"
+}
