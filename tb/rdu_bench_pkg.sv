@@ -983,26 +983,32 @@ package rdu_bench_pkg;
       set_ready(READY_HIGH);
       wait_credits(200);
 
-      // idle link, a different core in each partition
+      // idle link, one read for every core of every partition
       for (int p = 0; p < GROUPS; p++) begin
-        rdu_request read = new_read(p, 3 + 4 * p);
-        int         tag_header = new_tag();
-        int         latency;
-        post_and_wait({read});
-        wait_cycles(16);
-        send_uncontended(read, tag_header, new_tag());
-        wait_idle(400, "idle-link latency");
-        wait_credits(100);
-        latency = beat_latency(read, tag_header);
-        $display("%s: partition %0d, idle link: first beat after %0d cycles (limit %0d)",
-                 test_name, p, latency, idle_limit[p]);
-        if (latency > idle_limit[p])
-          fail($sformatf("core%0d: idle-link first-beat latency %0d, limit %0d",
-                         p, latency, idle_limit[p]));
-        worst = latency > worst ? latency : worst;
-        if (credit_delay.exists(tag_header) &&
-            (idle_return < 0 || credit_delay[tag_header] < idle_return))
-          idle_return = int'(credit_delay[tag_header]);
+        int fastest = 1000;
+        int slowest = 0;
+        for (int core = 0; core < CORES; core++) begin
+          rdu_request read = new_read(p, core);
+          int         tag_header = new_tag();
+          int         latency;
+          post_and_wait({read});
+          wait_cycles(16);
+          send_uncontended(read, tag_header, new_tag());
+          wait_idle(400, "idle-link latency");
+          wait_credits(100);
+          latency = beat_latency(read, tag_header);
+          if (latency > idle_limit[p])
+            fail($sformatf("core%0d: idle-link first-beat latency %0d for core %0d, limit %0d",
+                           p, latency, core, idle_limit[p]));
+          fastest = latency < fastest ? latency : fastest;
+          slowest = latency > slowest ? latency : slowest;
+          if (credit_delay.exists(tag_header) &&
+              (idle_return < 0 || credit_delay[tag_header] < idle_return))
+            idle_return = int'(credit_delay[tag_header]);
+        end
+        $display("%s: partition %0d, idle link: first beat after %0d to %0d cycles (limit %0d)",
+                 test_name, p, fastest, slowest, idle_limit[p]);
+        worst = slowest > worst ? slowest : worst;
       end
 
       // link sending every cycle behind one queued flit, header first or second
@@ -1760,6 +1766,75 @@ package rdu_bench_pkg;
     // Run: limits
     // ========================================================================
 
+    // After reset a partition hands out lines 0 to 63 in the order of its
+    // responses. All 64 reads here are held, so no line returns before a
+    // retirement. Lines 3 and 2 then return alone, one after the other, and
+    // two new reads take them while held reads still use lines 0 and 1.
+    task limits_line_order();
+      rdu_request   first_victim  [GROUPS];
+      rdu_request   second_victim [GROUPS];
+      rdu_request   rest_victim   [GROUPS];
+      rdu_request   victims[$];
+      rdu_request   reads[$];
+      rdu_request   late[$];
+      logic [127:0] slots[$];
+
+      for (int g = 0; g < GROUPS; g++) begin
+        first_victim[g]  = new_writeback(g);
+        second_victim[g] = new_writeback(g);
+        rest_victim[g]   = new_writeback(g);
+        victims.push_back(first_victim[g]);
+        victims.push_back(second_victim[g]);
+        victims.push_back(rest_victim[g]);
+      end
+      post_and_wait(victims);
+
+      // read i of each group is on line i
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < DATA_LINES; i++) begin
+          logic [45:0] line = rest_victim[g].line;
+          if (i == 3)
+            line = first_victim[g].line;
+          else if (i == 2)
+            line = second_victim[g].line;
+          reads.push_back(new_read(g, -1, line));
+        end
+      end
+      post_and_wait(reads);
+      foreach (reads[i])
+        reads[i].response_slots(slots);
+      send_slots(slots);
+      wait_cycles(200);
+
+      // free line 3, then line 2
+      slots.delete();
+      for (int g = 0; g < GROUPS; g++)
+        slots.push_back(comp_header(first_victim[g].id, 1, 1));
+      send_slots(slots);
+      wait_cycles(40);
+      slots.delete();
+      for (int g = 0; g < GROUPS; g++)
+        slots.push_back(comp_header(second_victim[g].id, 1, 2));
+      send_slots(slots);
+      wait_cycles(40);
+
+      // two new reads a group, then the held reads on lines 0 and 1 leave
+      for (int g = 0; g < GROUPS; g++)
+        for (int i = 0; i < 2; i++)
+          late.push_back(new_read(g));
+      post_and_wait(late);
+      slots.delete();
+      foreach (late[i])
+        late[i].response_slots(slots);
+      send_slots(slots);
+      wait_cycles(40);
+      slots.delete();
+      for (int g = 0; g < GROUPS; g++)
+        slots.push_back(comp_header(rest_victim[g].id, 1, 3));
+      send_slots(slots);
+      wait_idle(3000, "line order");
+    endtask
+
     // all 64 lines reserved with no response yet; notices must still enter
     task limits_lines_reserved();
       int           group = 0;
@@ -1951,6 +2026,7 @@ package rdu_bench_pkg;
     task test_limits();
       set_ready(READY_HIGH);
       wait_credits(200);
+      limits_line_order();
       limits_lines_reserved();
       limits_table_full();
       limits_last_entry();
