@@ -83,34 +83,73 @@ proc branch_leaves {net} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
-  return {0 0}
+  return NULL
 }
 
+# Each register file gets a leaf buffer of its own beside its clock pins, fed
+# from the net above the nearest flip-flop leaf. Hung on that leaf directly,
+# its two 25 fF pins and up to 50 um of wire clocked it 120 ps after the
+# flip-flops at SS, and hold repair then filled its setup-critical inputs
+# with delay cells.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index  0
+set sram_nets   [dict create]
 foreach item $sram_clocks {
   lassign $item iterm net
-  lassign [[$iterm getInst] getLocation] x y
-  set best $net
+  dict lappend sram_nets [[$iterm getInst] getName] $item
+}
+dict for {name items} $sram_nets {
+  lassign [lindex $items 0] iterm net
+  set sram [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+
+  set best ""
   set best_distance ""
   foreach leaf [branch_leaves $net] {
-    lassign [net_driver_location $leaf] lx ly
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "Register file [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  if {$best eq ""} {
+    error "no flip-flop leaf below [$net getName] for $name"
+  }
+  set parent [[[net_driver $best] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $leaf_master sram_clkbuf_$sram_index]
+  set output [odb::dbNet_create $block sram_clk_$sram_index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach item $items {
+    [lindex $item 0] connect $output
+  }
+
+  # Beside the pins, on the side of the macro edge that they sit on
+  set sram_box [$sram getBBox]
+  if {$x - [$sram_box xMin] < [$sram_box xMax] - $x} {
+    set bx [expr {[$sram_box xMin] - 2 * $dbu}]
+  } else {
+    set bx [expr {[$sram_box xMax] + $dbu}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts "Register file $name on sram_clk_$sram_index, fed from [$parent getName]"
+  incr sram_index
 }
 
 # ------------------------------------------------------------------------------
@@ -125,7 +164,16 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+# Every scan shift path and every register-file input needs hold repair (the
+# register files ask 50 ps at each corner). The HB delay cells give that delay
+# in one cell where a buffer chain takes four, so hold repair alone may use
+# them. The margin covers the partition's hold being a few ps worse in flat
+# timing than alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

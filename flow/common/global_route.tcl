@@ -55,7 +55,10 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
