@@ -9,7 +9,7 @@ BUILD    := build
 
 RTL_TOP  := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tulcea_rdu.json'))['files']))")
 
-.PHONY: all lint bench mutants early model ci clean
+.PHONY: all lint bench mutants early model ci clean signoff
 
 all: bench
 
@@ -51,6 +51,30 @@ model:
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Own checks of the targets that signoff does not measure
+# ------------------------------------------------------------------------------
+
+-include scripts/checks_scan.mk
+-include scripts/checks_layout.mk
+-include scripts/checks_flat.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off, outside CI
+# ------------------------------------------------------------------------------
+
+# Both levels from the checkout to GDS, the whole sign-off run of each and
+# the project's own checks. Every step runs, and the target fails at the end
+# if one of them failed.
+signoff: part-final part-views top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/rdu_part.toml   --out $(BUILD)/signoff/rdu_part   || status=1; \
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --out $(BUILD)/signoff/tulcea_rdu || status=1; \
+	for check in scan-shift xcheck check-layout flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # CI

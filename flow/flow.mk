@@ -12,7 +12,7 @@ TOP_BUILD    := $(FLOW_BUILD)/tulcea_rdu
 design_files  = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 PART_VERILOG ?= $(call design_files,rdu_part)
-TOP_VERILOG  ?= $(filter-out rtl/rdu_part.sv,$(call design_files,tulcea_rdu))
+TOP_VERILOG  ?= $(call design_files,tulcea_rdu)
 
 LIBRARIES    := $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
@@ -73,15 +73,16 @@ define synthesize
 endef
 
 $(eval $(call stamp,$(PART_BUILD)/stamps/1_synth.sha,$(PART_VERILOG) $(FLOW_DIR)/rdu_part/config.mk))
-$(eval $(call stamp,$(TOP_BUILD)/stamps/1_synth.sha,$(TOP_VERILOG) rtl/rdu_part.sv $(FLOW_DIR)/tulcea_rdu/config.mk))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/1_synth.sha,$(TOP_VERILOG) $(FLOW_DIR)/tulcea_rdu/config.mk))
 
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/stamps/1_synth.sha
 	$(call synthesize,rdu_part,$(PART_BUILD),$(PART_VERILOG))
 
-# The top reads the partition as a Liberty cell; a new view alone needs no
-# new synthesis, but a change of the partition's ports does.
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha | $(PART_BUILD)/rdu_part_SS.lib
+# The black box keeps the partition's local parameters on each instance,
+# which the partition's views have no use for, so they are taken off.
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha
 	$(call synthesize,tulcea_rdu,$(TOP_BUILD),$(TOP_VERILOG))
+	perl -0pi -e 's/rdu_part #\(.*?\)\s+(u_part\d) \(/rdu_part $$1 (/gs' $@
 
 part-synth: $(PART_BUILD)/1_synth.v
 top-synth: $(TOP_BUILD)/1_synth.v

@@ -13,17 +13,17 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export PLATFORM           = asap7
 export DESIGN_NAME        = tulcea_rdu
 export DESIGN_NICKNAME    = tulcea_rdu
-export VERILOG_FILES      = $(filter-out %/rdu_part.sv,$(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json;print(' '.join(json.load(open('$(PROJECT_DIR)/designs/tulcea_rdu.json'))['files']))")))
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json;print(' '.join(json.load(open('$(PROJECT_DIR)/designs/tulcea_rdu.json'))['files']))"))
 export SDC_FILE           = $(LEVEL_DIR)/func.sdc
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# The partition is hardened once and read here as a macro, through its slow
-# corner view in place of its RTL.
-PART_VIEWS_DIR           ?= $(PROJECT_DIR)/build/flow/rdu_part
-export ADDITIONAL_LIBS   += $(PART_VIEWS_DIR)/rdu_part_SS.lib
+# The partition is hardened once and placed here as a macro. Synthesis keeps
+# it a black box, so that the top's netlist needs none of its views and a new
+# view alone needs no new synthesis.
+export SYNTH_BLACKBOXES = rdu_part
 
 # ------------------------------------------------------------------------------
 # Synthesis

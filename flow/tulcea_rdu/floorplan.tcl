@@ -82,7 +82,7 @@ set part_bottom   6.48
 set die_height    [expr {$part_height + 2 * $part_bottom}]
 set shared_width  [expr {max($shared_area / 0.49 / ($die_height - 2 * $margin), 3 * $sram_channel + 2 * $sram_width)}]
 set shared_width  [grid_ceil $shared_width 0.432]
-set part_left     [expr {$margin + $shared_width + $channel}]
+set part_left     [grid_ceil [expr {$margin + $shared_width + $channel}] 0.432]
 set die_width     [expr {$part_left + 3 * $part_pitch + $part_width + 2 * $margin}]
 set die_width     [grid_ceil $die_width 0.432]
 

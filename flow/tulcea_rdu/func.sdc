@@ -37,6 +37,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # flow leaves its setup to the shift mode.
 if {[info exists ::scan_en_free]} {
   set_false_path -setup -from [get_ports scan_en]
+
+  # The chains leave the last partition for the top's registers across the
+  # die. Shift runs at the 10 ns shift period, where the shift mode times
+  # these paths at sign-off, so the flow gives them that period for setup
+  # and keeps their hold at the launch edge.
+  set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
+  set_multicycle_path -hold  9  -to [get_pins -hierarchical */SI]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
