@@ -18,7 +18,7 @@ LIBRARIES    := $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/dont_use.tcl
 
 .PHONY: part-synth part-floorplan part-pdn part-scan part-global-place part-place part-views
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place
-.PHONY: part-route part-final top-route top-final
+.PHONY: part-route part-eco part-final top-route top-eco top-final
 .PHONY: ci-flow flow-always
 
 # ------------------------------------------------------------------------------
@@ -110,8 +110,11 @@ part-scan:         $(PART_BUILD)/4_scan.odb
 part-global-place: $(PART_BUILD)/5_global_place.odb
 part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_detail_place.png
 
-# Scan stitching, clock tree, routing and the final database. Each stage from
-# the tree on repairs setup at the slow corner and hold at the fast one.
+# Scan stitching, clock tree, routing, timing repair on the routed database
+# and the final database. Each stage from the tree on repairs setup at the
+# slow corner and hold at the fast one. The final database is taken from the
+# detailed route until the repair stage has been run through at both levels.
+ROUTED_STAGE ?= 10_detail_route
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
 # back_end BUILD, DESIGN, SDC, EXTRA
@@ -124,15 +127,18 @@ $(call stage,$(1),$(2),9_global_route,$(FLOW_DIR)/common/global_route.tcl,\
   $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4))
 $(call stage,$(1),$(2),10_detail_route,$(FLOW_DIR)/common/detail_route.tcl,\
   $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl)
-$(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/10_detail_route.odb)
+$(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
+  $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4))
+$(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(ROUTED_STAGE).odb)
 
 $(1)/final.odb: $(1)/stamps/final.sha
-	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/final.tcl,11_final,ROUTED_DB=10_detail_route.odb) || { rm -f $$@; false; }
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/final.tcl,12_final,ROUTED_DB=$(ROUTED_STAGE).odb) || { rm -f $$@; false; }
 endef
 
 $(eval $(call back_end,$(PART_BUILD),rdu_part,$(PART_SDC)))
 
 part-route: $(PART_BUILD)/10_detail_route.odb
+part-eco:   $(PART_BUILD)/11_eco.odb
 part-final: $(PART_BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -154,7 +160,7 @@ define stream
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
 	  -rd design_name=$(2) -rd in_def=$(abspath $(1))/final.def -rd in_files="$(4)" -rd seal_file= \
 	  -rd out_file=$(abspath $(1))/final.gds -rd tech_file=$(abspath $(1))/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/12_stream.log
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/13_stream.log
 endef
 
 $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
@@ -199,9 +205,10 @@ top-scan:         $(TOP_BUILD)/4_scan.odb
 top-global-place: $(TOP_BUILD)/5_global_place.odb
 top-place:        $(TOP_BUILD)/6_detail_place.odb $(TOP_BUILD)/reports/6_detail_place.png
 
-$(eval $(call back_end,$(TOP_BUILD),tulcea_rdu,$(TOP_SDC),$(PART_VIEWS)))
+$(eval $(call back_end,$(TOP_BUILD),tulcea_rdu,$(TOP_SDC),$(PART_VIEWS) $(FLOW_DIR)/tulcea_rdu/clock_tree.tcl))
 
 top-route: $(TOP_BUILD)/10_detail_route.odb
+top-eco:   $(TOP_BUILD)/11_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PART_BUILD)/final.gds

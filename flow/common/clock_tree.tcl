@@ -42,9 +42,11 @@ foreach inst [$block getInsts] {
 # Tree
 # ------------------------------------------------------------------------------
 
-# At the top, each partition's clock pins carry the partition's insertion delay
-# of the corner read first (max_clock_tree_path in its view), and the tree
-# builder balances the top's flip-flops against it.
+# A level may take clock pins off the tree and drive them on its own.
+if {[file exists flow/$design/clock_tree.tcl]} {
+  source flow/$design/clock_tree.tcl
+  before_tree
+}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -150,6 +152,11 @@ dict for {name items} $sram_nets {
   $buffer setPlacementStatus PLACED
   puts "Register file $name on sram_clk_$sram_index, fed from [$parent getName]"
   incr sram_index
+}
+
+if {[info procs after_tree] ne ""} {
+  set_propagated_clock [all_clocks]
+  after_tree
 }
 
 # ------------------------------------------------------------------------------

@@ -11,11 +11,10 @@ if {![grt::have_routes]} {
   error "the database has no global route"
 }
 
-# The seed is fixed, so that a run at the same thread count repeats exactly.
+# Layers come from routing.tcl. The seed is fixed, so that a run at the same
+# thread count repeats exactly.
 detailed_route \
   -output_drc $build/reports/10_detail_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer [expr {$design eq "rdu_part" ? "M6" : "M7"}] \
   -or_seed 42 \
   -verbose 1
 

@@ -1,0 +1,107 @@
+# ==============================================================================
+# eco.tcl   Timing repair on the routed database
+# ==============================================================================
+
+set build  $::env(BUILD_DIR)
+set design $::env(DESIGN)
+
+source flow/common/corners.tcl
+read_db $build/10_detail_route.odb
+source flow/common/dont_use.tcl
+source flow/common/parasitics.tcl
+source flow/$design/routing.tcl
+
+set scan_en_free     1
+set clock_tree_built 1
+read_sdc flow/$design/func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+proc slack_line {label} {
+  set line $label
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    append line [format "  %s setup %7.1f hold %7.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  return $line
+}
+
+set before [slack_line "before"]
+puts $before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Each signal net is described by its pins and their places, so that a net
+# whose pins changed or moved can be found after the repair.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set signatures_before [net_signatures]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8
+set_dont_use $hold_cells
+detailed_placement
+
+# Wires of every changed net go, so that the router lays them again.
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+
+global_route -end_incremental
+detailed_route -or_seed 42 -output_drc $build/reports/11_eco_drc.rpt
+global_connect
+
+write_db $build/11_eco.odb
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set report [open $build/reports/11_eco.rpt w]
+puts $report $before
+puts $report [slack_line "after "]
+puts $report "nets routed again: $changed"
+close $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $build/reports/11_eco.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $build/reports/11_eco.rpt
+puts [exec cat $build/reports/11_eco.rpt]
