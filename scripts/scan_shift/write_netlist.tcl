@@ -1,0 +1,6 @@
+# ==============================================================================
+# write_netlist.tcl   Verilog netlist of one database
+# ==============================================================================
+
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
