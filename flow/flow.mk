@@ -167,18 +167,22 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
 	$(call stream,$(PART_BUILD),rdu_part,$(CELL_LEFS),$(CELL_GDS))
 
 # Views for the top: the LEF abstract and a Liberty view of each corner, every
-# one written in a session of its own.
+# one written in a session of its own. They come from the final database;
+# PART_VIEW_DB=8_clock_tree.odb writes them from the tree stage, so that the
+# top can be built before the partition is routed (its figures then are
+# estimates).
 PART_CORNERS := SS TT FF
 PART_VIEWS   := $(PART_BUILD)/rdu_part.lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/rdu_part_$(corner).lib)
+PART_VIEW_DB ?= final.odb
 
-$(eval $(call stamp,$(PART_BUILD)/stamps/views.sha,$(PART_BUILD)/final.odb \
+$(eval $(call stamp,$(PART_BUILD)/stamps/views.sha,$(PART_BUILD)/$(PART_VIEW_DB) \
   $(FLOW_DIR)/rdu_part/abstract.tcl $(FLOW_DIR)/rdu_part/timing_model.tcl $(PART_SDC) $(LIBRARIES)))
 
 $(PART_VIEWS) &: $(PART_BUILD)/stamps/views.sha
-	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/abstract.tcl,7_abstract)
-	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/timing_model.tcl,7_timing_model_SS,VIEW_CORNER=SS)
-	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/timing_model.tcl,7_timing_model_TT,VIEW_CORNER=TT)
-	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/timing_model.tcl,7_timing_model_FF,VIEW_CORNER=FF)
+	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/abstract.tcl,7_abstract,VIEW_DB=$(PART_VIEW_DB))
+	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/timing_model.tcl,7_timing_model_SS,VIEW_DB=$(PART_VIEW_DB) VIEW_CORNER=SS)
+	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/timing_model.tcl,7_timing_model_TT,VIEW_DB=$(PART_VIEW_DB) VIEW_CORNER=TT)
+	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/timing_model.tcl,7_timing_model_FF,VIEW_DB=$(PART_VIEW_DB) VIEW_CORNER=FF)
 
 part-views: $(PART_VIEWS)
 

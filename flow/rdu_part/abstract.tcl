@@ -4,7 +4,7 @@
 
 set build $::env(BUILD_DIR)
 
-read_db $build/final.odb
+read_db $build/$::env(VIEW_DB)
 
 # Every layer that the partition uses is blocked over its whole outline, so
 # the top routes across it on M7 only.

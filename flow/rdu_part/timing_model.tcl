@@ -8,19 +8,25 @@ set corner   $::env(VIEW_CORNER)
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.
 source flow/common/libraries.tcl
-read_db $build/final.odb
+read_db $build/$::env(VIEW_DB)
 source flow/common/parasitics.tcl
 
-# The routed partition with its built trees: each clock pin's arcs carry the
+# The partition with its built trees: each clock pin's arcs carry the
 # insertion delay of this corner (min_ and max_clock_tree_path), which the
-# top's tree builder balances against, and every arc its clock latency.
+# top's trunks are balanced against, and every arc its clock latency.
 set timing_view      1
 set clock_tree_built 1
 read_sdc flow/rdu_part/func.sdc
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# A routed database is extracted. Views of the tree stage, which let the top
+# start before the partition is routed, take estimated wires.
+if {$::env(VIEW_DB) eq "final.odb"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name rdu_part_$corner -cell_name rdu_part $build/rdu_part_$corner.lib
 
 # ------------------------------------------------------------------------------
