@@ -7,10 +7,12 @@ Run table
 ==========
 
 Each row is a run that decided something, with its record. Slack is setup
-slack at the SS corner with scan flip-flops, OCV derates and uncertainty,
-on ideal clocks and estimated wires. Hold, overflow and DRC wait for the
-clock tree and routing, so they are blank until then. Area is the
-standard cell area of the level's own cells.
+slack at the SS corner with scan flip-flops, OCV derates and uncertainty:
+on ideal clocks and estimated wires through placement, on built trees from
+the clock tree stage, and on global-route parasitics at global route.
+Hold is the worst hold slack at FF. DRC is the router's marker count.
+Area is the standard cell area of the level's own cells. A top marked
+early stands on partition views from the partition's clock tree stage.
 
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um2)   Record
@@ -22,8 +24,16 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-20 top          detailed placement (16) -17.3      -17.3      --     --         --    1,554.9      2026-12-20-top-place.rst
 2026-12-20 partition    detailed placement (8)  +6.1       0.0        --     --         --    10,623.4     2026-12-20-part-place.rst
 2026-12-20 top          detailed placement (8)  +18.1      0.0        --     --         --    1,558.8      2026-12-20-top-place.rst
+2026-12-21 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-20-mutants.rst
+2026-12-21 partition    detailed placement (8)  -0.2       -0.2       --     --         --    10,658.2     2026-12-21-part-route.rst
+2026-12-21 partition    clock tree, second run  -483.7     -93,598.6  +5.9   --         --    --           2026-12-21-part-route.rst
+2026-12-21 partition    clock tree              +0.3       0.0        +5.9   --         --    --           2026-12-21-part-route.rst
+2026-12-21 partition    global route            -31.1      -1,331.1   +6.9   0          --    --           2026-12-21-part-route.rst
+2026-12-21 partition    detailed route, pass 1  --         --         --     --         34226 --           2026-12-21-part-route.rst
+2026-12-21 top (early)  global route            -107.0     -2,579.1   -21.1  0          --    --           2026-12-21-top-route.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
-The figure in brackets is ``WB_DEPTH``. The protocol models are recorded
+The figure in brackets is ``WB_DEPTH``. The partition rows of 2026-12-21
+come from a rebuild of the same RTL on a new machine. The protocol models are recorded
 in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst.

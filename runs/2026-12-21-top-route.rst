@@ -1,0 +1,83 @@
+.. ============================================================================
+.. 2026-12-21-top-route.rst   Top clock trunks and routing on early views
+.. ============================================================================
+
+==================================================================
+Run record: top clock tree and routing on early views, 2026-12-21
+==================================================================
+
+1 Runs
+======
+
+The partition was still routing, so the top was built on partition views
+written from the partition's clock-tree stage, with estimated wires. The
+first runs used scratch copies of the view scripts and were taken to
+global route; they decided the changes below. The run of record is
+``make top-route PART_VIEW_DB=8_clock_tree.odb FLOW_THREADS=6`` from the
+checkout. Every figure here rests on those early views and is an estimate.
+
+2 Partition pin grid
+====================
+
+The first global route stopped at pin access::
+
+   [ERROR DRT-0073] No access point for u_part0/core_data[0] (rdu_part).
+
+The partitions sat at x = 54.756 um, 36 nm off the 0.048 um grid of M5
+and M4, so every partition pin lay between the top's tracks. The
+partitions now sit on the 0.432 um step that the floorplan intended for
+them (a common multiple of the site and both pitches).
+
+3 Clock trunks
+==============
+
+The tree builder clustered the four partition clock pins of each clock
+on one buffer. Its estimate of that net was about 60 ps; with
+global-route parasitics it took 476 ps to ``u_part3/link_clk``, because
+the net runs around partitions that block M2 to M6. The top's registers,
+delayed by the tree builder to meet the partitions' insertion delay at the
+estimate, then missed hold into the partitions::
+
+   Startpoint: fill3_valid (input port clocked by link_clk)
+   Endpoint: u_part3 (rising edge-triggered flip-flop clocked by link_clk)
+     476.7  977.8 ^ u_part3/link_clk (rdu_part)
+               -678.3   slack (VIOLATED)
+
+Raising the tree builder's macro clustering (one pin a cluster, a buffer
+every 60 um) did not split the macro tree, and made the pins later still
+(950 ps against 384 ps at the top's registers at SS).
+
+The partition pins now come off before the tree is built. Each gets a
+trunk from its clock port along the strip below the partitions and up the
+channel west of its partition, with a BUFx12 every 60 um. The trunks of a
+clock are padded to one latency, and then the top's register tree (or
+else the trunks) is delayed until the top's registers and the partitions'
+registers, at the trunk's latency plus the insertion delay in the
+partition's SS view, are clocked together. Each pad is measured again and
+topped up.
+
+.. code-block:: text
+
+   Clock link_clk round 0: trunks 566.3 ps, partition insertion 327.5 ps, top registers 241.6 ps, offset 652.2 ps, 21 stages
+   Clock link_clk round 3: trunks 540.3 ps, partition insertion 327.5 ps, top registers 858.0 ps, offset 9.8 ps, 0 stages
+   Clock ring_clk round 0: trunks 434.4 ps, partition insertion 71.6 ps, top registers 113.2 ps, offset 392.7 ps, 13 stages
+   Clock ring_clk round 1: trunks 415.8 ps, partition insertion 71.6 ps, top registers 482.6 ps, offset 4.8 ps, 0 stages
+
+At global route the trunks' latency was within 20 ps of the estimate they
+were balanced on.
+
+4 Scan-in paths
+===============
+
+The flow leaves ``scan_en`` free, so that shift paths get hold repair, and
+so timed them at the 1 ns functional clock. The chains leave the last
+partition for the top's registers across the die, and those paths missed
+setup by up to 346 ps at the tree stage. The flow now gives the top's
+scan-in pins the 10 ns shift period for setup, with hold at the launch
+edge, which is how the shift mode times them at sign-off.
+
+5 Result
+========
+
+The run of record had not finished when this record was written; its
+figures stand in the run table once it has.

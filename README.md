@@ -16,49 +16,72 @@ placed four times.
 
 ## Status
 
-This is the trial netlist: full RTL at full size, a passing self-checking
-testbench, protocol models, constraints by mode, and both levels placed.
-Clock trees, routing, GDS and the whole sign-off run are not done yet, so
-**the design is not signed off**. The figures below come from commit
-`d63f487` (`WB_DEPTH` 8; later commits change only comments, documents
-and the layout of the placed report), from the runs named in the last
-column, all of 2026-12-20 (records in `runs/`). Placement figures are on
-ideal clocks and estimated wires, and every figure through an SRAM rests
-on its typical-only timing view, so they are estimates.
+Both levels are built from the checkout through global routing, and the
+partition is in detailed routing. No level has a routed database, a GDS
+or a whole sign-off run yet, so **the design is not signed off**. The
+RTL is unchanged since commit `8f1e5cd` (`WB_DEPTH` 8). Figures come
+from the runs named in the last column (records in `runs/`): the bench,
+mutant and placement rows from 2026-12-20, the clock-tree and routing
+rows from the rebuild of 2026-12-21 at commit `c8dd137` and later flow
+commits. Figures through an SRAM rest on its typical-only timing view,
+and the top's figures rest on partition views written from the
+partition's clock-tree stage, so both are estimates.
 
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
 | Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions, fill to response about 236 cycles | bench, `+test=workload` |
 | Throughput, random and bursty IDs | 64.0 and 64.0 GB/s | bench, `+test=random`, `+test=bursty` |
-| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency` |
-| Partition cells, estimate 21,000 (limit 42,000, 1.5x at synthesis) | **71,359** at synthesis, 70,805 placed, `WB_DEPTH` 8: missed | `part-synth`, `part-place` (run 3) |
-| Top cells of its own, estimate 15,000 (limit 30,000) | 8,454 at synthesis, 11,163 placed | `top-synth`, `top-place` (run 2) |
-| Partition utilization 49%, 2:3 outline | 49.6% in 133.38 x 200.07 um | `part-place` (run 3) |
-| Placed setup WNS / TNS at SS, partition | +6.1 ps / 0.0 ps (ideal clocks) | `part-place` (run 3) |
-| Placed setup WNS / TNS at SS, top | +18.1 ps / 0.0 ps (ideal clocks), die 623.38 x 213.03 um | `top-place` (run 2) |
-| SLVT at most 25% of cells | 8.7% partition, 4.4% top | `part-place`, `top-place` |
-| Coverage of lines and branches at least 90% | passed | `signoff --only coverage` |
-| Mutants caught (26 of 30, 14 of 20 in control) | **24 of 30**: missed; 17 of 20 in control | `signoff --only mutants` |
+| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link, every core | bench, `+test=latency` |
+| Partition cells, estimate 21,000 (limit 42,000, 1.5x at synthesis) | **71,359** at synthesis, 71,151 placed, `WB_DEPTH` 8: missed | `part-synth`, `part-place` |
+| Top cells of its own, estimate 15,000 (limit 30,000) | 8,454 at synthesis | `top-synth` |
+| Partition utilization 49%, 2:3 outline | 49.7% placed in 133.38 x 200.07 um | `part-place` |
+| Partition after the clock tree, SS setup / SS and FF hold | +0.3 ps / +14.1 and +5.9 ps, 4,220 hold cells | `part-route`, tree stage |
+| Partition after global route, SS setup WNS / TNS, FF hold | -31.1 ps / -1,331 ps, +6.9 ps, no overflow | `part-route`, global route |
+| Partition detailed route | 34,226 router markers after the first pass, still routing | `part-route` |
+| Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps | preview of the top |
+| SLVT at most 25% of cells | 8.7% partition (placed) | `part-place` |
+| Coverage of lines and branches at least 90% | 99.67% and 100% | `signoff --only coverage,mutants` |
+| Mutants caught (26 of 30, 14 of 20 in control) | 26 of 30, 17 of 20 in control | `signoff --only coverage,mutants` |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` |
+| No unknown control output after reset | none at either level (gate netlists) | `make xcheck` |
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
-review table (`doc/design_review.rst`), the two Murphi models
-(`doc/protocol_model.rst`), the RTL of both levels, the testbench and
-reference model, the constraints of both modes, and placement of both
-levels. Open: clock trees, routing, fill and GDS at both levels, the
-partition's abstract from a routed database, scan stitching and the scan
-shift simulation, the power grid's IR drop, flat timing across the
-hierarchy, the whole sign-off run at each level, and the final revision.
-Every miss that a check run by CI can see is listed in `signoff/pending`
-with its figure.
+Closed: the specification, the review table, the protocol models, the
+RTL of both levels, the testbench and reference model, the constraints of
+both modes, placement of both levels, scan stitching with its shift
+simulation, the four-state reset check, and the clock trees of both
+levels (the top's on partition views from the tree stage). Open: detailed
+routing, fill and GDS at both levels, the partition's abstract and views
+from a routed database, the power grid's IR drop, flat timing across the
+hierarchy, the project's layout target checks, the whole sign-off run at
+each level and `make signoff` end to end. Every miss that a check run by
+CI can see is listed in `signoff/pending` with its figure.
 
 Known weaknesses: the partition is more than three times its estimated
-size, six mutants survive, and the testbench leaves scan ports, gate-level
-simulation and the exact cycle of ready rises unchecked. A check that
+size. Its first detailed-route pass left 34,226 markers, most of them
+end-of-line keep-outs on M2, and the second pass ran at about a tenth an
+hour. Most of its 4,393 hold cells sit on scan shift paths, whose order
+follows placement and not the tree's leaves. The top's core ready ports
+miss setup by about 100 ps: the partition closes its core inputs on its
+own 0.45 ns budget, and at the top the input buffer and the difference
+between the top's mean clock arrival and the partition's registers come
+on top of it. Four mutants survive: two were shown equivalent by scratch
+formal runs that are not kept, two are argued, not proved. A check that
 `ring_in_ready` falls before the first `ring_clk` edge after an
-asynchronous ring reset passed on the RTL but not on the mutant build
-with no mutant on, so it is not in the bench. CI takes about an hour, not
-the 20 minutes aimed at, because the partition's synthesis and global
-placement at 71,000 cells take most of it.
+asynchronous ring reset fails on the instrumented build with no mutant on,
+so it is not in the bench. CI takes about an hour, not the 20 minutes
+aimed at, because the partition's synthesis and global placement at
+71,000 cells take most of it.
+
+### RTL freeze candidate
+
+The RTL at commit `8f1e5cd` is proposed for freeze. On this netlist the
+placed partition holds 10,658.2 um2 of standard cells, 127.0 um2 of taps
+and 2,059.9 um2 of SRAM macros. Its outline of 133.38 x 200.07 um (core
+131.22 x 196.83 um, 2:3) gives 49.0% on the synthesized area with scan
+flip-flops and 49.7% as placed. Four copies and the shared region give a
+top outline of 623.38 x 213.03 um, a die of 0.133 mm2. After freeze,
+every RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Repository
 
@@ -68,7 +91,7 @@ placement at 71,000 cells take most of it.
 | `tb/`, `model/rdu_ref_pkg.sv` | Top-level testbench and its reference model |
 | `model/*.m` | Murphi models of the messages and of the decision pipeline |
 | `flow/` | Constraints by mode, synthesis settings and the Tcl stages of both levels |
-| `scripts/` | Floorplan check of a placed level |
+| `scripts/` | Floorplan check, scan shift simulation, four-state reset check, layout target checks, flat timing |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions read by `signoff` |
 | `doc/` | Specification, interface, review table, protocol models, integration notes |
@@ -98,7 +121,11 @@ flow through global placement, and the floorplan check on the result.
 | `make bench` | Lock, design and bench checks of both levels |
 | `make model` | Both Murphi models (outside CI, about 5 minutes) |
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
-| `make part-views` | The partition's LEF and one Liberty view per corner |
+| `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level |
+| `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
+| `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
+| `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
+| `make signoff` | Both levels to GDS, the whole sign-off run of each and the project's own checks (hours) |
 | `make ci` | The CI run |
 
 The build folder `build/` may be a link to a cache folder; every stage
