@@ -74,3 +74,36 @@ table's line compare into the next result register, with a launch clock
 The first attempt stopped at once on a deprecated option
 (``DRT-0509``, ``-bottom_routing_layer``); the layers now come from the
 level's routing settings.
+
+The second attempt ran the first pass over the whole partition in 68
+minutes on 8 threads (peak 27 GB) and left 34,226 markers:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    381      0    226      0     27      0
+   EOL                  0   2141      0    444      0    155      0     26      0      0
+   Metal Spacing      118    844      0   2146      0    456      0    193      0     15
+   Recheck             21   4282      0   2738      0    617      0    100      0      5
+   Short                0   2755    107    997     20    363     25    122      2     20
+   eolKeepOut           0  12615      0   1451      0    712      0    102      0      0
+
+Wire lengths were 129 mm on M2, 263 mm on M3, 154 mm on M4, 79 mm on M5
+and 43 mm on M6. The second pass covered a fifth of the partition in 22
+minutes, so the run was stopped; it would not have ended within the day's
+session, and the router saves no database between passes.
+
+Two thirds of the markers are on M2, most of them end-of-line keep-outs
+between the short M2 segments that reach the cells' M1 pins, so the
+standard-cell rows are crowded at the lowest routing layer while global
+routing, at the platform's 25% reduction on every layer, saw no overflow.
+The next run raises the global router's reduction on M2 and M3 so that
+its guides leave room at the pins, judged at global route by the layer
+usage and at the first detailed-route pass by the marker count.
+
+5 Left open
+===========
+
+No routed database, fill, GDS, views from a routed database or sign-off
+run of the partition exist yet. The repair stage on the routed database
+(``eco.tcl``) has not been run.
