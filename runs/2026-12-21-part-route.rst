@@ -101,6 +101,17 @@ The next run raises the global router's reduction on M2 and M3 so that
 its guides leave room at the pins, judged at global route by the layer
 usage and at the first detailed-route pass by the marker count.
 
+A third global route with those reductions gave no overflow and, after
+its repair, better timing than the second:
+
+.. code-block:: text
+
+   SS  setup WNS      0.6 ps  TNS        0.0 ps  hold WNS     17.4 ps  TNS        0.0 ps
+   FF  setup WNS    185.3 ps  TNS        0.0 ps  hold WNS      6.2 ps  TNS        0.0 ps
+
+Its detailed route was started and had not finished its first pass when
+this record was written.
+
 5 Left open
 ===========
 

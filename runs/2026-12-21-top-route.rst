@@ -79,5 +79,40 @@ edge, which is how the shift mode times them at sign-off.
 5 Result
 ========
 
-The run of record had not finished when this record was written; its
-figures stand in the run table once it has.
+The run of record repeated the scratch runs exactly at the tree stage and
+at global route, which gave no overflow:
+
+.. code-block:: text
+
+   tree stage     SS  setup WNS    -97.3 ps  TNS    -2393.4 ps  hold WNS     -8.0 ps  TNS     -302.5 ps
+                  FF  setup WNS    124.0 ps  TNS        0.0 ps  hold WNS    -19.4 ps  TNS    -1200.5 ps
+   global route   SS  setup WNS   -107.0 ps  TNS    -2579.1 ps  hold WNS     -8.3 ps  TNS     -183.0 ps
+                  FF  setup WNS    119.2 ps  TNS        0.0 ps  hold WNS    -21.1 ps  TNS    -3865.0 ps
+
+The worst setup paths enter the partitions' ``core_ready`` pins. The port
+delay counts from the mean arrival at the top's registers (880 ps at SS at
+global route), the partition pin is clocked at 472 ps, and the view's
+setup time at that pin is 193 ps; the partition meets its own 0.45 ns
+budget on that input with no room for the top's input buffer or for the
+top's registers being later than the partition's. The worst hold paths
+are the link input registers, clocked 64 ps after the mean arrival that
+their input delay counts from at FF; hold repair stops there because the
+same paths are close in setup.
+
+The layout target check (``scripts/check_layout.tcl``) on the tree-stage
+database, at TT with placement parasitics, gives the spread behind this:
+
+.. code-block:: text
+
+   link_clk TT insertion at 2287 registers: 592.3 to 611.4 ps, mean 601.2 ps, skew 19.0 ps
+   FAIL skew: link_clk registers behind 2128 ports lie within 58.4 ps of the mean 601.2 ps (scan_in[4]), limit 30 ps
+   FAIL boundary: top to u_part0: worst skew 51.8 ps at u_part0/fwd_in[253] and u_decode/bus_data[1][115]$_DFF_P_/QN, limit 30 ps
+   note: u_part0 link_clk pin at 362.7 ps, registers behind its pins at 542.8 to 576.8 ps, top registers at 601.2 ps on average
+   note: u_part3 link_clk pin at 389.0 ps, registers behind its pins at 569.1 to 603.0 ps, top registers at 601.2 ps on average
+
+The trunks were balanced at SS, in pads of 30 ps, so at TT they differ by
+26 ps between the nearest and the farthest partition, and the partitions'
+registers sit 0 to 60 ps ahead of the top's. Finer pads, and balancing
+at each corner against the view of that corner, are the next step; the
+core ready budget needs the same alignment and a partition that closes
+its core inputs with the top's input buffer counted.

@@ -36,10 +36,11 @@ partition's clock-tree stage, so both are estimates.
 | Top cells of its own, estimate 15,000 (limit 30,000) | 8,454 at synthesis | `top-synth` |
 | Partition utilization 49%, 2:3 outline | 49.7% placed in 133.38 x 200.07 um | `part-place` |
 | Partition after the clock tree, SS setup / SS and FF hold | +0.3 ps / +14.1 and +5.9 ps, 4,220 hold cells | `part-route`, tree stage |
-| Partition after global route, SS setup WNS / TNS, FF hold | -31.1 ps / -1,331 ps, +6.9 ps, no overflow | `part-route`, global route |
-| Partition detailed route | 34,226 router markers after the first pass, still routing | `part-route` |
-| Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps | preview of the top |
-| SLVT at most 25% of cells | 8.7% partition (placed) | `part-place` |
+| Partition after global route, SS setup WNS / TNS, FF hold | +0.6 ps / 0.0 ps, +6.2 ps, no overflow (M2 reduced 45%) | `part-route`, global route |
+| Partition detailed route | 34,226 router markers after the first pass at the stock layer reductions; the run with M2 and M3 reduced is routing | `part-route` |
+| Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps (link inputs), no overflow | `top-route PART_VIEW_DB=8_clock_tree.odb` |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.9 ps: met; top 58.4 ps, top to `u_part0` 51.8 ps: missed | `scripts/check_layout.tcl`, tree stage |
+| Clock slew at most 60 ps (TT), SLVT at most 25% | 45.6 ps partition, 45.2 ps top; SLVT 8.0% and 4.4% | `scripts/check_layout.tcl`, tree stage |
 | Coverage of lines and branches at least 90% | 99.67% and 100% | `signoff --only coverage,mutants` |
 | Mutants caught (26 of 30, 14 of 20 in control) | 26 of 30, 17 of 20 in control | `signoff --only coverage,mutants` |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` |
