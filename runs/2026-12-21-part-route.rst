@@ -109,8 +109,9 @@ its repair, better timing than the second:
    SS  setup WNS      0.6 ps  TNS        0.0 ps  hold WNS     17.4 ps  TNS        0.0 ps
    FF  setup WNS    185.3 ps  TNS        0.0 ps  hold WNS      6.2 ps  TNS        0.0 ps
 
-Its detailed route was started and had not finished its first pass when
-this record was written.
+Its detailed route was started and stopped during pin access, to give
+the top's detailed route the machine; the first pass takes over an hour
+and would not have ended within the day's session.
 
 5 Left open
 ===========

@@ -9,7 +9,9 @@ read_db $build/$::env(ROUTED_DB)
 
 # Fillers carry only the supply rails, so they go in after routing without a
 # new route. Decap cells, whose M1 could meet the signal wires, are left out.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes the filler of its neighbours' threshold implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 

@@ -17,7 +17,7 @@ placed four times.
 ## Status
 
 Both levels are built from the checkout through global routing, and the
-partition is in detailed routing. No level has a routed database, a GDS
+top (on early partition views) through detailed routing. No level has a routed database, a GDS
 or a whole sign-off run yet, so **the design is not signed off**. The
 RTL is unchanged since commit `8f1e5cd` (`WB_DEPTH` 8). Figures come
 from the runs named in the last column (records in `runs/`): the bench,
@@ -37,7 +37,7 @@ partition's clock-tree stage, so both are estimates.
 | Partition utilization 49%, 2:3 outline | 49.7% placed in 133.38 x 200.07 um | `part-place` |
 | Partition after the clock tree, SS setup / SS and FF hold | +0.3 ps / +14.1 and +5.9 ps, 4,220 hold cells | `part-route`, tree stage |
 | Partition after global route, SS setup WNS / TNS, FF hold | +0.6 ps / 0.0 ps, +6.2 ps, no overflow (M2 reduced 45%) | `part-route`, global route |
-| Partition detailed route | 34,226 router markers after the first pass at the stock layer reductions; the run with M2 and M3 reduced is routing | `part-route` |
+| Partition detailed route | 34,226 router markers after the first pass at the stock layer reductions; not yet run with M2 and M3 reduced | `part-route` |
 | Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps (link inputs), no overflow | `top-route PART_VIEW_DB=8_clock_tree.odb` |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.9 ps: met; top 58.4 ps, top to `u_part0` 51.8 ps: missed | `scripts/check_layout.tcl`, tree stage |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 45.6 ps partition, 45.2 ps top; SLVT 8.0% and 4.4% | `scripts/check_layout.tcl`, tree stage |
