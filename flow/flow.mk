@@ -225,6 +225,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PART_BUILD)/final.gds
 %/reports/6_detail_place.png: %/6_detail_place.odb $(FLOW_DIR)/common/layout_image.tcl
 	BUILD_DIR=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/common/layout_image.tcl
 
+%/reports/final.png: %/final.odb $(FLOW_DIR)/common/layout_image.tcl
+	BUILD_DIR=$* IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/common/layout_image.tcl
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -116,3 +116,15 @@ registers sit 0 to 60 ps ahead of the top's. Finer pads, and balancing
 at each corner against the view of that corner, are the next step; the
 core ready budget needs the same alignment and a partition that closes
 its core inputs with the top's input buffer counted.
+
+6 Detailed route and fill
+=========================
+
+Detailed routing of the top took 38 minutes on 6 threads (peak 9.9 GB),
+with the partition's detailed route stopped to give it the machine. The
+router's marker count fell from 3,263 after the first pass to 668, 332, 1
+and 0. The final stage first stopped on ``DPL-0050`` (no fillers for
+SLVTN), since only the LVT fillers were offered; with the fillers of all
+three Vt libraries it placed 572,965 fillers and found both supply nets
+connected. No GDS was written, because the top's GDS takes the
+partition's, which does not exist yet.

@@ -32,6 +32,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 partition    detailed route, pass 1  --         --         --     --         34226 --           2026-12-21-part-route.rst
 2026-12-21 partition    global route, M2 0.45   +0.6       0.0        +6.2   0          --    --           2026-12-21-part-route.rst
 2026-12-21 top (early)  global route            -107.0     -2,579.1   -21.1  0          --    --           2026-12-21-top-route.rst
+2026-12-21 top (early)  detailed route, fill    --         --         --     --         0     --           2026-12-21-top-route.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. The partition rows of 2026-12-21

@@ -16,16 +16,17 @@ placed four times.
 
 ## Status
 
-Both levels are built from the checkout through global routing, and the
-top (on early partition views) through detailed routing. No level has a routed database, a GDS
-or a whole sign-off run yet, so **the design is not signed off**. The
-RTL is unchanged since commit `8f1e5cd` (`WB_DEPTH` 8). Figures come
-from the runs named in the last column (records in `runs/`): the bench,
-mutant and placement rows from 2026-12-20, the clock-tree and routing
-rows from the rebuild of 2026-12-21 at commit `c8dd137` and later flow
-commits. Figures through an SRAM rest on its typical-only timing view,
-and the top's figures rest on partition views written from the
-partition's clock-tree stage, so both are estimates.
+Both levels are built from the checkout through global routing. The top,
+on partition views written from the partition's clock-tree stage, is
+routed in detail with no router marker and filled (its final database),
+and the partition is not yet routed in detail. Neither level has a GDS or
+a whole sign-off run, so **the design is not signed off**. The RTL is
+unchanged since commit `8f1e5cd` (`WB_DEPTH` 8). Figures come from the
+runs named in the last column (records in `runs/`): the bench, mutant and
+first placement rows from 2026-12-20, the rest from the rebuild of
+2026-12-21 at commit `40807d1` and the flow commits before it. Figures
+through an SRAM rest on its typical-only timing view, and the top's
+figures rest on early partition views, so both are estimates.
 
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
@@ -38,6 +39,7 @@ partition's clock-tree stage, so both are estimates.
 | Partition after the clock tree, SS setup / SS and FF hold | +0.3 ps / +14.1 and +5.9 ps, 4,220 hold cells | `part-route`, tree stage |
 | Partition after global route, SS setup WNS / TNS, FF hold | +0.6 ps / 0.0 ps, +6.2 ps, no overflow (M2 reduced 45%) | `part-route`, global route |
 | Partition detailed route | 34,226 router markers after the first pass at the stock layer reductions; not yet run with M2 and M3 reduced | `part-route` |
+| Top detailed route (early views) | 0 router markers after five passes (3,263, 668, 332, 1, 0) in 38 minutes; 572,965 fillers, both supplies connected | `top-route`, `final.odb` |
 | Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps (link inputs), no overflow | `top-route PART_VIEW_DB=8_clock_tree.odb` |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.9 ps: met; top 58.4 ps, top to `u_part0` 51.8 ps: missed | `scripts/check_layout.tcl`, tree stage |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 45.6 ps partition, 45.2 ps top; SLVT 8.0% and 4.4% | `scripts/check_layout.tcl`, tree stage |
@@ -49,13 +51,15 @@ partition's clock-tree stage, so both are estimates.
 Closed: the specification, the review table, the protocol models, the
 RTL of both levels, the testbench and reference model, the constraints of
 both modes, placement of both levels, scan stitching with its shift
-simulation, the four-state reset check, and the clock trees of both
-levels (the top's on partition views from the tree stage). Open: detailed
-routing, fill and GDS at both levels, the partition's abstract and views
-from a routed database, the power grid's IR drop, flat timing across the
-hierarchy, the project's layout target checks, the whole sign-off run at
-each level and `make signoff` end to end. Every miss that a check run by
-CI can see is listed in `signoff/pending` with its figure.
+simulation, the four-state reset check, the clock trees of both levels
+and the layout target checks (run on the tree-stage databases). Open:
+detailed routing, fill and GDS of the partition, its abstract and views
+from a routed database, the top's GDS and its rebuild on those views, the
+power grid's IR drop, flat timing across the hierarchy (its script is not
+yet in the repository), the repair stage on the routed databases, the
+whole sign-off run at each level and `make signoff` end to end. Every
+miss that a check run by CI can see, and every miss of the project's own
+checks, is listed in `signoff/pending` with its figure.
 
 Known weaknesses: the partition is more than three times its estimated
 size. Its first detailed-route pass left 34,226 markers, most of them
