@@ -33,6 +33,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 partition    global route, M2 0.45   +0.6       0.0        +6.2   0          --    --           2026-12-21-part-route.rst
 2026-12-21 top (early)  global route            -107.0     -2,579.1   -21.1  0          --    --           2026-12-21-top-route.rst
 2026-12-21 top (early)  detailed route, fill    --         --         --     --         0     --           2026-12-21-top-route.rst
+2026-12-21 top (early)  sign-off groups         -85.1      -1,476.0   -21.8  0          0     1,913.8      2026-12-21-top-signoff-early.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. The partition rows of 2026-12-21

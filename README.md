@@ -20,7 +20,8 @@ Both levels are built from the checkout through global routing. The top,
 on partition views written from the partition's clock-tree stage, is
 routed in detail with no router marker and filled (its final database),
 and the partition is not yet routed in detail. Neither level has a GDS or
-a whole sign-off run, so **the design is not signed off**. The RTL is
+a whole sign-off run (the top had a run of twelve of its check groups), so
+**the design is not signed off**. The RTL is
 unchanged since commit `8f1e5cd` (`WB_DEPTH` 8). Figures come from the
 runs named in the last column (records in `runs/`): the bench, mutant and
 first placement rows from 2026-12-20, the rest from the rebuild of
@@ -40,6 +41,7 @@ figures rest on early partition views, so both are estimates.
 | Partition after global route, SS setup WNS / TNS, FF hold | +0.6 ps / 0.0 ps, +6.2 ps, no overflow (M2 reduced 45%) | `part-route`, global route |
 | Partition detailed route | 34,226 router markers after the first pass at the stock layer reductions; not yet run with M2 and M3 reduced | `part-route` |
 | Top detailed route (early views) | 0 router markers after five passes (3,263, 668, 332, 1, 0) in 38 minutes; 572,965 fillers, both supplies connected | `top-route`, `final.odb` |
+| Top sign-off groups on the routed top (early views): setup / hold WNS | SS setup -85.1 ps (34 endpoints, core ready), FF hold -21.8 ps (366, link inputs); routing, grid, clocks, electrical pass; power and IR drop not run (no partition GDS) | `signoff run --only ...`, record `2026-12-21-top-signoff-early.rst` |
 | Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps (link inputs), no overflow | `top-route PART_VIEW_DB=8_clock_tree.odb` |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.9 ps: met; top 58.4 ps, top to `u_part0` 51.8 ps: missed | `scripts/check_layout.tcl`, tree stage |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 45.6 ps partition, 45.2 ps top; SLVT 8.0% and 4.4% | `scripts/check_layout.tcl`, tree stage |
