@@ -199,8 +199,7 @@ note [format "placed cells, taps and macros fill %.1f %% of the core" [expr {100
 # Outline
 # ------------------------------------------------------------------------------
 
-# Partition die and core both 2:3, tall side north to south, exact in
-# database units.
+# Partition die and core at exactly 2:3, tall side north to south
 if {$design eq "rdu_part"} {
   foreach {label box} [list die $die core $core] {
     set text [format "%s %.3f x %.3f um" $label [microns [$box dx]] [microns [$box dy]]]
@@ -388,7 +387,7 @@ if {$design eq "rdu_part"} {
     north [concat core_valid core_ready [ports_like {core_header\[*}] [ports_like {core_data\[*}]] \
     south [concat [ports_like fill_*] [ports_like wbn_*]]]
 
-  # East pins are twins of west pins, at the same height.
+  # East twins of the west pins
   set twins {ring_ret_out_ ring_ret_in_ ring_fwd_in_ ring_fwd_out_ fwd_in fwd_out credit_out credit_in}
   set east {}
   foreach name [dict get $plan west] {
@@ -566,7 +565,7 @@ proc pin_label {iterm} {
 # Timing setup
 # ------------------------------------------------------------------------------
 
-# One corner only, so that every figure is that of the typical corner.
+# Typical corner only
 if {$design eq "tulcea_rdu"} {
   if {![info exists ::env(PART_BUILD)]} {
     set ::env(PART_BUILD) build/flow/rdu_part
@@ -646,9 +645,8 @@ proc mean {values} {
 # Top ports at the partitions
 # ------------------------------------------------------------------------------
 
-# Top ports over and under their partition pins: core, fill and notice ports
-# each straight over or under the partition pin they reach, scan at the
-# south-west, west of the partitions.
+# Core, fill and notice ports over their partition pins, scan west of the
+# partitions
 if {$design eq "tulcea_rdu"} {
   set partitions {}
   foreach inst $macros {
@@ -707,8 +705,7 @@ if {"pins" ni $faults} {
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# A built tree leaves only buffers, inverters and clock gates on the port net
-# of each clock.
+# Built tree: only buffers, inverters and clock gates on each clock's port net
 set tree_built 1
 dict for {clock port} $clock_ports {
   set net [[$block findBTerm $port] getNet]
@@ -745,7 +742,7 @@ dict for {clock times} $arrivals {
     [mean $times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 
-# SRAM clock pins are balanced with the registers; shown, not judged.
+# SRAM clock arrival, shown only
 set sram_times [dict create]
 foreach inst $macros {
   if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
