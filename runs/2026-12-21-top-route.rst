@@ -128,3 +128,31 @@ SLVTN), since only the LVT fillers were offered; with the fillers of all
 three Vt libraries it placed 572,965 fillers and found both supply nets
 connected. No GDS was written, because the top's GDS takes the
 partition's, which does not exist yet.
+
+7 Flat timing on global-route databases
+=======================================
+
+``scripts/flat_timing.tcl`` was run on both levels' global-route
+databases (the top on early views, the partition at the stock layer
+reductions), with parasitics estimated from the global route and written
+as SPEF, not extracted from routed wires, so the figures show what fails
+rather than sign-off slack:
+
+============ ======== =========== ============ ========== ============
+Mode         Corner   Setup WNS   Setup TNS    Hold WNS   Hold TNS
+============ ======== =========== ============ ========== ============
+func         SS       -204.5      -18,520.6    -41.1      -10,052.0
+func         FF       +28.7       0.0          -33.6      -11,538.9
+shift        SS       -204.5      -450.5       -34.8      -7,532.9
+shift        FF       +28.7       0.0          -28.1      -7,963.4
+============ ======== =========== ============ ========== ============
+
+The worst setup path is the ``link_rst_n`` bound into ``u_part3``'s reset
+synchronizer; the worst hold paths are the link inputs, as at the top
+alone. The hops of review finding R9 meet timing here. FF hold is +44.5
+ps from decode to partition 0, +58.8 to +64.7 ps between partitions, and
++67.8 to +68.9 ps on the credit lanes, except the credit lane from
+partition 0 to decode at +9.2 ps. SS setup is at least +284 ps on every
+hop. The flat run picks the port-budget reference register from both
+levels' registers, so its port-path slack can differ from each level's
+own sign-off. Each session took about 5 GB and 5 to 11 minutes.

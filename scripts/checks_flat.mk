@@ -38,9 +38,9 @@ FLAT_INPUTS = PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF_SS=$(FLAT_PART_SPEF_SS
 
 # Each mode and corner is a session of its own, as in sign-off, so that the
 # port budgets count from the register nearest the mean clock arrival at
-# that corner. A session takes 11 GB and about 25 minutes on the full
-# design, mostly in reading the constraints. Every session runs, even after
-# a failure, so that every summary is printed.
+# that corner. A session took about 5 GB and 5 to 11 minutes on the globally
+# routed design, half of it in reading the constraints. Every session runs,
+# even after a failure, so that every summary is printed.
 flat-timing:
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
