@@ -58,7 +58,9 @@ and the layout target checks (run on the tree-stage databases). Open:
 detailed routing, fill and GDS of the partition, its abstract and views
 from a routed database, the top's GDS and its rebuild on those views, the
 power grid's IR drop, flat timing across the hierarchy on routed netlists (its script fails on
-each of its planted faults, but has run only on development inputs), the repair stage on the routed databases, the
+each of its planted faults; on the global-route databases the R9 hops
+meet timing and the whole design misses, as recorded in the top's routing
+record), the repair stage on the routed databases, the
 whole sign-off run at each level and `make signoff` end to end. Every
 miss that a check run by CI can see, and every miss of the project's own
 checks, is listed in `signoff/pending` with its figure.
