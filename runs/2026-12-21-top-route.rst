@@ -156,3 +156,21 @@ partition 0 to decode at +9.2 ps. SS setup is at least +284 ps on every
 hop. The flat run picks the port-budget reference register from both
 levels' registers, so its port-path slack can differ from each level's
 own sign-off. Each session took about 5 GB and 5 to 11 minutes.
+
+8 Layout target checks on the routed top
+========================================
+
+``make check-layout`` on the partition's global-route database and the
+top's final database (extracted, at TT) passes the partition and fails the
+top on skew and on the level boundary. The top's registers arrive at 507
+to 512 ps and the partition clock pins at 272.7 ps (``u_part0``) down to
+209.1 ps (``u_part3``), so the partitions' registers run 22 to 119 ps
+ahead of the top's. Registers behind the top's ports lie up to 117.4 ps
+from their mean; the boundary reads 45.0 ps from the top to ``u_part0``
+on data, 121.5 ps to ``u_part3`` on scan, and 27 to 29 ps (data) and 33
+to 34 ps (scan) between partitions, against 30 ps. The trunks were
+balanced at SS on the tree-stage estimate, and at TT on routed wires they
+come out unequal. ``make check-layout-faults`` failed every check on its
+planted fault. These figures disagree with the sign-off clocks check on
+the same database (port skew 13.9 ps), which measures against a different
+mean; the two are not reconciled.

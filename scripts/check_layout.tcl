@@ -934,7 +934,7 @@ if {$design eq "tulcea_rdu" && [dict size $part_pins]} {
             continue
           }
           set skew [expr {max(abs($late - $other_early), abs($other_late - $early))}]
-          set key  [lsort [list [$inst getName] $other]]
+          set key  [concat [lsort [list [$inst getName] $other]] [expr {[string match scan_* [[$iterm getMTerm] getName]] ? "scan" : "data"}]]
           if {![dict exists $boundaries $key] || $skew > [lindex [dict get $boundaries $key] 0]} {
             dict set boundaries $key [list $skew "[pin_label $iterm] and [pin_label $item]"]
           }
@@ -947,7 +947,7 @@ if {$design eq "tulcea_rdu" && [dict size $part_pins]} {
   }
   dict for {key boundary} $boundaries {
     lassign $boundary skew where
-    set text [format "%s to %s: worst skew %.1f ps at %s, limit %.0f ps" [lindex $key 0] [lindex $key 1] $skew $where $skew_limit]
+    set text [format "%s to %s, %s: worst skew %.1f ps at %s, limit %.0f ps" {*}$key $skew $where $skew_limit]
     if {$skew > $skew_limit} {
       fail boundary $text
     } else {

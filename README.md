@@ -43,7 +43,7 @@ figures rest on early partition views, so both are estimates.
 | Top detailed route (early views) | 0 router markers after five passes (3,263, 668, 332, 1, 0) in 38 minutes; 572,965 fillers, both supplies connected | `top-route`, `final.odb` |
 | Top sign-off groups on the routed top (early views): setup / hold WNS | SS setup -85.1 ps (34 endpoints, core ready), FF hold -21.8 ps (366, link inputs); routing, grid, clocks, electrical pass; power and IR drop not run (no partition GDS) | `signoff run --only ...`, record `2026-12-21-top-signoff-early.rst` |
 | Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps (link inputs), no overflow | `top-route PART_VIEW_DB=8_clock_tree.odb` |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.9 ps: met; top 58.4 ps, top to `u_part0` 51.8 ps: missed | `scripts/check_layout.tcl`, tree stage |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.4 ps: met; top 117.4 ps, top to `u_part0` 45.0 ps (data), top to `u_part3` 121.5 ps (scan): missed | `scripts/check_layout.tcl`, partition global route, top final (early views) |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 45.6 ps partition, 45.2 ps top; SLVT 8.0% and 4.4% | `scripts/check_layout.tcl`, tree stage |
 | Coverage of lines and branches at least 90% | 99.67% and 100% | `signoff --only coverage,mutants` |
 | Mutants caught (26 of 30, 14 of 20 in control) | 26 of 30, 17 of 20 in control | `signoff --only coverage,mutants` |
