@@ -16,6 +16,11 @@ set clock_tree_built 1
 read_sdc flow/$design/func.sdc
 set_propagated_clock [all_clocks]
 
+# A level may tighten its constraints for the repair; sign-off keeps func.sdc.
+if {[file exists flow/$design/eco_constraints.tcl]} {
+  source flow/$design/eco_constraints.tcl
+}
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

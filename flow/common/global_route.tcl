@@ -48,6 +48,13 @@ proc overflow_count {file} {
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+
+# A level may trim its clock tree on these parasitics before repair.
+if {[file exists flow/$design/global_route.tcl]} {
+  source flow/$design/global_route.tcl
+  after_global_route
+}
+
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -58,6 +65,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+if {[info procs after_hold_repair] ne ""} {
+  after_hold_repair
+}
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
