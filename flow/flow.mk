@@ -124,11 +124,13 @@ $(call stage,$(1),$(2),7_stitch,$(FLOW_DIR)/common/scan_stitch.tcl,\
 $(call stage,$(1),$(2),8_clock_tree,$(FLOW_DIR)/common/clock_tree.tcl,\
   $(1)/7_stitch.odb $(BACK_END) $(3) $(4))
 $(call stage,$(1),$(2),9_global_route,$(FLOW_DIR)/common/global_route.tcl,\
-  $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4))
+  $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
+  $(wildcard $(FLOW_DIR)/$(2)/global_route.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)
 $(call stage,$(1),$(2),10_detail_route,$(FLOW_DIR)/common/detail_route.tcl,\
   $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl)
 $(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
-  $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4))
+  $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
+  $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl))
 $(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(ROUTED_STAGE).odb)
 
 $(1)/final.odb: $(1)/stamps/final.sha
