@@ -5,6 +5,9 @@
 FLOW_DIR     := flow
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 8
+# Detailed routing alone takes most of the machine; its results repeat at
+# this thread count.
+DETAIL_ROUTE_THREADS ?= 12
 
 PART_BUILD   := $(FLOW_BUILD)/rdu_part
 TOP_BUILD    := $(FLOW_BUILD)/tulcea_rdu
@@ -34,11 +37,11 @@ $(1): $(2) flow-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# run_stage BUILD, DESIGN, SCRIPT, LOG, ENVIRONMENT
+# run_stage BUILD, DESIGN, SCRIPT, LOG, ENVIRONMENT[, THREADS]
 define run_stage
 	@mkdir -p $(1)/logs $(1)/reports
 	set -o pipefail; BUILD_DIR=$(1) DESIGN=$(2) PART_BUILD=$(PART_BUILD) $(5) \
-	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(3) 2>&1 | tee $(1)/logs/$(4).log
+	  openroad -no_init -no_splash -exit -threads $(or $(6),$(FLOW_THREADS)) $(3) 2>&1 | tee $(1)/logs/$(4).log
 endef
 
 # stage BUILD, DESIGN, STAGE, SCRIPT, INPUTS
@@ -126,8 +129,11 @@ $(call stage,$(1),$(2),8_clock_tree,$(FLOW_DIR)/common/clock_tree.tcl,\
 $(call stage,$(1),$(2),9_global_route,$(FLOW_DIR)/common/global_route.tcl,\
   $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/global_route.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)
-$(call stage,$(1),$(2),10_detail_route,$(FLOW_DIR)/common/detail_route.tcl,\
-  $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl)
+$(call stamp,$(1)/stamps/10_detail_route.sha,$(FLOW_DIR)/common/detail_route.tcl \
+  $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(wildcard $(FLOW_DIR)/$(2)/detail_route.tcl))
+
+$(1)/10_detail_route.odb: $(1)/stamps/10_detail_route.sha
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/detail_route.tcl,10_detail_route,,$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
 $(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
   $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl))

@@ -12,11 +12,20 @@ if {![grt::have_routes]} {
 }
 
 # Layers come from routing.tcl. The seed is fixed, so that a run at the same
-# thread count repeats exactly.
+# thread count repeats exactly. A level may stop the router after a number
+# of passes (flow/DESIGN/detail_route.tcl).
+set route_args {}
+if {[file exists flow/$design/detail_route.tcl]} {
+  source flow/$design/detail_route.tcl
+  if {[info exists detail_route_end_iteration]} {
+    lappend route_args -droute_end_iter $detail_route_end_iteration
+  }
+}
 detailed_route \
   -output_drc $build/reports/10_detail_route_drc.rpt \
   -or_seed 42 \
-  -verbose 1
+  -verbose 1 \
+  {*}$route_args
 
 write_db $build/10_detail_route.odb
 
