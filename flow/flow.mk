@@ -236,6 +236,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PART_BUILD)/final.gds
 %/reports/final.png: %/final.odb $(FLOW_DIR)/common/layout_image.tcl
 	BUILD_DIR=$* IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/common/layout_image.tcl
 
+# The routed level's picture, drawn by KLayout from its GDS with the wiring
+PYTHON_EXE ?= python3
+%/reports/final_gds.png: %/final.gds scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $< $@ 2400
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
