@@ -15,8 +15,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# ASAP7 GDS layer numbers of M1 to M9 (drawing datatype 0), bottom first,
-# with the colour each is drawn in
+# ASAP7 GDS layer numbers of M1 to M7 (drawing datatype 0), bottom first,
+# with the colour each is drawn in. M8 and M9 carry only the top's supply
+# straps, which would cover the rest, so they are left out.
 METALS = [
     (19, "M1", 0x5f5f5f),
     (20, "M2", 0x3b78ff),
@@ -25,8 +26,6 @@ METALS = [
     (50, "M5", 0xffc020),
     (60, "M6", 0xc040ff),
     (70, "M7", 0x20d0d0),
-    (80, "M8", 0xa0a0a0),
-    (90, "M9", 0xffffff),
 ]
 
 
@@ -54,19 +53,19 @@ def main():
         props.name = name
         props.fill_color = colour
         props.frame_color = colour
-        props.dither_pattern = 1 if number >= 80 else 0
-        props.transparent = number >= 80
+        props.dither_pattern = 0
         view.insert_layer(view.end_layers(), props)
         drawn += 1
     if drawn == 0:
         sys.exit(f"layout_picture.py: {layout_path} has none of the metal layers")
 
     view.max_hier()
-    view.zoom_fit()
-    box = view.box()
+    box = view.cellview(index).cell.dbbox()
     if box.width() <= 0 or box.height() <= 0:
         sys.exit(f"layout_picture.py: {layout_path} has nothing to draw")
     height = max(1, int(round(width * box.height() / box.width())))
+    view.resize(width, height)
+    view.zoom_box(box)
     view.save_image(out, width, height)
     print(f"layout_picture.py: {out}, {width} x {height} pixels, {drawn} layers")
 
