@@ -79,3 +79,50 @@ ring_clk, FF --                   35.5 ps
 The tree stage's estimate of the partition's own tree was 101 ps longer
 at SS than the extracted, routed tree. A top balanced to the early views
 therefore clocks its registers about 100 ps after the partitions'.
+
+3 Whole sign-off run
+====================
+
+``signoff run signoff/rdu_part.toml --out build/signoff/rdu_part -j 4
+--record`` ran every check on the partition's final database, GDS and
+netlist in 95 minutes, beside the top's run and the top's rebuild:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdu_part (not signed off): 17 passed; failed: gatesim, structure, crossings, routing, ir, drc, lvs, slack, electrical; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  size         fail cells: 63274 cells (at most 63000), buffers and ties aside; 42000 planned
+   FAIL  structure    11 constant outputs (core_header[17], core_header[22] to [31]) and 3 unread inputs (credit_in[9] to [11]) not listed
+   FAIL  crossings    527 crossings with no [[crossing]] entry (resets, the ring node's handshake and its held data)
+   FAIL  lvs          202 shorts (VDD and VSS to clock and signal nets, signal to signal)
+   FAIL  routing      4 of 27 items passed: Lef58EolKeepOut M2 2229, M3 229, M4 158, M5 36; Lef58SpacingEndOfLine M2 412; Lef58CutSpacingTable V3 95, V4 55; ...
+   FAIL  drc          3 of 12 items passed on 59 of 294 windows: M4.S.2 24, M4.S.1 14, V4.S.1-2-3 9, M4.AUX.3 8, M5.S.2 6, V3.S.2 2, M3.S.6 1, V3.S.1 1, V5.S.1-2-3 1
+   FAIL  electrical   slew over 0.32 ns: 92 pins at SS (worst 0.3962 ns, u_part_in/_18667_/B2), 61 at TT, 63 at FF, in both modes
+   FAIL  slack        setup/func/SS -0.02111 ns, u_part_in/bank_read_row[1] to u_data_buf/g_sram[2].u_sram/u_macro/wdata_in[46]; 46 of 26958 endpoints, 0.2956 ns in all
+                      hold/func/FF and hold/shift/FF -0.000545 ns, u_tracker/notice_skid[0][49] to u_tracker/g_bank[2].u_sram/u_macro/wdata_in[49]; 1 endpoint
+   FAIL  ir           drop/VDD 1.4657 % (at most 1), drop/VSS 1.4956 %, 10.3 and 10.5 mV at u_tracker/g_bank[1].u_sram/u_macro
+   FAIL  gatesim      0 of 22 items: every test fails in its first cycle from random and all-ones flip-flops
+   PASS  lock, design, bench, coverage, mutants, placement, grid, equiv, rtl, power, parasitics, corners, clocks, sdc, constrained, exceptions, macros
+
+The router's markers are behind routing, DRC and LVS. Timing misses by
+21 ps at SS into the data buffer's register-file write data (whose view
+is typical only), and the slew misses are on the high-fanout nets of the
+partition's input stage and tracker. Mutants: 2 of 2 items passed, with
+the same survivors as before.
+
+Three failures are in the project's own files, not in the layout:
+
+- Structure and crossings. The configuration listed no crossing and no
+  allowed constant output or unread input: the early runs do not reach
+  these checks. The reserved header bits and the last lane of the credit
+  bus, which shifts one lane a hop, are listed under [[allow]] now, and
+  the crossings under [[crossing]] (the two reset synchronizers, the link
+  reset state into the ring domain, the ring node's four-phase handshake
+  and the data it qualifies).
+- Gate-level simulation. The bench held both resets low from time zero.
+  The reset synchronizers clear on the reset's falling edge, and a reset
+  that is low from the start gives none, so from random or all-ones
+  flip-flops they stayed set until the first clock edge and the bench saw
+  ``core_valid`` and ``fill_ready`` high during reset. The bench's reset
+  signals now start high and fall at time zero. The bench file carried
+  this change for about 20 seconds during this run, while the mutants
+  check was running, before it was taken back out until the run ended.

@@ -143,3 +143,129 @@ than the top's at the fill, notice and core ready inputs, and earlier at
 the core data outputs of partition 3. The pass-through ports, which carry
 both levels' clock latencies with their derates and no common path, are
 the open timing class of the top, in either top.
+
+3 Whole sign-off run of top B
+=============================
+
+``signoff run signoff/tulcea_rdu.toml --out build/signoff/tulcea_rdu -j 4
+--record`` ran every check on top B (its final database, the GDS with the
+routed partition's GDS inside, and the routed partition's views), beside
+the partition's whole run:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 42 items passed
+         setup/func/SS -0.092808 ns, fill0_valid to u_part0/fill_valid; 43 of 8563 endpoints, 1.385 ns in all
+         hold/func/SS -0.0624 ns, TT -0.056194 ns, FF -0.057338 ns: u_part0/credit_out[0] to u_decode/credits[0][0]; 123, 302 and 385 endpoints
+         output_hold/func/SS -0.016995 ns, TT -0.02338 ns, FF -0.03103 ns: u_part0/core_data[154] to core0_data[154]; 830, 727 and 836 of 1164 endpoints
+         (shift mode: the same)
+   FAIL  ir           drop/VDD 9.1316 % (at most 2), 63.9 mV at u_ingress/g_bank[2].u_sram/u_macro; drop/VSS 9.254 %, 64.8 mV
+   FAIL  crossings    535 crossings with no [[crossing]] entry
+   FAIL  gatesim      0 of 22 items: every test fails in its first cycle (the bench's reset at time zero, as in the partition's record)
+   PASS  lock, size, design, bench, coverage, mutants, structure, equiv, rtl, placement, grid, routing, lvs, power, parasitics, corners, clocks, electrical, sdc, constrained, exceptions, macros
+
+Routing, LVS (with the partition traced to its pins), clocks and
+electrical pass. Setup misses at the partitions' pass-through inputs and
+hold misses on the partitions' outputs (credit lanes into the decoder and
+the core data ports) both follow from the balance: this top's registers
+were balanced to a partition insertion 101 ps longer than the routed
+partition's, so the partitions' registers are clocked about 100 ps ahead
+of the top's. The drop of 9.1% comes from the bump feed on M9: the
+register files of the ingress buffer sit between bump columns 86.4 um
+apart.
+
+4 Flat timing and layout checks
+===============================
+
+``make flat-timing FLAT_MODES=func`` read both whole runs' final netlists
+and extracted parasitics (the partition's four times, by
+``read_spef -path``), one session a corner:
+
+.. code-block:: text
+
+   Flat timing of tulcea_rdu, func mode, SS (ps)
+   Corner    Unannotated    Tie cells      No load
+   SS                  0           16         4826
+   Corner    Setup WNS      Setup TNS   Hold WNS       Hold TNS
+   SS            -85.1       -21287.4      -51.7       -13863.8
+   Hop                        SS setup    SS hold
+   decode > part 0               287.5      107.1
+   part 0 > part 1               312.8      138.8
+   part 1 > part 2               328.3      120.4
+   part 2 > part 3               291.9      156.1
+   credit part 0 > decode        401.1       33.7
+   credit part 1 > part 0        507.2      121.3
+   credit part 2 > part 1        488.8      136.7
+   credit part 3 > part 2        524.6      100.7
+   FLAT TIMING FAIL (func)
+     SS setup violated, worst -85.1 ps, total -21287.4 ps
+     SS hold violated, worst -51.7 ps, total -13863.8 ps
+
+   Flat timing of tulcea_rdu, func mode, FF (ps)
+   Corner    Unannotated    Tie cells      No load
+   FF                  0           16         4826
+   Corner    Setup WNS      Setup TNS   Hold WNS       Hold TNS
+   FF             97.7            0.0      -36.4       -11666.3
+   Hop                        FF setup    FF hold
+   decode > part 0               589.8       49.4
+   part 0 > part 1               614.0       54.5
+   part 1 > part 2               624.0       40.3
+   part 2 > part 3               593.7       68.4
+   credit part 0 > decode        665.7        2.9
+   credit part 1 > part 0        711.2       63.9
+   credit part 2 > part 1        697.0       73.9
+   credit part 3 > part 2        725.1       43.7
+   FLAT TIMING FAIL (func)
+     FF hold violated, worst -36.4 ps, total -11666.3 ps
+
+The worst setup path at SS is ``fill0_valid`` into partition 0's tracker
+(-85.1 ps) and the worst hold path at FF is ``link_flit[502]`` into the
+link input register (-36.4 ps). Every R9 hop meets setup and hold at both
+corners; the credit lane from partition 0 to the decoder has the least
+room, +2.9 ps of hold at FF. Flat timing sees the credit lanes meet hold
+where the top's run through the partition's views (section 3) saw them
+miss by 57 to 62 ps: the views' output arcs and the flat netlist do not
+agree on that lane, and flat timing is the one that traces the
+partition's own registers. Shift mode was not run.
+
+``make check-layout`` on both final databases (TT, extracted, the
+partition's clock arrivals carried into the top):
+
+.. code-block:: text
+
+   check_layout: rdu_part from build/flow/rdu_part/final.odb
+   PASS utilization: synthesized netlist 12647.9 um2 fills 48.97 % of the 25828.0 um2 core, target 49.0 % (48.60 to 49.00 %)
+   PASS outline: die 133.380 x 200.070 um is 2:3
+   PASS outline: core 131.220 x 196.830 um is 2:3
+   PASS channels: 16 channels, widest 8.65 um, limit 12.0 um
+   PASS vt: SLVT 8.1 % of 81772 cells (LVT 74943, SLVT 6664, RVT 165), limit 25 %
+   PASS pins: 1714 ports on their edges, layers and places of the port plan
+   PASS tree: link_clk enters its tree through 2 buffers
+   PASS tree: ring_clk enters its tree through 1 buffers
+   PASS skew: link_clk registers behind 1539 ports lie within 11.2 ps of the mean 139.0 ps (scan_out[4]), limit 30 ps
+   PASS skew: ring_clk registers behind 156 ports lie within 0.2 ps of the mean 42.8 ps (ring_fwd_out_addr[1]), limit 30 ps
+   PASS slew: 16 macro clock pins, worst 41.4 ps at u_data_buf/g_sram[0].u_sram/u_macro/rclk, limit 60 ps
+   check_layout: rdu_part PASS
+   check_layout: tulcea_rdu from build/flow/tulcea_rdu/final.odb
+   PASS channels: 20 channels, widest 11.03 um, limit 12.0 um
+   PASS vt: SLVT 6.0 % of 14101 cells (LVT 13246, SLVT 853, RVT 2), limit 25 %
+   PASS pins: 2257 ports on their edges, layers and places of the port plan
+   PASS tree: link_clk enters its tree through 5 buffers
+   PASS tree: ring_clk enters its tree through 5 buffers
+   PASS skew: ring_clk registers behind 80 ports lie within 2.2 ps of the mean 276.1 ps (scan_in[7]), limit 30 ps
+   FAIL skew: link_clk registers behind 2128 ports lie within 175.1 ps of the mean 509.5 ps (core3_data[141]), limit 30 ps
+   PASS boundary: u_part0 to u_part1, data: worst skew 20.6 ps at u_part0/fwd_out[409] and u_part1/fwd_in[409], limit 30 ps
+   FAIL boundary: top to u_part0, data: worst skew 111.6 ps at u_part0/fwd_in[324] and u_decode/bus_data[2][48]$_DFF_P_/QN, limit 30 ps
+   FAIL boundary: u_part0 to u_part1, scan: worst skew 36.6 ps at u_part0/scan_out[3] and u_part1/scan_in[3], limit 30 ps
+   PASS boundary: u_part1 to u_part2, data: worst skew 22.0 ps at u_part1/fwd_out[409] and u_part2/fwd_in[409], limit 30 ps
+   FAIL boundary: u_part1 to u_part2, scan: worst skew 37.9 ps at u_part1/scan_out[3] and u_part2/scan_in[3], limit 30 ps
+   PASS boundary: u_part2 to u_part3, data: worst skew 21.5 ps at u_part2/fwd_out[409] and u_part3/fwd_in[409], limit 30 ps
+   FAIL boundary: u_part2 to u_part3, scan: worst skew 37.5 ps at u_part2/scan_out[3] and u_part3/scan_in[3], limit 30 ps
+   FAIL boundary: top to u_part3, scan: worst skew 180.3 ps at u_part3/scan_out[4] and u_ingress/head_flit[290]$_DFF_P_/SI, limit 30 ps
+   PASS slew: 24 macro clock pins, worst 41.5 ps at u_ingress/g_bank[0].u_sram/u_macro/rclk, limit 60 ps
+   check_layout: tulcea_rdu FAIL in boundary, skew
+
+``make scan-shift`` on the final databases (``SCAN_PART_DB`` and
+``SCAN_TOP_DB`` set to them) shifted a pattern through every chain of the
+partition and caught its 4 planted faults; the top's result is in
+section 5.

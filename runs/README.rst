@@ -34,9 +34,18 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top (early)  global route            -107.0     -2,579.1   -21.1  0          --    --           2026-12-21-top-route.rst
 2026-12-21 top (early)  detailed route, fill    --         --         --     --         0     --           2026-12-21-top-route.rst
 2026-12-21 top (early)  sign-off groups         -85.1      -1,476.0   -21.8  0          0     1,913.8      2026-12-21-top-signoff-early.rst
+2026-12-21 partition    routed, two passes      --         --         --     --         5387  --           2026-12-21-part-signoff.rst
+2026-12-21 partition    whole sign-off run      -21.1      -295.6     -0.5   0          5387  --           2026-12-21-part-signoff.rst
+2026-12-21 top B        whole sign-off run      -92.8      -1,385.0   -57.3  0          0     --           2026-12-21-top-signoff.rst
+2026-12-21 top A        global route, trimmed   -48.5      -638.6     +1.8   0          --    --           2026-12-21-top-signoff.rst
+2026-12-21 top A        final, own extraction   -122.7     -7,671.0   -53.2  0          0     --           2026-12-21-top-signoff.rst
+2026-12-21 flat         func, SS and FF         -85.1      -21,287.4  -36.4  --         --    --           2026-12-21-top-signoff.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
-The figure in brackets is ``WB_DEPTH``. The partition rows of 2026-12-21
+The figure in brackets is ``WB_DEPTH``. Top B is the routed top of the
+tree-stage views, read through the routed partition's views; top A is the
+top rebuilt on those views. The sign-off rows count DRC as the router's
+markers; sign-off's own DRC ran on a sample of windows (see the records). The partition rows of 2026-12-21
 come from a rebuild of the same RTL on a new machine. The protocol models are recorded
 in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst.

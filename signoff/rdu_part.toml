@@ -100,3 +100,50 @@ output_pct = [0.0, 40.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings and structure
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.ack", "u_ring_node.request"]
+reason = "four-phase handshake of the ring node: each level is held until the other side's synchronized answer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.rst_out_n", "u_ring_reset.stage1"]
+reason = "asynchronous assertion, release through the ring_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n"]
+to     = ["u_link_reset.rst_out_n", "u_link_reset.stage1"]
+reason = "asynchronous assertion, release through the link_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_link_reset.rst_out_n"]
+reason = "the link domain's reset state, synchronized into ring_clk (link_up), answers ring requests with an error while the link side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_rdata", "u_ring_node.hold_error"]
+to     = ["u_ring_node.ret_out_rdata", "u_ring_node.ret_out_error"]
+reason = "read data and error are held in the link domain until the request falls; the ring side takes them only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.reg_addr", "u_ring_node.reg_write", "u_ring_node.reg_wdata"]
+reason = "the request fields load only while the ring node is idle and are used in the link domain only with the synchronized request"
+
+[[allow]]
+what   = "constant_output"
+names  = ["core_header[17]", "core_header[22]", "core_header[23]", "core_header[24]", "core_header[25]", "core_header[26]", "core_header[27]", "core_header[28]", "core_header[29]", "core_header[30]", "core_header[31]"]
+reason = "reserved bits of the core header and the kind bit that no beat sets are driven to zero (interface document, core port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["credit_in[9]", "credit_in[10]", "credit_in[11]"]
+reason = "the credit bus shifts one lane a hop westwards, so the partition reads all but the last lane of credit_in; the top ties the last partition's lane"

@@ -1,0 +1,21 @@
+name,figure,value
+rdu_part,bench_bursty_gbyte_s,64
+rdu_part,bench_cycles,5953
+rdu_part,bench_first_beat_latency_cycles,13
+rdu_part,bench_link_gbyte_s,64
+rdu_part,bench_random_gbyte_s,64
+rdu_part,bench_steady_end_ns,5055
+rdu_part,bench_steady_start_ns,655
+rdu_part,cell_area_um2,11975.5
+rdu_part,core_area_um2,25828
+rdu_part,die_area_um2,26685.3
+rdu_part,excepted_endpoints,432
+rdu_part,exceptions,14
+rdu_part,hold_slack_ns,-0.000545
+rdu_part,max_delays_ns,1.5
+rdu_part,period_ns,1
+rdu_part,power_mw,85.5498
+rdu_part,setup_slack_ns,-0.02111
+rdu_part,synth_cells,71351
+rdu_part,timed_endpoints,55782
+rdu_part,wire_length_um,661415

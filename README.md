@@ -16,70 +16,82 @@ placed four times.
 
 ## Status
 
-Both levels are built from the checkout through global routing. The top,
-on partition views written from the partition's clock-tree stage, is
-routed in detail with no router marker and filled (its final database),
-and the partition is not yet routed in detail. Neither level has a GDS or
-a whole sign-off run (the top had a run of twelve of its check groups), so
-**the design is not signed off**. The RTL is
-unchanged since commit `8f1e5cd` (`WB_DEPTH` 8). Figures come from the
-runs named in the last column (records in `runs/`): the bench, mutant and
-first placement rows from 2026-12-20, the rest from the rebuild of
-2026-12-21 at commit `40807d1` and the flow commits before it. Figures
-through an SRAM rest on its typical-only timing view, and the top's
-figures rest on early partition views, so both are estimates.
+Both levels are built from the checkout to GDS and have had a whole
+sign-off run, on 2026-12-21 (records `runs/2026-12-21-part-signoff.rst`
+and `runs/2026-12-21-top-signoff.rst`). Both runs end in **SIGNOFF FAIL**,
+so **the design is not signed off**. The partition is routed with 5,387
+router markers left after two passes. The top that had the whole run is
+the routed top of the previous rebuild, balanced to the partition's
+tree-stage views and read through the routed partition's views; a top
+rebuilt on those views (0 router markers) was taken to GDS but not yet
+judged by sign-off. The RTL is unchanged since commit `8f1e5cd`
+(`WB_DEPTH` 8); the flow commits of this rebuild end at the commit that
+carries these figures. Figures through an SRAM rest on its typical-only
+timing view, and figures at the top rest on the partition's abstract, so
+both are estimates.
+
+![Routed partition, M1 to M6, drawn from its GDS](runs/images/rdu_part_routed.png)
 
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
-| Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions, fill to response about 236 cycles | bench, `+test=workload` |
-| Throughput, random and bursty IDs | 64.0 and 64.0 GB/s | bench, `+test=random`, `+test=bursty` |
-| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link, every core | bench, `+test=latency` |
-| Partition cells, estimate 21,000 (limit 42,000, 1.5x at synthesis) | **71,359** at synthesis, 71,151 placed, `WB_DEPTH` 8: missed | `part-synth`, `part-place` |
-| Top cells of its own, estimate 15,000 (limit 30,000) | 8,454 at synthesis | `top-synth` |
-| Partition utilization 49%, 2:3 outline | 49.7% placed in 133.38 x 200.07 um | `part-place` |
-| Partition after the clock tree, SS setup / SS and FF hold | +0.3 ps / +14.1 and +5.9 ps, 4,220 hold cells | `part-route`, tree stage |
-| Partition after global route, SS setup WNS / TNS, FF hold | +0.6 ps / 0.0 ps, +6.2 ps, no overflow (M2 reduced 45%) | `part-route`, global route |
-| Partition detailed route | 34,226 router markers after the first pass at the stock layer reductions; not yet run with M2 and M3 reduced | `part-route` |
-| Top detailed route (early views) | 0 router markers after five passes (3,263, 668, 332, 1, 0) in 38 minutes; 572,965 fillers, both supplies connected | `top-route`, `final.odb` |
-| Top sign-off groups on the routed top (early views): setup / hold WNS | SS setup -85.1 ps (34 endpoints, core ready), FF hold -21.8 ps (366, link inputs); routing, grid, clocks, electrical pass; power and IR drop not run (no partition GDS) | `signoff run --only ...`, record `2026-12-21-top-signoff-early.rst` |
-| Top after global route (partition tree-stage views), SS setup, FF hold | -107.0 ps (core ready ports), -21.1 ps (link inputs), no overflow | `top-route PART_VIEW_DB=8_clock_tree.odb` |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 18.4 ps: met; top 117.4 ps, top to `u_part0` 45.0 ps (data), top to `u_part3` 121.5 ps (scan): missed | `scripts/check_layout.tcl`, partition global route, top final (early views) |
-| Clock slew at most 60 ps (TT), SLVT at most 25% | 45.6 ps partition, 45.2 ps top; SLVT 8.0% and 4.4% | `scripts/check_layout.tcl`, tree stage |
-| Coverage of lines and branches at least 90% | 99.67% and 100% | `signoff --only coverage,mutants` |
-| Mutants caught (26 of 30, 14 of 20 in control) | 26 of 30, 17 of 20 in control | `signoff --only coverage,mutants` |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` |
-| No unknown control output after reset | none at either level (gate netlists) | `make xcheck` |
+| Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload` (2026-12-20) |
+| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency` (2026-12-20) |
+| Partition cells, limit 63,000 at synthesis (1.5 x 42,000) | **63,274** buffers and ties aside (71,359 with them): missed | partition whole run |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 48.97% of the core, 133.38 x 200.07 um, widest channel 8.65 um | `make check-layout`, partition final |
+| Partition detailed route | **5,387** markers after two passes (2,232 M2 end-of-line keep-outs); 202 shorts in LVS | `part-route`, partition whole run |
+| Partition SS setup / FF hold | **-21.1 ps** (46 endpoints, register-file write data) / **-0.5 ps** (1) | partition whole run |
+| Partition slew at most 0.32 ns | **92** pins over at SS, worst 0.396 ns | partition whole run |
+| Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS | partition whole run |
+| Top SS setup / hold at SS, TT, FF | **-92.8 ps** (fill, notice, core ready into the partitions) / **-62.4, -56.2, -57.3 ps** (credit lanes); output hold -31.0 ps at FF (core data) | top whole run (top B) |
+| Top IR drop at most 2% (bumps on M9) | **9.13%** VDD, **9.25%** VSS | top whole run |
+| Top detailed route | 0 markers (top B, and top A rebuilt on the routed views) | `top-route` |
+| Flat timing, func, SS | setup **-85.1 ps**, hold **-51.7 ps**; R9 hops meet (worst hold +33.7 ps, credit lane part 0 to decode) | `make flat-timing` on the whole runs' outputs |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **175.1 ps**, top to `u_part0` **111.6 ps** (data), between partitions 20.6 to 22.0 ps (data), **36.6 to 37.9 ps** (scan) | `make check-layout`, final databases |
+| Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 6.0% | `make check-layout` |
+| Coverage of lines and branches at least 90% | passes (whole runs) | both whole runs |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, stitched databases) |
+| No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
+
+Each miss of the whole runs and of the project's own checks stands in
+`signoff/pending` with its figure. Passing checks of the partition's
+whole run: lock, design, bench, coverage, placement, grid, equivalence,
+RTL against the netlist, power, parasitics, corners, clocks, sdc,
+constrained, exceptions and macros. Of the top's: lock, size, design,
+bench, coverage, structure, equivalence, RTL, placement, grid, routing,
+LVS, power, parasitics, corners, clocks, electrical, sdc, constrained,
+exceptions and macros. Failing, besides those in the table: structure
+and crossings at the partition and crossings at the top (listed in the
+configurations since; see below), gate-level simulation at both levels
+(the bench's reset at time zero), and the top's levels check.
 
 Closed: the specification, the review table, the protocol models, the
 RTL of both levels, the testbench and reference model, the constraints of
-both modes, placement of both levels, scan stitching with its shift
-simulation, the four-state reset check, the clock trees of both levels
-and the layout target checks (run on the tree-stage databases). Open:
-detailed routing, fill and GDS of the partition, its abstract and views
-from a routed database, the top's GDS and its rebuild on those views, the
-power grid's IR drop, flat timing across the hierarchy on routed netlists (its script fails on
-each of its planted faults; on the global-route databases the R9 hops
-meet timing and the whole design misses, as recorded in the top's routing
-record), the repair stage on the routed databases, the
-whole sign-off run at each level and `make signoff` end to end. Every
-miss that a check run by CI can see, and every miss of the project's own
-checks, is listed in `signoff/pending` with its figure.
+both modes, placement, scan stitching with its shift simulation, the
+four-state reset check, the clock trees, routing to GDS at both levels,
+the partition's views from its routed database, and the first whole
+sign-off run of each level. Open: the partition's detailed route (pin
+access on M2), its slew and its register-file paths; the top on the
+routed views (top A) through sign-off; the pass-through port budgets
+across the levels; IR drop at both levels; the gate-level bench reset;
+flat timing at FF and in shift mode; `make signoff` end to end.
 
-Known weaknesses: the partition is more than three times its estimated
-size. Its first detailed-route pass left 34,226 markers, most of them
-end-of-line keep-outs on M2, and the second pass ran at about a tenth an
-hour. Most of its 4,393 hold cells sit on scan shift paths, whose order
-follows placement and not the tree's leaves. The top's core ready ports
-miss setup by about 100 ps: the partition closes its core inputs on its
-own 0.45 ns budget, and at the top the input buffer and the difference
-between the top's mean clock arrival and the partition's registers come
-on top of it. Four mutants survive: two were shown equivalent by scratch
-formal runs that are not kept, two are argued, not proved. A check that
-`ring_in_ready` falls before the first `ring_clk` edge after an
-asynchronous ring reset fails on the instrumented build with no mutant on,
-so it is not in the bench. CI takes about an hour, not the 20 minutes
-aimed at, because the partition's synthesis and global placement at
-71,000 cells take most of it.
+Known weaknesses. The partition is three times its estimated size, and
+its router leaves thousands of end-of-line faults on M2 at the cells'
+pins after two passes (a pass takes about an hour). Every pass-through
+port of the top (core, fill and notice ports) carries the clock latency
+of both levels with its 5% derates and no common path: the top's
+registers are clocked about 900 ps after the clock port, and this costs
+about 75 ps on each such path; the core ready input also ends at the
+spill clock gates' enables in the partition, which are clocked about
+190 ps before the registers, so it has the least room, and taking
+`core_ready` out of the clock-gate enables is the RTL change that the
+runs call for. The partition's tree-stage views gave an insertion delay
+101 ps longer than its routed database. The trunk trim at global route
+leaves routes that miss moved pins until repair (`EST-0026`). Four
+mutants survive: two were shown equivalent by scratch formal runs that
+are not kept, two are argued, not proved. CI takes about an hour, not
+the 20 minutes aimed at, because the partition's synthesis and global
+placement at 71,000 cells take most of it.
 
 ### RTL freeze candidate
 
