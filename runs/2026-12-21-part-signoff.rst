@@ -126,3 +126,17 @@ Three failures are in the project's own files, not in the layout:
   signals now start high and fall at time zero. The bench file carried
   this change for about 20 seconds during this run, while the mutants
   check was running, before it was taken back out until the run ended.
+
+After the run, ``signoff run signoff/rdu_part.toml --only
+structure,crossings --out build/signoff/rdu_part.xing`` with the new
+entries:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed (constant outputs that are listed: 11; unread inputs that are listed: 3)
+   PASS  crossings    8 of 8 items passed
+   SIGNOFF PARTIAL rdu_part (not signed off): 2 passed
+
+and ``--only bench,gatesim --out build/signoff/rdu_part.gatesim`` with the
+bench's new reset: ``PASS bench 15 of 15 items passed``; its gate-level
+result is in the README's status where it ended within the session.

@@ -5,10 +5,14 @@
 interface rdu_tb_if;
 
   // clocks and resets
+  // Both resets start high and the bench pulls them low at time zero: the
+  // reset synchronizers clear on the falling edge, and a reset that is low
+  // from the start gives no edge, so a gate-level run from random or all-ones
+  // flip-flops would leave them set until the first clock edge.
   logic         link_clk   = 1'b0;
   logic         ring_clk   = 1'b0;
-  logic         link_rst_n = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         link_rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
 
   // scan
   logic         scan_en    = 1'b0;
