@@ -148,9 +148,12 @@ the open timing class of the top, in either top.
 =============================
 
 ``signoff run signoff/tulcea_rdu.toml --out build/signoff/tulcea_rdu -j 4
---record`` ran every check on top B (its final database, the GDS with the
-routed partition's GDS inside, and the routed partition's views), beside
-the partition's whole run:
+--record`` ran on top B (its final database, the GDS with the routed
+partition's GDS inside, and the routed partition's views), beside the
+partition's whole run. After 87 minutes it had reported every check but
+DRC, whose deck had done 105 of 278 windows; the run had not ended when
+this record was written, so the levels, goals and record steps and the
+verdict line are not in it:
 
 .. code-block:: text
 

@@ -16,10 +16,13 @@ placed four times.
 
 ## Status
 
-Both levels are built from the checkout to GDS and have had a whole
-sign-off run, on 2026-12-21 (records `runs/2026-12-21-part-signoff.rst`
-and `runs/2026-12-21-top-signoff.rst`). Both runs end in **SIGNOFF FAIL**,
-so **the design is not signed off**. The partition is routed with 5,387
+Both levels are built from the checkout to GDS, and each had a whole
+sign-off run on 2026-12-21 (records `runs/2026-12-21-part-signoff.rst`
+and `runs/2026-12-21-top-signoff.rst`). The partition's run ended in
+**SIGNOFF FAIL**. The top's run had reported every check but DRC, and
+failed in slack, IR drop, crossings and gate-level simulation, when
+these figures were taken; its DRC, over 278 windows, had done 105. So
+**the design is not signed off**. The partition is routed with 5,387
 router markers left after two passes. The top that had the whole run is
 the routed top of the previous rebuild, balanced to the partition's
 tree-stage views and read through the routed partition's views; a top
@@ -54,22 +57,25 @@ both are estimates.
 
 Each miss of the whole runs and of the project's own checks stands in
 `signoff/pending` with its figure. Passing checks of the partition's
-whole run: lock, design, bench, coverage, placement, grid, equivalence,
-RTL against the netlist, power, parasitics, corners, clocks, sdc,
-constrained, exceptions and macros. Of the top's: lock, size, design,
-bench, coverage, structure, equivalence, RTL, placement, grid, routing,
-LVS, power, parasitics, corners, clocks, electrical, sdc, constrained,
-exceptions and macros. Failing, besides those in the table: structure
-and crossings at the partition and crossings at the top (listed in the
-configurations since; see below), gate-level simulation at both levels
-(the bench's reset at time zero), and the top's levels check.
+whole run: lock, design, bench, coverage, mutants, placement, grid,
+equivalence, RTL against the netlist, power, parasitics, corners,
+clocks, sdc, constrained, exceptions and macros. Of the top's: lock,
+size, design, bench, coverage, mutants, structure, equivalence, RTL,
+placement, grid, routing, LVS, power, parasitics, corners, clocks,
+electrical, sdc, constrained, exceptions and macros. Failing, besides
+those in the table: structure and crossings at the partition and
+crossings at the top, which the configurations did not list (the
+partition's pass with the entries added since, by `--only`), and
+gate-level simulation at both levels, for the bench's reset at time zero
+(the bench's resets now fall at time zero; the RTL bench passes with it,
+and the gate-level rerun had not ended when these figures were taken).
 
 Closed: the specification, the review table, the protocol models, the
 RTL of both levels, the testbench and reference model, the constraints of
 both modes, placement, scan stitching with its shift simulation, the
 four-state reset check, the clock trees, routing to GDS at both levels,
-the partition's views from its routed database, and the first whole
-sign-off run of each level. Open: the partition's detailed route (pin
+the partition's views from its routed database, and the partition's
+first whole sign-off run. Open: the end of the top's whole run (DRC); the partition's detailed route (pin
 access on M2), its slew and its register-file paths; the top on the
 routed views (top A) through sign-off; the pass-through port budgets
 across the levels; IR drop at both levels; the gate-level bench reset;
@@ -142,10 +148,12 @@ flow through global placement, and the floorplan check on the result.
 | `make bench` | Lock, design and bench checks of both levels |
 | `make model` | Both Murphi models (outside CI, about 5 minutes) |
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
-| `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level |
+| `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level (detailed routing at `DETAIL_ROUTE_THREADS`, 12) |
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
+| `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
+| `make build/flow/LEVEL/reports/final_gds.png` | Picture of a level's GDS with its wiring (KLayout) |
 | `make signoff` | Both levels to GDS, the whole sign-off run of each and the project's own checks (hours) |
 | `make ci` | The CI run |
 
