@@ -269,6 +269,15 @@ partition's clock arrivals carried into the top):
    check_layout: tulcea_rdu FAIL in boundary, skew
 
 ``make scan-shift`` on the final databases (``SCAN_PART_DB`` and
-``SCAN_TOP_DB`` set to them) shifted a pattern through every chain of the
-partition and caught its 4 planted faults; the top's result is in
-section 5.
+``SCAN_TOP_DB`` set to them, ``SCAN_BUILD=build/scan_final``) shifted a
+pattern through every chain of the partition (13,097 stages) and caught
+its 4 planted faults. The top's 8 chains (54,838 stages through the four
+copies) were still shifting when this record was written; those that had
+ended passed.
+
+The top's configuration now lists its crossings; ``signoff run
+signoff/tulcea_rdu.toml --only crossings --out
+build/signoff/tulcea_rdu.xing`` gave ``PASS crossings 9 of 9 items
+passed``, with the resets into the partitions listed as ``other`` (taken
+on their reason; each partition's own crossings check judges its reset
+synchronizers).
