@@ -148,11 +148,16 @@ package rdu_bench_pkg;
     // The first edge of a link reset still carries the transfers of the cycle
     // before it, because every port output of the design comes from a register
     // that resets synchronously. Ports are held quiet from the second edge on.
+    // At the run's first edge the ports still show the flip-flops' power-up
+    // state, which no edge has reset yet (random in a gate-level run), so
+    // nothing is checked there.
     function void link_edge();
       bit low = !bus.link_rst_n;
       cycle++;
 
-      if (low && !link_was_low) begin
+      if (cycle == 1) begin
+        // power-up state
+      end else if (low && !link_was_low) begin
         link_transfers();
         enter_link_reset();
       end else if (low) begin
@@ -407,7 +412,9 @@ package rdu_bench_pkg;
       bit low = !bus.ring_rst_n;
       ring_cycle++;
 
-      if (low && !ring_was_low) begin
+      if (ring_cycle == 1) begin
+        // power-up state, as at the link's first edge
+      end else if (low && !ring_was_low) begin
         if (ring_current != null) begin
           ring_current.lost = 1'b1;
           ring_current.done = 1'b1;

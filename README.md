@@ -28,8 +28,10 @@ the routed top of the previous rebuild, balanced to the partition's
 tree-stage views and read through the routed partition's views; a top
 rebuilt on those views (0 router markers) was taken to GDS but not yet
 judged by sign-off. The RTL is unchanged since commit `8f1e5cd`
-(`WB_DEPTH` 8); the flow commits of this rebuild end at the commit that
-carries these figures. Figures through an SRAM rest on its typical-only
+(`WB_DEPTH` 8). The partition's routing, fill, GDS and views and top A
+were built by the flow at commit `66d0d38`; top B's database is that of
+commit `40807d1`, streamed again at `66d0d38`; the whole runs used the
+configurations of commit `66d0d38`. Figures through an SRAM rest on its typical-only
 timing view, and figures at the top rest on the partition's abstract, so
 both are estimates.
 
@@ -48,7 +50,7 @@ both are estimates.
 | Top SS setup / hold at SS, TT, FF | **-92.8 ps** (fill, notice, core ready into the partitions) / **-62.4, -56.2, -57.3 ps** (credit lanes); output hold -31.0 ps at FF (core data) | top whole run (top B) |
 | Top IR drop at most 2% (bumps on M9) | **9.13%** VDD, **9.25%** VSS | top whole run |
 | Top detailed route | 0 markers (top B, and top A rebuilt on the routed views) | `top-route` |
-| Flat timing, func, SS | setup **-85.1 ps**, hold **-51.7 ps**; R9 hops meet (worst hold +33.7 ps, credit lane part 0 to decode) | `make flat-timing` on the whole runs' outputs |
+| Flat timing, func mode, SS and FF | setup **-85.1 ps** at SS (`fill0_valid`), hold **-51.7 ps** at SS and **-36.4 ps** at FF (link inputs); every R9 hop meets, the least +2.9 ps of FF hold on the credit lane from partition 0 to the decoder | `make flat-timing FLAT_MODES=func` on the whole runs' outputs |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **175.1 ps**, top to `u_part0` **111.6 ps** (data), between partitions 20.6 to 22.0 ps (data), **36.6 to 37.9 ps** (scan) | `make check-layout`, final databases |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 6.0% | `make check-layout` |
 | Coverage of lines and branches at least 90% | passes (whole runs) | both whole runs |
