@@ -138,5 +138,21 @@ entries:
    SIGNOFF PARTIAL rdu_part (not signed off): 2 passed
 
 and ``--only bench,gatesim --out build/signoff/rdu_part.gatesim`` with the
-bench's new reset: ``PASS bench 15 of 15 items passed``; its gate-level
-result is in the README's status where it ended within the session.
+bench's new reset: ``PASS bench 15 of 15 items passed``, but gate-level
+simulation still failed every test with 3 errors in cycle 1
+(``core_valid`` and ``fill_ready`` high while ``link_rst_n`` is low). The
+reset synchronizers now cleared at once, but the port registers reset
+synchronously, and the bench checked them at the run's first edge, when
+they still showed their power-up state. The bench now checks nothing at
+the first edge of each domain. ``--only bench,gatesim --out
+build/signoff/rdu_part.gatesim2``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   FAIL  gatesim      22 of 23 items passed
+         fail pending/*: nothing fails under the pending row rdu_part:gatesim: remove the row
+
+Every gate-level test passed on the synthesized and the final netlist,
+from three random starts and from all ones; the row was removed. The
+top's gate-level simulation has not been run again.

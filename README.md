@@ -68,9 +68,10 @@ electrical, sdc, constrained, exceptions and macros. Failing, besides
 those in the table: structure and crossings at the partition and
 crossings at the top, which the configurations did not list (the
 partition's pass with the entries added since, by `--only`), and
-gate-level simulation at both levels, for the bench's reset at time zero
-(the bench's resets now fall at time zero; the RTL bench passes with it,
-and the gate-level rerun had not ended when these figures were taken).
+gate-level simulation at both levels, for the bench's reset at time
+zero and its check at the run's first edge (both fixed in the bench; the
+RTL bench passes 15 of 15, the partition's gate-level simulation then
+passed 22 of 22 by `--only`, and the top's has not been run again).
 
 Closed: the specification, the review table, the protocol models, the
 RTL of both levels, the testbench and reference model, the constraints of
