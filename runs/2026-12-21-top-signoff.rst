@@ -271,9 +271,9 @@ partition's clock arrivals carried into the top):
 ``make scan-shift`` on the final databases (``SCAN_PART_DB`` and
 ``SCAN_TOP_DB`` set to them, ``SCAN_BUILD=build/scan_final``) shifted a
 pattern through every chain of the partition (13,097 stages) and caught
-its 4 planted faults. The top's 8 chains (54,838 stages through the four
-copies) were still shifting when this record was written; those that had
-ended passed.
+its 4 planted faults; the top's 8 chains (54,838 stages through the four
+copies of the partition) shifted clean (``scan-shift tulcea_rdu: PASS (8
+of 8 runs passed)``) and its 4 planted faults were caught.
 
 The top's configuration now lists its crossings; ``signoff run
 signoff/tulcea_rdu.toml --only crossings --out

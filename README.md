@@ -54,7 +54,7 @@ both are estimates.
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **175.1 ps**, top to `u_part0` **111.6 ps** (data), between partitions 20.6 to 22.0 ps (data), **36.6 to 37.9 ps** (scan) | `make check-layout`, final databases |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 6.0% | `make check-layout` |
 | Coverage of lines and branches at least 90% | passes (whole runs) | both whole runs |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, stitched databases) |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, final databases: partition and top B) |
 | No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
 
 Each miss of the whole runs and of the project's own checks stands in
