@@ -12,9 +12,9 @@ set die   [$block getDieArea]
 # Bump plan
 # ------------------------------------------------------------------------------
 
-# Flip-chip bumps in a checkerboard of VDD and VSS at 43.2 um (two M9 strap
-# pitches) by 50.4 um, each a 16 um pad. A pad lands on the nearest M9 strap
-# of its own rail and feeds it at three points along it.
+# Flip-chip bumps in a checkerboard of VDD and VSS at 43.2 um by 50.4 um,
+# each a 16 um pad. A pad lands on every M9 strap of its own rail under it
+# and feeds each at three points along it.
 set pitch_x  43.2
 set pitch_y  50.4
 set first_x  25.0
@@ -55,17 +55,19 @@ for {set row 0} {$first_y + $row * $pitch_y < $height - $pad / 2} {incr row} {
   for {set column 0} {$first_x + $column * $pitch_x < $width - $pad / 2} {incr column} {
     set x    [expr {$first_x + $column * $pitch_x}]
     set rail [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set best ""
+    set landed {}
     foreach strap $straps($rail) {
-      if {abs($strap - $x) <= $pad / 2 && ($best eq "" || abs($strap - $x) < abs($best - $x))} {
-        set best $strap
+      if {abs($strap - $x) <= $pad / 2} {
+        lappend landed $strap
       }
     }
-    if {$best eq ""} {
+    if {[llength $landed] == 0} {
       error "bump at $x $y has no $rail strap under its pad"
     }
-    foreach offset $points {
-      lappend sources($rail) [format {["M9", %.3f, %.3f]} $best [expr {$y + $offset}]]
+    foreach strap [lsort -real -unique $landed] {
+      foreach offset $points {
+        lappend sources($rail) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+      }
     }
     incr bumps($rail)
   }
