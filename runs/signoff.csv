@@ -19,3 +19,23 @@ rdu_part,setup_slack_ns,-0.02111
 rdu_part,synth_cells,71351
 rdu_part,timed_endpoints,55782
 rdu_part,wire_length_um,661415
+tulcea_rdu,bench_bursty_gbyte_s,64
+tulcea_rdu,bench_cycles,5953
+tulcea_rdu,bench_first_beat_latency_cycles,13
+tulcea_rdu,bench_link_gbyte_s,64
+tulcea_rdu,bench_random_gbyte_s,64
+tulcea_rdu,bench_steady_end_ns,5055
+tulcea_rdu,bench_steady_start_ns,655
+tulcea_rdu,cell_area_um2,1946.66
+tulcea_rdu,core_area_um2,130996
+tulcea_rdu,die_area_um2,132798
+tulcea_rdu,excepted_endpoints,464
+tulcea_rdu,exceptions,16
+tulcea_rdu,hold_slack_ns,-0.002584
+tulcea_rdu,max_delays_ns,1
+tulcea_rdu,period_ns,1
+tulcea_rdu,power_mw,411.729
+tulcea_rdu,setup_slack_ns,-0.031689
+tulcea_rdu,synth_cells,8442
+tulcea_rdu,timed_endpoints,19462
+tulcea_rdu,wire_length_um,156615
