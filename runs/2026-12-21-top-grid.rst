@@ -99,3 +99,49 @@ layout. The grid database holds no M6 supply shape there, so the cause is
 not yet found. The other items are the partition's leftover router
 markers, as in top A. The unjudged classes grew from 121,204 to 623,024
 markers with the denser via arrays of the grid.
+
+5 Flat timing and layout checks of top C
+========================================
+
+``make flat-timing FLAT_BUILD=build/flatC`` on the whole runs of the
+partition and top C, one session a corner:
+
+.. code-block:: text
+
+   Corner  Mode    Setup WNS   Setup TNS   Hold WNS   Hold TNS
+   SS      func        -86.9    -38170.5      -11.7      -91.0
+   FF      func        +97.6         0.0      -31.3    -2431.7
+   SS      shift      +361.5         0.0      -10.0      -70.8
+   FF      shift      +512.2         0.0      -28.5    -1894.5
+
+   Hop                        SS setup  SS hold  FF setup  FF hold
+   decode > part 0               365.1     39.4     638.0      9.6
+   part 0 > part 1               320.0    127.4     618.7     47.0
+   part 1 > part 2               325.0    118.7     621.3     39.8
+   part 2 > part 3               264.2    181.5     577.9     82.4
+   credit part 0 > decode        170.6    147.2     548.5     68.9
+   credit part 1 > part 0        495.4    128.7     703.5     68.7
+   credit part 2 > part 1        486.7    133.7     696.3     71.3
+   credit part 3 > part 2        549.8     73.2     739.1     28.1
+
+Every R9 hop and credit lane meets at both corners in both modes. The
+misses are at the partitions' port inputs: setup from ``fill0_valid``
+into partition 0's skid buffer and hold from ``fill2_line[45]`` into
+partition 2's, where flat timing counts the port delays from the mean
+arrival of every register on the die.
+
+``make check-layout`` on the partition and top C:
+
+.. code-block:: text
+
+   FAIL skew: link_clk registers behind 2128 ports lie within 142.1 ps of the mean 476.6 ps (core3_data[141]), limit 30 ps
+   FAIL boundary: top to u_part0, data: worst skew 60.6 ps at u_part0/fwd_in[306] and u_decode/bus_data[2][30]$_DFF_P_/QN, limit 30 ps
+   PASS boundary: u_part0 to u_part1, data: worst skew 20.6 ps
+   PASS boundary: u_part1 to u_part2, data: worst skew 22.0 ps
+   FAIL boundary: u_part2 to u_part3, data: worst skew 39.3 ps
+   FAIL boundary: scan between partitions 36.6, 37.9 and 55.2 ps; top to u_part3 144.3 ps
+   PASS channels 11.03 um, vt SLVT 5.2 %, pins, trees, ring_clk skew 3.6 ps, macro clock slew 41.5 ps
+
+Scan shift was not run on top C, whose chains the stitching script laid
+again after its placement; the four-state check reads the synthesized
+netlist, which top C shares with top A.

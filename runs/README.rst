@@ -44,6 +44,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 flat (top A) func and shift, SS, FF  -101.0     -43,034.7  -14.5  --         --    --           2026-12-21-top-a-signoff.rst
 2026-12-21 top C        global route            -34.4      -443.5     -0.4   0          --    --           2026-12-21-top-grid.rst
 2026-12-21 top C        whole sign-off run      -31.7      -83.7      -2.6   0          0     1,946.7      2026-12-21-top-grid.rst
+2026-12-21 flat (top C) func and shift, SS, FF  -86.9      -38,170.5  -31.3  --         --    --           2026-12-21-top-grid.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Top B is the routed top of the
