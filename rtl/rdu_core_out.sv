@@ -518,6 +518,7 @@ module rdu_core_out
   logic [1:0] spill_count;
   logic       port_pop;
   logic       port_open;
+  logic       port_fill;
   logic       load_spill;
   logic       load_beat;
   logic       spill_push;
@@ -525,6 +526,7 @@ module rdu_core_out
 
   assign port_pop   = core_valid && core_ready;
   assign port_open  = !core_valid || port_pop;
+  assign port_fill  = (spill_count != '0) || beat_valid;
   assign load_spill = port_open && (spill_count != '0);
   assign load_beat  = port_open && (spill_count == '0) && beat_valid;
   assign spill_push = beat_valid && !load_beat;
@@ -533,13 +535,18 @@ module rdu_core_out
     return (slot == 2'(SPILL_SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
+  // A beat is also written into the slot at the tail when it goes straight
+  // to the port register. The tail then stays, so that slot is still free,
+  // and the credits keep the spill from being full when a beat arrives. This
+  // keeps core_ready out of the clock-gate enables, whose clock pins run
+  // about 190 ps ahead of the registers.
   for (genvar k = 0; k < SPILL_SLOTS; k++) begin : g_spill
     logic  spill_clk;
     beat_t slot_beat;
 
     rdu_clock_gate u_spill_gate (
       .clk       (clk),
-      .enable    (spill_push && (spill_tail == 2'(k))),
+      .enable    (beat_valid && (spill_tail == 2'(k))),
       .scan_en   (scan_en),
       .gated_clk (spill_clk)
     );
@@ -551,18 +558,18 @@ module rdu_core_out
     assign spill[k] = slot_beat;
   end
 
+  // The port register holds by its multiplexer while the port is stalled,
+  // for the same reason.
   rdu_clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (load_spill || load_beat),
+    .enable    (port_fill),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    if (load_spill) begin
-      {core_header, core_data} <= spill[spill_head];
-    end else begin
-      {core_header, core_data} <= beat;
+    if (port_open) begin
+      {core_header, core_data} <= (spill_count != '0) ? spill[spill_head] : beat;
     end
   end
 
@@ -595,6 +602,6 @@ module rdu_core_out
   // --------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!rst_n) fifo_credit <= CREDIT_CNT_W'(FIFO_BEATS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(spill_push && (spill_count == 2'(SPILL_SLOTS))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && (spill_count == 2'(SPILL_SLOTS))));
 
 endmodule
