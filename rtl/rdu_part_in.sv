@@ -114,7 +114,6 @@ module rdu_part_in
   logic [LANES-1:0]             in_take_second;
   logic [LANES-1:0][TAGS_W-1:0] in_next_tags;
   logic                         hop_enable;
-  logic                         hop_clk;
 
   logic [LANES-1:0][PAYLOAD_W-1:0] hop_payload;
   logic [LANES-1:0][TAGS_W-1:0]    hop_tags;
@@ -139,16 +138,14 @@ module rdu_part_in
 
   assign hop_enable = |(in_first_valid | in_second_valid);
 
-  rdu_clock_gate u_hop_gate (
-    .clk       (clk),
-    .enable    (hop_enable),
-    .scan_en   (scan_en),
-    .gated_clk (hop_clk)
-  );
-
-  always_ff @(posedge hop_clk) begin
-    for (int s = 0; s < LANES; s++) begin
-      hop_payload[s] <= fwd_in[LANE_W*s +: PAYLOAD_W];
+  // The payload holds by its multiplexer, not by a clock gate, because a
+  // gate enable taken from fwd_in would be clocked about 190 ps ahead of the
+  // registers.
+  always_ff @(posedge clk) begin
+    if (hop_enable) begin
+      for (int s = 0; s < LANES; s++) begin
+        hop_payload[s] <= fwd_in[LANE_W*s +: PAYLOAD_W];
+      end
     end
   end
 
