@@ -327,7 +327,16 @@ buffer. A data response takes two consecutive grants, beat 0 then beat 1,
 with the arbiter held on that core. A completion grant packs up to eight
 consecutive completions from the head of that core's queue into one beat.
 The FIFO drives ``core_valid``, ``core_header`` and ``core_data`` from
-registers, and ``core_ready`` only pops it.
+registers.
+
+The FIFO is the port register with three spill slots behind it, and its
+clock-gate enables are taken from registers only (section 8). Every beat is
+written into the spill slot at the tail, also when it goes straight to the
+port register. The tail then stays, so that slot is still free. The spill
+is never full when a beat arrives, because the credits count the port
+register, the spill slots and the beat in flight. The port register is
+clocked while the spill holds a beat or a beat arrives, and ``core_ready``
+only selects whether it loads or holds.
 
 5 Ordering
 ==========
@@ -509,6 +518,14 @@ Clock gates are ``ICGx1`` cells behind ``rdu_clock_gate``, with SE tied to
 ``scan_en`` so that gated registers shift. They gate the wide register banks
 whose enable covers a whole group (staging entries, ingress head flits,
 output FIFO entries and queue entries) where this saves power.
+
+A gate takes its enable at its own clock pin, about 190 ps before the
+registers are clocked, so no input port of either level reaches a gate
+enable without a register in between. The hop register of a partition is
+therefore not gated. It is clocked in every cycle and holds its payload
+through a multiplexer while no lane is valid. The output FIFO's enables are
+described in section 4.5. ``make formal-gates`` checks the rule on the
+partition.
 
 9 Floorplan
 ===========
