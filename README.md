@@ -27,9 +27,12 @@ router markers left after two passes. The top that had the whole run is
 the routed top of the previous rebuild, balanced to the partition's
 tree-stage views and read through the routed partition's views; a top
 rebuilt on those views (0 router markers) was taken to GDS but not yet
-judged by sign-off. The RTL is unchanged since commit `8f1e5cd`
-(`WB_DEPTH` 8). The partition's routing, fill, GDS and views and top A
-were built by the flow at commit `66d0d38`; top B's database is that of
+judged by sign-off. The runs are of the RTL at commit `8f1e5cd`
+(`WB_DEPTH` 8). Since then no partition input reaches a clock-gate enable
+(commits `22c3d5c` and `f93e014`), with the port behaviour of both changed
+units proved unchanged (`tests/formal/results.rst`), and neither level has
+been rebuilt on that RTL. The partition's routing, fill, GDS and views and
+top A were built by the flow at commit `66d0d38`; top B's database is that of
 commit `40807d1`, streamed again at `66d0d38`; the whole runs used the
 configurations of commit `66d0d38`. Figures through an SRAM rest on its typical-only
 timing view, and figures at the top rest on the partition's abstract, so
@@ -90,12 +93,14 @@ pins after two passes (a pass takes about an hour). Every pass-through
 port of the top (core, fill and notice ports) carries the clock latency
 of both levels with its 5% derates and no common path: the top's
 registers are clocked about 900 ps after the clock port, and this costs
-about 75 ps on each such path; the core ready input also ends at the
-spill clock gates' enables in the partition, which are clocked about
-190 ps before the registers, so it has the least room, and taking
-`core_ready` out of the clock-gate enables is the RTL change that the
-runs call for. The partition's tree-stage views gave an insertion delay
-101 ps longer than its routed database. The trunk trim at global route
+about 75 ps on each such path; in those runs the core ready input also
+ended at the spill clock gates' enables in the partition, which are
+clocked about 190 ps before the registers. The RTL now keeps every
+partition input out of the clock-gate enables, at the cost of a hold
+multiplexer on each of the 816 bits of the port and hop registers, and
+the levels have not been synthesized or run again on it. The
+partition's tree-stage views gave an insertion delay 101 ps longer than
+its routed database. The trunk trim at global route
 leaves routes that miss moved pins until repair (`EST-0026`). Four
 mutants survive: two were shown equivalent by scratch formal runs that
 are not kept, two are argued, not proved. CI takes about an hour, not
@@ -126,6 +131,7 @@ test, written in its commit.
 | `designs/` | Design descriptions read by `signoff` |
 | `doc/` | Specification, interface, review table, protocol models, integration notes |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
+| `tests/` | Planted faults of the own checks (`tests/cases/`), formal checks of the RTL and their results (`tests/formal/`) |
 
 ## Tools
 
@@ -154,6 +160,7 @@ flow through global placement, and the floorplan check on the result.
 | `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level (detailed routing at `DETAIL_ROUTE_THREADS`, 12) |
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
+| `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
 | `make build/flow/LEVEL/reports/final_gds.png` | Picture of a level's GDS with its wiring (KLayout) |
