@@ -10,6 +10,7 @@
     "rtl/rdu_ring_node.sv",
     "rtl/rdu_part_regs.sv",
     "rtl/rdu_part_in.sv",
+    "rtl/rdu_late_select.sv",
     "rtl/rdu_tracker.sv",
     "rtl/rdu_wb_table.sv",
     "rtl/rdu_data_buf.sv",

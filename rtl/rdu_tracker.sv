@@ -133,45 +133,54 @@ module rdu_tracker
   // --------------------------------------------------------------------------
 
   fill_t      fill_skid [2];
+  fill_t      fill_in;
   logic [1:0] fill_count;
+  logic [1:0] fill_count_idle;
+  logic [1:0] fill_count_push;
   logic [1:0] fill_count_next;
   logic       fill_push;
   logic       fill_pop;
 
   notice_t    notice_skid [2];
+  notice_t    notice_skid_idle [2];
+  notice_t    notice_skid_push [2];
+  notice_t    notice_skid_next [2];
+  notice_t    notice_in;
   logic [1:0] notice_count;
+  logic [1:0] notice_count_idle;
+  logic [1:0] notice_count_push;
   logic [1:0] notice_count_next;
   logic       notice_push;
   logic       notice_pop;
 
+  assign fill_in           = {fill_id, fill_core, fill_line, fill_kind};
+  assign notice_in         = {wbn_id, wbn_core, wbn_line};
   assign fill_push         = fill_valid && fill_ready;
   assign notice_push       = wbn_valid && wbn_ready;
-  assign fill_count_next   = fill_count + 2'(fill_push) - 2'(fill_pop);
-  assign notice_count_next = notice_count + 2'(notice_push) - 2'(notice_pop);
+  assign fill_count_idle   = fill_count - 2'(fill_pop);
+  assign fill_count_push   = fill_count_idle + 2'd1;
+  assign notice_count_idle = notice_count - 2'(notice_pop);
+  assign notice_count_push = notice_count_idle + 2'd1;
 
+  // The fill port is written into the free entry in every cycle that has one,
+  // and only the count records a push, so fill_valid stays off the entry
+  // enables.
   always_ff @(posedge clk) begin
     if (fill_pop) begin
       fill_skid[0] <= fill_skid[1];
     end
-    if (fill_push) begin
-      fill_skid[1'(fill_count - 2'(fill_pop))] <= {fill_id, fill_core, fill_line, fill_kind};
-    end
-    if (notice_pop) begin
-      notice_skid[0] <= notice_skid[1];
-    end
-    if (notice_push) begin
-      notice_skid[1'(notice_count - 2'(notice_pop))] <= {wbn_id, wbn_core, wbn_line};
+    if (fill_count_idle != 2'd2) begin
+      fill_skid[1'(fill_count_idle)] <= fill_in;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_count   <= '0;
-      notice_count <= '0;
-    end else begin
-      fill_count   <= fill_count_next;
-      notice_count <= notice_count_next;
-    end
+  // Entry 0 drives wb_alloc_line in every cycle, so the notice entries keep
+  // their contents unless a notice is pushed.
+  always_comb begin
+    notice_skid_idle[0]                     = notice_pop ? notice_skid[1] : notice_skid[0];
+    notice_skid_idle[1]                     = notice_skid[1];
+    notice_skid_push                        = notice_skid_idle;
+    notice_skid_push[1'(notice_count_idle)] = notice_in;
   end
 
   // --------------------------------------------------------------------------
@@ -393,11 +402,24 @@ module rdu_tracker
   logic                    fill_replaces_read;
   logic                    notice_replaces_read;
   logic [1:0]              refund_count;
+  logic [LINE_COUNT_W-1:0] lines_idle;
+  logic [LINE_COUNT_W-1:0] lines_read;
+  logic [LINE_COUNT_W-1:0] lines_push;
   logic [LINE_COUNT_W-1:0] lines_reserved_next;
+  logic                    fill_ready_idle;
+  logic                    fill_ready_read;
+  logic                    fill_ready_dataless;
+  logic                    fill_ready_push;
+  logic                    fill_ready_next;
   logic [WB_COUNT_W-1:0]   wb_reserved;
-  logic [WB_COUNT_W:0]     wb_claimed;
+  logic [WB_COUNT_W:0]     wb_claimed_idle;
+  logic [WB_COUNT_W:0]     wb_claimed_push;
+  logic [WB_COUNT_W-1:0]   wb_reserved_idle;
+  logic [WB_COUNT_W-1:0]   wb_reserved_push;
   logic [WB_COUNT_W-1:0]   wb_reserved_next;
-  logic                    wb_room;
+  logic                    wbn_ready_idle;
+  logic                    wbn_ready_push;
+  logic                    wbn_ready_next;
 
   function automatic logic cleared_now(input logic [LOCAL_ID_W-1:0]    id,
                                        input logic [BANKS-1:0]         bank_used,
@@ -407,6 +429,14 @@ module rdu_tracker
     return bank_used[id[1:0]] && (row == id[7:2]);
   endfunction
 
+  // Retirements come late from the decision, so the room check compares
+  // them against a margin computed from registers.
+  function automatic logic wb_room(input logic [WB_COUNT_W:0] claimed,
+                                   input logic [2:0]          retired);
+    return (claimed < (WB_COUNT_W + 1)'(WB_DEPTH))
+        || ((WB_COUNT_W + 1)'(retired) > claimed - (WB_COUNT_W + 1)'(WB_DEPTH));
+  endfunction
+
   assign fill_replaces_read   = fill_event
                              && read_open[fill_event_id]
                              && !cleared_now(fill_event_id, used, side_row);
@@ -414,31 +444,84 @@ module rdu_tracker
                              && read_open[notice_event_id]
                              && !cleared_now(notice_event_id, used, side_row);
 
-  assign lines_reserved_next = lines_reserved
-                             + LINE_COUNT_W'(fill_push && !fill_kind)
+  // line count
+  assign lines_idle          = lines_reserved
                              - LINE_COUNT_W'(line_release)
                              - LINE_COUNT_W'(refund_count);
+  assign lines_read          = lines_idle + LINE_COUNT_W'(1);
+  assign fill_ready_idle     = (lines_idle < LINE_COUNT_W'(LINES)) && (fill_count_idle != 2'd2);
+  assign fill_ready_read     = (lines_read < LINE_COUNT_W'(LINES)) && (fill_count_push != 2'd2);
+  assign fill_ready_dataless = (lines_idle < LINE_COUNT_W'(LINES)) && (fill_count_push != 2'd2);
 
-  // Retirements come late from the decision, so the room check compares
-  // them against a margin computed from registers.
-  assign wb_claimed       = (WB_COUNT_W + 1)'(wb_reserved) + (WB_COUNT_W + 1)'(notice_push);
-  assign wb_reserved_next = WB_COUNT_W'(wb_claimed - (WB_COUNT_W + 1)'(wb_retired_count));
-  assign wb_room          = (wb_claimed < (WB_COUNT_W + 1)'(WB_DEPTH))
-                         || ((WB_COUNT_W + 1)'(wb_retired_count) > wb_claimed - (WB_COUNT_W + 1)'(WB_DEPTH));
+  // writeback entry count
+  assign wb_claimed_idle  = (WB_COUNT_W + 1)'(wb_reserved);
+  assign wb_claimed_push  = wb_claimed_idle + (WB_COUNT_W + 1)'(1);
+  assign wb_reserved_idle = WB_COUNT_W'(wb_claimed_idle - (WB_COUNT_W + 1)'(wb_retired_count));
+  assign wb_reserved_push = WB_COUNT_W'(wb_claimed_push - (WB_COUNT_W + 1)'(wb_retired_count));
+  assign wbn_ready_idle   = wb_room(wb_claimed_idle, wb_retired_count) && (notice_count_idle != 2'd2);
+  assign wbn_ready_push   = wb_room(wb_claimed_push, wb_retired_count) && (notice_count_push != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refund_count   <= '0;
+      refund_count <= '0;
+    end else begin
+      refund_count <= 2'(fill_replaces_read) + 2'(notice_replaces_read);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port selects
+  // --------------------------------------------------------------------------
+
+  // fill_valid, fill_kind and wbn_valid arrive late at the partition pins.
+  // Every register that they decide has its next value computed from
+  // registers for both outcomes, and the port chooses one in rdu_late_select.
+  rdu_late_select #(
+    .WIDTH (LINE_COUNT_W + 1)
+  ) u_fill_kind_select (
+    .select    (fill_kind),
+    .when_high ({lines_idle, fill_ready_dataless}),
+    .when_low  ({lines_read, fill_ready_read}),
+    .result    ({lines_push, fill_ready_push})
+  );
+
+  rdu_late_select #(
+    .WIDTH (2 + LINE_COUNT_W + 1)
+  ) u_fill_select (
+    .select    (fill_push),
+    .when_high ({fill_count_push, lines_push, fill_ready_push}),
+    .when_low  ({fill_count_idle, lines_idle, fill_ready_idle}),
+    .result    ({fill_count_next, lines_reserved_next, fill_ready_next})
+  );
+
+  rdu_late_select #(
+    .WIDTH (2 * $bits(notice_t) + 2 + WB_COUNT_W + 1)
+  ) u_notice_select (
+    .select    (notice_push),
+    .when_high ({notice_skid_push[1], notice_skid_push[0], notice_count_push, wb_reserved_push, wbn_ready_push}),
+    .when_low  ({notice_skid_idle[1], notice_skid_idle[0], notice_count_idle, wb_reserved_idle, wbn_ready_idle}),
+    .result    ({notice_skid_next[1], notice_skid_next[0], notice_count_next, wb_reserved_next, wbn_ready_next})
+  );
+
+  always_ff @(posedge clk) begin
+    notice_skid <= notice_skid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_count     <= '0;
+      notice_count   <= '0;
       lines_reserved <= '0;
       wb_reserved    <= '0;
       fill_ready     <= 1'b0;
       wbn_ready      <= 1'b0;
     end else begin
-      refund_count   <= 2'(fill_replaces_read) + 2'(notice_replaces_read);
+      fill_count     <= fill_count_next;
+      notice_count   <= notice_count_next;
       lines_reserved <= lines_reserved_next;
       wb_reserved    <= wb_reserved_next;
-      fill_ready     <= (lines_reserved_next < LINE_COUNT_W'(LINES)) && (fill_count_next != 2'd2);
-      wbn_ready      <= wb_room && (notice_count_next != 2'd2);
+      fill_ready     <= fill_ready_next;
+      wbn_ready      <= wbn_ready_next;
     end
   end
 
