@@ -59,6 +59,7 @@ Module               Level       Function
 ``rdu_part_in``      partition   Hop register, lane take and forward, credit lanes, slot staging,
                                  in-order issue
 ``rdu_tracker``      partition   Tracker SRAMs, outstanding flags and check, fill and notice writes
+``rdu_late_select``  partition   Two-way select whose boundary synthesis keeps, for late port inputs
 ``rdu_data_buf``     partition   Data buffer SRAMs, line free list, quarter-written bits
 ``rdu_wb_table``     partition   Writeback table, held and release lists, hold-or-issue decision
 ``rdu_core_out``     partition   Per-core queues, round-robin arbiter, output FIFO, core port
@@ -306,6 +307,19 @@ rises with each entry retired. An entry retired by a completion is counted
 free from the next cycle. Fill and notice writes to the tracker pass through
 two-entry skid buffers, and ``wbn_ready`` also needs room in the notice skid
 buffer.
+
+``fill_valid``, ``fill_kind`` and ``wbn_valid`` arrive late, 580 ps into the
+cycle at the partition pins (section 11.5), so they pass through no adder or
+compare on their way to a register. Every register that an accepted fill or
+notice changes has its next value computed from registers for both outcomes:
+the skid counts, the notice skid entries, the line and entry counts and both
+``ready`` outputs. The port inputs only choose between the two values in
+``rdu_late_select``. Its boundary is kept in synthesis, which would otherwise
+fold the choice back into the counters. The fill skid buffer takes the port
+into its free entry in every cycle and counts only an accepted fill, so
+``fill_valid`` drives no entry enable. The notice entries change only on an
+accepted notice, because entry 0 drives the table's allocation line in every
+cycle.
 
 4.5 Queues and core port
 ------------------------
