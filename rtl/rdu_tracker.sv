@@ -143,13 +143,13 @@ module rdu_tracker
 
   notice_t    notice_skid [2];
   notice_t    notice_skid_idle [2];
-  notice_t    notice_skid_push [2];
   notice_t    notice_skid_next [2];
   notice_t    notice_in;
   logic [1:0] notice_count;
   logic [1:0] notice_count_idle;
   logic [1:0] notice_count_push;
   logic [1:0] notice_count_next;
+  logic [1:0] notice_write;
   logic       notice_push;
   logic       notice_pop;
 
@@ -176,11 +176,20 @@ module rdu_tracker
 
   // Entry 0 drives wb_alloc_line in every cycle, so the notice entries keep
   // their contents unless a notice is pushed.
-  always_comb begin
-    notice_skid_idle[0]                     = notice_pop ? notice_skid[1] : notice_skid[0];
-    notice_skid_idle[1]                     = notice_skid[1];
-    notice_skid_push                        = notice_skid_idle;
-    notice_skid_push[1'(notice_count_idle)] = notice_in;
+  assign notice_skid_idle[0] = notice_pop ? notice_skid[1] : notice_skid[0];
+  assign notice_skid_idle[1] = notice_skid[1];
+
+  for (genvar k = 0; k < 2; k++) begin : g_notice_entry
+    assign notice_write[k] = notice_push && (1'(notice_count_idle) == 1'(k));
+
+    rdu_late_select #(
+      .WIDTH ($bits(notice_t))
+    ) u_select (
+      .select    (notice_write[k]),
+      .when_high (notice_in),
+      .when_low  (notice_skid_idle[k]),
+      .result    (notice_skid_next[k])
+    );
   end
 
   // --------------------------------------------------------------------------
@@ -495,12 +504,12 @@ module rdu_tracker
   );
 
   rdu_late_select #(
-    .WIDTH (2 * $bits(notice_t) + 2 + WB_COUNT_W + 1)
+    .WIDTH (2 + WB_COUNT_W + 1)
   ) u_notice_select (
     .select    (notice_push),
-    .when_high ({notice_skid_push[1], notice_skid_push[0], notice_count_push, wb_reserved_push, wbn_ready_push}),
-    .when_low  ({notice_skid_idle[1], notice_skid_idle[0], notice_count_idle, wb_reserved_idle, wbn_ready_idle}),
-    .result    ({notice_skid_next[1], notice_skid_next[0], notice_count_next, wb_reserved_next, wbn_ready_next})
+    .when_high ({notice_count_push, wb_reserved_push, wbn_ready_push}),
+    .when_low  ({notice_count_idle, wb_reserved_idle, wbn_ready_idle}),
+    .result    ({notice_count_next, wb_reserved_next, wbn_ready_next})
   );
 
   always_ff @(posedge clk) begin
