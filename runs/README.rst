@@ -40,6 +40,9 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top A        global route, trimmed   -48.5      -638.6     +1.8   0          --    --           2026-12-21-top-signoff.rst
 2026-12-21 top A        final, own extraction   -122.7     -7,671.0   -53.2  0          0     --           2026-12-21-top-signoff.rst
 2026-12-21 flat         func, SS and FF         -85.1      -21,287.4  -36.4  --         --    --           2026-12-21-top-signoff.rst
+2026-12-21 tracker      synthesis, alone        n/a        n/a        n/a    n/a        n/a   1,236.3      2026-12-21-tracker-inputs.rst
+2026-12-21 both         bench, 11 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
+2026-12-21 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Top B is the routed top of the
@@ -48,4 +51,5 @@ top rebuilt on those views. The sign-off rows count DRC as the router's
 markers; sign-off's own DRC ran on a sample of windows (see the records). The partition rows of 2026-12-21
 come from a rebuild of the same RTL on a new machine. The protocol models are recorded
 in the protocol model document, and the early sign-off runs of both
-levels in 2026-12-20-early.rst.
+levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
+synthesized with the partition's settings and timed unplaced.

@@ -96,9 +96,12 @@ spill clock gates' enables in the partition, which are clocked about
 `core_ready` out of the clock-gate enables is the RTL change that the
 runs call for. The partition's tree-stage views gave an insertion delay
 101 ps longer than its routed database. The trunk trim at global route
-leaves routes that miss moved pins until repair (`EST-0026`). Four
-mutants survive: two were shown equivalent by scratch formal runs that
-are not kept, two are argued, not proved. CI takes about an hour, not
+leaves routes that miss moved pins until repair (`EST-0026`). Seven
+mutants of the latest draw survive. Six are of kinds that were shown
+equivalent by scratch formal runs that are not kept, or argued but not
+proved. The seventh drops `fill_ready` for a cycle after each read fill,
+which the bench cannot see until the interface specification states a
+fill rate (runs/2026-12-21-tracker-inputs.rst). CI takes about an hour, not
 the 20 minutes aimed at, because the partition's synthesis and global
 placement at 71,000 cells take most of it.
 
@@ -148,6 +151,7 @@ flow through global placement, and the floorplan check on the result.
 | Command | What it does |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
+| `make formal-tracker` | Equivalence proof of the tracker against its previous revision (outside CI, hours for the bounded check) |
 | `make bench` | Lock, design and bench checks of both levels |
 | `make model` | Both Murphi models (outside CI, about 5 minutes) |
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
