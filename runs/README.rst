@@ -45,6 +45,9 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top C        global route            -34.4      -443.5     -0.4   0          --    --           2026-12-21-top-grid.rst
 2026-12-21 top C        whole sign-off run      -31.7      -83.7      -2.6   0          0     1,946.7      2026-12-21-top-grid.rst
 2026-12-21 flat (top C) func and shift, SS, FF  -86.9      -38,170.5  -31.3  --         --    --           2026-12-21-top-grid.rst
+2026-12-21 tracker      synthesis, alone        n/a        n/a        n/a    n/a        n/a   1,236.3      2026-12-21-tracker-inputs.rst
+2026-12-21 both         bench, 11 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
+2026-12-21 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Top B is the routed top of the
@@ -53,4 +56,5 @@ top rebuilt on those views. The sign-off rows count DRC as the router's
 markers; sign-off's own DRC ran on a sample of windows (see the records). The partition rows of 2026-12-21
 come from a rebuild of the same RTL on a new machine. The protocol models are recorded
 in the protocol model document, and the early sign-off runs of both
-levels in 2026-12-20-early.rst.
+levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
+synthesized with the partition's settings and timed unplaced.

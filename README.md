@@ -16,29 +16,25 @@ placed four times.
 
 ## Status
 
-Both levels are built from the checkout to GDS, and each had a whole
-sign-off run on 2026-12-21 (records `runs/2026-12-21-part-signoff.rst`
-and `runs/2026-12-21-top-signoff.rst`). The partition's run ended in
-**SIGNOFF FAIL**. The top's run had reported every check but DRC, and
-failed in slack, IR drop, crossings and gate-level simulation, when
-these figures were taken; its DRC, over 278 windows, had done 105. So
-**the design is not signed off**. The partition is routed with 5,387
-router markers left after two passes. The top that had the whole run is
-the routed top of the previous rebuild, balanced to the partition's
-tree-stage views and read through the routed partition's views; a top
-rebuilt on those views (0 router markers) was taken to GDS but not yet
-judged by sign-off. The runs are of the RTL at commit `8f1e5cd`
-(`WB_DEPTH` 8). Since then no partition input reaches a clock-gate enable
-(commits `22c3d5c` and `f93e014`), with the port behaviour of both changed
-units proved unchanged (`tests/formal/results.rst`), and neither level has
-been rebuilt on that RTL. The partition's routing, fill, GDS and views and
-top A were built by the flow at commit `66d0d38`; top B's database is that of
-commit `40807d1`, streamed again at `66d0d38`; the whole runs used the
-configurations of commit `66d0d38`. Figures through an SRAM rest on its typical-only
-timing view, and figures at the top rest on the partition's abstract, so
-both are estimates.
+Both levels are built from the checkout to GDS, and each has a whole
+sign-off run: the partition on 2026-12-21 at commit `66d0d38` (record
+`runs/2026-12-21-part-signoff.rst`, **SIGNOFF FAIL**), and the top, as
+top C, on 2026-12-21 at commit `73dea0c` (record
+`runs/2026-12-21-top-grid.rst`, **SIGNOFF FAIL**, because its IR drop
+passed under a pending row that is since removed; with that row gone the
+same results read OPEN). So **the design is not signed off**. The
+partition is routed with 5,387 router markers left after two passes.
+Top C is top A (record `runs/2026-12-21-top-a-signoff.rst`, rebuilt on
+the routed partition's views) with a new power grid; both were routed
+with 0 markers. The physical results stand on the RTL of commit
+`8f1e5cd`; the RTL freeze candidate below changes the partition's inputs
+and has been synthesized and placed, not yet routed. Figures through an
+SRAM rest on its typical-only timing view, and figures at the top rest
+on the partition's abstract, so both are estimates.
 
-![Routed partition, M1 to M6, drawn from its GDS](runs/images/rdu_part_routed.png)
+![Top C, M1 to M7, drawn from its GDS: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_routed.png)
+
+The table gives each target against the latest run that measured it.
 
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
@@ -50,13 +46,13 @@ both are estimates.
 | Partition SS setup / FF hold | **-21.1 ps** (46 endpoints, register-file write data) / **-0.5 ps** (1) | partition whole run |
 | Partition slew at most 0.32 ns | **92** pins over at SS, worst 0.396 ns | partition whole run |
 | Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS | partition whole run |
-| Top SS setup / hold at SS, TT, FF | **-92.8 ps** (fill, notice, core ready into the partitions) / **-62.4, -56.2, -57.3 ps** (credit lanes); output hold -31.0 ps at FF (core data) | top whole run (top B) |
-| Top IR drop at most 2% (bumps on M9) | **9.13%** VDD, **9.25%** VSS | top whole run |
-| Top detailed route | 0 markers (top B, and top A rebuilt on the routed views) | `top-route` |
-| Flat timing, func mode, SS and FF | setup **-85.1 ps** at SS (`fill0_valid`), hold **-51.7 ps** at SS and **-36.4 ps** at FF (link inputs); every R9 hop meets, the least +2.9 ps of FF hold on the credit lane from partition 0 to the decoder | `make flat-timing FLAT_MODES=func` on the whole runs' outputs |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **175.1 ps**, top to `u_part0` **111.6 ps** (data), between partitions 20.6 to 22.0 ps (data), **36.6 to 37.9 ps** (scan) | `make check-layout`, final databases |
-| Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 6.0% | `make check-layout` |
-| Coverage of lines and branches at least 90% | passes (whole runs) | both whole runs |
+| Top SS setup / FF hold | **-31.7 ps** (8 endpoints, TNS -83.7 ps) / **-2.6 ps** (7 endpoints, TNS -4.1 ps), all at the partitions' fill and notice valid inputs from the top's ports | top C whole run |
+| Top IR drop at most 2% (bumps on M9) | 1.88% VDD, 1.75% VSS: passes (10.15% and 9.96% on top A's grid) | top C whole run |
+| Top detailed route and DRC | 0 router markers; DRC 128 markers in 9 rule items on 278 of 1,386 windows, all but 10 the partition's router markers seen through its GDS | top C whole run |
+| Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS (`fill0_valid`), hold **-11.7 ps** at SS and **-31.3 ps** at FF (`fill2_line[45]`); shift: hold **-10.0** and **-28.5 ps**. Every R9 hop and credit lane meets, the least +9.6 ps of FF hold from the decoder to partition 0 | `make flat-timing` on the whole runs of the partition and top C |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **142.1 ps**; top to `u_part0` **60.6 ps** (data); partitions 0 to 2 within 22.0 ps (data), 2 to 3 **39.3 ps**; **36.6 to 55.2 ps** between partitions (scan) | `make check-layout`, partition and top C |
+| Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` |
+| Coverage of lines and branches at least 90% | passes | both whole runs |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, final databases: partition and top B) |
 | No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
 
@@ -64,59 +60,52 @@ Each miss of the whole runs and of the project's own checks stands in
 `signoff/pending` with its figure. Passing checks of the partition's
 whole run: lock, design, bench, coverage, mutants, placement, grid,
 equivalence, RTL against the netlist, power, parasitics, corners,
-clocks, sdc, constrained, exceptions and macros. Of the top's: lock,
-size, design, bench, coverage, mutants, structure, equivalence, RTL,
-placement, grid, routing, LVS, power, parasitics, corners, clocks,
-electrical, sdc, constrained, exceptions and macros. Failing, besides
-those in the table: structure and crossings at the partition and
-crossings at the top, which the configurations did not list (the
-partition's pass with the entries added since, by `--only`), and
-gate-level simulation at both levels, for the bench's reset at time
-zero and its check at the run's first edge (both fixed in the bench; the
-RTL bench passes 15 of 15, the partition's gate-level simulation then
-passed 22 of 22 by `--only`, and the top's has not been run again).
+clocks, sdc, constrained, exceptions and macros; its structure and
+crossings passed by `--only` with the entries added since, and its
+gate-level simulation passed 22 of 22 by `--only` with the bench fixed.
+Passing checks of top C's whole run: lock, size, structure, design,
+equivalence, placement, bench, grid, crossings, parasitics, electrical,
+corners, RTL, power, macros, gate-level simulation (22 of 22), clocks,
+constrained, exceptions, sdc, coverage, routing, IR drop, mutants, LVS
+and goals.
 
 Closed: the specification, the review table, the protocol models, the
 RTL of both levels, the testbench and reference model, the constraints of
 both modes, placement, scan stitching with its shift simulation, the
 four-state reset check, the clock trees, routing to GDS at both levels,
-the partition's views from its routed database, and the partition's
-first whole sign-off run. Open: the end of the top's whole run (DRC); the partition's detailed route (pin
-access on M2), its slew and its register-file paths; the top on the
-routed views (top A) through sign-off; the pass-through port budgets
-across the levels; IR drop at both levels; the gate-level bench reset;
-flat timing at FF and in shift mode; `make signoff` end to end.
+the partition's views from its routed database, the whole sign-off run
+of each level, the top's IR drop, and flat timing in both modes. Open:
+the partition's detailed route (pin access on M2), its slew, its
+register-file paths and its IR drop; the window at the partitions' valid
+inputs from the top's ports, which the freeze candidate addresses; the
+clock skew across the levels and the decoder-to-partition hop's hold in
+flat timing; the top's M6.W.5 markers at the east edge; the partition
+rebuilt on the freeze candidate; `make signoff` end to end, which has not
+been run as one command.
 
 Known weaknesses. The partition is three times its estimated size, and
 its router leaves thousands of end-of-line faults on M2 at the cells'
 pins after two passes (a pass takes about an hour). Every pass-through
-port of the top (core, fill and notice ports) carries the clock latency
-of both levels with its 5% derates and no common path: the top's
-registers are clocked about 900 ps after the clock port, and this costs
-about 75 ps on each such path; in those runs the core ready input also
-ended at the spill clock gates' enables in the partition, which are
-clocked about 190 ps before the registers. The RTL now keeps every
-partition input out of the clock-gate enables, at the cost of a hold
-multiplexer on each of the 816 bits of the port and hop registers, and
-the levels have not been synthesized or run again on it. The
-partition's tree-stage views gave an insertion delay 101 ps longer than
-its routed database. The trunk trim at global route
-leaves routes that miss moved pins until repair (`EST-0026`). Four
-mutants survive: two were shown equivalent by scratch formal runs that
-are not kept, two are argued, not proved. CI takes about an hour, not
-the 20 minutes aimed at, because the partition's synthesis and global
-placement at 71,000 cells take most of it.
+port of the top carries the clock latency of both levels with its 5%
+derates and no common path, so its window is narrow. The global-route
+estimate of the top's clock trunks was about 100 ps longer than their
+extracted delay, so the partitions' registers are clocked earlier than
+the top's after routing. The trunk trim at global route leaves routes
+that miss moved pins until repair (`EST-0026`). Sign-off at the top reads
+the partition through its Liberty views, and flat timing, which traces
+the partitions' own registers, reads a larger setup miss (-86.9 ps)
+at the same inputs, because its port delays count from the mean of every
+register on the die. Seven mutants of the latest draw survive. Six are of kinds that were
+shown equivalent by scratch formal runs that are not kept, or argued but
+not proved. The seventh drops `fill_ready` for a cycle after each read
+fill, which the bench cannot see until the interface specification
+states a fill rate (record `runs/2026-12-21-tracker-inputs.rst`). CI
+takes about an hour, not the 20 minutes aimed at, because the partition's
+synthesis and global placement at 71,000 cells take most of it.
 
 ### RTL freeze candidate
 
-The RTL at commit `8f1e5cd` is proposed for freeze. On this netlist the
-placed partition holds 10,658.2 um2 of standard cells, 127.0 um2 of taps
-and 2,059.9 um2 of SRAM macros. Its outline of 133.38 x 200.07 um (core
-131.22 x 196.83 um, 2:3) gives 49.0% on the synthesized area with scan
-flip-flops and 49.7% as placed. Four copies and the shared region give a
-top outline of 623.38 x 213.03 um, a die of 0.133 mm2. After freeze,
-every RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+FREEZE_TEXT
 
 ## Repository
 
@@ -154,6 +143,7 @@ flow through global placement, and the floorplan check on the result.
 | Command | What it does |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
+| `make formal-tracker` | Equivalence proof of the tracker against its previous revision (outside CI, hours for the bounded check) |
 | `make bench` | Lock, design and bench checks of both levels |
 | `make model` | Both Murphi models (outside CI, about 5 minutes) |
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
