@@ -45,6 +45,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top C        global route            -34.4      -443.5     -0.4   0          --    --           2026-12-21-top-grid.rst
 2026-12-21 top C        whole sign-off run      -31.7      -83.7      -2.6   0          0     1,946.7      2026-12-21-top-grid.rst
 2026-12-21 flat (top C) func and shift, SS, FF  -86.9      -38,170.5  -31.3  --         --    --           2026-12-21-top-grid.rst
+2026-12-21 partition    detailed placement (8)  +5.9       0.0        --     --         --    10,794.2     2026-12-21-freeze-place.rst
 2026-12-21 tracker      synthesis, alone        n/a        n/a        n/a    n/a        n/a   1,236.3      2026-12-21-tracker-inputs.rst
 2026-12-21 both         bench, 11 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
 2026-12-21 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst

@@ -20,16 +20,16 @@ Both levels are built from the checkout to GDS, and each has a whole
 sign-off run: the partition on 2026-12-21 at commit `66d0d38` (record
 `runs/2026-12-21-part-signoff.rst`, **SIGNOFF FAIL**), and the top, as
 top C, on 2026-12-21 at commit `73dea0c` (record
-`runs/2026-12-21-top-grid.rst`, **SIGNOFF FAIL**, because its IR drop
-passed under a pending row that is since removed; with that row gone the
-same results read OPEN). So **the design is not signed off**. The
+`runs/2026-12-21-top-grid.rst`, **SIGNOFF FAIL**: its IR drop passed
+under a pending row, which is since removed, and every other miss is
+listed in `signoff/pending`). So **the design is not signed off**. The
 partition is routed with 5,387 router markers left after two passes.
 Top C is top A (record `runs/2026-12-21-top-a-signoff.rst`, rebuilt on
 the routed partition's views) with a new power grid; both were routed
 with 0 markers. The physical results stand on the RTL of commit
 `8f1e5cd`; the RTL freeze candidate below changes the partition's inputs
-and has been synthesized and placed, not yet routed. Figures through an
-SRAM rest on its typical-only timing view, and figures at the top rest
+and its partition has been synthesized and placed, not yet routed.
+Figures through an SRAM rest on its typical-only timing view, and figures at the top rest
 on the partition's abstract, so both are estimates.
 
 ![Top C, M1 to M7, drawn from its GDS: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_routed.png)
@@ -105,7 +105,24 @@ synthesis and global placement at 71,000 cells take most of it.
 
 ### RTL freeze candidate
 
-FREEZE_TEXT
+The RTL at commit `912bdf0` is proposed for freeze. It is the RTL of the
+runs above with the partition's inputs reworked: no input of `rdu_part`
+reaches a clock-gate enable (the core output FIFO and the hop register
+hold through multiplexers), and the tracker's fill and notice inputs
+reach their registers through a late select. The port behaviour of each
+changed unit is proved equal to that of `8f1e5cd` (`tests/formal/`). On
+this netlist, synthesized and placed on 2026-12-21 (73,441 cells with
+buffers and ties, against 71,359), the placed partition holds 10,794.2
+um2 of standard cells, 127.7 um2 of taps and 2,059.9 um2 of SRAM macros,
+with +5.9 ps of setup slack at SS after detailed placement (record
+`runs/2026-12-21-freeze-place.rst`). Its outline of
+134.46 x 201.69 um (core 132.30 x 198.45 um, 2:3) gives 48.85% on the
+synthesized area with scan flip-flops and 49.4% as placed. Four copies
+and the shared region, laid out by the top's floorplan rules (42.77 um of
+shared region, channels of 11.12 um), give a top outline of 628.99 x
+214.65 um, a die of 0.135 mm2. Neither level has been routed on this
+RTL. After freeze, every RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Repository
 
