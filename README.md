@@ -52,7 +52,7 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS (`fill0_valid`), hold **-11.7 ps** at SS and **-31.3 ps** at FF (`fill2_line[45]`); shift: hold **-10.0** and **-28.5 ps**. Every R9 hop and credit lane meets, the least +9.6 ps of FF hold from the decoder to partition 0 | `make flat-timing` on the whole runs of the partition and top C |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **142.1 ps**; top to `u_part0` **60.6 ps** (data); partitions 0 to 2 within 22.0 ps (data), 2 to 3 **39.3 ps**; **36.6 to 55.2 ps** between partitions (scan) | `make check-layout`, partition and top C |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` |
-| Coverage of lines and branches at least 90% | passes | both whole runs |
+| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 86.7% caught (control logic 85.0%) | `make mutants` in CI, commit `17975bd` (freeze candidate) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, final databases: partition and top B) |
 | No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
 
@@ -78,7 +78,7 @@ of each level, the top's IR drop, and flat timing in both modes. Open:
 the partition's detailed route (pin access on M2), its slew, its
 register-file paths and its IR drop; the window at the partitions' valid
 inputs from the top's ports, which the freeze candidate addresses; the
-clock skew across the levels and the decoder-to-partition hop's hold in
+clock skew across the levels and the port inputs' setup and hold in
 flat timing; the top's M6.W.5 markers at the east edge; the partition
 rebuilt on the freeze candidate; `make signoff` end to end, which has not
 been run as one command.
