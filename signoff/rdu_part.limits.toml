@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 42000
+cells = 70000   # planned size: base netlist at WB_DEPTH 8 and the partial-line revision
 
 [limits]
 ir_drop_pct = 1.0
@@ -38,3 +38,13 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 2:3 outline at 49% utilization on the base netlist (134.46 x 201.69 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 27000
+max    = 27120

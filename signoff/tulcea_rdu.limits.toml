@@ -94,3 +94,9 @@ min    = 63.9
 [[goal]]
 figure = "bench_first_beat_latency_cycles"
 max    = 13
+
+# Outline at RTL freeze: four partitions and the shared region (628.99 x 214.65 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 133000
+max    = 135020
