@@ -94,10 +94,10 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # Partition
 # ------------------------------------------------------------------------------
 
-PART_SDC := $(FLOW_DIR)/rdu_part/func.sdc
+PART_SDC := $(FLOW_DIR)/rdu_part/func.sdc $(FLOW_DIR)/rdu_part/placement.tcl
 
 $(eval $(call stage,$(PART_BUILD),rdu_part,2_floorplan,$(FLOW_DIR)/rdu_part/floorplan.tcl,\
-  $(PART_BUILD)/1_synth.v $(LIBRARIES)))
+  $(PART_BUILD)/1_synth.v $(LIBRARIES) $(FLOW_DIR)/common/frozen.tcl))
 $(eval $(call stage,$(PART_BUILD),rdu_part,3_pdn,$(FLOW_DIR)/rdu_part/pdn.tcl,\
   $(PART_BUILD)/2_floorplan.odb))
 $(eval $(call stage,$(PART_BUILD),rdu_part,4_scan,$(FLOW_DIR)/common/scan_swap.tcl,\

@@ -30,30 +30,20 @@ set dbu   [[$db getTech] getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core holds the cells and SRAMs at 49%, every flip-flop counted at the
-# area of the scan flip-flop that replaces it.
-set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
+# The outline and core are the ones frozen at the RTL freeze
+# (flow/common/frozen.tcl), whatever the netlist's area.
+source flow/common/frozen.tcl
+lassign $frozen(rdu_part,die)  die_x0 die_y0 die_width die_height
+lassign $frozen(rdu_part,core) margin_x margin_y core_x1 core_y1
+set core_width  [expr {$core_x1 - $margin_x}]
+set core_height [expr {$core_y1 - $margin_y}]
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match DFFHQN* [$master getName]]} {
-    set master $scan_master
-  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area / 0.49}]
-
-# Core width and height step by 10 sites and 3 rows (0.54 by 0.81 um), and
-# the margins keep the outline at exactly 2:3 (width to height).
-set steps       [expr {int(ceil(sqrt($core_area / (0.54 * 0.81))))}]
-set margin_x    1.08
-set margin_y    1.62
-set core_width  [expr {0.54 * $steps}]
-set core_height [expr {0.81 * $steps}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-puts [format "Cell area %.1f um2, core %.2f x %.2f um, outline %.2f x %.2f um" \
+puts [format "Cell area %.1f um2, core %.2f x %.2f um, outline %.2f x %.2f um (frozen)" \
   $cell_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
