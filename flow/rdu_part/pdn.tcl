@@ -37,11 +37,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # ------------------------------------------------------------------------------
 
-# The register files have their supply pins on M4 across their width, and
-# the M5 straps that pass over them take them down.
+# The register files have their supply pins on M4 across their width. With
+# the core grid's M5 straps alone (every 5.4 um) the worst drop of the first
+# full pass, 1.47% on VDD and 1.50% on VSS, sat on the tracker register file
+# u_tracker/g_bank[1]: each M4 rail met an M5 strap only every 5.4 um. Dense
+# M5 straps over each register file (every 1.08 um) take its rails up at five
+# times as many points and meet the core grid's M6 straps, the partition's
+# supply pins, wherever they cross.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
