@@ -69,22 +69,33 @@ set_input_delay  {*}$link_outside -min 0   $hop_inputs
 set_output_delay {*}$link_outside -max 510 $hop_outputs
 set_output_delay {*}$link_outside -min 0   $hop_outputs
 
-# Core port, passed straight through the top
+# Core port, tracker fill and writeback notice: the top passes these straight
+# from its own ports, whose budgets are 450 ps (core) and 550 ps (fill and
+# notice) against its mean clock arrival. The partition keeps the top's
+# share out of its own (specification, section "Port budgets of the
+# pass-through ports"): for setup, the top's port buffer and wire to the
+# partition pin, the boundary skew and the early derate on the top's clock
+# trunk to the partition, 110 ps at SS; for hold, the boundary skew and the
+# late derate on the trunk less the top's shortest wire, 40 ps at FF. So the
+# partition sees 110 ps more outside delay and must hold its inputs' data
+# 40 ps past its own mean clock, and its outputs' data 40 ps past it too.
+set top_share_setup 110
+set top_share_hold  40
+
 set core_inputs  [get_ports core_ready]
 set core_outputs [get_ports {core_valid core_header[*] core_data[*]}]
-set_input_delay  {*}$link_outside -max 450 $core_inputs
-set_input_delay  {*}$link_outside -min 0   $core_inputs
-set_output_delay {*}$link_outside -max 450 $core_outputs
-set_output_delay {*}$link_outside -min 0   $core_outputs
+set_input_delay  {*}$link_outside -max [expr {450 + $top_share_setup}] $core_inputs
+set_input_delay  {*}$link_outside -min [expr {-$top_share_hold}]       $core_inputs
+set_output_delay {*}$link_outside -max [expr {450 + $top_share_setup}] $core_outputs
+set_output_delay {*}$link_outside -min [expr {-$top_share_hold}]       $core_outputs
 
-# Tracker fill and writeback notice, passed straight through the top
 set fill_inputs  [get_ports {fill_valid fill_id[*] fill_core[*] fill_line[*] fill_kind
                              wbn_valid wbn_id[*] wbn_core[*] wbn_line[*]}]
 set fill_outputs [get_ports {fill_ready wbn_ready}]
-set_input_delay  {*}$link_outside -max 550 $fill_inputs
-set_input_delay  {*}$link_outside -min 0   $fill_inputs
-set_output_delay {*}$link_outside -max 550 $fill_outputs
-set_output_delay {*}$link_outside -min 0   $fill_outputs
+set_input_delay  {*}$link_outside -max [expr {550 + $top_share_setup}] $fill_inputs
+set_input_delay  {*}$link_outside -min [expr {-$top_share_hold}]       $fill_inputs
+set_output_delay {*}$link_outside -max [expr {550 + $top_share_setup}] $fill_outputs
+set_output_delay {*}$link_outside -min [expr {-$top_share_hold}]       $fill_outputs
 
 # Scan, half the period. Chains 0 to 6 hold link_clk flip-flops and chain 7
 # the ring_clk ones, so chain 7's ports are timed to ring_clk (ring_clk

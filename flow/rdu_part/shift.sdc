@@ -63,6 +63,14 @@ set_input_delay  {*}$link_outside -min 0    $link_inputs
 set_output_delay {*}$link_outside -max 4000 $link_outputs
 set_output_delay {*}$link_outside -min 0    $link_outputs
 
+# The ports that the top passes straight from its own keep the top's hold
+# share out of the partition's, as in the functional mode.
+set pass_inputs  [get_ports {core_ready fill_valid fill_id[*] fill_core[*] fill_line[*] fill_kind
+                             wbn_valid wbn_id[*] wbn_core[*] wbn_line[*]}]
+set pass_outputs [get_ports {core_valid core_header[*] core_data[*] fill_ready wbn_ready}]
+set_input_delay  {*}$link_outside -min -40 $pass_inputs
+set_output_delay {*}$link_outside -min -40 $pass_outputs
+
 # ------------------------------------------------------------------------------
 # ring_clk interfaces
 # ------------------------------------------------------------------------------
