@@ -7,6 +7,12 @@ set design $::env(DESIGN)
 
 source flow/common/corners.tcl
 read_db $build/7_stitch.odb
+
+# A level may pad its cells for pin access (flow/DESIGN/placement.tcl).
+set gpl_padding {}
+if {[file exists flow/$design/placement.tcl]} {
+  source flow/$design/placement.tcl
+}
 source flow/common/dont_use.tcl
 source flow/common/parasitics.tcl
 
@@ -99,7 +105,8 @@ proc net_driver {net} {
 # its two 25 fF pins and up to 50 um of wire clocked it 120 ps after the
 # flip-flops at SS, and hold repair then filled its setup-critical inputs
 # with delay cells.
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_index  0
 set sram_nets   [dict create]
 foreach item $sram_clocks {
@@ -132,15 +139,6 @@ dict for {name items} $sram_nets {
   }
   set parent [[[net_driver $best] findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $leaf_master sram_clkbuf_$sram_index]
-  set output [odb::dbNet_create $block sram_clk_$sram_index]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $output
-  foreach item $items {
-    [lindex $item 0] connect $output
-  }
-
   # Beside the pins, on the side of the macro edge that they sit on
   set sram_box [$sram getBBox]
   if {$x - [$sram_box xMin] < [$sram_box xMax] - $x} {
@@ -148,8 +146,46 @@ dict for {name items} $sram_nets {
   } else {
     set bx [expr {[$sram_box xMax] + $dbu}]
   }
+
+  # The read clock (rclk) takes the leaf's parent through one buffer, as a
+  # leaf does. The write clock (wclk) takes it through one more stage, placed
+  # on purpose: the write data come through the staging slots' wide select
+  # and arrive late in the cycle, while the register files ask 50 ps of setup
+  # with a 10% derate. The later write clock gives that path one buffer delay
+  # (about 30 ps at SS), which the hold repair below pays back on the write
+  # data's short paths, where there is room.
+  set buffer [odb::dbInst_create $block $leaf_master sram_clkbuf_$sram_index]
+  set output [odb::dbNet_create $block sram_clk_$sram_index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
   $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
+
+  set delay  [odb::dbInst_create $block $delay_master sram_wclkdly_$sram_index]
+  set middle [odb::dbNet_create $block sram_wclk_mid_$sram_index]
+  $middle setSigType CLOCK
+  [$delay findITerm A] connect $parent
+  [$delay findITerm Y] connect $middle
+  $delay setLocation $bx [expr {$y - 2 * $dbu}]
+  $delay setPlacementStatus PLACED
+
+  set write  [odb::dbInst_create $block $leaf_master sram_wclkbuf_$sram_index]
+  set wnet   [odb::dbNet_create $block sram_wclk_$sram_index]
+  $wnet setSigType CLOCK
+  [$write findITerm A] connect $middle
+  [$write findITerm Y] connect $wnet
+  $write setLocation $bx [expr {$y - $dbu}]
+  $write setPlacementStatus PLACED
+
+  foreach item $items {
+    set pin [lindex $item 0]
+    if {[[$pin getMTerm] getName] eq "wclk"} {
+      $pin connect $wnet
+    } else {
+      $pin connect $output
+    }
+  }
   puts "Register file $name on sram_clk_$sram_index, fed from [$parent getName]"
   incr sram_index
 }
