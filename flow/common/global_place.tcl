@@ -7,6 +7,12 @@ set design   $::env(DESIGN)
 
 source flow/common/libraries.tcl
 read_db $build/4_scan.odb
+
+# A level may pad its cells for pin access (flow/DESIGN/placement.tcl).
+set gpl_padding {}
+if {[file exists flow/$design/placement.tcl]} {
+  source flow/$design/placement.tcl
+}
 source flow/common/dont_use.tcl
 source flow/common/parasitics.tcl
 
@@ -52,7 +58,7 @@ buffer_ports
 
 # The platform's 25% routing capacity reduction, on the level's own layers
 set_global_routing_layer_adjustment * 0.25
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60 {*}$gpl_padding
 
 # ------------------------------------------------------------------------------
 # Design repair

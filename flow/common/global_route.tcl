@@ -7,6 +7,12 @@ set design $::env(DESIGN)
 
 source flow/common/corners.tcl
 read_db $build/8_clock_tree.odb
+
+# A level may pad its cells for pin access (flow/DESIGN/placement.tcl).
+set gpl_padding {}
+if {[file exists flow/$design/placement.tcl]} {
+  source flow/$design/placement.tcl
+}
 source flow/common/dont_use.tcl
 source flow/common/parasitics.tcl
 source flow/$design/routing.tcl

@@ -2,10 +2,9 @@
 # detail_route.tcl   Partition detailed-route settings
 # ==============================================================================
 
-# The partition's first pass takes about 44 minutes on 12 threads and leaves
-# 29,424 markers, most of them end-of-line faults on M2 at the cells' pins;
-# the second takes about an hour. Until the partition's pin access is eased,
-# the router stops after these two passes (iterations 0 and 1), so that the
-# partition reaches a database, a GDS and sign-off with its markers counted.
-# They are a routing miss, listed as such, not a result.
-set detail_route_end_iteration 1
+# The router runs to its own end (its default of 64 passes, stopping early
+# once no marker is left), at the thread count that flow.mk pins.
+#
+# Before the placement padding (flow/rdu_part/placement.tcl), the first pass
+# took 44 minutes on 12 threads and left 29,424 markers, and the second
+# 68 minutes and 5,387; the router was then stopped after those two passes.
