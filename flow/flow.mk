@@ -97,7 +97,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 PART_SDC := $(FLOW_DIR)/rdu_part/func.sdc $(FLOW_DIR)/rdu_part/placement.tcl
 
 $(eval $(call stage,$(PART_BUILD),rdu_part,2_floorplan,$(FLOW_DIR)/rdu_part/floorplan.tcl,\
-  $(PART_BUILD)/1_synth.v $(LIBRARIES) $(FLOW_DIR)/common/frozen.tcl))
+  $(PART_BUILD)/1_synth.v $(LIBRARIES) $(FLOW_DIR)/common/frozen.tcl $(FLOW_DIR)/rdu_part/pins.tcl))
 $(eval $(call stage,$(PART_BUILD),rdu_part,3_pdn,$(FLOW_DIR)/rdu_part/pdn.tcl,\
   $(PART_BUILD)/2_floorplan.odb))
 $(eval $(call stage,$(PART_BUILD),rdu_part,4_scan,$(FLOW_DIR)/common/scan_swap.tcl,\
@@ -250,6 +250,22 @@ PYTHON_EXE ?= python3
 # the floorplan check then holds the placed partition to its targets.
 ci-flow: $(PART_BUILD)/5_global_place.odb
 	CHECK_DB=$(PART_BUILD)/5_global_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check on a copy of the placed partition with planted faults:
+# it must fail, and on each of them.
+FLOORPLAN_FAULTS := $(PART_BUILD)/faults
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(PART_BUILD)/5_global_place.odb
+	@mkdir -p $(FLOORPLAN_FAULTS)
+	FAULT_SOURCE=$< FAULT_DB=$(FLOORPLAN_FAULTS)/floorplan.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(FLOORPLAN_FAULTS)/plant.log 2>&1
+	! CHECK_DB=$(FLOORPLAN_FAULTS)/floorplan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_FAULTS)/check.log 2>&1
+	for fault in 'FAIL die box' 'FAIL pin core_valid at' 'FAIL outline' 'is placed R180' \
+	             'FAIL port core_valid is on the west edge' 'FAIL ports fwd_in\[7\] and fwd_out\[7\]'; do \
+	  grep -q "$$fault" $(FLOORPLAN_FAULTS)/check.log || { echo "floorplan check missed: $$fault"; exit 1; }; \
+	done
+	@echo "check-floorplan-faults: every planted fault found"
 
 flow-always:
 

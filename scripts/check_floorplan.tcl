@@ -71,6 +71,51 @@ set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
 puts [format "outline %.2f x %.2f um" $die_width $die_height]
 
+# Outline, core and pins frozen at the RTL freeze
+source flow/common/frozen.tcl
+foreach {key box} [list die $die core $core] {
+  set found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  foreach value $found frozen_value $frozen($design,$key) {
+    if {abs($value - $frozen_value) > 0.0005} {
+      fault [format "%s box {%s} differs from the frozen {%s}" $key \
+        [join [lmap v $found {format %.3f $v}]] $frozen($design,$key)]
+      break
+    }
+  }
+}
+
+if {[file exists flow/$design/pins.tcl]} {
+  set frozen_pins 0
+  set channel [open flow/$design/pins.tcl r]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+          $line -> name layer x y width height]} {
+      if {[string match place_pin* $line]} {
+        error "unparsed line in flow/$design/pins.tcl: $line"
+      }
+      continue
+    }
+    incr frozen_pins
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+      fault "frozen pin $name is missing"
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set placed [list [[$box getTechLayer] getName] \
+      [format %.4f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+      [format %.4f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+    if {$placed ne [list $layer $x $y]} {
+      fault "pin $name at {$placed}, frozen at {$layer $x $y}"
+    }
+  }
+  close $channel
+  puts "frozen pins compared: $frozen_pins"
+  if {$frozen_pins == 0} {
+    fault "flow/$design/pins.tcl holds no pin"
+  }
+}
+
 if {$design eq "rdu_part" && abs($die_height / $die_width - 1.5) > 0.001} {
   fault [format "outline %.2f x %.2f um is not 2:3 with the tall side north to south" $die_width $die_height]
 }

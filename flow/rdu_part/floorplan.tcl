@@ -123,80 +123,87 @@ foreach column {0 1 2 3} {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc ports_like {pattern} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend found [$bterm getName]
+# The pins were placed once on the frozen RTL and written to pins.tcl by
+# scripts/write_pins.tcl, so that every revision has them exactly there.
+# The rules below placed them and run only without that file.
+if {[file exists flow/rdu_part/pins.tcl]} {
+  source flow/rdu_part/pins.tcl
+} else {
+  proc ports_like {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    return [lsort -dictionary $found]
+  }
+
+  # Slots from south to north along the west and east edges. A slot holds a west
+  # pin and the east pin at the same height, so that the copies abut across a
+  # channel with straight wires; west-only slots leave the east side empty.
+  set slots {}
+  foreach {west_prefix east_prefix} {ring_ret_out_ ring_ret_in_ ring_fwd_in_ ring_fwd_out_} {
+    foreach name [ports_like ${west_prefix}*] {
+      lappend slots [list $name [string map [list $west_prefix $east_prefix] $name]]
     }
   }
-  return [lsort -dictionary $found]
-}
-
-# Slots from south to north along the west and east edges. A slot holds a west
-# pin and the east pin at the same height, so that the copies abut across a
-# channel with straight wires; west-only slots leave the east side empty.
-set slots {}
-foreach {west_prefix east_prefix} {ring_ret_out_ ring_ret_in_ ring_fwd_in_ ring_fwd_out_} {
-  foreach name [ports_like ${west_prefix}*] {
-    lappend slots [list $name [string map [list $west_prefix $east_prefix] $name]]
+  foreach name {ring_clk ring_rst_n} {
+    lappend slots [list $name {}]
   }
-}
-foreach name {ring_clk ring_rst_n} {
-  lappend slots [list $name {}]
-}
 
-set forward [ports_like {fwd_in\[*}]
-set half    [expr {[llength $forward] / 2}]
-foreach name [lrange $forward 0 [expr {$half - 1}]] {
-  lappend slots [list $name [string map {fwd_in fwd_out} $name]]
-}
-foreach name [concat link_clk link_rst_n scan_en [ports_like {scan_in\[*}] [ports_like {scan_out\[*}]] {
-  lappend slots [list $name {}]
-}
-foreach name [lrange $forward $half end] {
-  lappend slots [list $name [string map {fwd_in fwd_out} $name]]
-}
-foreach name [ports_like {credit_out\[*}] {
-  lappend slots [list $name [string map {credit_out credit_in} $name]]
-}
-
-# The slots fill the middle band between the SRAM rows on M4, so that the east
-# pins are never behind a macro.
-set band_bottom [expr {$tracker_y + 28.0 + $halo}]
-set band_top    [expr {$buffer_y - $halo}]
-set slot_pitch  [expr {floor(($band_top - $band_bottom) / [llength $slots] / 0.048) * 0.048}]
-set slot_pitch  [expr {min($slot_pitch, 0.192)}]
-if {$slot_pitch < 0.096} {
-  error "[llength $slots] side pins do not fit the middle band at two M4 tracks a pin"
-}
-set slot_start  [expr {($band_bottom + $band_top - ([llength $slots] - 1) * $slot_pitch) / 2}]
-set y [expr {[grid_floor [expr {$slot_start - 0.012}] 0.048] + 0.012}]
-
-foreach slot $slots {
-  lassign $slot west east
-  place_pin -pin_name $west -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
-  if {$east ne ""} {
-    place_pin -pin_name $east -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024} -force_to_die_boundary
+  set forward [ports_like {fwd_in\[*}]
+  set half    [expr {[llength $forward] / 2}]
+  foreach name [lrange $forward 0 [expr {$half - 1}]] {
+    lappend slots [list $name [string map {fwd_in fwd_out} $name]]
   }
-  set y [expr {$y + $slot_pitch}]
-}
-
-# Core port on the north edge and fill and notice ports on the south edge,
-# each spread over the core width on M5, in bus order from west to east.
-proc spread_pins {names y} {
-  global core_left core_right
-  set pitch [expr {floor(($core_right - $core_left) / [llength $names] / 0.048) * 0.048}]
-  set x [expr {($core_left + $core_right - ([llength $names] - 1) * $pitch) / 2}]
-  set x [expr {[grid_floor [expr {$x - 0.012}] 0.048] + 0.012}]
-  foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+  foreach name [concat link_clk link_rst_n scan_en [ports_like {scan_in\[*}] [ports_like {scan_out\[*}]] {
+    lappend slots [list $name {}]
   }
-}
+  foreach name [lrange $forward $half end] {
+    lappend slots [list $name [string map {fwd_in fwd_out} $name]]
+  }
+  foreach name [ports_like {credit_out\[*}] {
+    lappend slots [list $name [string map {credit_out credit_in} $name]]
+  }
 
-spread_pins [concat core_valid core_ready [ports_like {core_header\[*}] [ports_like {core_data\[*}]] $die_height
-spread_pins [concat [ports_like fill_*] [ports_like wbn_*]] 0
+  # The slots fill the middle band between the SRAM rows on M4, so that the east
+  # pins are never behind a macro.
+  set band_bottom [expr {$tracker_y + 28.0 + $halo}]
+  set band_top    [expr {$buffer_y - $halo}]
+  set slot_pitch  [expr {floor(($band_top - $band_bottom) / [llength $slots] / 0.048) * 0.048}]
+  set slot_pitch  [expr {min($slot_pitch, 0.192)}]
+  if {$slot_pitch < 0.096} {
+    error "[llength $slots] side pins do not fit the middle band at two M4 tracks a pin"
+  }
+  set slot_start  [expr {($band_bottom + $band_top - ([llength $slots] - 1) * $slot_pitch) / 2}]
+  set y [expr {[grid_floor [expr {$slot_start - 0.012}] 0.048] + 0.012}]
+
+  foreach slot $slots {
+    lassign $slot west east
+    place_pin -pin_name $west -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
+    if {$east ne ""} {
+      place_pin -pin_name $east -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024} -force_to_die_boundary
+    }
+    set y [expr {$y + $slot_pitch}]
+  }
+
+  # Core port on the north edge and fill and notice ports on the south edge,
+  # each spread over the core width on M5, in bus order from west to east.
+  proc spread_pins {names y} {
+    global core_left core_right
+    set pitch [expr {floor(($core_right - $core_left) / [llength $names] / 0.048) * 0.048}]
+    set x [expr {($core_left + $core_right - ([llength $names] - 1) * $pitch) / 2}]
+    set x [expr {[grid_floor [expr {$x - 0.012}] 0.048] + 0.012}]
+    foreach name $names {
+      place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+      set x [expr {$x + $pitch}]
+    }
+  }
+
+  spread_pins [concat core_valid core_ready [ports_like {core_header\[*}] [ports_like {core_data\[*}]] $die_height
+  spread_pins [concat [ports_like fill_*] [ports_like wbn_*]] 0
+}
 
 # ------------------------------------------------------------------------------
 # Taps and rows

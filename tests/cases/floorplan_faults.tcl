@@ -27,4 +27,8 @@ place_pin -pin_name core_valid -layer M4 -location {0 20} -pin_size {0.192 0.024
 # Signals allowed onto M7
 set_routing_layers -signal M2-M7
 
+# Outline a row taller than the frozen one
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
+
 write_db $::env(FAULT_DB)
