@@ -201,7 +201,7 @@ part-views: $(PART_VIEWS)
 TOP_SDC := $(FLOW_DIR)/tulcea_rdu/func.sdc
 
 $(eval $(call stage,$(TOP_BUILD),tulcea_rdu,2_floorplan,$(FLOW_DIR)/tulcea_rdu/floorplan.tcl,\
-  $(TOP_BUILD)/1_synth.v $(PART_VIEWS) $(LIBRARIES)))
+  $(TOP_BUILD)/1_synth.v $(PART_VIEWS) $(LIBRARIES) $(FLOW_DIR)/common/frozen.tcl $(wildcard $(FLOW_DIR)/tulcea_rdu/pins.tcl)))
 $(eval $(call stage,$(TOP_BUILD),tulcea_rdu,3_pdn,$(FLOW_DIR)/tulcea_rdu/pdn.tcl,\
   $(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call stage,$(TOP_BUILD),tulcea_rdu,4_scan,$(FLOW_DIR)/common/scan_swap.tcl,\

@@ -54,40 +54,30 @@ proc instances_of {master_name} {
 set part_master [$db findMaster rdu_part]
 set part_width  [expr {double([$part_master getWidth]) / $dbu}]
 set part_height [expr {double([$part_master getHeight]) / $dbu}]
-set part_pitch  [grid_ceil [expr {$part_width + 10.8}] 0.432]
-set channel     [expr {$part_pitch - $part_width}]
 
-# The shared region holds the top's own cells and SRAMs at 49% over the
-# partitions' height, every flip-flop counted as its scan flip-flop. It is at
-# least as wide as the two SRAM columns with their pin channels and a strip
-# of the same width for the link input registers along the west edge.
-set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
-set shared_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {$master eq $part_master} {
-    continue
-  }
-  if {[string match DFFHQN* [$master getName]]} {
-    set master $scan_master
-  }
-  set shared_area [expr {$shared_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# The outline, the shared region and the partitions' places are the ones
+# frozen at the RTL freeze (flow/common/frozen.tcl), whatever the netlist's
+# area. They were derived from the frozen partition: partitions on a pitch of
+# its width plus 10.8 um, rounded up to 0.432 um, and a shared region that
+# holds the top's own cells and SRAMs at 49% over the partitions' height.
+source flow/common/frozen.tcl
+lassign $frozen(tulcea_rdu,die)  die_x0 die_y0 die_width die_height
+lassign $frozen(tulcea_rdu,core) margin
+set shared_width $frozen(tulcea_rdu,shared_width)
+set part_left    $frozen(tulcea_rdu,part_left)
+set part_pitch   $frozen(tulcea_rdu,part_pitch)
+set part_bottom  $frozen(tulcea_rdu,part_bottom)
+set channel      [expr {$part_pitch - $part_width}]
+if {abs($part_width - 134.46) > 0.001 || abs($part_height - 201.69) > 0.001} {
+  error [format "partition view is %.2f x %.2f um, not the frozen 134.46 x 201.69 um" $part_width $part_height]
 }
 
 set sram_width    8.36
 set sram_height   28.0
 set sram_channel  8.64
-set margin        1.08
-set part_bottom   6.48
-set die_height    [expr {$part_height + 2 * $part_bottom}]
-set shared_width  [expr {max($shared_area / 0.49 / ($die_height - 2 * $margin), 3 * $sram_channel + 2 * $sram_width)}]
-set shared_width  [grid_ceil $shared_width 0.432]
-set part_left     [grid_ceil [expr {$margin + $shared_width + $channel}] 0.432]
-set die_width     [expr {$part_left + 3 * $part_pitch + $part_width + 2 * $margin}]
-set die_width     [grid_ceil $die_width 0.432]
 
-puts [format "Top cell and SRAM area %.1f um2, shared region %.2f um, channels %.2f um, outline %.2f x %.2f um" \
-  $shared_area $shared_width $channel $die_width $die_height]
+puts [format "Shared region %.3f um, channels %.3f um, outline %.3f x %.2f um (frozen)" \
+  $shared_width $channel $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -151,55 +141,62 @@ foreach column {0 1} {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc ports_like {pattern} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend found [$bterm getName]
+# The pins were placed once on the frozen RTL and written to pins.tcl by
+# scripts/write_pins.tcl, so that every revision has them exactly there.
+# The rules below placed them and run only without that file.
+if {[file exists flow/tulcea_rdu/pins.tcl]} {
+  source flow/tulcea_rdu/pins.tcl
+} else {
+  proc ports_like {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
     }
+    return [lsort -dictionary $found]
   }
-  return [lsort -dictionary $found]
-}
 
-# West edge, south to north: the ring, the lower half of the flit, the link
-# clock, reset and control, and the upper half of the flit.
-set flit  [ports_like {link_flit\[*}]
-set half  [expr {[llength $flit] / 2}]
-set west  [concat \
-  [ports_like ring_*] \
-  [lrange $flit 0 [expr {$half - 1}]] \
-  link_clk link_rst_n link_valid link_credit \
-  [lrange $flit $half end]]
-set west_pitch [grid_floor [expr {($core_top - $core_bottom) / [llength $west]}] 0.048]
-set y [expr {[grid_floor [expr {($core_bottom + $core_top - ([llength $west] - 1) * $west_pitch) / 2 - 0.012}] 0.048] + 0.012}]
-foreach name $west {
-  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
-  set y [expr {$y + $west_pitch}]
-}
+  # West edge, south to north: the ring, the lower half of the flit, the link
+  # clock, reset and control, and the upper half of the flit.
+  set flit  [ports_like {link_flit\[*}]
+  set half  [expr {[llength $flit] / 2}]
+  set west  [concat \
+    [ports_like ring_*] \
+    [lrange $flit 0 [expr {$half - 1}]] \
+    link_clk link_rst_n link_valid link_credit \
+    [lrange $flit $half end]]
+  set west_pitch [grid_floor [expr {($core_top - $core_bottom) / [llength $west]}] 0.048]
+  set y [expr {[grid_floor [expr {($core_bottom + $core_top - ([llength $west] - 1) * $west_pitch) / 2 - 0.012}] 0.048] + 0.012}]
+  foreach name $west {
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
+    set y [expr {$y + $west_pitch}]
+  }
 
-# Each group's core, fill and notice port stands straight over or under the
-# partition pin that it connects to, on M5.
-foreach name [concat [ports_like core*] [ports_like fill*] [ports_like wbn*]] {
-  set net [[$block findBTerm $name] getNet]
-  set pin ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $part_master} {
-      set pin $iterm
+  # Each group's core, fill and notice port stands straight over or under the
+  # partition pin that it connects to, on M5.
+  foreach name [concat [ports_like core*] [ports_like fill*] [ports_like wbn*]] {
+    set net [[$block findBTerm $name] getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $part_master} {
+        set pin $iterm
+      }
     }
+    if {$pin eq ""} {
+      error "port $name does not reach a partition pin"
+    }
+    set x [expr {double([[$pin getBBox] xCenter]) / $dbu}]
+    set y [expr {[string match core* $name] ? $die_height : 0}]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
   }
-  if {$pin eq ""} {
-    error "port $name does not reach a partition pin"
-  }
-  set x [expr {double([[$pin getBBox] xCenter]) / $dbu}]
-  set y [expr {[string match core* $name] ? $die_height : 0}]
-  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
-}
 
-# Scan at the south-west corner
-set x [expr {$core_left + 2.0}]
-foreach name [concat scan_en [ports_like {scan_in\[*}] [ports_like {scan_out\[*}]] {
-  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
-  set x [expr {$x + 0.48}]
+  # Scan at the south-west corner
+  set x [expr {$core_left + 2.0}]
+  foreach name [concat scan_en [ports_like {scan_in\[*}] [ports_like {scan_out\[*}]] {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+    set x [expr {$x + 0.48}]
+  }
 }
 
 # ------------------------------------------------------------------------------
