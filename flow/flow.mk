@@ -116,8 +116,8 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 # Scan stitching, clock tree, routing, timing repair on the routed database
 # and the final database. Each stage from the tree on repairs setup at the
 # slow corner and hold at the fast one. The final database is taken from the
-# detailed route until the repair stage has been run through at both levels.
-ROUTED_STAGE ?= 10_detail_route
+# repair stage on the routed database.
+ROUTED_STAGE ?= 11_eco
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
 # back_end BUILD, DESIGN, SDC, EXTRA

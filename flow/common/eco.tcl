@@ -74,7 +74,10 @@ proc net_signatures {} {
 
 set signatures_before [net_signatures]
 
+# Slew and capacitance first, repaired to 10% below their limits, so that
+# extraction's spread between corners stays inside them.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
