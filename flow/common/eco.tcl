@@ -33,8 +33,17 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
+# The repair keeps placement estimates as the source for the nets that it
+# changes; every other net keeps its extracted parasitics, read back at each
+# corner. Repair on the extraction alone fell back on wire-load models
+# (EST-0027) once the first cell went in.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/reports/11_eco_routed.spef
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/11_eco_routed.spef
+}
 
 proc slack_line {label} {
   set line $label
@@ -73,6 +82,13 @@ proc net_signatures {} {
 }
 
 set signatures_before [net_signatures]
+
+# A level may balance its clock on the extracted parasitics first
+# (flow/DESIGN/eco_clock.tcl).
+if {[file exists flow/$design/eco_clock.tcl]} {
+  source flow/$design/eco_clock.tcl
+  balance_clock
+}
 
 # Slew and capacitance first, repaired to 10% below their limits, so that
 # extraction's spread between corners stays inside them.

@@ -10,12 +10,15 @@
 # therefore come off before the tree is built. After it, each pin gets a
 # trunk of its own from the clock port: along the strip below the
 # partitions, then up the channel west of the partition to its pin, a
-# buffer every 60 um. The trunks of a clock are padded to one latency, and
+# buffer every 100 um. At 60 um the trunk to u_part3 took 12 stages and
+# 490 ps at SS, and the 5% derate on that latency alone cost boundary paths
+# about 25 ps at each edge; a BUFx12 drives 100 um of M7 at a slew of about
+# 30 ps. The trunks of a clock are padded to one latency, and
 # the register tree, or else the trunks, are delayed so that the top's
 # registers and the partitions' registers (trunk plus the partition's
 # insertion delay in its view) are clocked together (review finding R9).
 
-set trunk_pitch  60.0
+set trunk_pitch  100.0
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set pad_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set trunk_index  0

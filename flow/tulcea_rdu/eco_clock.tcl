@@ -1,0 +1,17 @@
+# ==============================================================================
+# eco_clock.tcl   Trunk balance of the top on extracted parasitics
+# ==============================================================================
+
+# The trunks and the top's register tree were balanced on global-route
+# parasitics, which put the trunks about 100 ps slower at SS than extraction
+# did on top C, so after routing the partitions' registers were clocked up
+# to 60 ps ahead of the top's. The same trim runs again here on the routed,
+# extracted design and against the final partition's views, so that the
+# balance rests on the wires as laid. Pads only go in: each trunk up to the
+# latest, then the register tree or every trunk.
+source flow/tulcea_rdu/global_route.tcl
+
+proc balance_clock {} {
+  set changes [trim_trunks]
+  puts "ECO trunk trim: $changes buffers"
+}
