@@ -20,7 +20,8 @@ registers of both levels. The block is implemented in ASAP7.
 The ports, encodings, registers, ordering rules and reset behaviour seen
 from outside are defined in the interface specification and are not repeated
 here. Cell counts, areas and timing come from the first synthesis and
-placement runs of 2026-12-20, each named by its flow target. Figures that
+placement runs of 2026-12-20 and from those of the frozen RTL of
+2026-12-21, each named by its flow target. Figures that
 rest on the typical-only SRAM timing view, and figures not yet measured, are
 marked (est.).
 
@@ -83,6 +84,15 @@ takes the lanes addressed to it and drives the bus out of its east edge from
 the same register, with the hop counts advanced. A channel between two
 partitions therefore carries one bus straight across, and each hop costs one
 cycle. Slot credits return westward on the credit lanes (section 4.2).
+
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at commit ``912bdf0``. From that commit on, an RTL change
+is made only for a reason taken from a run report, a row of the design
+review or a failing test, and its commit message gives that reason. An
+equivalence proof or a testbench run must show what the change altered.
+The outlines of both levels were fixed at the same point (section 9.3).
 
 2 Pipeline
 ==========
@@ -548,13 +558,15 @@ partition.
 -------------
 
 The partition is a 2:3 rectangle, tall side north to south, and uses M1 to
-M6. Signals route on M2 to M6 and the clock on M4 to M6. The floorplan
-script sizes it from the synthesized netlist. It sums the area of every
-cell and SRAM, with each flip-flop counted at the area of the ``SDFHx1``
-scan flip-flop that replaces it, and divides the sum by 0.49. The core
-width and height then step together by 10 sites and 3 rows (0.54 by 0.81
-um), so that the ratio stays exactly 2:3, and margins of 1.08 um and 1.62
-um give the outline. Section 11.3 gives the result.
+M6. Signals route on M2 to M6 and the clock on M4 to M6. Its outline was
+sized once, at the RTL freeze, from the netlist of the frozen RTL. The area
+of every cell and SRAM was summed, with each flip-flop counted at the area
+of the ``SDFHx1`` scan flip-flop that replaces it, and the sum was divided
+by 0.49. The core width and height step together by 10 sites and 3 rows
+(0.54 by 0.81 um), so that the ratio stays exactly 2:3, and margins of 1.08
+um and 1.62 um give the outline. Section 11.3 gives the derivation. The
+floorplan script now takes the frozen outline of section 9.3 whatever the
+netlist's area, so that every revision is placed in the same outline.
 
 The partition is laid out along its data flow:
 
@@ -589,7 +601,8 @@ multiples of the site, the row and the M4 and M5 pitches, so that their pins
 stay on the top's tracks. The partition pitch is the partition width plus
 10.8 um, rounded up to that step, which leaves a plain channel of 10.8 to
 11.2 um. Rows of 6.48 um between each partition and the north and south
-edges hold the top's port buffers.
+edges hold the top's port buffers. Around the frozen partition these rules
+give the top's frozen outline of section 9.3.
 
 The shared region at the west holds the top's own cells and SRAMs at 49%
 over the height of the top, counted as for the partition. It is at least
@@ -605,6 +618,32 @@ The west pins are on M4, from south to north the ring, the lower half of
 of ``link_flit``. Each core, fill and notice port stands on M5 straight over
 or under the partition pin that it connects to. The scan pins are on M5 at
 the south-west corner.
+
+9.3 Frozen outlines
+-------------------
+
+Both outlines were fixed at the RTL freeze and are held as numbers in the
+flow's settings, so that the base and final revisions have the same
+outlines. The following table gives them.
+
+=========== ===================== ===================== ==============
+Level       Die (um)              Core (um)             Die area
+=========== ===================== ===================== ==============
+Partition   134.46 x 201.69       132.30 x 198.45       27,119 um2
+Top         628.992 x 214.65      626.832 x 212.49      135,013 um2
+=========== ===================== ===================== ==============
+
+In the top, the shared region is 42.768 um wide, and the lower left corners
+of ``u_part0`` to ``u_part3`` stand at x = 55.296 + 145.584 k um (k = 0 to
+3) and y = 6.48 um, which leaves channels of 11.124 um. Sign-off holds the
+die areas to the goals of the specification's limits: 27,000 to 27,120 um2
+for the partition and 133,000 to 135,020 um2 for the top.
+
+The partition's floorplan script reads its outline and core from these
+numbers. The top's floorplan script does not. It still derives the outline
+from the partition's abstract and the top's own netlist by the rules of
+section 9.2, so a change of either would move the top's outline, and only
+the die-area goal would catch it.
 
 10 Power
 ========
@@ -694,23 +733,26 @@ estimate of 15,000 cells and below this document's earlier estimate of
 Utilization is the area of cells and macros over the core area. The first
 full-size placements were made at ``WB_DEPTH`` 16 (``part-place`` and
 ``top-place``), and the partition was placed again at ``WB_DEPTH`` 8
-(``part-place``), all on 2026-12-20. Their results are given below. Timing
-is setup at SS with scan flip-flops, OCV and the clock uncertainty.
+(``part-place``), all on 2026-12-20. The partition of the frozen RTL, at
+``WB_DEPTH`` 8, was placed on 2026-12-21 in the outline that was then
+frozen (``part-place``, run record of the partition placed on the freeze
+candidate). Their results are given below. Timing is setup at SS with scan
+flip-flops, OCV and the clock uncertainty.
 
-============================ ================ ================ ================
-Figure                       Partition, 8     Partition, 16    Top, 16
-============================ ================ ================ ================
-Core area                    25,828.0 um2     26,901.8 um2     135,740 um2
-Standard cell area           10,623.4 um2     11,138.9 um2
-Tap and end cap area         127.0 um2
-Macro area                   2,059.9 um2      2,059.9 um2      112,979 um2
-Utilization                  49.6%            49.5%            84.6%
-Cells                        70,805           74,560           11,095
-Flip-flops                   13,104           13,597           2,457
-SLVT cells                   8.7%             8.5%             4.4%
-Setup WNS                    6.1 ps           -0.6 ps          -17.3 ps
-Setup TNS                    0.0 ps           -0.6 ps
-============================ ================ ================ ================
+============================ ================ ================ ================ ================
+Figure                       Frozen RTL, 8    Partition, 8     Partition, 16    Top, 16
+============================ ================ ================ ================ ================
+Core area                    26,254.9 um2     25,828.0 um2     26,901.8 um2     135,740 um2
+Standard cell area           10,794.2 um2     10,623.4 um2     11,138.9 um2
+Tap and end cap area         127.7 um2        127.0 um2
+Macro area                   2,059.9 um2      2,059.9 um2      2,059.9 um2      112,979 um2
+Utilization                  49.4%            49.6%            49.5%            84.6%
+Cells                        72,772           70,805           74,560           11,095
+Flip-flops                   13,104           13,104           13,597           2,457
+SLVT cells                   9.3%             8.7%             8.5%             4.4%
+Setup WNS                    5.9 ps           6.1 ps           -0.6 ps          -17.3 ps
+Setup TNS                    0.0 ps           0.0 ps           -0.6 ps
+============================ ================ ================ ================ ================
 
 At ``WB_DEPTH`` 8 the partition meets setup, with its worst path in the
 core port logic at 24 logic levels. The worst path of the top at
@@ -721,41 +763,35 @@ has not yet been placed with the ``WB_DEPTH`` 8 partition.
 11.3 Outlines
 -------------
 
-The floorplan script derives each outline from the synthesized netlist, as
-section 9 describes. For the partition at ``WB_DEPTH`` 8 (``part-floorplan``,
-2026-12-20) it counted 12,647.9 um2 of cells and SRAMs, which at 49% needs
-25,812 um2. The following table gives the resulting outline.
+The outlines were derived at the RTL freeze, as section 9.1 describes, from
+the partition synthesized on the frozen RTL at ``WB_DEPTH`` 8
+(``part-floorplan`` of the run of 2026-12-21 on commit ``912bdf0``). The
+script counted 12,826.1 um2 of cells and SRAMs, which at 49% needs
+26,175.7 um2. The smallest 2:3 core on the steps of section 9.1 has 245
+steps each way. The following table gives the result.
 
 ==================== ==================== ==============
 Figure               Size                 Area
 ==================== ==================== ==============
-Die                  133.38 x 200.07 um   26,685.3 um2
-Core                 131.22 x 196.83 um   25,828.0 um2
+Die                  134.46 x 201.69 um   27,119.2 um2
+Core                 132.30 x 198.45 um   26,254.9 um2
 ==================== ==================== ==============
 
-The core holds 729 rows of 2,430 sites, and the counted area fills it to
-49.0%. The outline is fixed from the synthesized netlist at RTL freeze.
+The core holds 735 rows of 2,450 sites, and the counted area fills it to
+48.85%. Placement of the same netlist reached 49.4% (section 11.2).
 
-Of the 12,647.9 um2, the SRAMs take 2,059.9 um2 and the logic 10,588.0 um2.
+Of the 12,826.1 um2, the SRAMs take 2,059.9 um2 and the logic 10,766.2 um2.
 The final revision adds about 8% of logic and drives the data buffer write
 masks, which adds up to 4 x 64 x 5 = 1,280 hold buffers (74.6 um2). Its
-utilization is then (10,588.0 x 1.08 + 74.6 + 2,059.9) / 25,828.0 = 52.5%
+utilization is then (10,766.2 x 1.08 + 74.6 + 2,059.9) / 26,254.9 = 52.4%
 (est.), in the same outline.
 
 The top outline follows from the partition outline. Its height is the
-partition's and two rows of 6.48 um, and its width is the shared region,
-four partitions with three channels, and the margins. For the ``WB_DEPTH``
-8 partition (``top-floorplan``, 2026-12-20) the script counted 3,246.3 um2
-of the top's own cells and SRAMs, so the two SRAM columns set the shared
-region to its minimum of 42.77 um. The following table gives the outline,
-with channels of 10.91 um.
-
-==================== ==================== ==============
-Figure               Size                 Area
-==================== ==================== ==============
-Die                  623.38 x 213.03 um   132,797.8 um2
-Core                 621.22 x 210.87 um   130,995.8 um2
-==================== ==================== ==============
+partition's and two rows of 6.48 um, 214.65 um. Its width is the shared
+region, four partitions on a pitch of 145.584 um and the margins, 628.992
+um. As in every top floorplan so far, the two SRAM columns set the shared
+region to its minimum of 42.768 um. The die is 135,013.1 um2 and the core
+133,195.5 um2.
 
 11.4 Pins per edge
 ------------------

@@ -27,8 +27,8 @@ partition is routed with 5,387 router markers left after two passes.
 Top C is top A (record `runs/2026-12-21-top-a-signoff.rst`, rebuilt on
 the routed partition's views) with a new power grid; both were routed
 with 0 markers. The physical results stand on the RTL of commit
-`8f1e5cd`; the RTL freeze candidate below changes the partition's inputs
-and its partition has been synthesized and placed, not yet routed.
+`8f1e5cd`; the frozen RTL below changes the partition's inputs, and its
+partition has been synthesized and placed, not yet routed.
 Figures through an SRAM rest on its typical-only timing view, and figures at the top rest
 on the partition's abstract, so both are estimates.
 
@@ -52,7 +52,7 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS (`fill0_valid`), hold **-11.7 ps** at SS and **-31.3 ps** at FF (`fill2_line[45]`); shift: hold **-10.0** and **-28.5 ps**. Every R9 hop and credit lane meets, the least +9.6 ps of FF hold from the decoder to partition 0 | `make flat-timing` on the whole runs of the partition and top C |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **142.1 ps**; top to `u_part0` **60.6 ps** (data); partitions 0 to 2 within 22.0 ps (data), 2 to 3 **39.3 ps**; **36.6 to 55.2 ps** between partitions (scan) | `make check-layout`, partition and top C |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` |
-| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 86.7% caught (control logic 85.0%) | `make mutants` in CI, commit `17975bd` (freeze candidate) |
+| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 86.7% caught (control logic 85.0%) | `make mutants` in CI, commit `17975bd` (frozen RTL) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, final databases: partition and top B) |
 | No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
 
@@ -77,10 +77,10 @@ the partition's views from its routed database, the whole sign-off run
 of each level, the top's IR drop, and flat timing in both modes. Open:
 the partition's detailed route (pin access on M2), its slew, its
 register-file paths and its IR drop; the window at the partitions' valid
-inputs from the top's ports, which the freeze candidate addresses; the
+inputs from the top's ports, which the frozen RTL addresses; the
 clock skew across the levels and the port inputs' setup and hold in
 flat timing; the top's M6.W.5 markers at the east edge; the partition
-rebuilt on the freeze candidate; `make signoff` end to end, which has not
+rebuilt on the frozen RTL; `make signoff` end to end, which has not
 been run as one command.
 
 Known weaknesses. The partition is three times its estimated size, and
@@ -103,9 +103,9 @@ states a fill rate (record `runs/2026-12-21-tracker-inputs.rst`). CI
 takes about an hour, not the 20 minutes aimed at, because the partition's
 synthesis and global placement at 71,000 cells take most of it.
 
-### RTL freeze candidate
+### RTL freeze
 
-The RTL at commit `912bdf0` is proposed for freeze. It is the RTL of the
+The RTL is frozen at commit `912bdf0`. It is the RTL of the
 runs above with the partition's inputs reworked: no input of `rdu_part`
 reaches a clock-gate enable (the core output FIFO and the hop register
 hold through multiplexers), and the tracker's fill and notice inputs
@@ -115,14 +115,16 @@ this netlist, synthesized and placed on 2026-12-21 (73,441 cells with
 buffers and ties, against 71,359), the placed partition holds 10,794.2
 um2 of standard cells, 127.7 um2 of taps and 2,059.9 um2 of SRAM macros,
 with +5.9 ps of setup slack at SS after detailed placement (record
-`runs/2026-12-21-freeze-place.rst`). Its outline of
-134.46 x 201.69 um (core 132.30 x 198.45 um, 2:3) gives 48.85% on the
-synthesized area with scan flip-flops and 49.4% as placed. Four copies
-and the shared region, laid out by the top's floorplan rules (42.77 um of
-shared region, channels of 11.12 um), give a top outline of 628.99 x
-214.65 um, a die of 0.135 mm2. Neither level has been routed on this
-RTL. After freeze, every RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+`runs/2026-12-21-freeze-place.rst`). The outlines are frozen with the
+RTL: the partition at 134.46 x 201.69 um (core 132.30 x 198.45 um, 2:3,
+a die of 27,119 um2), which gives 48.85% on the synthesized area with scan
+flip-flops and 49.4% as placed, and the top at 628.992 x 214.65 um (42.77
+um of shared region, channels of 11.12 um, a die of 135,013 um2). The
+partition's floorplan takes its outline from `flow/common/frozen.tcl`, and
+sign-off holds both die areas to goals. Neither level has been routed on
+this RTL. From this commit on, every RTL change needs a reason from a
+report, a review row or a failing test, written in its commit message,
+and an equivalence proof or the bench must show what it changed.
 
 ## Repository
 
