@@ -22,7 +22,7 @@ LIBRARIES    := $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/dont_use.tcl
 .PHONY: part-synth part-floorplan part-pdn part-scan part-global-place part-place part-views
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place
 .PHONY: part-route part-eco part-final top-route top-eco top-final
-.PHONY: ci-flow flow-always
+.PHONY: ci-flow flow-always size-by-unit
 
 # ------------------------------------------------------------------------------
 # Stage rules
@@ -89,6 +89,14 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha
 
 part-synth: $(PART_BUILD)/1_synth.v
 top-synth: $(TOP_BUILD)/1_synth.v
+
+# Cells and flip-flops of each partition unit, from the statistics of the
+# latest part-synth. A copy cut off before the top's chip area must be
+# refused.
+size-by-unit: $(PART_BUILD)/reports/1_synth_stat.txt
+	set -o pipefail; python3 scripts/size_by_unit.py $< | tee $(PART_BUILD)/reports/size_by_unit.rst
+	sed '/Chip area for top module/,$$d' $< > $(PART_BUILD)/reports/1_synth_stat_cut.txt
+	! python3 scripts/size_by_unit.py $(PART_BUILD)/reports/1_synth_stat_cut.txt
 
 # ------------------------------------------------------------------------------
 # Partition

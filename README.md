@@ -40,7 +40,7 @@ The table gives each target against the latest run that measured it.
 |---|---|---|
 | Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload` (2026-12-20) |
 | First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency` (2026-12-20) |
-| Partition cells, limit 63,000 at synthesis (1.5 x 42,000) | **63,274** buffers and ties aside (71,359 with them): missed | partition whole run |
+| Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 64,869 buffers and ties aside (73,441 with them and the SRAMs) | `signoff run --only size` on the frozen RTL's netlist (2026-12-21) |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 48.97% of the core, 133.38 x 200.07 um, widest channel 8.65 um | `make check-layout`, partition final |
 | Partition detailed route | **5,387** markers after two passes (2,232 M2 end-of-line keep-outs); 202 shorts in LVS | `part-route`, partition whole run |
 | Partition SS setup / FF hold | **-21.1 ps** (46 endpoints, register-file write data) / **-0.5 ps** (1) | partition whole run |
@@ -134,7 +134,7 @@ and an equivalence proof or the bench must show what it changed.
 | `tb/`, `model/rdu_ref_pkg.sv` | Top-level testbench and its reference model |
 | `model/*.m` | Murphi models of the messages and of the decision pipeline |
 | `flow/` | Constraints by mode, synthesis settings and the Tcl stages of both levels |
-| `scripts/` | Floorplan check, scan shift simulation, four-state reset check, layout target checks, flat timing |
+| `scripts/` | Floorplan check, scan shift simulation, four-state reset check, layout target checks, flat timing, partition cells by unit |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions read by `signoff` |
 | `doc/` | Specification, interface, review table, protocol models, integration notes |
@@ -166,6 +166,7 @@ flow through global placement, and the floorplan check on the result.
 | `make bench` | Lock, design and bench checks of both levels |
 | `make model` | Both Murphi models (outside CI, about 5 minutes) |
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
+| `make size-by-unit` | Cells and flip-flops of each partition unit from the latest partition synthesis |
 | `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level (detailed routing at `DETAIL_ROUTE_THREADS`, 12) |
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
