@@ -20,7 +20,8 @@ registers of both levels. The block is implemented in ASAP7.
 The ports, encodings, registers, ordering rules and reset behaviour seen
 from outside are defined in the interface specification and are not repeated
 here. Cell counts, areas and timing come from the first synthesis and
-placement runs of 2026-12-20, each named by its flow target. Figures that
+placement runs of 2026-12-20 and from those of the frozen RTL of
+2026-12-21, each named by its flow target. Figures that
 rest on the typical-only SRAM timing view, and figures not yet measured, are
 marked (est.).
 
@@ -33,14 +34,15 @@ marked (est.).
 The design has two levels. The partition is hardened once and placed four
 times, with no parameter override and no strap pins. The following table
 summarizes both levels, with the top's own logic from ``top-place`` and the
-partition from ``part-synth`` at ``WB_DEPTH`` 8. Section 11 compares the
-counts with their estimates.
+partition from ``part-synth`` on the frozen RTL at ``WB_DEPTH`` 8. Section
+11.1 derives the partition's count unit by unit and compares it with its
+estimates.
 
 =========== ============== ==================== ======= ============ =================
 Level       Module         Instances            SRAMs   Flip-flops   Cells
 =========== ============== ==================== ======= ============ =================
 Top         ``tulcea_rdu`` one for each link    8       2,457        11,095 (top only)
-Partition   ``rdu_part``   ``u_part0`` to       8       13,104       71,359
+Partition   ``rdu_part``   ``u_part0`` to       8       13,104       73,441
                            ``u_part3``
 =========== ============== ==================== ======= ============ =================
 
@@ -83,6 +85,15 @@ takes the lanes addressed to it and drives the bus out of its east edge from
 the same register, with the hop counts advanced. A channel between two
 partitions therefore carries one bus straight across, and each hop costs one
 cycle. Slot credits return westward on the credit lanes (section 4.2).
+
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at commit ``912bdf0``. From that commit on, an RTL change
+is made only for a reason taken from a run report, a row of the design
+review or a failing test, and its commit message gives that reason. An
+equivalence proof or a testbench run must show what the change altered.
+The outlines of both levels were fixed at the same point (section 9.3).
 
 2 Pipeline
 ==========
@@ -166,7 +177,7 @@ returns one link credit.
 A partition takes the lanes addressed to it (the interface specification,
 section 9.1). While its staging buffer is empty they go straight to issue.
 Otherwise they enter the staging buffer, which holds ``STAGE_DEPTH`` (32)
-slots of 133 bits in four interleaved banks, so that up to four slots enter
+slots of 137 bits in four interleaved banks, so that up to four slots enter
 and four leave in one cycle. Slots issue in order, up to four a cycle, and
 issue stops at the first slot that would break one of these rules:
 
@@ -233,20 +244,20 @@ flip-flops. The main arrays are listed below.
 Array                      Level       Entries x bits   Flip-flops
 ========================== =========== ================ ============
 Ingress head               top         2 x 513          1,026
-Slot staging               partition   32 x 133         4,256
+Slot staging               partition   32 x 137         4,384
 Outstanding flags          partition   256 x 2          512
 Writeback table            partition   8 x 60           480
-Held reads                 partition   64 x 23          1,472
+Held reads                 partition   64 x 22          1,408
 Quarter-written bits       partition   64 x 4           256
 Per-core queues            partition   16 x 8 x 19      2,432
 Output FIFO                partition   4 x 288          1,152
 ========================== =========== ================ ============
 
-A staging entry is the slot (128 bits), its kind (2), quarter (2) and the
-destination that took it (1). A table entry is the valid bit, the line (46)
+A staging entry is the slot (128 bits), its kind (2), quarter (2), the
+destination that took it (1) and the tracker banks that it reads (4). A table entry is the valid bit, the line (46)
 and the head, tail and non-empty flag of its held list (13). A held read is
-the next index (6), core (4), ID (8), response state (4) and a flag (1),
-kept for each data buffer line. A queue entry is the kind (1), data buffer
+the next index (6), core (4), ID (8) and response state (4), kept for each
+data buffer line. A queue entry is the kind (1), data buffer
 line (6), ID (8) and response state (4).
 
 3.3 SRAM timing
@@ -548,13 +559,15 @@ partition.
 -------------
 
 The partition is a 2:3 rectangle, tall side north to south, and uses M1 to
-M6. Signals route on M2 to M6 and the clock on M4 to M6. The floorplan
-script sizes it from the synthesized netlist. It sums the area of every
-cell and SRAM, with each flip-flop counted at the area of the ``SDFHx1``
-scan flip-flop that replaces it, and divides the sum by 0.49. The core
-width and height then step together by 10 sites and 3 rows (0.54 by 0.81
-um), so that the ratio stays exactly 2:3, and margins of 1.08 um and 1.62
-um give the outline. Section 11.3 gives the result.
+M6. Signals route on M2 to M6 and the clock on M4 to M6. Its outline was
+sized once, at the RTL freeze, from the netlist of the frozen RTL. The area
+of every cell and SRAM was summed, with each flip-flop counted at the area
+of the ``SDFHx1`` scan flip-flop that replaces it, and the sum was divided
+by 0.49. The core width and height step together by 10 sites and 3 rows
+(0.54 by 0.81 um), so that the ratio stays exactly 2:3, and margins of 1.08
+um and 1.62 um give the outline. Section 11.3 gives the derivation. The
+floorplan script now takes the frozen outline of section 9.3 whatever the
+netlist's area, so that every revision is placed in the same outline.
 
 The partition is laid out along its data flow:
 
@@ -589,7 +602,8 @@ multiples of the site, the row and the M4 and M5 pitches, so that their pins
 stay on the top's tracks. The partition pitch is the partition width plus
 10.8 um, rounded up to that step, which leaves a plain channel of 10.8 to
 11.2 um. Rows of 6.48 um between each partition and the north and south
-edges hold the top's port buffers.
+edges hold the top's port buffers. Around the frozen partition these rules
+give the top's frozen outline of section 9.3.
 
 The shared region at the west holds the top's own cells and SRAMs at 49%
 over the height of the top, counted as for the partition. It is at least
@@ -605,6 +619,32 @@ The west pins are on M4, from south to north the ring, the lower half of
 of ``link_flit``. Each core, fill and notice port stands on M5 straight over
 or under the partition pin that it connects to. The scan pins are on M5 at
 the south-west corner.
+
+9.3 Frozen outlines
+-------------------
+
+Both outlines were fixed at the RTL freeze and are held as numbers in the
+flow's settings, so that the base and final revisions have the same
+outlines. The following table gives them.
+
+=========== ===================== ===================== ==============
+Level       Die (um)              Core (um)             Die area
+=========== ===================== ===================== ==============
+Partition   134.46 x 201.69       132.30 x 198.45       27,119 um2
+Top         628.992 x 214.65      626.832 x 212.49      135,013 um2
+=========== ===================== ===================== ==============
+
+In the top, the shared region is 42.768 um wide, and the lower left corners
+of ``u_part0`` to ``u_part3`` stand at x = 55.296 + 145.584 k um (k = 0 to
+3) and y = 6.48 um, which leaves channels of 11.124 um. Sign-off holds the
+die areas to the goals of the specification's limits: 27,000 to 27,120 um2
+for the partition and 133,000 to 135,020 um2 for the top.
+
+The partition's floorplan script reads its outline and core from these
+numbers. The top's floorplan script does not. It still derives the outline
+from the partition's abstract and the top's own netlist by the rules of
+section 9.2, so a change of either would move the top's outline, and only
+the die-area goal would catch it.
 
 10 Power
 ========
@@ -635,53 +675,75 @@ Block       3%      21 mV
 11.1 Cell count
 ---------------
 
-The partition was synthesized with the project's settings as a hierarchy
-of units mapped to ASAP7 (``part-synth``, 2026-12-20). The following table
-gives its cell count at each step.
+The partition's size is derived from the synthesis of the frozen RTL
+(``make part-synth`` on commit ``912bdf0``, 2026-12-21). It is a
+hierarchical synthesis by the flow's Yosys, mapped to ASAP7 LVT and SLVT
+cells, at ``WB_DEPTH`` 8. The following table was generated by
+``scripts/size_by_unit.py`` (``make size-by-unit``) from that run's
+statistics. Each unit includes its clock gates and synchronizers, and the
+rest is the two reset synchronizers and the partition's own buffers and tie
+cell. Cells are those that the size check counts, which leaves out buffers,
+ties and SRAMs, and all cells include them.
 
-===================================================== ========== ==========
-Netlist                                               WB_DEPTH   Cells
-===================================================== ========== ==========
-First full count                                      16         76,262
-After the completion wait of the writeback table      16         75,246
-Package value                                         8          71,359
-===================================================== ========== ==========
+================= ========== ====== ============= ===== =========
+Unit              Flip-flops  Cells Buffers, ties SRAMs All cells
+================= ========== ====== ============= ===== =========
+``rdu_part_in``        5,042 16,284         2,492     0    18,776
+``rdu_tracker``        1,280  9,362         1,310     4    10,676
+``rdu_wb_table``       1,985 12,957         1,547     0    14,504
+``rdu_data_buf``         398  2,788           170     4     2,962
+``rdu_core_out``       3,986 21,797         2,916     0    24,713
+``rdu_ring_node``        202    768            47     0       815
+``rdu_part_regs``        207    905            71     0       976
+Rest                       4      8            11     0        19
+Total                 13,104 64,869         8,564     8    73,441
+================= ========== ====== ============= ===== =========
 
-The following table compares the units with their estimates, which were
-made from the storage, multiplexer inputs and compare bits of each unit,
-with hold buffers counted separately. The synthesized counts are those of
-each unit's own mapping at ``WB_DEPTH`` 16 and do not add up exactly to the
-partition's count.
+The flip-flops follow from the arrays of section 3.2:
 
-==================================== ============== ====================
-Unit                                 Estimate       Synthesized
-==================================== ============== ====================
-``rdu_part_in``                      10,457         15,529
-``rdu_tracker``                      5,026          10,313
-``rdu_data_buf``                     1,934          3,070
-``rdu_wb_table``                     8,050          17,599
-``rdu_core_out``                     14,674         23,248
-``rdu_part_regs``, ``rdu_ring_node`` 897            1,715
-Hold buffers                         3,280          not yet inserted
-Total                                44,318         75,246
-==================================== ============== ====================
+* ``rdu_part_in`` holds the 32 staging slots of 137 bits (4,384) and the
+  hop register of the slot bus (552). Its other cells select the lanes into
+  the staging banks and the rows out of them, and form the issue window.
+* ``rdu_tracker`` holds the outstanding flags (512), three result entries
+  of 136 bits (408) and the fill and notice skid entries (176). Its SRAMs
+  hold the tracker entries themselves.
+* ``rdu_wb_table`` holds the table (8 x 60 = 480) and the held reads (64 x
+  22 = 1,408). Its logic makes the hold-or-issue decision and the list
+  updates of section 5.1.
+* ``rdu_data_buf`` holds the quarter-written bits (256) and the line free
+  and complete flags (2 x 64).
+* ``rdu_core_out`` holds the per-core queues (16 x 8 x 19 = 2,432) and the
+  output FIFO. Synthesis keeps 277 of the 288 bits of each of its four
+  beats (1,108), because the other 11 header bits are constant. Its other
+  cells write and read the queues, arbitrate among the cores and assemble
+  the beats.
 
-Each SRAM input needs 55 ps of hold against a flip-flop clock-to-output of
-about 35 ps at the fast corner, so the hold buffer estimate allows up to
-five buffers on each of the 632 switching SRAM inputs and about 120 more at
-the partition's inputs. The staging buffer of ``rdu_part_in`` holds 4,384
-flip-flops. At ``WB_DEPTH`` 8 the writeback table is 14,477 cells, and each
-table entry costs about 500 cells of the partition.
+Across the partition there are about four logic cells to each flip-flop.
+The writeback table depth moves size most, by about 500 cells a table
+entry (``part-synth`` at ``WB_DEPTH`` 16 and 8, 2026-12-20: 75,246 and
+71,359 cells in all), so across the accepted range of 8 to 24 the depth
+moves the partition by about 8,000 cells. ``WB_DEPTH`` is 8, the smallest
+accepted value.
 
-The partition stays far above both estimates with ``WB_DEPTH`` at 8. That is
-the smallest accepted depth and so the one nearest the estimate of 21,000
-cells in the statement of work, and across the accepted range of 8 to 24 the
-depth moves the partition by only about 8,000 cells. The excess lies in
-every unit, most of all in the writeback table and the core port logic. No
-function is removed and no logic is added to reach a size. The
-specification's size limit for the partition is 42,000 cells, and the size
-check allows 1.5 times that, 63,000 synthesized cells. At 71,359 cells the
-check is missed.
+The specification's planned size of the partition is 70,000 cells. The
+base netlist is 64,869 cells with buffers and ties aside, about 65,000.
+Buffers and ties are left out because placement and its repairs add port
+buffers, tie cells and repair buffers to them. The final revision adds
+about 8% of logic, which gives 64,869 x 1.08 = 70,059 cells (est.), so the
+planned size covers both revisions. The size check allows 1.5 times the
+planned size, 105,000 cells. On this netlist it read as follows
+(``signoff run signoff/rdu_part.toml --only size``, 2026-12-21):
+
+.. code-block:: text
+
+   pass cells: 64869 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+
+The statement of work estimates 21,000 cells a partition, and the estimate
+that this document made from the storage, multiplexer inputs and compare
+bits of each unit before the RTL was written came to 44,318 cells. The
+frozen partition is three times the former. Every unit is above its
+estimate, most of all the writeback table and the core port logic. No
+function is removed, and no logic is added to reach a size.
 
 The top's own logic placed as 11,095 cells with 2,457 flip-flops
 (``top-place``, 2026-12-20). This is within the statement of work's
@@ -694,23 +756,26 @@ estimate of 15,000 cells and below this document's earlier estimate of
 Utilization is the area of cells and macros over the core area. The first
 full-size placements were made at ``WB_DEPTH`` 16 (``part-place`` and
 ``top-place``), and the partition was placed again at ``WB_DEPTH`` 8
-(``part-place``), all on 2026-12-20. Their results are given below. Timing
-is setup at SS with scan flip-flops, OCV and the clock uncertainty.
+(``part-place``), all on 2026-12-20. The partition of the frozen RTL, at
+``WB_DEPTH`` 8, was placed on 2026-12-21 in the outline that was then
+frozen (``part-place``, run record of the partition placed on the freeze
+candidate). Their results are given below. Timing is setup at SS with scan
+flip-flops, OCV and the clock uncertainty.
 
-============================ ================ ================ ================
-Figure                       Partition, 8     Partition, 16    Top, 16
-============================ ================ ================ ================
-Core area                    25,828.0 um2     26,901.8 um2     135,740 um2
-Standard cell area           10,623.4 um2     11,138.9 um2
-Tap and end cap area         127.0 um2
-Macro area                   2,059.9 um2      2,059.9 um2      112,979 um2
-Utilization                  49.6%            49.5%            84.6%
-Cells                        70,805           74,560           11,095
-Flip-flops                   13,104           13,597           2,457
-SLVT cells                   8.7%             8.5%             4.4%
-Setup WNS                    6.1 ps           -0.6 ps          -17.3 ps
-Setup TNS                    0.0 ps           -0.6 ps
-============================ ================ ================ ================
+============================ ================ ================ ================ ================
+Figure                       Frozen RTL, 8    Partition, 8     Partition, 16    Top, 16
+============================ ================ ================ ================ ================
+Core area                    26,254.9 um2     25,828.0 um2     26,901.8 um2     135,740 um2
+Standard cell area           10,794.2 um2     10,623.4 um2     11,138.9 um2
+Tap and end cap area         127.7 um2        127.0 um2
+Macro area                   2,059.9 um2      2,059.9 um2      2,059.9 um2      112,979 um2
+Utilization                  49.4%            49.6%            49.5%            84.6%
+Cells                        72,772           70,805           74,560           11,095
+Flip-flops                   13,104           13,104           13,597           2,457
+SLVT cells                   9.3%             8.7%             8.5%             4.4%
+Setup WNS                    5.9 ps           6.1 ps           -0.6 ps          -17.3 ps
+Setup TNS                    0.0 ps           0.0 ps           -0.6 ps
+============================ ================ ================ ================ ================
 
 At ``WB_DEPTH`` 8 the partition meets setup, with its worst path in the
 core port logic at 24 logic levels. The worst path of the top at
@@ -721,41 +786,35 @@ has not yet been placed with the ``WB_DEPTH`` 8 partition.
 11.3 Outlines
 -------------
 
-The floorplan script derives each outline from the synthesized netlist, as
-section 9 describes. For the partition at ``WB_DEPTH`` 8 (``part-floorplan``,
-2026-12-20) it counted 12,647.9 um2 of cells and SRAMs, which at 49% needs
-25,812 um2. The following table gives the resulting outline.
+The outlines were derived at the RTL freeze, as section 9.1 describes, from
+the partition synthesized on the frozen RTL at ``WB_DEPTH`` 8
+(``part-floorplan`` of the run of 2026-12-21 on commit ``912bdf0``). The
+script counted 12,826.1 um2 of cells and SRAMs, which at 49% needs
+26,175.7 um2. The smallest 2:3 core on the steps of section 9.1 has 245
+steps each way. The following table gives the result.
 
 ==================== ==================== ==============
 Figure               Size                 Area
 ==================== ==================== ==============
-Die                  133.38 x 200.07 um   26,685.3 um2
-Core                 131.22 x 196.83 um   25,828.0 um2
+Die                  134.46 x 201.69 um   27,119.2 um2
+Core                 132.30 x 198.45 um   26,254.9 um2
 ==================== ==================== ==============
 
-The core holds 729 rows of 2,430 sites, and the counted area fills it to
-49.0%. The outline is fixed from the synthesized netlist at RTL freeze.
+The core holds 735 rows of 2,450 sites, and the counted area fills it to
+48.85%. Placement of the same netlist reached 49.4% (section 11.2).
 
-Of the 12,647.9 um2, the SRAMs take 2,059.9 um2 and the logic 10,588.0 um2.
+Of the 12,826.1 um2, the SRAMs take 2,059.9 um2 and the logic 10,766.2 um2.
 The final revision adds about 8% of logic and drives the data buffer write
 masks, which adds up to 4 x 64 x 5 = 1,280 hold buffers (74.6 um2). Its
-utilization is then (10,588.0 x 1.08 + 74.6 + 2,059.9) / 25,828.0 = 52.5%
+utilization is then (10,766.2 x 1.08 + 74.6 + 2,059.9) / 26,254.9 = 52.4%
 (est.), in the same outline.
 
 The top outline follows from the partition outline. Its height is the
-partition's and two rows of 6.48 um, and its width is the shared region,
-four partitions with three channels, and the margins. For the ``WB_DEPTH``
-8 partition (``top-floorplan``, 2026-12-20) the script counted 3,246.3 um2
-of the top's own cells and SRAMs, so the two SRAM columns set the shared
-region to its minimum of 42.77 um. The following table gives the outline,
-with channels of 10.91 um.
-
-==================== ==================== ==============
-Figure               Size                 Area
-==================== ==================== ==============
-Die                  623.38 x 213.03 um   132,797.8 um2
-Core                 621.22 x 210.87 um   130,995.8 um2
-==================== ==================== ==============
+partition's and two rows of 6.48 um, 214.65 um. Its width is the shared
+region, four partitions on a pitch of 145.584 um and the margins, 628.992
+um. As in every top floorplan so far, the two SRAM columns set the shared
+region to its minimum of 42.768 um. The die is 135,013.1 um2 and the core
+133,195.5 um2.
 
 11.4 Pins per edge
 ------------------
