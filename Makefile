@@ -43,12 +43,6 @@ mutants:
 	$(SIGNOFF) run signoff/tulcea_rdu.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/tulcea_rdu.mutants
 
 # ------------------------------------------------------------------------------
-# Formal checks of the RTL (outside CI)
-# ------------------------------------------------------------------------------
-
--include tests/formal/formal.mk
-
-# ------------------------------------------------------------------------------
 # Protocol models (outside CI)
 # ------------------------------------------------------------------------------
 
