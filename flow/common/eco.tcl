@@ -81,17 +81,49 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Wires of every net whose pins changed go, so that the routers lay them
+# again; incremental global routing stops (GRT-0703) on a wire that misses
+# a moved pin.
+proc unroute_changed {signatures_before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+
 set signatures_before [net_signatures]
 
 # A level may balance its clock on the extracted parasitics first
 # (flow/DESIGN/eco_clock.tcl).
+# New cells leave the parasitics inconsistent (EST-0104) until they are
+# estimated again, so the extraction is read back once more after them.
 if {[file exists flow/$design/eco_clock.tcl]} {
   source flow/$design/eco_clock.tcl
-  balance_clock
+  if {[balance_clock] > 0} {
+    detailed_placement
+    unroute_changed $signatures_before
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/reports/11_eco_routed.spef
+    }
+  }
 }
 
-# Slew and capacitance first, repaired to 10% below their limits, so that
-# extraction's spread between corners stays inside them.
+# Incremental global routing needs a global route of this session to start
+# from; on the routed database alone it stopped at the first repaired net
+# (GRT-0703). Slew and capacitance go first, repaired to 10% below their
+# limits, so that extraction's spread between corners stays inside them.
+global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -102,18 +134,7 @@ set_dont_use $hold_cells
 detailed_placement
 
 # Wires of every changed net go, so that the router lays them again.
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set changed [unroute_changed $signatures_before]
 puts "ECO: $changed nets to route again"
 
 global_route -end_incremental
