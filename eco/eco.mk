@@ -1,0 +1,66 @@
+# ==============================================================================
+# eco.mk   Final revision: patched copy, bench, lint and cell count
+# ==============================================================================
+
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_SHARED  := $(abspath $(CURDIR)/../shared)
+
+.PHONY: eco-copy eco-bench eco-lint eco-cells
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+
+# The copy is taken from the committed tree, so the base revision's files in
+# the checkout are never touched. The lock check reads ../shared/lock beside
+# the project's root, so the copy gets a link to the checkout's own.
+eco-copy:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive HEAD | tar -x -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --reject-file=- < $$patch || exit 1; \
+	done
+	ln -sfn $(ECO_SHARED) $(ECO_DIR)/shared
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+eco-bench: eco-copy
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench --out $(abspath $(ECO_DIR))/rdu_part.bench
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench --out $(abspath $(ECO_DIR))/tulcea_rdu.bench
+
+eco-lint: eco-copy $(BUILD)/lint/icg_stub.v
+	cd $(ECO_SRC) && verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module tulcea_rdu $$(python3 -c "import json;print(' '.join(json.load(open('designs/tulcea_rdu.json'))['files']))") \
+	  rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
+	  $(abspath $(BUILD))/lint/icg_stub.v 2>&1 | tee $(abspath $(ECO_DIR))/lint.log
+	! grep -q '%Error' $(ECO_DIR)/lint.log
+
+# ------------------------------------------------------------------------------
+# Generic cell count of the partition, base against final
+# ------------------------------------------------------------------------------
+
+# A technology-free count from Yosys alone, to size the change. The register
+# files and the kit's clock gate are black boxes.
+ECO_PART_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/rdu_part.json'))['files']))")
+
+$(ECO_DIR)/blackboxes.v:
+	@mkdir -p $(@D)
+	{ echo '(* blackbox *) module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule'; \
+	  for depth in 64 128; do \
+	    echo "(* blackbox *) module fakeregfile_$${depth}x64 (input rclk, input wclk, input wen_in, input [$$(( depth == 64 ? 5 : 6 )):0] waddr_in,"; \
+	    echo "  input [63:0] wdata_in, input [63:0] wmask_in, input ren_in, input [$$(( depth == 64 ? 5 : 6 )):0] raddr_in, output [63:0] rdata_out); endmodule"; \
+	  done; } > $@
+
+eco-cells: eco-copy $(ECO_DIR)/blackboxes.v
+	for revision in base final; do \
+	  root=$$( [ $$revision = base ] && echo $(CURDIR) || echo $(abspath $(ECO_SRC)) ); \
+	  files=$$(for file in $(ECO_PART_FILES); do echo -n "$$root/$$file "; done); \
+	  yosys -q -l $(ECO_DIR)/cells_$$revision.log \
+	    -p "read_verilog -sv $(abspath $(ECO_DIR))/blackboxes.v; read_slang $$files; synth -top rdu_part -flatten; tee -o $(abspath $(ECO_DIR))/cells_$$revision.txt stat" || exit 1; \
+	done
+	grep -H 'cells$$\|Number of cells' $(ECO_DIR)/cells_base.txt $(ECO_DIR)/cells_final.txt
