@@ -134,7 +134,19 @@
  completion beat carries one to eight completions of one core.
  
  ======= ============ ====================================================================
-@@ -331,12 +377,51 @@
+@@ -264,7 +310,10 @@
+ flight. At the full link rate with reads spread evenly, a partition
+ receives 0.2 read responses a cycle, so the time from a read fill's
+ acceptance to its response at ``link_flit`` must stay under 320 cycles
+-on average for the fill ports to keep up.
++on average for the fill ports to keep up. A partial response takes three
++slots instead of five, so a partition that receives only partial responses
++gets up to 0.33 of them a cycle, and the time must then stay under 192
++cycles.
+ 
+ 5 Ordering
+ ==========
+@@ -331,12 +380,51 @@
  Ring reset and a ring request                   Section 7.2
  =============================================== =========================================================
  
@@ -187,7 +199,7 @@
  cycles from the rising edge at which the header's flit is taken from
  ``link_flit`` to the rising edge at which its beat 0 is taken from the
  core port with ``ready`` high.
-@@ -360,7 +445,10 @@
+@@ -360,7 +448,10 @@
  
  ``link_rst_n`` resets every link-domain register of both levels, the
  configuration registers included, and empties every buffer, table and
@@ -199,7 +211,7 @@
  after the reset is asserted, and until its synchronizer releases the logic
  behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
  and ``core<k>_valid`` are low, and ``link_valid`` is ignored.
-@@ -377,8 +465,9 @@
+@@ -377,8 +468,9 @@
  
  ``ring_rst_n`` resets the ring nodes only. A ring request in flight is
  lost without a response, although a write whose handshake with the link
@@ -211,7 +223,7 @@
  asserted and until the top's ring node has left reset. The first request
  that ``ring_in_ready`` allows is served.
  
-@@ -387,7 +476,9 @@
+@@ -387,7 +479,9 @@
  
  A request completes with ``ring_out_error`` high, and with no effect, when
  its node is 5 or more, its address is not in the register map, it writes a
@@ -222,7 +234,7 @@
  
  8 Register map
  ==============
-@@ -412,8 +503,12 @@
+@@ -412,8 +506,12 @@
                                                the decoder issues their flit
  0x04         ``STATUS``  RO      0            Bits 6:0: flits between the link input
                                                register and the decoder (0 to 64)
@@ -235,7 +247,7 @@
  8.3 Partition node (nodes 1 to 4)
  ---------------------------------
  
-@@ -464,8 +559,10 @@
+@@ -464,8 +562,10 @@
  Bits     Field            Description
  ======== ================ ===================================================================
  127:0    ``data``         The slot as received
@@ -248,7 +260,7 @@
  132      ``first_valid``  The slot is for the partition ``first_hops`` hops east
  134:133  ``first_hops``   Hops to the first destination
  135      ``second_valid`` A packed completion that crosses a group boundary also goes to
-@@ -483,6 +580,12 @@
+@@ -483,6 +583,12 @@
  both hop counts less one and the valid bit of the destination it took
  cleared.
  
@@ -261,7 +273,7 @@
  9.2 Credit lanes
  ----------------
  
-@@ -495,3 +598,7 @@
+@@ -495,3 +601,7 @@
  ``credit_out`` holds the lanes of partitions 0 to 3 in bits 2:0 to 11:9,
  each one cycle older than the one below it. ``u_part3.credit_in`` is
  tied low.
@@ -279,7 +291,7 @@
 +partial-line responses to the frozen base revision and keeps its ports,
 +outlines and pin locations. The change is confined to the decoder, the top's
 +registers and the data path of the partition's issue stage and data buffer.
-+Sections 2.2, 2.3, 3.1, 4.5 and 5.2 describe it.
++Sections 2.2, 2.3, 3.1, 4.5, 5.2 and 11.8 describe it.
 +
  The ports, encodings, registers, ordering rules and reset behaviour seen
  from outside are defined in the interface specification and are not repeated
@@ -366,6 +378,46 @@
  6 Clocking
  ==========
  
+@@ -887,3 +915,39 @@
+ 
+ The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
+ same case, against one beat a cycle that the output FIFO allows.
++
++A partial response takes three slots. On a link that carries only partial
++responses a partition receives (4 / 3) / 4 = 0.33 of them a cycle, so the
++same 64 lines then need an average reservation of 64 / 0.33 = 192 cycles or
++less. The request side must keep that shorter bound while partial responses
++make up most of a partition's reads.
++
++11.8 Final revision
++-------------------
++
++The partial responses add 35 flip-flops to the partition (the enables and
++partial flag of the last header, and two pending mark flags) and the byte
++mask logic of the eight data buffer inputs. The top gains the ``CONTROL``
++register and one flip-flop in the decoder. No port, SRAM or clock gate is
++added, so the outline and pins of both levels stay those of the base
++revision. The following table gives a generic count of the partition, made
++by ``make eco-cells`` with Yosys 0.69 (``read_slang``, then ``synth -top
++rdu_part -flatten``, no technology mapping), on the base RTL of commit
++``912bdf0`` and on the patched copy. The register files and the kit's
++clock gate are black boxes in both.
++
++=================== ============ ============ ==========
++Item                Base         Final        Change
++=================== ============ ============ ==========
++Cells               75,570       76,076       +506
++Flip-flops          13,081       13,116       +35
++=================== ============ ============ ==========
++
++The change is 0.7% of the partition, well below the 8% that the statement of
++work allows for, because a partial response reuses the whole read path and
++differs only in the mask and the quarter-written bits. The partition's
++utilization is expected to stay near that of the base revision rather than
++rise to 53%. Its mapped count, timing and layout have not been run on the
++final revision. The byte mask reaches the register-file write inputs from
++the issue window, beside the write data, whose paths had the partition's
++worst setup slack in its whole run.
 --- a/doc/protocol_model.rst
 +++ b/doc/protocol_model.rst
 @@ -400,3 +400,34 @@
