@@ -112,9 +112,9 @@
 +
 +Partial responses are enabled by ``CONTROL.PARTIAL`` in the top's registers
 +(section 8.2). It is clear after a link reset, and the block then treats
-+kind 3 as the base revision does. The link layer sets it once the link
-+protocol revision with partial responses is agreed, and must send no
-+``PARTIAL`` header before the write has completed on the ring. The write
++kind 3 as the base revision does. It is set over the ring once the link
++protocol revision with partial responses is agreed, and the link layer
++must send no ``PARTIAL`` header before that write has completed. The write
 +should be made while no flit is queued (``STATUS`` reads 0). A flit follows
 +the value of ``CONTROL.PARTIAL`` in the cycle in which the decoder issues
 +it, so for flits queued across the write it is free which value they

@@ -138,6 +138,7 @@ review or a failing test, written in its commit.
 | `doc/` | Specification, interface, review table, protocol models, integration notes |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/` | Planted faults of the own checks (`tests/cases/`), formal checks of the RTL and their results (`tests/formal/`) |
+| `eco/` | Final revision with partial-line responses: patches of the RTL, reference model and documents, applied to a copy by `eco/eco.mk` |
 
 ## Tools
 
@@ -172,6 +173,9 @@ flow through global placement, and the floorplan check on the result.
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
 | `make build/flow/LEVEL/reports/final_gds.png` | Picture of a level's GDS with its wiring (KLayout) |
 | `make signoff` | Both levels to GDS, the whole sign-off run of each and the project's own checks (hours) |
+| `make eco-copy` | Copy of the committed checkout in `build/eco/src` with the final revision's patches applied |
+| `make eco-bench`, `make eco-lint` | Lock, design and bench checks of both levels, and Verilator lint, in that copy |
+| `make eco-cells` | Generic Yosys cell count of the partition, base against final |
 | `make ci` | The CI run |
 
 The build folder `build/` may be a link to a cache folder; every stage
