@@ -14,4 +14,5 @@ source flow/tulcea_rdu/global_route.tcl
 proc balance_clock {} {
   set changes [trim_trunks]
   puts "ECO trunk trim: $changes buffers"
+  return $changes
 }
