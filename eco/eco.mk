@@ -5,7 +5,6 @@
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_SHARED  := $(abspath $(CURDIR)/../shared)
 
 .PHONY: eco-copy eco-bench eco-lint eco-cells
 
@@ -14,8 +13,7 @@ ECO_SHARED  := $(abspath $(CURDIR)/../shared)
 # ------------------------------------------------------------------------------
 
 # The copy is taken from the committed tree, so the base revision's files in
-# the checkout are never touched. The lock check reads ../shared/lock beside
-# the project's root, so the copy gets a link to the checkout's own.
+# the checkout are never touched.
 eco-copy:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -23,7 +21,6 @@ eco-copy:
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --batch --forward --reject-file=- < $$patch || exit 1; \
 	done
-	ln -sfn $(ECO_SHARED) $(ECO_DIR)/shared
 
 # ------------------------------------------------------------------------------
 # Function
