@@ -117,6 +117,8 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 # and the final database. Each stage from the tree on repairs setup at the
 # slow corner and hold at the fast one. The final database is taken from the
 # detailed route until the repair stage has been run through at both levels.
+# The tree stage reorders the scan chains along the tree and rewrites the
+# stitch's scan_chains.txt, so that listing is not an input of its stamp.
 ROUTED_STAGE ?= 10_detail_route
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
@@ -125,7 +127,7 @@ define back_end
 $(call stage,$(1),$(2),7_stitch,$(FLOW_DIR)/common/scan_stitch.tcl,\
   $(1)/6_detail_place.odb)
 $(call stage,$(1),$(2),8_clock_tree,$(FLOW_DIR)/common/clock_tree.tcl,\
-  $(1)/7_stitch.odb $(BACK_END) $(3) $(4))
+  $(1)/7_stitch.odb $(FLOW_DIR)/common/scan_reorder.tcl $(BACK_END) $(3) $(4))
 $(call stage,$(1),$(2),9_global_route,$(FLOW_DIR)/common/global_route.tcl,\
   $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/global_route.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)

@@ -8,13 +8,14 @@ PYTHON ?= python3
 # Scan shift
 # ------------------------------------------------------------------------------
 
-# The stitched databases are read before the clock tree. At the top, the
-# four partitions are simulated from the partition's own stitched database.
+# The chains take their final order in the clock tree stage, so its
+# databases are read. At the top, the four partitions are simulated from the
+# partition's own database.
 SCAN_FLOW        ?= build/flow
 SCAN_BUILD       ?= build/scan
-SCAN_PART_DB     ?= $(SCAN_FLOW)/rdu_part/7_stitch.odb
+SCAN_PART_DB     ?= $(SCAN_FLOW)/rdu_part/8_clock_tree.odb
 SCAN_PART_CHAINS ?= $(SCAN_FLOW)/rdu_part/scan_chains.txt
-SCAN_TOP_DB      ?= $(SCAN_FLOW)/tulcea_rdu/7_stitch.odb
+SCAN_TOP_DB      ?= $(SCAN_FLOW)/tulcea_rdu/8_clock_tree.odb
 SCAN_TOP_CHAINS  ?= $(SCAN_FLOW)/tulcea_rdu/scan_chains.txt
 SCAN_JOBS        ?= 4
 SCAN_OPTIONS     ?=

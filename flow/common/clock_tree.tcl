@@ -190,6 +190,12 @@ dict for {name items} $sram_nets {
   incr sram_index
 }
 
+# ------------------------------------------------------------------------------
+# Scan chains along the tree
+# ------------------------------------------------------------------------------
+
+source flow/common/scan_reorder.tcl
+
 if {[info procs after_tree] ne ""} {
   set_propagated_clock [all_clocks]
   after_tree

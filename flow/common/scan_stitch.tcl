@@ -17,7 +17,9 @@
 #     last partition's scan_out[i] through the top's own flip-flops.
 #
 # SDFHx1 has only QN, so the chains invert at every stage. The order is
-# written to scan_chains.txt beside the database, for the shift simulation:
+# written to scan_chains.txt beside the database, for the shift simulation,
+# and the clock tree stage reorders the chains by leaf and rewrites it
+# (scan_reorder.tcl):
 #
 #   chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH
 #   part INSTANCE                    (top only, in chain order)
