@@ -9,7 +9,7 @@ BUILD    := build
 
 RTL_TOP  := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tulcea_rdu.json'))['files']))")
 
-.PHONY: all lint bench mutants early model ci clean signoff
+.PHONY: all lint bench mutants early early-part early-top model ci ci-steps clean signoff
 
 all: bench
 
@@ -35,12 +35,15 @@ lint: $(BUILD)/lint/icg_stub.v
 # Function: lock, design and bench at both levels
 # ------------------------------------------------------------------------------
 
+BENCH_JOBS  ?= 4
+MUTANT_JOBS ?= 8
+
 bench:
-	$(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench --out $(BUILD)/ci/rdu_part.bench
-	$(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench --out $(BUILD)/ci/tulcea_rdu.bench
+	$(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench -j $(BENCH_JOBS) --out $(BUILD)/ci/rdu_part.bench
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench -j $(BENCH_JOBS) --out $(BUILD)/ci/tulcea_rdu.bench
 
 mutants:
-	$(SIGNOFF) run signoff/tulcea_rdu.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/tulcea_rdu.mutants
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --only coverage,mutants -j $(MUTANT_JOBS) --out $(BUILD)/ci/tulcea_rdu.mutants
 
 # ------------------------------------------------------------------------------
 # Formal checks of the RTL (outside CI)
@@ -89,13 +92,32 @@ signoff: part-final part-views top-final
 # CI
 # ------------------------------------------------------------------------------
 
-# Constraints and taps of each level before routing. The top is judged on its
-# netlist, synthesized against the placed partition's views.
-early: $(PART_BUILD)/5_global_place.odb $(TOP_BUILD)/1_synth.v
-	$(SIGNOFF) run signoff/rdu_part.toml --early $(PART_BUILD)/5_global_place.odb --out $(BUILD)/ci/rdu_part.early
-	$(SIGNOFF) run signoff/tulcea_rdu.toml --early $(TOP_BUILD)/1_synth.v --out $(BUILD)/ci/tulcea_rdu.early
+# Constraints and taps of each level before routing. The top's synthesis
+# keeps the partition a black box, so its netlist waits for nothing of the
+# partition. Its early run reads the partition's LEF and Liberty views only
+# where they exist, and CI builds neither.
+PART_EARLY_JOBS ?= 4
+TOP_EARLY_JOBS  ?= 4
 
-ci: bench mutants ci-flow early
+early: early-part early-top
+
+early-part: $(PART_BUILD)/5_global_place.odb
+	$(SIGNOFF) run signoff/rdu_part.toml --early $< -j $(PART_EARLY_JOBS) --out $(BUILD)/ci/rdu_part.early
+
+early-top: $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/tulcea_rdu.toml --early $< -j $(TOP_EARLY_JOBS) --out $(BUILD)/ci/tulcea_rdu.early
+
+# The steps run side by side, and their cores add up to the 15 of the CI
+# machine: the partition's flow 8 (after global placement, its early run 7
+# and the floorplan check 1), coverage and mutants 4, the benches 1, and the
+# top's synthesis and early run 2. Every step runs to its end, and make
+# fails after them if one of them failed.
+CI_CORES := FLOW_THREADS=8 PART_EARLY_JOBS=7 MUTANT_JOBS=4 BENCH_JOBS=1 TOP_EARLY_JOBS=2
+
+ci:
+	$(MAKE) --no-print-directory --jobs=6 --keep-going --output-sync=target $(CI_CORES) ci-steps
+
+ci-steps: bench mutants ci-flow early
 
 clean:
 	rm -rf $(BUILD)/ci
