@@ -100,8 +100,9 @@ shown equivalent by scratch formal runs that are not kept, or argued but
 not proved. The seventh drops `fill_ready` for a cycle after each read
 fill, which the bench cannot see until the interface specification
 states a fill rate (record `runs/2026-12-21-tracker-inputs.rst`). CI
-takes about an hour, not the 20 minutes aimed at, because the partition's
-synthesis and global placement at 71,000 cells take most of it.
+takes about 39 minutes, not the 20 aimed at, because the partition's
+global placement at 73,000 cells takes 28.5 of them, and it kept only 1.3
+of its 8 threads busy on average.
 
 ### RTL freeze candidate
 
@@ -153,9 +154,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels, mutants and
-coverage on the top, `signoff run --early` on both levels, the partition's
-flow through global placement, and the floorplan check on the result.
+It runs `signoff run --only lock,design,bench` on both levels, coverage and
+mutants on the top, the partition's flow through global placement with the
+floorplan check on the result, and `signoff run --early` on both levels.
+These steps run side by side, and their cores add up to the machine's 15:
+the partition's synthesis and placement 8 (then its early run 7 and the
+floorplan check 1), coverage and mutants 4, the benches of both levels 1,
+and the top's synthesis and early run 2. The top's synthesis keeps the
+partition a black box, so the top's early run needs only the top's
+netlist and starts within a minute. Every step runs to its end, and
+`make ci` fails if any of them failed.
+
+On a clean clone of commit `9879662`, `HOME=$(mktemp -d) .ci/run` passed
+in 39 minutes at these core counts (2026-12-21), while other runs held the
+load average between 8 and 19. The partition's path set that time:
+synthesis 5.5 minutes, floorplan, grid and scan swap 2, global placement
+28.5 and its early run 3. The other steps had ended after 15 minutes.
 
 | Command | What it does |
 |---|---|
