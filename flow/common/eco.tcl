@@ -119,12 +119,13 @@ if {[file exists flow/$design/eco_clock.tcl]} {
   }
 }
 
-# Incremental global routing needs a global route of this session to start
-# from; on the routed database alone it stopped at the first repaired net
-# (GRT-0703). Slew and capacitance go first, repaired to 10% below their
-# limits, so that extraction's spread between corners stays inside them.
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
+# The repair works on the extraction, with placement estimates for the nets
+# that it changes. Incremental global routing stopped at the first repaired
+# net (GRT-0703) on the routed database, even after a global route of this
+# session, so the changed nets are unrouted and the global route is run
+# again in full for the router's guides; the router keeps every wire left.
+# Slew and capacitance go first, repaired to 10% below their limits, so that
+# extraction's spread between corners stays inside them.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -133,11 +134,10 @@ repair_timing -hold -hold_margin 8
 set_dont_use $hold_cells
 detailed_placement
 
-# Wires of every changed net go, so that the router lays them again.
 set changed [unroute_changed $signatures_before]
 puts "ECO: $changed nets to route again"
 
-global_route -end_incremental
+global_route -congestion_iterations 30 -allow_congestion
 detailed_route -or_seed 42 -output_drc $build/reports/11_eco_drc.rpt
 global_connect
 
