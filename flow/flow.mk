@@ -124,10 +124,11 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 # Scan stitching, clock tree, routing, timing repair on the routed database
 # and the final database. Each stage from the tree on repairs setup at the
 # slow corner and hold at the fast one. The final database is taken from the
-# repair stage on the routed database. The tree stage reorders the scan
-# chains along the tree and rewrites the stitch's scan_chains.txt, so that
-# listing is not an input of its stamp.
-ROUTED_STAGE ?= 11_eco
+# detailed route: the repair stage cannot yet route its changes alone (see
+# flow/common/eco.tcl). The tree stage reorders the scan chains along the
+# tree and rewrites the stitch's scan_chains.txt, so that listing is not an
+# input of its stamp.
+ROUTED_STAGE ?= 10_detail_route
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
 # back_end BUILD, DESIGN, SDC, EXTRA

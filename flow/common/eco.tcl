@@ -121,9 +121,12 @@ if {[file exists flow/$design/eco_clock.tcl]} {
 
 # The repair works on the extraction, with placement estimates for the nets
 # that it changes. Incremental global routing stopped at the first repaired
-# net (GRT-0703) on the routed database, even after a global route of this
-# session, so the changed nets are unrouted and the global route is run
-# again in full for the router's guides; the router keeps every wire left.
+# net (GRT-0703) on top C's routed database, whether it started before the
+# first change or after a global route of this session, so the changed nets
+# are unrouted and the global route is run again in full. The detailed
+# router then routed every net again (156,628 markers at 20% of its first
+# pass on top C), so this stage is not yet in the chain to the final
+# database.
 # Slew and capacitance go first, repaired to 10% below their limits, so that
 # extraction's spread between corners stays inside them.
 repair_design -slew_margin 10 -cap_margin 10

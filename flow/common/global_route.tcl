@@ -61,7 +61,10 @@ if {[file exists flow/$design/global_route.tcl]} {
   after_global_route
 }
 
-repair_design
+# Slew and capacitance to 10% below their limits: after routing the
+# partition had 92 pins over the slew limit at SS, on nets that extraction
+# read longer than global routing had.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
