@@ -7,7 +7,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_SHARED  := $(abspath $(CURDIR)/../shared)
 
-.PHONY: eco-copy eco-bench eco-lint eco-cells
+.PHONY: eco-copy eco-bench eco-mutants eco-faults eco-ci eco-lint eco-cells
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -32,6 +32,26 @@ eco-copy:
 eco-bench: eco-copy
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench --out $(abspath $(ECO_DIR))/rdu_part.bench
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench --out $(abspath $(ECO_DIR))/tulcea_rdu.bench
+
+# Coverage and mutants of the patched RTL, with the same bars as the base
+ECO_JOBS ?= 8
+
+eco-mutants: eco-copy
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only coverage,mutants -j $(ECO_JOBS) --out $(abspath $(ECO_DIR))/tulcea_rdu.mutants
+
+# Planted faults of the partial responses, each of which the bench must
+# catch (outside CI)
+eco-faults: eco-copy
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only faults --out $(abspath $(ECO_DIR))/tulcea_rdu.faults
+
+# The final revision's share of CI. Each step runs, and the target fails at
+# the end if one of them failed.
+eco-ci:
+	@status=0; \
+	for target in eco-bench eco-mutants; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 eco-lint: eco-copy $(BUILD)/lint/icg_stub.v
 	cd $(ECO_SRC) && verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \

@@ -140,7 +140,7 @@ and an equivalence proof or the bench must show what it changed.
 | `doc/` | Specification, interface, review table, protocol models, integration notes |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/` | Planted faults of the own checks (`tests/cases/`), formal checks of the RTL and their results (`tests/formal/`) |
-| `eco/` | Final revision with partial-line responses: patches of the RTL, reference model and documents, applied to a copy by `eco/eco.mk` |
+| `eco/` | Final revision with partial-line responses: patches of the RTL, reference model, documents and testbench, applied to a copy by `eco/eco.mk` |
 
 ## Tools
 
@@ -178,6 +178,8 @@ flow through global placement, and the floorplan check on the result.
 | `make signoff` | Both levels to GDS, the whole sign-off run of each and the project's own checks (hours) |
 | `make eco-copy` | Copy of the committed checkout in `build/eco/src` with the final revision's patches applied |
 | `make eco-bench`, `make eco-lint` | Lock, design and bench checks of both levels, and Verilator lint, in that copy |
+| `make eco-mutants`, `make eco-ci` | Coverage and mutants of the top in that copy; the copy's bench, coverage and mutants as CI runs them |
+| `make eco-faults` | The copy's planted faults of partial responses (`tests/cases/partial_*.patch`), each of which must fail the bench's partial run (outside CI) |
 | `make eco-cells` | Generic Yosys cell count of the partition, base against final |
 | `make ci` | The CI run |
 
