@@ -42,7 +42,7 @@ eco-mutants: eco-copy
 # Planted faults of the partial responses, each of which the bench must
 # catch (outside CI)
 eco-faults: eco-copy
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only faults --out $(abspath $(ECO_DIR))/tulcea_rdu.faults
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only faults -j $(ECO_JOBS) --out $(abspath $(ECO_DIR))/tulcea_rdu.faults
 
 # The final revision's share of CI. Each step runs, and the target fails at
 # the end if one of them failed.
