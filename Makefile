@@ -117,7 +117,7 @@ CI_CORES := FLOW_THREADS=8 PART_EARLY_JOBS=7 MUTANT_JOBS=4 BENCH_JOBS=1 TOP_EARL
 ci:
 	$(MAKE) --no-print-directory --jobs=6 --keep-going --output-sync=target $(CI_CORES) ci-steps
 
-ci-steps: bench mutants ci-flow check-floorplan-faults early
+ci-steps: bench mutants ci-flow check-floorplan-faults early eco-bench
 
 clean:
 	rm -rf $(BUILD)/ci

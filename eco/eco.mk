@@ -27,8 +27,8 @@ eco-copy:
 # ------------------------------------------------------------------------------
 
 eco-bench: eco-copy
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench --out $(abspath $(ECO_DIR))/rdu_part.bench
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench --out $(abspath $(ECO_DIR))/tulcea_rdu.bench
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/rdu_part.toml --only lock,design,bench -j $(BENCH_JOBS) --out $(abspath $(ECO_DIR))/rdu_part.bench
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/tulcea_rdu.toml --only lock,design,bench -j $(BENCH_JOBS) --out $(abspath $(ECO_DIR))/tulcea_rdu.bench
 
 # Coverage and mutants of the patched RTL, with the same bars as the base
 ECO_JOBS ?= 8
