@@ -514,7 +514,10 @@ that length is odd.
 Chains stay within one clock domain. Chains 0 to 6 hold the link domain and
 chain 7 the ring domain. Chain k of the top passes through chain k of
 partitions 0 to 3 in order. No chain ends on the first stage of a
-synchronizer. The chains are not stitched yet, so their lengths are
+synchronizer. The chains are first stitched by placement, and once the
+clock tree is built each domain is reordered so that the flip-flops of one
+tree leaf or clock gate follow each other, which keeps clock skew off most
+shift paths. Their ports and lengths do not change. The chains are not stitched yet, so their lengths are
 estimated below from the flip-flop counts of section 1.1.
 
 =============== ============== ===================== =====================
