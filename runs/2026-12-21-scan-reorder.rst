@@ -2,9 +2,9 @@
 .. 2026-12-21-scan-reorder.rst   Scan chains reordered along the clock tree
 .. ============================================================================
 
-=====================================================
+==========================================================
 Run record: scan chains reordered by tree leaf, 2026-12-21
-=====================================================
+==========================================================
 
 1 Cause
 =======
