@@ -206,4 +206,22 @@ if {[file exists flow/tulcea_rdu/pins.tcl]} {
 tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
+# The strip between partition 3's halo and the east core edge is 0.32 um
+# wide. Its rows can hold no useful cell, and their rails meet no strap, so
+# the grid generator stops on them (PDN-0179); they go with their end caps.
+set strip_left [expr {int(($part_left + 3 * $part_pitch + $part_width + $halo) * $dbu) - 1}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "NONE" && [[$inst getMaster] getType] ne "BLOCK"} {
+    lassign [$inst getLocation] x y
+    if {$x >= $strip_left} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMin] >= $strip_left} {
+    odb::dbRow_destroy $row
+  }
+}
+
 write_db $build/2_floorplan.odb
