@@ -224,11 +224,10 @@ protocol error with an undefined result.
 A fill names an ID of the group and records its core, line address and
 kind. A read fill reserves one of the partition's 64 data buffer lines
 until beat 1 of its response has been read from the data buffer into the
-core port's output FIFO. ``fill<k>_ready`` is high only
-while a line is free for the fill beyond every fill already accepted, so
-an accepted fill never waits for a line. It can also be low for a few
-cycles while the tracker write port is busy. It does not depend on
-``fill<k>_valid`` or on the writeback table.
+core port's output FIFO. ``fill<k>_ready`` is high exactly while a line is
+free beyond every read fill already accepted and the fill skid buffer has
+room (section 4.6), so an accepted fill never waits for a line. It does
+not depend on ``fill<k>_valid`` or on the writeback table.
 
 A fill must be accepted before the request that it records is sent. A
 response presented on ``link_flit`` in or after the cycle in which its fill
@@ -243,9 +242,10 @@ writeback's tracker entry and allocates a writeback table entry. The
 table has ``WB_DEPTH`` (8) entries. A partition must never have two
 outstanding writebacks to one line: the request side sends a second
 notice for a line only after the first writeback's completion has been
-delivered. ``wbn<k>_ready`` is high only while a
-table entry is free beyond every notice already accepted, so an accepted
-notice never waits for an entry. It does not depend on ``wbn<k>_valid``,
+delivered. ``wbn<k>_ready`` is high exactly while a table entry is free
+beyond every notice already accepted and the notice skid buffer has room
+(section 4.6), so an accepted notice never waits for an entry. It does
+not depend on ``wbn<k>_valid``,
 on the fill port or on data buffer lines, so a read waiting for a line
 never blocks a writeback.
 
@@ -265,6 +265,52 @@ flight. At the full link rate with reads spread evenly, a partition
 receives 0.2 read responses a cycle, so the time from a read fill's
 acceptance to its response at ``link_flit`` must stay under 320 cycles
 on average for the fill ports to keep up.
+
+4.6 Fill and notice ready
+-------------------------
+
+Both ready outputs come from registers, so each is decided at the end of
+the cycle before the one in which it applies. Each port feeds a two-entry
+skid buffer, which takes a request at the end of the cycle in which it is
+accepted. In every cycle the tracker writes the oldest request of each
+skid buffer, with one exception. When the oldest fill and the oldest
+notice are on one tracker bank (ID bits 1 and 0), only one of them is
+written: the notice, unless the fill was the one held back in the cycle
+before.
+
+The following table gives the rule for cycle n+1. Every count is taken at
+the end of cycle n, after its transfers.
+
+================== ==================================================================
+Port               High in cycle n+1 exactly when
+================== ==================================================================
+``fill<k>_ready``  Fewer than 64 lines are reserved, and the fill skid buffer holds
+                   at most one fill
+``wbn<k>_ready``   Fewer than ``WB_DEPTH`` (8) writeback entries are reserved, and the
+                   notice skid buffer holds at most one notice
+================== ==================================================================
+
+A line is reserved from the cycle in which its read fill is accepted to
+the cycle in which beat 1 of its response is read from the data buffer
+into the core port's output FIFO of four beats. That is before beat 1 is
+accepted at the core port, and at most two reads of a partition have
+given back their lines while their beat 1 waits in the FIFO. A dataless
+fill reserves no line but takes a skid entry. A writeback entry is
+reserved from the cycle in which its notice is accepted to the cycle in
+which its completion is processed. That is after the ``COMP`` header is
+taken from ``link_flit`` and before the completion beat is accepted at
+the core port.
+
+Read fills offered in consecutive cycles, with no notice on their banks,
+are therefore accepted one a cycle while lines are free. A fill or notice
+that loses the write port waits one cycle in its skid buffer, and its
+ready falls only when that leaves two requests in the buffer.
+
+After the link reset is released, both outputs of a partition stay low
+until its logic leaves reset, then rise in the same cycle, within 8
+cycles of the release, and follow the rule from then on. A fill or notice
+to an outstanding ID, which is a protocol error, gives back the line of
+the read that it replaces one cycle late. The rule leaves that case out.
 
 5 Ordering
 ==========

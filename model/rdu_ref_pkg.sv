@@ -132,12 +132,16 @@ package rdu_ref_pkg;
   class rdu_ref_model;
 
     // tracker and writeback table
+    // An entry leaves table_used when its completion is taken from link_flit
+    // and table_open when the completion beat leaves the core port. The
+    // block retires it in between, so its own count lies within the two.
     entry_kind_t  entry_kind [ALL_IDS];
     int           entry_core [ALL_IDS];
     logic [45:0]  entry_line [ALL_IDS];
     rdu_writeback writeback  [ALL_IDS];
     rdu_writeback wb_on_line [longint];
     int           table_used [GROUPS];
+    int           table_open [GROUPS];
     int           lines_used [GROUPS];
 
     // expected beats
@@ -185,6 +189,7 @@ package rdu_ref_pkg;
         pending[g].delete();
         open_read[g]  = null;
         table_used[g] = 0;
+        table_open[g] = 0;
         lines_used[g] = 0;
         responses[g]  = 0;
         errors[g]     = 0;
@@ -237,6 +242,7 @@ package rdu_ref_pkg;
       wb_on_line[key]     = record;
       wb_undelivered[key] = id;
       table_used[group]++;
+      table_open[group]++;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -506,6 +512,7 @@ package rdu_ref_pkg;
         lines_used[item.group]--;
       if (item.is_writeback) begin
         longint key = line_key(item.group, item.line);
+        table_open[item.group]--;
         if (wb_undelivered.exists(key) && wb_undelivered[key] == item.id)
           wb_undelivered.delete(key);
       end

@@ -19,6 +19,8 @@ package rdu_bench_pkg;
   localparam int  RING_TIMEOUT  = 400;
   localparam int  QUIET_REPORTS = 4;
   localparam int  PROBE_CORE    = 5;
+  localparam int  SKID_ENTRIES  = 2;
+  localparam int  READY_RISE    = 8;
 
   typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM} ready_mode_t;
   typedef enum int {IDLE_CHOSEN, IDLE_CREDIT, IDLE_STIMULUS} idle_reason_t;
@@ -85,6 +87,15 @@ package rdu_bench_pkg;
     longint          delivered_rank [int];
     longint          deliveries;
     longint          beats_total;
+
+    // fill and notice skid buffers, as the port transfers fill them: the
+    // tracker bank (ID[1:0]) of each waiting request
+    int              fill_skid   [GROUPS][$];
+    int              notice_skid [GROUPS][$];
+    bit              fill_first  [GROUPS];
+    bit              ready_up    [GROUPS];
+    longint          ready_rise  [GROUPS];
+    bit              ready_late_reported;
 
     // ring
     rdu_ring_request ring_queue[$];
@@ -210,35 +221,39 @@ package rdu_bench_pkg;
       credit_gap_reported  = 1'b0;
       credit_late_reported = 1'b0;
       quiet_reports        = 0;
-      for (int g = 0; g < GROUPS; g++)
+      ready_late_reported  = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
         held_valid[g] = 1'b0;
+        fill_skid[g].delete();
+        notice_skid[g].delete();
+        fill_first[g] = 1'b0;
+        ready_up[g]   = 1'b0;
+      end
     endfunction
 
     function void link_transfers();
       // ready rules
-      for (int g = 0; g < GROUPS; g++) begin
-        if (bus.fill_ready[g] && model.lines_reserved_floor(g) >= DATA_LINES)
-          fail($sformatf("fill%0d: fill_ready high with %0d reads holding lines, %0d %s (%s)",
-                         g, model.lines_used[g], EARLY_LINES, "freed ahead of the port at most",
-                         "interface section 4.2"));
-        if (bus.wbn_ready[g] && model.table_used[g] >= TABLE_DEPTH)
-          fail($sformatf("wbn%0d: wbn_ready high with all %0d writeback entries in use (%s)",
-                         g, TABLE_DEPTH, "interface section 4.3"));
-      end
+      for (int g = 0; g < GROUPS; g++)
+        ready_rules(g);
 
       // fills and notices
       for (int g = 0; g < GROUPS; g++) begin
+        int fill_bank   = -1;
+        int notice_bank = -1;
         if (bus.fill_valid[g] && bus.fill_ready[g]) begin
           rdu_request request = traffic.fill_queue[g].pop_front();
           model.fill(g, request.local_id(), request.core, request.line,
                      request.kind == ENTRY_DATALESS);
           traffic.accepted(request, cycle);
+          fill_bank = request.local_id() % 4;
         end
         if (bus.wbn_valid[g] && bus.wbn_ready[g]) begin
           rdu_request request = traffic.notice_queue[g].pop_front();
           model.notice(g, request.local_id(), request.core, request.line);
           traffic.accepted(request, cycle);
+          notice_bank = request.local_id() % 4;
         end
+        skid_step(g, fill_bank, notice_bank);
       end
 
       // credits and flits
@@ -257,6 +272,77 @@ package rdu_bench_pkg;
       // core ports
       for (int g = 0; g < GROUPS; g++)
         core_port(g);
+    endfunction
+
+    // Interface section 4.6. The block's line and entry counts are seen only
+    // within the bounds that the ports give, so ready is required where the
+    // upper bound leaves room and refused where the lower bound leaves none.
+    // The skid buffers are known exactly.
+    function void ready_rules(int g);
+      bit fill_room   = fill_skid[g].size() < SKID_ENTRIES;
+      bit notice_room = notice_skid[g].size() < SKID_ENTRIES;
+
+      // first rise after a link reset, both ports together
+      if (!ready_up[g]) begin
+        if (bus.fill_ready[g] != bus.wbn_ready[g])
+          fail($sformatf("group %0d: fill_ready %0b and wbn_ready %0b differ at their first rise %s",
+                         g, bus.fill_ready[g], bus.wbn_ready[g], "after link reset"));
+        ready_up[g] = bus.fill_ready[g] || bus.wbn_ready[g];
+        if (ready_up[g])
+          ready_rise[g] = cycle - release_cycle;
+        if (!ready_up[g] && release_cycle >= 0 && cycle > release_cycle + READY_RISE &&
+            !ready_late_reported) begin
+          fail($sformatf("group %0d: fill_ready and wbn_ready still low %0d cycles after %s",
+                         g, READY_RISE, "link reset release (interface section 4.6)"));
+          ready_late_reported = 1'b1;
+        end
+        if (!ready_up[g])
+          return;
+      end
+
+      if (bus.fill_ready[g] && !fill_room)
+        fail($sformatf("fill%0d: fill_ready high with both skid entries full (%s)",
+                       g, "interface section 4.6"));
+      if (bus.fill_ready[g] && model.lines_reserved_floor(g) >= DATA_LINES)
+        fail($sformatf("fill%0d: fill_ready high with %0d reads holding lines, %0d %s (%s)",
+                       g, model.lines_used[g], EARLY_LINES, "freed ahead of the port at most",
+                       "interface section 4.6"));
+      if (!bus.fill_ready[g] && fill_room && model.lines_used[g] < DATA_LINES)
+        fail($sformatf("fill%0d: fill_ready low with %0d lines reserved at most and %0d %s (%s)",
+                       g, model.lines_used[g], fill_skid[g].size(), "skid entries in use",
+                       "interface section 4.6"));
+
+      if (bus.wbn_ready[g] && !notice_room)
+        fail($sformatf("wbn%0d: wbn_ready high with both skid entries full (%s)",
+                       g, "interface section 4.6"));
+      if (bus.wbn_ready[g] && model.table_used[g] >= TABLE_DEPTH)
+        fail($sformatf("wbn%0d: wbn_ready high with all %0d writeback entries in use (%s)",
+                       g, TABLE_DEPTH, "interface section 4.6"));
+      if (!bus.wbn_ready[g] && notice_room && model.table_open[g] < TABLE_DEPTH)
+        fail($sformatf("wbn%0d: wbn_ready low with %0d writeback entries in use at most and %0d %s (%s)",
+                       g, model.table_open[g], notice_skid[g].size(), "skid entries in use",
+                       "interface section 4.6"));
+    endfunction
+
+    // One tracker write a port and cycle. On one bank the notice goes first,
+    // and a fill held back goes first on its next try.
+    function void skid_step(int g, int fill_bank, int notice_bank);
+      bit same_bank;
+      bit fill_pop;
+      bit notice_pop;
+      same_bank  = fill_skid[g].size() > 0 && notice_skid[g].size() > 0 &&
+                   fill_skid[g][0] == notice_skid[g][0];
+      notice_pop = notice_skid[g].size() > 0 && !(same_bank && fill_first[g]);
+      fill_pop   = fill_skid[g].size() > 0 && !(same_bank && !fill_first[g]);
+      fill_first[g] = fill_skid[g].size() > 0 && !fill_pop;
+      if (fill_pop)
+        void'(fill_skid[g].pop_front());
+      if (notice_pop)
+        void'(notice_skid[g].pop_front());
+      if (fill_bank >= 0)
+        fill_skid[g].push_back(fill_bank);
+      if (notice_bank >= 0)
+        notice_skid[g].push_back(notice_bank);
     endfunction
 
     function void credit_arrived();
@@ -1842,6 +1928,71 @@ package rdu_bench_pkg;
       wait_idle(3000, "line order");
     endtask
 
+    // a free ID of the group on one tracker bank
+    function int id_on_bank(int group, int bank);
+      for (int i = bank; i < GROUP_IDS; i += 4)
+        if (traffic.usable(group * GROUP_IDS + i))
+          return group * GROUP_IDS + i;
+      fail($sformatf("no free ID on bank %0d of group %0d", bank, group));
+      return group * GROUP_IDS + bank;
+    endfunction
+
+    // Read fills offered back to back are taken one a cycle. Then fills and
+    // notices are offered together on one tracker bank, so that they take
+    // turns at the write port, both skid buffers fill and each ready falls
+    // while its buffer is full.
+    task limits_fill_rate();
+      rdu_request   reads[$];
+      rdu_request   fills[$];
+      rdu_request   victims[$];
+      logic [127:0] slots[$];
+      longint       span;
+
+      for (int i = 0; i < 48; i++)
+        reads.push_back(new_read(0, i % CORES));
+      @(negedge bus.link_clk);
+      foreach (reads[i])
+        post(reads[i]);
+      wait_accepted(reads);
+      span = reads[$].accepted - reads[0].accepted + 1;
+      $display("%s: %0d read fills offered back to back, taken in %0d cycles", test_name,
+               reads.size(), span);
+      if (span != reads.size())
+        fail($sformatf("fill0: %0d read fills offered back to back took %0d cycles (%s)",
+                       reads.size(), span, "interface section 4.6"));
+      foreach (reads[i])
+        reads[i].response_slots(slots);
+      send_slots(slots);
+      wait_idle(2000, "fill rate");
+
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        fills.push_back(make_request(id_on_bank(1, 2), i % 2 == 0 ? ENTRY_READ : ENTRY_DATALESS,
+                                     i, prng.line()));
+        victims.push_back(make_request(id_on_bank(1, 2), ENTRY_WRITEBACK, i, prng.line()));
+      end
+      @(negedge bus.link_clk);
+      foreach (fills[i]) begin
+        post(fills[i]);
+        post(victims[i]);
+      end
+      wait_accepted(fills);
+      wait_accepted(victims);
+      $display("%s: %0d fills and %0d notices on one bank, taken in %0d and %0d cycles",
+               test_name, fills.size(), victims.size(),
+               fills[$].accepted - fills[0].accepted + 1,
+               victims[$].accepted - victims[0].accepted + 1);
+      slots.delete();
+      foreach (fills[i]) begin
+        if (fills[i].kind == ENTRY_READ)
+          fills[i].response_slots(slots);
+        else
+          slots.push_back(comp_header(fills[i].id, 1, 1));
+        slots.push_back(comp_header(victims[i].id, 1, 2));
+      end
+      send_slots(slots);
+      wait_idle(2000, "fills and notices on one bank");
+    endtask
+
     // all 64 lines reserved with no response yet; notices must still enter
     task limits_lines_reserved();
       int           group = 0;
@@ -2034,6 +2185,7 @@ package rdu_bench_pkg;
       set_ready(READY_HIGH);
       wait_credits(200);
       limits_line_order();
+      limits_fill_rate();
       limits_lines_reserved();
       limits_table_full();
       limits_last_entry();
@@ -2184,6 +2336,8 @@ package rdu_bench_pkg;
       $display("%s: after release, first credit at %0d cycles, requests taken at %0d, %0d, %0d",
                test_name, first_credit_cycle - release_cycle, read.accepted - release_cycle,
                victim.accepted - release_cycle, dataless.accepted - release_cycle);
+      $display("%s: after release, fill and notice ready high at %0d, %0d, %0d and %0d cycles",
+               test_name, ready_rise[0], ready_rise[1], ready_rise[2], ready_rise[3]);
       wait_idle(1000, "first flit after link reset");
       check_scratch_cleared();
 
