@@ -28,6 +28,9 @@ lint: $(BUILD)/lint/icg_stub.v
 	  $(BUILD)/lint/icg_stub.v 2>&1 | tee $(BUILD)/lint/lint.log
 	! grep -q '%Error' $(BUILD)/lint/lint.log
 
+# Planted faults that the testbench must catch, outside CI
+-include tb/bench_cases.mk
+
 # Equivalence proofs of reworked units, outside CI
 -include $(wildcard tests/formal/*.mk)
 

@@ -1664,6 +1664,7 @@ package rdu_bench_pkg;
       holds_completion_after_release();
       holds_duplicate();
       holds_counterexamples();
+      holds_decision_cases();
       wait_credits(200);
       check_counters();
     endtask
@@ -1853,6 +1854,175 @@ package rdu_bench_pkg;
       case_line_across_cores();
       case_release_across_cores();
       case_read_behind_release();
+    endtask
+
+    // ========================================================================
+    // Decision model counterexamples
+    // ========================================================================
+
+    // With the port stalled, count completions of one core are sent one a
+    // flit, so that the first FIFO_BEATS fill the output FIFO and each later
+    // one takes a queue entry of its own.
+    task fill_core_queue(int group, int core, int count, output rdu_request fillers[$]);
+      fillers.delete();
+      for (int i = 0; i < count; i++)
+        fillers.push_back(new_dataless(group, core));
+      post_and_wait(fillers);
+      ready_mode[group] = READY_LOW;
+      foreach (fillers[i])
+        send_slots({comp_header(fillers[i].id, 1, 9)}, 3);
+      wait_cycles(60);
+    endtask
+
+    // four dataless requests of one core on consecutive IDs, for one packed completion
+    function void packed_run(int group, int core, output rdu_request members[$]);
+      int first = traffic.free_run(group, 4);
+      members.delete();
+      if (first < 0) begin
+        fail($sformatf("no four consecutive free IDs in group %0d", group));
+        return;
+      end
+      for (int i = 0; i < 4; i++)
+        members.push_back(make_request(first + i, ENTRY_DATALESS, core, prng.line()));
+    endfunction
+
+    // Case 1: a register whose four lanes all belong to one core. The queue
+    // of core 6 is left with four free entries, so the first packed completion
+    // just fits, and the second waits with no room until the port drains.
+    task decision_queue_depth();
+      int           group = 2;
+      int           core  = 6;
+      rdu_request   fillers[$];
+      rdu_request   first[$];
+      rdu_request   second[$];
+
+      packed_run(group, core, first);
+      packed_run(group, core, second);
+      post_and_wait(first);
+      post_and_wait(second);
+      fill_core_queue(group, core, FIFO_BEATS + CORE_QUEUE - 4, fillers);
+      send_slots({comp_header(first[0].id, 4, 1)});
+      wait_cycles(20);
+      send_slots({comp_header(second[0].id, 4, 2)});
+      wait_cycles(40);
+      ready_mode[group] = READY_HIGH;
+      wait_idle(1000, "decision case 1");
+      $display("%s: decision case 1, core %0d received%s", test_name, core,
+               delivery_order({fillers[$], first[0], first[3], second[0], second[3]}));
+    endtask
+
+    // Case 2: read R1 is held by writeback W on line L. One flit then carries
+    // W's completion and read R2 of line L, which meet in one register; R2
+    // must follow R1. W is of the readers' core, then of another.
+    task decision_splice_then_read();
+      int group = 3;
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [45:0]  line   = prng.line();
+        rdu_request   victim = new_writeback(group, variant == 0 ? 4 : 12, line);
+        rdu_request   first  = new_read(group, 4, line);
+        rdu_request   later;
+        logic [127:0] slots[$];
+        int           id;
+
+        post_and_wait({victim});
+        post_and_wait({first});
+        first.response_slots(slots);
+        send_slots(slots);
+        wait_cycles(30);
+
+        // R2 on another tracker bank than W, so that both issue in one cycle
+        id = id_on_bank(group, (victim.local_id() + 1) % 4);
+        later = make_request(id, ENTRY_READ, 4, line);
+        post_and_wait({later});
+        slots.delete();
+        slots.push_back(comp_header(victim.id, 1, 3));
+        later.response_slots(slots);
+        send_slots(slots);
+        wait_idle(500, "decision case 2");
+        if (!left_before(first, later))
+          fail($sformatf("decision case 2: core 4 received%s, expected %03x before %03x",
+                         delivery_order({first, later}), first.id, later.id));
+        $display("%s: decision case 2, writeback of core %0d, core 4 received%s", test_name,
+                 victim.core, delivery_order({victim, first, later}));
+      end
+    endtask
+
+    // Case 4: a completion of core 5 reaches the decision while the read
+    // that writeback W released is on the release list or in the drain slot.
+    // The completion's flit follows W's completion by 0 to 5 cycles.
+    task decision_completion_wait();
+      int group = 1;
+      for (int gap = 0; gap < 6; gap++) begin
+        logic [45:0] line     = prng.line();
+        rdu_request  victim   = new_writeback(group, 13, line);
+        rdu_request  read     = new_read(group, 5, line);
+        rdu_request  dataless = new_dataless(group, 5);
+        logic [127:0] slots[$];
+
+        post_and_wait({victim, dataless});
+        post_and_wait({read});
+        read.response_slots(slots);
+        send_slots(slots);
+        wait_cycles(30);
+        send_slots({comp_header(victim.id, 1, 4)});
+        send_slots({comp_header(dataless.id, 1, 5)}, gap);
+        wait_idle(500, "decision case 4");
+        if (!left_before(read, dataless))
+          fail($sformatf("decision case 4, gap %0d: core 5 received%s, expected the read first",
+                         gap, delivery_order({read, dataless})));
+      end
+      $display("%s: decision case 4, completion 0 to 5 cycles behind the release, read first",
+               test_name);
+    endtask
+
+    // Case 5: one packed completion D0, W, D1, D2, where W releases read R.
+    // D0 and W are taken, D1 and D2 wait while R is released, and the tracker
+    // presents the register again. First all of core 7 on a ready port, then
+    // with R of core 2 held on the release list behind core 2's full queue.
+    task decision_partial_take();
+      int group = 0;
+      for (int variant = 0; variant < 2; variant++) begin
+        int           reader = variant == 0 ? 7 : 2;
+        logic [45:0]  line   = prng.line();
+        int           first  = traffic.free_run(group, 4);
+        rdu_request   members[$];
+        rdu_request   read;
+        rdu_request   fillers[$];
+        logic [127:0] slots[$];
+
+        for (int i = 0; i < 4; i++) begin
+          if (i == 1)
+            members.push_back(make_request(first + i, ENTRY_WRITEBACK, 7, line));
+          else
+            members.push_back(make_request(first + i, ENTRY_DATALESS, i == 3 ? 11 : 7, prng.line()));
+        end
+        read = new_read(group, reader, line);
+        post_and_wait(members);
+        post_and_wait({read});
+        read.response_slots(slots);
+        send_slots(slots);
+        wait_cycles(30);
+
+        if (variant == 1)
+          fill_core_queue(group, reader, FIFO_BEATS + CORE_QUEUE, fillers);
+        send_slots({comp_header(first, 4, 6)});
+        wait_cycles(variant == 1 ? 60 : 0);
+        ready_mode[group] = READY_HIGH;
+        wait_idle(1000, "decision case 5");
+        if (variant == 0 && !(left_before(members[1], read) && left_before(read, members[2])))
+          fail($sformatf("decision case 5: core 7 received%s, expected the read between %03x and %03x",
+                         delivery_order({members[0], members[1], members[2], read}),
+                         members[1].id, members[2].id));
+        $display("%s: decision case 5, reader core %0d, order at the port%s", test_name, reader,
+                 delivery_order({members[0], members[1], members[2], members[3], read}));
+      end
+    endtask
+
+    task holds_decision_cases();
+      decision_queue_depth();
+      decision_splice_then_read();
+      decision_completion_wait();
+      decision_partial_take();
     endtask
 
     // ========================================================================
