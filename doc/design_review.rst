@@ -10,8 +10,12 @@ The architecture plan was reviewed before design work, and each finding was
 shown with a failing case worked through the plan. The plan was then fixed.
 Section numbers in the tables refer to the specification unless another
 document is named. A run named in the last column is a run of the
-top-level testbench, selected with ``+test=``, and every one of them passed on
-2026-12-20.
+top-level testbench, selected with ``+test=``, and a name in parentheses
+is a directed test of that run. Every run named passed on the frozen RTL
+(commit ``912bdf0``) in ``signoff run signoff/tulcea_rdu.toml --only
+lock,design,bench`` and in the same run of ``signoff/rdu_part.toml``
+(record ``runs/2026-12-21-bench-freeze.rst``). R9 and R11 rest on runs of
+the flow, as their rows say.
 
 1 Architecture review
 =====================
@@ -40,7 +44,8 @@ The findings of the architecture review and their fixes are listed below.
        are set (sections 2.3 and 4.5).
      - ``slots``: read headers in each of slots 0 to 3, the data held back
        by link gaps and by slot-credit exhaustion in another partition, and
-       the data compared bit for bit.
+       the data compared bit for bit (``slots_link_gaps``,
+       ``slots_credit_stall``).
    * - R2
      - A packed completion for IDs 0x0FE to 0x101, or 0x3FF to 0x000, was
        taken as a protocol error, so four transactions never completed.
@@ -48,7 +53,7 @@ The findings of the architecture review and their fixes are listed below.
      - The decoder gives such a slot a second destination and charges a
        slot credit at each (section 2.2).
      - ``slots``: packed completions across every group boundary, with
-       every count.
+       every count (``slots_boundaries``).
    * - R3
      - With one output register and a registered ``ready``, a core port
        drained one beat in three cycles, below the 0.4 beats a cycle that
@@ -68,7 +73,8 @@ The findings of the architecture review and their fixes are listed below.
        stated on the request side (section 11.7, and the interface
        specification, section 4.5).
      - ``workload`` within the condition, and ``limits`` with all 64 lines
-       reserved, showing ``fill_ready`` low and no loss.
+       reserved, showing ``fill_ready`` low and no loss
+       (``limits_lines_reserved``).
    * - R5
      - All lines of partition 0 held data for cores that kept ``ready`` low
        until their victims were written back. The writebacks needed a
@@ -81,7 +87,7 @@ The findings of the architecture review and their fixes are listed below.
        4.3, and the interface specification, section 4.4).
      - ``limits``: all lines reserved and cores holding ``ready`` low until
        their victims are written back, with every notice accepted while
-       ``fill_ready`` is low.
+       ``fill_ready`` is low (``limits_lines_reserved``).
    * - R6
      - A ring reset alone, in mid-traffic, returned configuration registers
        in the ring domain to their defaults on an unrelated clock edge, so
@@ -123,9 +129,14 @@ The findings of the architecture review and their fixes are listed below.
      - Each partition clock pin is balanced with the insertion delay of the
        partition at each corner, and the skew budget at every level boundary
        is 30 ps (sections 6.2 and 11.5).
-     - Flat timing across both levels at the slow and fast corners, on the
-       hop into partition 0, the hops between partitions and the credit
-       lanes. Not run yet (open).
+     - ``make flat-timing`` on the whole runs of the partition and of top
+       C, both on the RTL of commit ``8f1e5cd`` (record
+       ``runs/2026-12-21-top-grid.rst``): every hop into and between the
+       partitions and every credit lane meets setup and hold at SS and FF,
+       the least +9.6 ps of FF hold from the decoder into partition 0. The
+       check as a whole fails at the fill and notice port inputs, which is
+       outside this finding. It has not been run on the frozen RTL, which is
+       not yet routed.
    * - R10
      - A flit of four packed completions brings four completions a cycle to
        each partition, and a core port carried one completion a beat. The
@@ -142,9 +153,11 @@ The findings of the architecture review and their fixes are listed below.
      - low
      - The macros stay upright, each with a channel of 8.64 um on its pin
        side, so a row is 68.0 um long (section 9.1).
-     - The floorplan check of CI (macro orientation and keep-outs), which is
-       a script of the flow and not a testbench run, and the placement
-       picture of each level.
+     - The floorplan check of CI (``scripts/check_floorplan.tcl``, macro
+       orientation and keep-outs), which is a script of the flow and not a
+       testbench run. On the frozen RTL it passed on the partition's global
+       placement of record ``runs/2026-12-21-freeze-place.rst``. The
+       placement picture of each level shows the upright macros.
 
 2 Second review
 ===============
@@ -172,7 +185,16 @@ the RTL, and the fourth was already handled by the design.
        waiting completion are taken, and the rest are presented again
        (sections 4.5 and 5.1). Fixed.
      - ``holds``: four writebacks with held reads for one core retired in
-       one flit, with that core's queue nearly full.
+       one flit, with that core's queue nearly full, and the counterexamples
+       of the decision model (the protocol models document, section 3.4):
+       four lanes of one core against four free queue entries and against
+       none (``decision_queue_depth``), a read in the register of the
+       completion that releases an earlier read of its line
+       (``decision_splice_then_read``), a completion 0 to 5 cycles behind a
+       release, while the read is on the release list or in the drain slot
+       (``decision_completion_wait``), and a packed completion whose lanes
+       after a retirement with a held read wait while the lanes ahead are
+       taken (``decision_partial_take``).
    * - S2
      - A notice or fill was accepted with no free table entry or data line
        left for it.
@@ -182,7 +204,11 @@ the RTL, and the fourth was already handled by the design.
        (sections 4.3 and 4.4).
      - ``limits``: the last entry and the last line offered in consecutive
        cycles, and a full table, checking that no request is accepted
-       beyond capacity.
+       beyond capacity (``limits_last_entry``, ``limits_table_full``), and
+       48 read fills taken one a cycle, then fills and notices taking turns
+       on one tracker bank (``limits_fill_rate``). Every run checks both
+       ready outputs in every cycle against the rule of the interface
+       specification, section 4.6.
    * - S3
      - A read response to an ID that is not outstanding took a data line
        reserved for a valid read, which then found no line.
@@ -194,8 +220,8 @@ the RTL, and the fourth was already handled by the design.
        Fixed.
      - ``holds``: a duplicate, a never-filled ID and a writeback ID sent as
        ``DATA`` headers while 64 reads are outstanding and 63 of them held,
-       then the valid read, and ``slots`` with bad headers whose quarters
-       look like headers.
+       then the valid read (``holds_duplicate``), and ``slots`` with bad
+       headers whose quarters look like headers (``slots_encodings``).
    * - S4
      - Sixteen staging slots return credits over a round trip of 10 cycles
        to partition 3, which allows 1.6 slots a cycle. One flit a cycle is

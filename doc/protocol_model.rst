@@ -372,13 +372,35 @@ more cycle. The room check counts every lane presented, a held read
 included. After a read followed by a retirement in one register, the later
 completions of that register wait a cycle.
 
-The ``holds`` run of the testbench replays cases 2, 4 and 5 at the ports
-with a retirement followed by a read of its line in one flit, four
-retirements in one flit that release reads of one core while its queue is
-nearly full, and a completion that follows reads waiting on the release
-list, both in later flits and in the flit of the retirement. Case 3 is
-excluded by the request-side assertion of the testbench, and case 1 by the
-value of ``QUEUE_DEPTH``.
+The ``holds`` run of the testbench replays cases 1, 2, 4 and 5 at the
+ports of the block, each as a directed test of its own. The following
+table lists them. Case 3 is excluded by the request-side assertion of the
+testbench.
+
+==== ============================== ==========================================================
+Case Test                           Replay
+==== ============================== ==========================================================
+1    ``decision_queue_depth``       A packed completion of four IDs of one core against four
+                                    free entries of its queue, and a second one against none,
+                                    behind a stalled port
+2    ``decision_splice_then_read``  Read R1 held by W, then one flit with W's completion and
+                                    read R2 of the same line and core on another tracker bank,
+                                    with W of that core and of another
+4    ``decision_completion_wait``   A completion of the released read's core sent 0 to 5
+                                    cycles after W's completion, so that it meets the read on
+                                    the release list and in the drain slot
+5    ``decision_partial_take``      A packed completion D0, W, D1, D2 where W releases a read,
+                                    on a ready port and with the read held on the release list
+                                    behind its core's full queue
+==== ============================== ==========================================================
+
+In the RTL a read lane is always the last lane of its register, because a
+``DATA`` header brings four quarters and issue takes four slots a cycle. A
+register therefore never holds a read ahead of a retirement, which case 4
+of the model contains, and its test brings the completion in the next
+registers instead. ``make bench-cases`` plants the faults of cases 2, 4
+and 5 into the RTL (``tests/cases/bench_*.sed``), and the ``holds`` run
+fails on each.
 
 4 Interface rules
 =================

@@ -49,6 +49,8 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 tracker      synthesis, alone        n/a        n/a        n/a    n/a        n/a   1,236.3      2026-12-21-tracker-inputs.rst
 2026-12-21 both         bench, 11 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
 2026-12-21 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-tracker-inputs.rst
+2026-12-21 both         bench, 11 runs, frozen  n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-bench-freeze.rst
+2026-12-21 top          coverage                n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-bench-freeze.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Top B is the routed top of the

@@ -52,7 +52,7 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS (`fill0_valid`), hold **-11.7 ps** at SS and **-31.3 ps** at FF (`fill2_line[45]`); shift: hold **-10.0** and **-28.5 ps**. Every R9 hop and credit lane meets, the least +9.6 ps of FF hold from the decoder to partition 0 | `make flat-timing` on the whole runs of the partition and top C |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **142.1 ps**; top to `u_part0` **60.6 ps** (data); partitions 0 to 2 within 22.0 ps (data), 2 to 3 **39.3 ps**; **36.6 to 55.2 ps** between partitions (scan) | `make check-layout`, partition and top C |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` |
-| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 86.7% caught (control logic 85.0%) | `make mutants` in CI, commit `17975bd` (freeze candidate) |
+| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65% (`--only coverage` on the frozen RTL with the bench of record `runs/2026-12-21-bench-freeze.rst`); mutants 86.7% caught (control logic 85.0%) before that bench | coverage: `signoff run --only coverage`; mutants: `make mutants` in CI, commit `17975bd` (freeze candidate) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, final databases: partition and top B) |
 | No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
 
@@ -95,11 +95,16 @@ that miss moved pins until repair (`EST-0026`). Sign-off at the top reads
 the partition through its Liberty views, and flat timing, which traces
 the partitions' own registers, reads a larger setup miss (-86.9 ps)
 at the same inputs, because its port delays count from the mean of every
-register on the die. Seven mutants of the latest draw survive. Six are of kinds that were
-shown equivalent by scratch formal runs that are not kept, or argued but
-not proved. The seventh drops `fill_ready` for a cycle after each read
-fill, which the bench cannot see until the interface specification
-states a fill rate (record `runs/2026-12-21-tracker-inputs.rst`). CI
+register on the die. Seven mutants survived every draw up to the freeze
+candidate (`tests/formal/mutants.rst`). The bench now kills survivor 26,
+which drops `fill_ready` for a cycle after each read fill, by checking
+the ready rule of the interface specification, section 4.6, in every
+cycle. Survivors 19, 94 and 95 (writeback table) and 23 (hop compare of
+partition 3) are proved equivalent by `make formal-mutants`; the table's
+proofs assume the tracker's result lanes as the specification states
+them, which is not itself proved. Survivors 4 and 102 (the ring node's
+request fields) are argued equivalent under the one-request ring
+protocol and not proved, so they stay survivors. CI
 takes about an hour, not the 20 minutes aimed at, because the partition's
 synthesis and global placement at 71,000 cells take most of it.
 
@@ -168,6 +173,8 @@ flow through global placement, and the floorplan check on the result.
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
+| `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 change no port, with faults that the same miters must reject (outside CI, about 10 minutes) |
+| `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, about 6 minutes) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
 | `make build/flow/LEVEL/reports/final_gds.png` | Picture of a level's GDS with its wiring (KLayout) |
