@@ -144,9 +144,9 @@
 +gets up to 0.33 of them a cycle, and the time must then stay under 192
 +cycles.
  
- 5 Ordering
- ==========
-@@ -331,12 +380,51 @@
+ 4.6 Fill and notice ready
+ -------------------------
+@@ -377,12 +426,51 @@
  Ring reset and a ring request                   Section 7.2
  =============================================== =========================================================
  
@@ -199,7 +199,7 @@
  cycles from the rising edge at which the header's flit is taken from
  ``link_flit`` to the rising edge at which its beat 0 is taken from the
  core port with ``ready`` high.
-@@ -360,7 +448,10 @@
+@@ -406,7 +494,10 @@
  
  ``link_rst_n`` resets every link-domain register of both levels, the
  configuration registers included, and empties every buffer, table and
@@ -211,7 +211,7 @@
  after the reset is asserted, and until its synchronizer releases the logic
  behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
  and ``core<k>_valid`` are low, and ``link_valid`` is ignored.
-@@ -377,8 +468,9 @@
+@@ -423,8 +514,9 @@
  
  ``ring_rst_n`` resets the ring nodes only. A ring request in flight is
  lost without a response, although a write whose handshake with the link
@@ -223,7 +223,7 @@
  asserted and until the top's ring node has left reset. The first request
  that ``ring_in_ready`` allows is served.
  
-@@ -387,7 +479,9 @@
+@@ -433,7 +525,9 @@
  
  A request completes with ``ring_out_error`` high, and with no effect, when
  its node is 5 or more, its address is not in the register map, it writes a
@@ -234,7 +234,7 @@
  
  8 Register map
  ==============
-@@ -412,8 +506,12 @@
+@@ -458,8 +552,12 @@
                                                the decoder issues their flit
  0x04         ``STATUS``  RO      0            Bits 6:0: flits between the link input
                                                register and the decoder (0 to 64)
@@ -247,7 +247,7 @@
  8.3 Partition node (nodes 1 to 4)
  ---------------------------------
  
-@@ -464,8 +562,10 @@
+@@ -510,8 +608,10 @@
  Bits     Field            Description
  ======== ================ ===================================================================
  127:0    ``data``         The slot as received
@@ -260,7 +260,7 @@
  132      ``first_valid``  The slot is for the partition ``first_hops`` hops east
  134:133  ``first_hops``   Hops to the first destination
  135      ``second_valid`` A packed completion that crosses a group boundary also goes to
-@@ -483,6 +583,12 @@
+@@ -529,6 +629,12 @@
  both hop counts less one and the valid bit of the destination it took
  cleared.
  
@@ -273,7 +273,7 @@
  9.2 Credit lanes
  ----------------
  
-@@ -495,3 +601,7 @@
+@@ -541,3 +647,7 @@
  ``credit_out`` holds the lanes of partitions 0 to 3 in bits 2:0 to 11:9,
  each one cycle older than the one below it. ``u_part3.credit_in`` is
  tied low.
@@ -281,6 +281,43 @@
 +The credit lanes and the core port are also the same in both revisions. A
 +partial response takes one slot credit for each of its three slots, and
 +delivers two data beats.
+--- a/doc/protocol_model.rst
++++ b/doc/protocol_model.rst
+@@ -422,3 +422,34 @@
+ 5.3              A completion after a retirement in one cycle waits until the
+                  reads released before it have left the release list
+ ================ ==============================================================
++
++5 Partial-line responses
++========================
++
++The final revision adds ``PARTIAL`` responses (the interface specification,
++section 2.4). Neither model was extended for them, because a partial
++response changes nothing that the models hold.
++
++In the message model a read response is a header step followed by one step
++for its quarters. A partial response is the same pair of steps, with two
++quarters instead of four. It ends the read, is checked against the same
++tracker entry and is held behind the same writeback, and the interface
++gives it exactly the outcomes of a ``DATA`` response of its ID. Its bytes go
++only into the line of its own read and are never merged with another
++response, so it creates no new meeting on an ID, a line address or a table
++entry. Two responses to one ID were already in the model as an error.
++
++In the decision pipeline a ``PARTIAL`` header is a header lane of kind 1,
++like ``DATA``. The tracker check, the outstanding flags, the line compare
++against the writeback table, the held and release lists and the queue push
++read and write the same fields for it. What differs is the byte mask of the
++quarter writes and the quarter-written bits that they set. Both lie in the
++data path beside the decision. The decision model leaves out quarter writes
++and the arbiter's ready test for ``DATA`` as well (section 3.1), and the
++message model takes the quarters of a response as one step. A partial line becomes ready once its two quarters are written,
++which is no later than a ``DATA`` line whose last quarter arrives in the
++same cycle.
++
++The cases of section 5.4 of the interface specification therefore rest on
++the rules that the models already check.
++
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -17,6 +17,12 @@
@@ -296,7 +333,7 @@
  The ports, encodings, registers, ordering rules and reset behaviour seen
  from outside are defined in the interface specification and are not repeated
  here. Cell counts, areas and timing come from the first synthesis and
-@@ -148,10 +154,14 @@
+@@ -159,10 +165,14 @@
  
  * A quarter still due goes to the partition of the header that it follows.
  * A ``DATA`` header goes to the partition of its ID and sets four quarters due.
@@ -313,7 +350,7 @@
  
  The decoder holds one slot credit counter for each partition, zero after
  reset. The head flit is issued only if every partition that it addresses has
-@@ -195,6 +205,16 @@
+@@ -206,6 +216,16 @@
  line in the next cycle, and its quarters are discarded. A bad response is
  counted in ``ERRORS`` and dropped.
  
@@ -330,7 +367,7 @@
  3 Memories
  ==========
  
-@@ -218,10 +238,10 @@
+@@ -229,10 +249,10 @@
                                                                 Quarter q is in pair q[0], beat q[1]
  ============== ======================= ============ ========== ==================================================
  
@@ -345,15 +382,15 @@
  
  3.2 Flip-flop arrays
  --------------------
-@@ -238,6 +258,7 @@
+@@ -249,6 +269,7 @@
  Writeback table            partition   8 x 60           480
- Held reads                 partition   64 x 23          1,472
+ Held reads                 partition   64 x 22          1,408
  Quarter-written bits       partition   64 x 4           256
 +Enables of the last header partition   1 x 33           33
  Per-core queues            partition   16 x 8 x 19      2,432
  Output FIFO                partition   4 x 288          1,152
  ========================== =========== ================ ============
-@@ -334,8 +355,10 @@
+@@ -345,8 +366,10 @@
  lanes all belong to one core never fits.
  
  A round-robin arbiter chooses among the cores whose queue head is ready. A
@@ -366,7 +403,7 @@
  the four-beat output FIFO, counting beats already on their way from the data
  buffer. A data response takes two consecutive grants, beat 0 then beat 1,
  with the arbiter held on that core. A completion grant packs up to eight
-@@ -417,6 +440,11 @@
+@@ -428,6 +451,11 @@
  The ``holds`` run of the testbench replays the counterexamples at the
  ports.
  
@@ -378,7 +415,7 @@
  6 Clocking
  ==========
  
-@@ -887,3 +915,39 @@
+@@ -949,3 +977,39 @@
  
  The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
  same case, against one beat a cycle that the output FIFO allows.
@@ -418,40 +455,3 @@
 +final revision. The byte mask reaches the register-file write inputs from
 +the issue window, beside the write data, whose paths had the partition's
 +worst setup slack in its whole run.
---- a/doc/protocol_model.rst
-+++ b/doc/protocol_model.rst
-@@ -400,3 +400,34 @@
- 5.3              A completion after a retirement in one cycle waits until the
-                  reads released before it have left the release list
- ================ ==============================================================
-+
-+5 Partial-line responses
-+========================
-+
-+The final revision adds ``PARTIAL`` responses (the interface specification,
-+section 2.4). Neither model was extended for them, because a partial
-+response changes nothing that the models hold.
-+
-+In the message model a read response is a header step followed by one step
-+for its quarters. A partial response is the same pair of steps, with two
-+quarters instead of four. It ends the read, is checked against the same
-+tracker entry and is held behind the same writeback, and the interface
-+gives it exactly the outcomes of a ``DATA`` response of its ID. Its bytes go
-+only into the line of its own read and are never merged with another
-+response, so it creates no new meeting on an ID, a line address or a table
-+entry. Two responses to one ID were already in the model as an error.
-+
-+In the decision pipeline a ``PARTIAL`` header is a header lane of kind 1,
-+like ``DATA``. The tracker check, the outstanding flags, the line compare
-+against the writeback table, the held and release lists and the queue push
-+read and write the same fields for it. What differs is the byte mask of the
-+quarter writes and the quarter-written bits that they set. Both lie in the
-+data path beside the decision. The decision model leaves out quarter writes
-+and the arbiter's ready test for ``DATA`` as well (section 3.1), and the
-+message model takes the quarters of a response as one step. A partial line becomes ready once its two quarters are written,
-+which is no later than a ``DATA`` line whose last quarter arrives in the
-+same cycle.
-+
-+The cases of section 5.4 of the interface specification therefore rest on
-+the rules that the models already check.
-+

@@ -48,7 +48,7 @@
      endfunction
    endclass
  
-@@ -152,6 +165,9 @@
+@@ -156,6 +169,9 @@
      // slot stream
      int           quarters_left;
      rdu_item      quarter_item;
@@ -58,7 +58,7 @@
  
      // counters and configuration
      longint       flits;
-@@ -160,6 +176,7 @@
+@@ -164,6 +180,7 @@
      longint       errors    [GROUPS];
      longint       held      [GROUPS];
      logic [31:0]  scratch   [NODES];
@@ -66,7 +66,7 @@
  
      // results for the bench
      string        messages  [$];
-@@ -192,8 +209,12 @@
+@@ -197,8 +214,12 @@
        end
        foreach (scratch[n])
          scratch[n] = '0;
@@ -81,7 +81,7 @@
        flits         = 0;
        drops         = 0;
      endfunction
-@@ -251,31 +272,65 @@
+@@ -257,31 +278,65 @@
  
      function void slot(logic [127:0] data);
        if (quarters_left > 0) begin
@@ -159,7 +159,7 @@
        if (entry_kind[id] != ENTRY_READ) begin
          errors[group]++;
          return;
-@@ -285,10 +340,12 @@
+@@ -291,10 +346,12 @@
        item.group   = group;
        item.id      = id;
        item.is_read = 1'b1;
@@ -172,7 +172,7 @@
        entry_kind[id] = ENTRY_IDLE;
        responses[group]++;
  
-@@ -466,9 +523,11 @@
+@@ -472,9 +529,11 @@
                                  half, item.describe()));
          return;
        end
@@ -187,7 +187,7 @@
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -560,14 +619,23 @@
+@@ -567,14 +626,23 @@
  
      function bit register_exists(int node, int address);
        if (node == 0)
@@ -213,7 +213,7 @@
      endfunction
  
      // value expected when the link side is idle; mask selects the bits checked
-@@ -583,6 +651,7 @@
+@@ -590,6 +658,7 @@
            REG_FLITS:   value = flits[31:0];
            REG_DROPS:   value = drops[31:0];
            REG_STATUS:  mask  = 32'h0000_007f;

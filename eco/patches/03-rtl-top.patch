@@ -1,3 +1,110 @@
+--- a/rtl/rdu_decode.sv
++++ b/rtl/rdu_decode.sv
+@@ -19,6 +19,9 @@
+   // slot bus to partition 0
+   output logic [BUS_W-1:0]                slot_bus,
+ 
++  // kind 3 is a partial-line response, else reserved
++  input  logic                            partial_enable,
++
+   // reserved headers dropped by the last issued flit
+   output logic [2:0]                      drops
+ );
+@@ -32,12 +35,14 @@
+ 
+   logic [2:0]       due;
+   logic [1:0]       due_group;
++  logic             due_low;
+ 
+   logic [2:0]       slot_kind        [SLOTS];
+   logic [1:0]       slot_group       [SLOTS];
+   logic             slot_wraps       [SLOTS];
+   logic [2:0]       slot_due         [SLOTS+1];
+   logic [1:0]       slot_due_group   [SLOTS+1];
++  logic             slot_due_low     [SLOTS+1];
+ 
+   logic [1:0]       lane_kind        [SLOTS];
+   logic [1:0]       lane_quarter     [SLOTS];
+@@ -50,11 +55,14 @@
+   // header fields
+   // A packed completion leaves its group when the count carries out of the
+   // low eight ID bits, and then it can only reach the next group.
++  logic             slot_spare       [SLOTS];
++
+   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+     logic [ID_W-1:0] id;
+     logic [1:0]      count;
+ 
+     assign slot_kind[s]  = head_flit[SLOT_W*s + HDR_KIND_LO +: 3];
++    assign slot_spare[s] = head_flit[SLOT_W*s + HDR_SPARE];
+     assign id            = head_flit[SLOT_W*s + HDR_ID_LO +: ID_W];
+     assign count         = head_flit[SLOT_W*s + HDR_COUNT_LO +: 2];
+     assign slot_group[s] = id[ID_W-1 -: 2];
+@@ -62,10 +70,13 @@
+   end
+ 
+   // Each slot sees the quarters still due from the slots before it, so the
+-  // quarters of a data header may run on into the next flit.
++  // quarters of a data header may run on into the next flit. A partial
++  // response counts down from two, which numbers its quarters 2 and 3; the
++  // low flag turns them into 0 and 1 for the low half.
+   always_comb begin
+     slot_due[0]       = due;
+     slot_due_group[0] = due_group;
++    slot_due_low[0]   = due_low;
+ 
+     for (int s = 0; s < SLOTS; s++) begin
+       lane_kind[s]         = LANE_NONE;
+@@ -77,10 +88,11 @@
+       lane_reserved[s]     = 1'b0;
+       slot_due[s+1]        = 3'd0;
+       slot_due_group[s+1]  = slot_due_group[s];
++      slot_due_low[s+1]    = slot_due_low[s];
+ 
+       if (slot_due[s] != 3'd0) begin
+         lane_kind[s]       = LANE_QUARTER;
+-        lane_quarter[s]    = 2'(3'd4 - slot_due[s]);
++        lane_quarter[s]    = 2'(3'd4 - slot_due[s]) ^ {slot_due_low[s], 1'b0};
+         lane_first[s]      = 1'b1;
+         lane_first_hops[s] = slot_due_group[s];
+         slot_due[s+1]      = slot_due[s] - 3'd1;
+@@ -93,12 +105,24 @@
+             lane_first[s]       = 1'b1;
+             slot_due[s+1]       = 3'd4;
+             slot_due_group[s+1] = slot_group[s];
++            slot_due_low[s+1]   = 1'b0;
+           end
+           KIND_COMP: begin
+             lane_kind[s]        = LANE_COMP;
+             lane_first[s]       = 1'b1;
+             lane_second[s]      = slot_wraps[s];
+           end
++          KIND_PARTIAL: begin
++            if (partial_enable) begin
++              lane_kind[s]        = LANE_DATA;
++              lane_first[s]       = 1'b1;
++              slot_due[s+1]       = 3'd2;
++              slot_due_group[s+1] = slot_group[s];
++              slot_due_low[s+1]   = !slot_spare[s];
++            end else begin
++              lane_reserved[s]    = 1'b1;
++            end
++          end
+           default: begin
+             lane_reserved[s]    = 1'b1;
+           end
+@@ -148,9 +172,11 @@
+     if (!rst_n) begin
+       due       <= 3'd0;
+       due_group <= 2'd0;
++      due_low   <= 1'b0;
+     end else if (issue) begin
+       due       <= slot_due[SLOTS];
+       due_group <= slot_due_group[SLOTS];
++      due_low   <= slot_due_low[SLOTS];
+     end
+   end
+ 
 --- a/rtl/rdu_pkg.sv
 +++ b/rtl/rdu_pkg.sv
 @@ -24,6 +24,7 @@
@@ -127,110 +234,3 @@
    );
  
    // ==========================================================================
---- a/rtl/rdu_decode.sv
-+++ b/rtl/rdu_decode.sv
-@@ -19,6 +19,9 @@
-   // slot bus to partition 0
-   output logic [BUS_W-1:0]                slot_bus,
- 
-+  // kind 3 is a partial-line response, else reserved
-+  input  logic                            partial_enable,
-+
-   // reserved headers dropped by the last issued flit
-   output logic [2:0]                      drops
- );
-@@ -32,12 +35,14 @@
- 
-   logic [2:0]       due;
-   logic [1:0]       due_group;
-+  logic             due_low;
- 
-   logic [2:0]       slot_kind        [SLOTS];
-   logic [1:0]       slot_group       [SLOTS];
-   logic             slot_wraps       [SLOTS];
-   logic [2:0]       slot_due         [SLOTS+1];
-   logic [1:0]       slot_due_group   [SLOTS+1];
-+  logic             slot_due_low     [SLOTS+1];
- 
-   logic [1:0]       lane_kind        [SLOTS];
-   logic [1:0]       lane_quarter     [SLOTS];
-@@ -50,11 +55,14 @@
-   // header fields
-   // A packed completion leaves its group when the count carries out of the
-   // low eight ID bits, and then it can only reach the next group.
-+  logic             slot_spare       [SLOTS];
-+
-   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-     logic [ID_W-1:0] id;
-     logic [1:0]      count;
- 
-     assign slot_kind[s]  = head_flit[SLOT_W*s + HDR_KIND_LO +: 3];
-+    assign slot_spare[s] = head_flit[SLOT_W*s + HDR_SPARE];
-     assign id            = head_flit[SLOT_W*s + HDR_ID_LO +: ID_W];
-     assign count         = head_flit[SLOT_W*s + HDR_COUNT_LO +: 2];
-     assign slot_group[s] = id[ID_W-1 -: 2];
-@@ -62,10 +70,13 @@
-   end
- 
-   // Each slot sees the quarters still due from the slots before it, so the
--  // quarters of a data header may run on into the next flit.
-+  // quarters of a data header may run on into the next flit. A partial
-+  // response counts down from two, which numbers its quarters 2 and 3; the
-+  // low flag turns them into 0 and 1 for the low half.
-   always_comb begin
-     slot_due[0]       = due;
-     slot_due_group[0] = due_group;
-+    slot_due_low[0]   = due_low;
- 
-     for (int s = 0; s < SLOTS; s++) begin
-       lane_kind[s]         = LANE_NONE;
-@@ -77,10 +88,11 @@
-       lane_reserved[s]     = 1'b0;
-       slot_due[s+1]        = 3'd0;
-       slot_due_group[s+1]  = slot_due_group[s];
-+      slot_due_low[s+1]    = slot_due_low[s];
- 
-       if (slot_due[s] != 3'd0) begin
-         lane_kind[s]       = LANE_QUARTER;
--        lane_quarter[s]    = 2'(3'd4 - slot_due[s]);
-+        lane_quarter[s]    = 2'(3'd4 - slot_due[s]) ^ {slot_due_low[s], 1'b0};
-         lane_first[s]      = 1'b1;
-         lane_first_hops[s] = slot_due_group[s];
-         slot_due[s+1]      = slot_due[s] - 3'd1;
-@@ -93,12 +105,24 @@
-             lane_first[s]       = 1'b1;
-             slot_due[s+1]       = 3'd4;
-             slot_due_group[s+1] = slot_group[s];
-+            slot_due_low[s+1]   = 1'b0;
-           end
-           KIND_COMP: begin
-             lane_kind[s]        = LANE_COMP;
-             lane_first[s]       = 1'b1;
-             lane_second[s]      = slot_wraps[s];
-           end
-+          KIND_PARTIAL: begin
-+            if (partial_enable) begin
-+              lane_kind[s]        = LANE_DATA;
-+              lane_first[s]       = 1'b1;
-+              slot_due[s+1]       = 3'd2;
-+              slot_due_group[s+1] = slot_group[s];
-+              slot_due_low[s+1]   = !slot_spare[s];
-+            end else begin
-+              lane_reserved[s]    = 1'b1;
-+            end
-+          end
-           default: begin
-             lane_reserved[s]    = 1'b1;
-           end
-@@ -148,9 +172,11 @@
-     if (!rst_n) begin
-       due       <= 3'd0;
-       due_group <= 2'd0;
-+      due_low   <= 1'b0;
-     end else if (issue) begin
-       due       <= slot_due[SLOTS];
-       due_group <= slot_due_group[SLOTS];
-+      due_low   <= slot_due_low[SLOTS];
-     end
-   end
- 

@@ -1,100 +1,3 @@
---- a/rtl/rdu_part_in.sv
-+++ b/rtl/rdu_part_in.sv
-@@ -38,9 +38,11 @@
-   output logic [1:0][LINE_IDX_W-1:0]    write_line,
-   output logic [1:0]                    write_beat,
-   output logic [1:0][SLOT_W-1:0]        write_data,
-+  output logic [1:0][QUARTER_BYTES-1:0] write_enables,
-   output logic [3:0]                    mark_valid,
-   output logic [3:0][LINE_IDX_W-1:0]    mark_line,
--  output logic [3:0]                    mark_beat
-+  output logic [3:0]                    mark_beat,
-+  output logic [3:0]                    mark_both
- );
- 
-   localparam int LANES       = 4;
-@@ -53,6 +55,7 @@
-   localparam int START_DELAY = 4;
-   localparam int START_W     = $clog2(START_DELAY + 1);
-   localparam int OWED_W      = $clog2(STAGE_DEPTH + LANES + 1);
-+  localparam int ENABLES_W   = 2 * QUARTER_BYTES;
- 
-   typedef struct packed {
-     logic [BANKS-1:0]  banks;
-@@ -451,6 +454,73 @@
-   end
- 
-   // --------------------------------------------------------------------------
-+  // Byte enables of partial responses
-+  // --------------------------------------------------------------------------
-+
-+  // A PARTIAL header travels as a DATA lane. Its quarters are written under
-+  // its byte enables, quarter 2*spare through pair 0 with enables 15:0 and
-+  // quarter 2*spare+1 through pair 1 with enables 31:16, and they mark their
-+  // pair in both beats. A DATA header enables every byte.
-+  logic [LANES-1:0]                window_partial;
-+  logic [LANES-1:0][ENABLES_W-1:0] window_enables;
-+  logic [LANES-1:0]                partial_ahead;
-+  logic [LANES-1:0][ENABLES_W-1:0] enables_ahead;
-+  logic                            issued_partial;
-+  logic [ENABLES_W-1:0]            issued_enables;
-+  logic                            current_partial;
-+  logic [ENABLES_W-1:0]            current_enables;
-+  logic [1:0]                      pair_partial;
-+  logic [1:0][ENABLES_W-1:0]       pair_enables;
-+  logic [1:0]                      mark_pending_both;
-+
-+  always_comb begin
-+    for (int i = 0; i < LANES; i++) begin
-+      slot_t slot;
-+      slot              = window_slot[i];
-+      window_partial[i] = window_data[i] && (slot.data[HDR_KIND_HI:HDR_KIND_LO] == KIND_PARTIAL);
-+      window_enables[i] = window_partial[i] ? slot.data[HDR_ENABLES_HI:HDR_ENABLES_LO] : '1;
-+    end
-+  end
-+
-+  // A quarter's header is the nearest header ahead of it in the window.
-+  always_comb begin
-+    logic                 partial;
-+    logic [ENABLES_W-1:0] enables;
-+    partial        = 1'b0;
-+    enables        = '1;
-+    issued_partial = 1'b0;
-+    issued_enables = '0;
-+    for (int i = 0; i < LANES; i++) begin
-+      partial_ahead[i] = partial;
-+      enables_ahead[i] = enables;
-+      if (window_valid[i] && window_data[i]) begin
-+        partial = window_partial[i];
-+        enables = window_enables[i];
-+      end
-+      issued_partial = issued_partial || (issue[i] && window_partial[i]);
-+      issued_enables = issued_enables | (window_enables[i] & {ENABLES_W{issue[i] && window_data[i]}});
-+    end
-+  end
-+
-+  always_comb begin
-+    for (int p = 0; p < 2; p++) begin
-+      pair_partial[p]   = pair_same_cycle[p] ? partial_ahead[pair_user[p]] : current_partial;
-+      pair_enables[p]   = pair_same_cycle[p] ? enables_ahead[pair_user[p]] : current_enables;
-+      write_enables[p]  = pair_enables[p][QUARTER_BYTES*p +: QUARTER_BYTES];
-+      mark_both[p]      = mark_pending_both[p];
-+      mark_both[2 + p]  = current_partial;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (data_issue) begin
-+      current_partial <= issued_partial;
-+      current_enables <= issued_enables;
-+    end
-+    mark_pending_both <= pair_partial;
-+  end
-+
-+  // --------------------------------------------------------------------------
-   // Staging pointers and credit lanes
-   // --------------------------------------------------------------------------
- 
 --- a/rtl/rdu_data_buf.sv
 +++ b/rtl/rdu_data_buf.sv
 @@ -18,11 +18,14 @@
@@ -202,3 +105,100 @@
      .read_valid      (read_valid),
      .read_line       (read_line),
      .read_beat       (read_beat),
+--- a/rtl/rdu_part_in.sv
++++ b/rtl/rdu_part_in.sv
+@@ -38,9 +38,11 @@
+   output logic [1:0][LINE_IDX_W-1:0]    write_line,
+   output logic [1:0]                    write_beat,
+   output logic [1:0][SLOT_W-1:0]        write_data,
++  output logic [1:0][QUARTER_BYTES-1:0] write_enables,
+   output logic [3:0]                    mark_valid,
+   output logic [3:0][LINE_IDX_W-1:0]    mark_line,
+-  output logic [3:0]                    mark_beat
++  output logic [3:0]                    mark_beat,
++  output logic [3:0]                    mark_both
+ );
+ 
+   localparam int LANES       = 4;
+@@ -53,6 +55,7 @@
+   localparam int START_DELAY = 4;
+   localparam int START_W     = $clog2(START_DELAY + 1);
+   localparam int OWED_W      = $clog2(STAGE_DEPTH + LANES + 1);
++  localparam int ENABLES_W   = 2 * QUARTER_BYTES;
+ 
+   typedef struct packed {
+     logic [BANKS-1:0]  banks;
+@@ -451,6 +454,73 @@
+   end
+ 
+   // --------------------------------------------------------------------------
++  // Byte enables of partial responses
++  // --------------------------------------------------------------------------
++
++  // A PARTIAL header travels as a DATA lane. Its quarters are written under
++  // its byte enables, quarter 2*spare through pair 0 with enables 15:0 and
++  // quarter 2*spare+1 through pair 1 with enables 31:16, and they mark their
++  // pair in both beats. A DATA header enables every byte.
++  logic [LANES-1:0]                window_partial;
++  logic [LANES-1:0][ENABLES_W-1:0] window_enables;
++  logic [LANES-1:0]                partial_ahead;
++  logic [LANES-1:0][ENABLES_W-1:0] enables_ahead;
++  logic                            issued_partial;
++  logic [ENABLES_W-1:0]            issued_enables;
++  logic                            current_partial;
++  logic [ENABLES_W-1:0]            current_enables;
++  logic [1:0]                      pair_partial;
++  logic [1:0][ENABLES_W-1:0]       pair_enables;
++  logic [1:0]                      mark_pending_both;
++
++  always_comb begin
++    for (int i = 0; i < LANES; i++) begin
++      slot_t slot;
++      slot              = window_slot[i];
++      window_partial[i] = window_data[i] && (slot.data[HDR_KIND_HI:HDR_KIND_LO] == KIND_PARTIAL);
++      window_enables[i] = window_partial[i] ? slot.data[HDR_ENABLES_HI:HDR_ENABLES_LO] : '1;
++    end
++  end
++
++  // A quarter's header is the nearest header ahead of it in the window.
++  always_comb begin
++    logic                 partial;
++    logic [ENABLES_W-1:0] enables;
++    partial        = 1'b0;
++    enables        = '1;
++    issued_partial = 1'b0;
++    issued_enables = '0;
++    for (int i = 0; i < LANES; i++) begin
++      partial_ahead[i] = partial;
++      enables_ahead[i] = enables;
++      if (window_valid[i] && window_data[i]) begin
++        partial = window_partial[i];
++        enables = window_enables[i];
++      end
++      issued_partial = issued_partial || (issue[i] && window_partial[i]);
++      issued_enables = issued_enables | (window_enables[i] & {ENABLES_W{issue[i] && window_data[i]}});
++    end
++  end
++
++  always_comb begin
++    for (int p = 0; p < 2; p++) begin
++      pair_partial[p]   = pair_same_cycle[p] ? partial_ahead[pair_user[p]] : current_partial;
++      pair_enables[p]   = pair_same_cycle[p] ? enables_ahead[pair_user[p]] : current_enables;
++      write_enables[p]  = pair_enables[p][QUARTER_BYTES*p +: QUARTER_BYTES];
++      mark_both[p]      = mark_pending_both[p];
++      mark_both[2 + p]  = current_partial;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (data_issue) begin
++      current_partial <= issued_partial;
++      current_enables <= issued_enables;
++    end
++    mark_pending_both <= pair_partial;
++  end
++
++  // --------------------------------------------------------------------------
+   // Staging pointers and credit lanes
+   // --------------------------------------------------------------------------
+ 

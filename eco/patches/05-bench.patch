@@ -24,7 +24,7 @@
    "spec": "doc/spec.rst",
 --- a/model/rdu_ref_pkg.sv
 +++ b/model/rdu_ref_pkg.sv
-@@ -444,14 +444,20 @@ package rdu_ref_pkg;
+@@ -450,14 +450,20 @@
      function void data_beat(int group, logic [31:0] header, logic [255:0] data);
        int      id = group * GROUP_IDS + int'(header[7:0]);
        rdu_item item;
@@ -47,7 +47,7 @@
          report(group, $sformatf("data beat for ID %03x, which has no read response due%s", id,
                                  " (interface section 2.3)"));
          return;
-@@ -475,6 +481,7 @@ package rdu_ref_pkg;
+@@ -481,6 +487,7 @@
          logic [31:0] lane = data[32*i +: 32];
          int          id   = group * GROUP_IDS + int'(lane[7:0]);
          rdu_item     item;
@@ -55,7 +55,7 @@
  
          if (i >= count) begin
            if (lane != '0)
-@@ -485,8 +492,11 @@ package rdu_ref_pkg;
+@@ -491,8 +498,11 @@
          if (!lane[31] || lane[30:12] != '0)
            report(group, $sformatf("completion lane %0d = %08x, expected valid bit and zero",
                                    i, lane));
@@ -71,11 +71,10 @@
            continue;
 --- a/signoff/tulcea_rdu.toml
 +++ b/signoff/tulcea_rdu.toml
-@@ -567,6 +567,47 @@ sources.VSS = [
- ]
+@@ -568,6 +568,47 @@
  # end bumps
  
-+# ------------------------------------------------------------------------------
+ # ------------------------------------------------------------------------------
 +# Partial responses
 +# ------------------------------------------------------------------------------
 +
@@ -116,20 +115,21 @@
 +patch = "tests/cases/partial_bubble.patch"
 +fails = "bench:run/test=partial"
 +
- # ------------------------------------------------------------------------------
++# ------------------------------------------------------------------------------
  # Clock-domain crossings
  # ------------------------------------------------------------------------------
+ 
 --- a/tb/rdu_bench_pkg.sv
 +++ b/tb/rdu_bench_pkg.sv
-@@ -85,6 +85,7 @@ package rdu_bench_pkg;
+@@ -87,6 +87,7 @@
      longint          delivered_rank [int];
      longint          deliveries;
      longint          beats_total;
 +    bit              latency_partial;
  
-     // ring
-     rdu_ring_request ring_queue[$];
-@@ -750,7 +751,7 @@ package rdu_bench_pkg;
+     // fill and notice skid buffers, as the port transfers fill them: the
+     // tracker bank (ID[1:0]) of each waiting request
+@@ -836,7 +837,7 @@
          fail($sformatf("ring write of %s: error %0b rdata %08x lost %0b, expected success and zero",
                         register_name(node, address), error, seen, lost));
        else if (model.register_writable(node, address))
@@ -138,7 +138,7 @@
      endtask
  
      // counters of the traffic just run; the link side must be idle
-@@ -782,6 +783,7 @@ package rdu_bench_pkg;
+@@ -868,6 +869,7 @@
        traffic.error_permille     = 0;
        traffic.reserved_permille  = 0;
        traffic.cross_permille     = 0;
@@ -146,7 +146,7 @@
        traffic.min_delay          = 120;
        traffic.read_cap           = 48;
        traffic.comp_cap           = 40;
-@@ -814,13 +816,16 @@ package rdu_bench_pkg;
+@@ -900,13 +902,16 @@
        gbyte_s = real'(window_flits * FLIT_BYTES) / (real'(window_cycles) * period_ns);
      endtask
  
@@ -164,7 +164,7 @@
        set_ready(READY_HIGH);
        start_traffic();
        measure_window(600, 4400, gbyte_s);
-@@ -836,12 +841,22 @@ package rdu_bench_pkg;
+@@ -922,12 +927,22 @@
                 test_name, comp_share, traffic.headers, ids_per_comp);
        $display("%s: fill to response %.0f cycles on average (at least 120), %0d slots padded",
                 test_name, mean_delay, traffic.padded_slots);
@@ -190,7 +190,7 @@
      endtask
  
      // ========================================================================
-@@ -959,12 +974,27 @@ package rdu_bench_pkg;
+@@ -1045,12 +1060,27 @@
  
      // an uncontended read: header and quarters 0 to 2 in one flit, quarter 3 next
      function void send_uncontended(rdu_request read, int tag_header, int tag_next);
@@ -218,7 +218,7 @@
      function int beat_latency(rdu_request read, int tag);
        if (!first_beat_at.exists(read.id) || !taken_cycle.exists(tag)) begin
          fail($sformatf("core%0d: no first beat seen for read %03x", read.group(), read.id));
-@@ -980,7 +1010,7 @@ package rdu_bench_pkg;
+@@ -1066,7 +1096,7 @@
        return int'(credit_delay[tag]) - idle_return;
      endfunction
  
@@ -227,7 +227,7 @@
        int idle_limit[GROUPS] = '{9, 12, 12, 12};
        int busy_limit[GROUPS] = '{10, 13, 13, 13};
        int worst              = 0;
-@@ -1081,7 +1111,7 @@ package rdu_bench_pkg;
+@@ -1167,7 +1197,7 @@
          end
        end
  
@@ -236,11 +236,10 @@
      endtask
  
      // ========================================================================
-@@ -2294,6 +2324,519 @@ package rdu_bench_pkg;
-     endtask
+@@ -2619,6 +2649,519 @@
  
  
-+    // ========================================================================
+     // ========================================================================
 +    // Run: partial
 +    // ========================================================================
 +
@@ -753,10 +752,11 @@
 +      check_counters();
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Runs
      // ========================================================================
-@@ -2325,6 +2868,7 @@ package rdu_bench_pkg;
+ 
+@@ -2649,6 +3192,7 @@
          "link_reset": begin watchdog_limit = 60000;  test_link_reset(); end
          "ring_reset": begin watchdog_limit = 40000;  test_ring_reset(); end
          "stress":     begin watchdog_limit = 30000;  test_stress();     end
@@ -766,7 +766,7 @@
  
 --- a/tb/rdu_traffic_pkg.sv
 +++ b/tb/rdu_traffic_pkg.sv
-@@ -64,6 +64,9 @@ package rdu_traffic_pkg;
+@@ -64,6 +64,9 @@
      longint       accepted = -1;
      bit           directed;
      rdu_run       run;
@@ -776,7 +776,7 @@
  
      function int group();
        return id / GROUP_IDS;
-@@ -79,6 +82,20 @@ package rdu_traffic_pkg;
+@@ -79,6 +82,20 @@
        for (int q = 0; q < 4; q++)
          slots.push_back(data[128*q +: 128]);
      endfunction
@@ -797,7 +797,7 @@
    endclass
  
    // dataless requests and writebacks completed by one packed completion
-@@ -133,6 +150,7 @@ package rdu_traffic_pkg;
+@@ -133,6 +150,7 @@
      int           error_permille    = 0;
      int           reserved_permille = 0;
      int           cross_permille    = 0;
@@ -805,7 +805,7 @@
      int           min_delay         = 120;
      int           read_cap          = 48;
      int           comp_cap          = 40;
-@@ -161,6 +179,7 @@ package rdu_traffic_pkg;
+@@ -161,6 +179,7 @@
      // statistics
      longint       headers;
      longint       read_headers;
@@ -813,7 +813,7 @@
      longint       comp_headers;
      longint       comp_ids;
      longint       error_headers;
-@@ -408,7 +427,17 @@ package rdu_traffic_pkg;
+@@ -408,7 +427,17 @@
        int         pick    = prng.below(count);
        rdu_request request = ready_reads[group][pick];
        ready_reads[group].delete(pick);
