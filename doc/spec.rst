@@ -866,9 +866,29 @@ SRAM setup and hold (est.)              55
 ======================================= ===========
 
 The top's port budgets are split between the levels where a port passes
-through a partition. The top keeps 30 ps for its port buffer and the 6 um of
-wire, so a partition sees 480 ps on its core port and 580 ps on its fill and
-notice ports. The slot bus and the credit lanes have an input and output
+through a partition (core, fill and notice ports). The partition's input and
+output delays count from its own mean clock arrival, but at the top the
+port's data count from the top's, across the top's clock trunk to the
+partition. The top's share is therefore taken out of the partition's budget
+at each corner, as the next table derives. The trunk and offset figures were
+measured on top C's routed database with extracted parasitics
+(2026-12-21-freeze-route.rst, section 5).
+
+============================================ ============ ============
+Share of the top                             Setup, SS    Hold, FF
+============================================ ============ ============
+Port buffer and wire to the partition pin    30           -10
+Registers' offset across the boundary        37           30
+Derate of 5% on the trunk (530 and 280 ps)   27           14
+Half a step of the trunk trim                13           6
+Total, rounded up                            110          40
+============================================ ============ ============
+
+For hold the top's shortest wire and buffer (about 10 ps at FF) count in the
+partition's favour. A partition therefore sees 560 ps of input and output
+delay on its core port and 660 ps on its fill and notice ports, and must hold
+its inputs' data and drive its outputs' data until 40 ps after its mean clock
+arrival. The slot bus and the credit lanes have an input and output
 delay of 510 ps at the partition pins. A partition must then drive its
 output pins within 1000 - 510 - 30 = 460 ps of the clock edge, and the data
 must reach the next input pin by 510 ps, which leaves 50 ps for a 10 um
@@ -882,10 +902,10 @@ Path                                      Arithmetic (ps)               Left (ps
 Link input to input register              1000 - 650 - 30 - 35 - 30     255
 ``link_credit`` register to pin           1000 - 650 - 30 - 90 - 30     200
 Ring port of the top                      10000 - 4000 - 30 - 35 - 30   5,905
-Partition core outputs                    1000 - 480 - 30 - 90 - 30     370
-Partition ``core_ready``                  1000 - 480 - 30 - 35 - 30     425
-Partition fill and notice inputs          1000 - 580 - 30 - 35 - 30     325
-Partition ``fill_ready``, ``wbn_ready``   1000 - 580 - 30 - 90 - 30     270
+Partition core outputs                    1000 - 560 - 30 - 90 - 30     290
+Partition ``core_ready``                  1000 - 560 - 30 - 35 - 30     345
+Partition fill and notice inputs          1000 - 660 - 30 - 35 - 30     245
+Partition ``fill_ready``, ``wbn_ready``   1000 - 660 - 30 - 90 - 30     190
 Decode register to partition 0 pin        510 - 90                      420
 Partition input pin to hop register       1000 - 510 - 30 - 35 - 30     395
 Hop register to partition east pin        460 - 90                      370

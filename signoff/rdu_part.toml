@@ -47,8 +47,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # The slot bus, the credit lanes and the ring run register to register across
 # a channel of the top, so each side keeps half the cycle less the hop wire.
-# Core, fill and notice ports pass straight through the top and keep its
-# budgets; the resets add the top's wire to the farthest partition.
+# Core, fill and notice ports pass straight through the top: the partition
+# takes the top's budgets less the top's share, 110 ps of setup and 40 ps
+# of hold; the resets add the top's wire to the farthest partition.
 
 [[timing.port]]
 name      = ["fwd_*", "credit_*"]
@@ -59,14 +60,14 @@ output_ns = [0.0, 0.51]
 [[timing.port]]
 name      = ["core_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns  = [-0.04, 0.56]
+output_ns = [-0.04, 0.56]
 
 [[timing.port]]
 name      = ["fill_*", "wbn_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns  = [-0.04, 0.66]
+output_ns = [-0.04, 0.66]
 
 [[timing.port]]
 name      = ["link_rst_n"]
