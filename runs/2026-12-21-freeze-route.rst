@@ -154,3 +154,43 @@ is 0.32 um wide, above the 44 nm of the rule.
 Trunk buffers every 100 um instead of 60 brought the trunks at placement
 from 557.6 to 526.7 ps, and the top's registers were delayed to 832 ps to
 meet the partition's insertion of 316.6 ps in its global-route view.
+
+7 Top on the partition's global-route views
+============================================
+
+The top routed with no overflow and 0 router markers (detailed route at 4
+threads). Its timing was read by ``signoff run signoff/tulcea_rdu.toml
+--only slack,clocks,electrical -j 3`` on views of the partition's global
+route database, so the figures are estimates:
+
+=================================== ===================== =====================
+Figure                              Top C (whole run)     Frozen outline (est.)
+=================================== ===================== =====================
+SS setup WNS                        -31.7 ps (8)          -14.5 ps (42)
+SS setup TNS                        -83.7 ps              -184.7 ps
+FF hold WNS                         -2.6 ps (7)           -4.4 ps (17)
+Worst setup endpoint                fill3_valid, u_part3  wbn1_core[0], u_part1
+Worst hold endpoint                 wbn2_valid, u_part2   link_flit[231], u_link_rx
+Electrical                          pass                  pass
+=================================== ===================== =====================
+
+The pass-through inputs still miss setup, now by less and at the partition
+whose trunk is fastest. A probe read the trunks again on sign-off's
+extraction (``trunk_balance`` of the top's global-route script):
+
+=============== =============== ===============
+Trunk, SS (ps)  Global route    Extracted
+=============== =============== ===============
+u_part0         529.7           477.3
+u_part1         520.5           431.0
+u_part2         523.8           446.4
+u_part3         525.9           469.9
+Top registers   843.6           768.7
+=============== =============== ===============
+
+The trunks balanced within 9 ps at global route spread over 46 ps once
+routed, and ran 52 to 89 ps faster, each by its own amount. On top C,
+with a buffer every 60 um, the same comparison gave 7 to 66 ps. Balancing on these figures needs the trunk trim on
+the routed, extracted design, which waits for the repair stage's routing
+(section 5). At FF the top's link input registers miss hold by 4.4 ps:
+their tree now carries 20 delay stages to meet the partitions.
