@@ -17,8 +17,16 @@ clock tree stage at ``d7eb004``; the tree stage was stopped and started
 again at ``a296777`` to take the scan reorder (2026-12-21-scan-reorder.rst),
 and the global route stage ran twice, because its first run died at its
 last line (``STA-0341 incomplete command at end of file``) when its script
-was edited while it ran. Every stage read the scripts of the commit named
-in section 3.
+was edited while it ran. The stages read the scripts of these commits:
+
+=================================== ==========
+Stages                              Commit
+=================================== ==========
+Floorplan to detailed placement     ``b287303`` (floorplan and pins as in ``d7eb004``)
+Scan stitch and clock tree          ``a296777``
+Global and detailed route           ``c18033e``
+Top, floorplan to detailed route    ``743d1d3``
+=================================== ==========
 
 The top was built alongside with ``make top-route
 PART_VIEW_DB=9_global_route.odb FLOW_THREADS=3 DETAIL_ROUTE_THREADS=4``, on

@@ -16,121 +16,123 @@ placed four times.
 
 ## Status
 
-Both levels are built from the checkout to GDS, and each has a whole
-sign-off run: the partition on 2026-12-21 at commit `66d0d38` (record
-`runs/2026-12-21-part-signoff.rst`, **SIGNOFF FAIL**), and the top, as
-top C, on 2026-12-21 at commit `73dea0c` (record
-`runs/2026-12-21-top-grid.rst`, **SIGNOFF FAIL**: its IR drop passed
-under a pending row, which is since removed, and every other miss is
-listed in `signoff/pending`). So **the design is not signed off**. The
-partition is routed with 5,387 router markers left after two passes.
-Top C is top A (record `runs/2026-12-21-top-a-signoff.rst`, rebuilt on
-the routed partition's views) with a new power grid; both were routed
-with 0 markers. The physical results stand on the RTL of commit
-`8f1e5cd`; the frozen RTL below changes the partition's inputs, and its
-partition has been synthesized and placed, not yet routed.
-Figures through an SRAM rest on its typical-only timing view, and figures at the top rest
-on the partition's abstract, so both are estimates.
+The RTL is frozen at commit `912bdf0`, and with it the outlines: the
+partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
+628.992 x 214.65 um (135,013 um2), with every pin of both levels written
+once to `flow/*/pins.tcl`. **The design is not signed off.** The latest
+whole sign-off runs are those of the RTL before the freeze (`8f1e5cd`):
+the partition at commit `66d0d38` (record `runs/2026-12-21-part-signoff.rst`)
+and the top, as top C, at commit `73dea0c` (record
+`runs/2026-12-21-top-grid.rst`), both **SIGNOFF FAIL**, with every miss in
+`signoff/pending`.
 
-![Top C, M1 to M7, drawn from its GDS: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_routed.png)
+On the frozen RTL the partition has been rebuilt from synthesis through
+global route and its detailed route was still running when these figures
+were taken, with 5,365 router markers after its second pass (record
+`runs/2026-12-21-freeze-route.rst`, run of 2026-12-21, routing stages at
+commit `c18033e`, the top's stages at `743d1d3`). The top has been built and routed on the frozen outline, with
+0 router markers, on views of the partition's global-route database, so
+its timing figures are estimates. Neither level of the frozen RTL has had
+a whole sign-off run. Figures through an SRAM rest on its typical-only
+timing view, and figures at the top rest on the partition's abstract, so
+both are estimates.
+
+![Top on the frozen outline, routed, drawn by OpenROAD: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
 
 The table gives each target against the latest run that measured it.
 
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
-| Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload` (2026-12-20) |
-| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency` (2026-12-20) |
-| Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 64,869 buffers and ties aside (73,441 with them and the SRAMs) | `signoff run --only size` on the frozen RTL's netlist (2026-12-21) |
-| Partition utilization 49%, 2:3 outline, channels at most 12 um | 48.97% of the core, 133.38 x 200.07 um, widest channel 8.65 um | `make check-layout`, partition final |
-| Partition detailed route | **5,387** markers after two passes (2,232 M2 end-of-line keep-outs); 202 shorts in LVS | `part-route`, partition whole run |
-| Partition SS setup / FF hold | **-21.1 ps** (46 endpoints, register-file write data) / **-0.5 ps** (1) | partition whole run |
-| Partition slew at most 0.32 ns | **92** pins over at SS, worst 0.396 ns | partition whole run |
-| Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS | partition whole run |
-| Top SS setup / FF hold | **-31.7 ps** (8 endpoints, TNS -83.7 ps) / **-2.6 ps** (7 endpoints, TNS -4.1 ps), all at the partitions' fill and notice valid inputs from the top's ports | top C whole run |
-| Top IR drop at most 2% (bumps on M9) | 1.88% VDD, 1.75% VSS: passes (10.15% and 9.96% on top A's grid) | top C whole run |
-| Top detailed route and DRC | 0 router markers; DRC 128 markers in 9 rule items on 278 of 1,386 windows, all but 10 the partition's router markers seen through its GDS | top C whole run |
-| Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS (`fill0_valid`), hold **-11.7 ps** at SS and **-31.3 ps** at FF (`fill2_line[45]`); shift: hold **-10.0** and **-28.5 ps**. Every R9 hop and credit lane meets, the least +9.6 ps of FF hold from the decoder to partition 0 | `make flat-timing` on the whole runs of the partition and top C |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition 11.2 ps; top **142.1 ps**; top to `u_part0` **60.6 ps** (data); partitions 0 to 2 within 22.0 ps (data), 2 to 3 **39.3 ps**; **36.6 to 55.2 ps** between partitions (scan) | `make check-layout`, partition and top C |
-| Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` |
-| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65% (`--only coverage` on the frozen RTL with the bench of record `runs/2026-12-21-bench-freeze.rst`); mutants 86.7% caught (control logic 85.0%) before that bench | coverage: `signoff run --only coverage`; mutants: `make mutants` in CI, commit `17975bd` (freeze candidate) |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains each level; 4 of 4 faults | `make scan-shift` (2026-12-21, final databases: partition and top B) |
-| No unknown control output after reset | none at either level | `make xcheck` (2026-12-21, synthesized netlists) |
+| Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload`, frozen RTL (`runs/2026-12-21-bench-freeze.rst`) |
+| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
+| Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 64,869 buffers and ties aside (73,441 with them and the SRAMs): passes | `signoff run --only size` on the frozen RTL's netlist |
+| Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 49.7% after placement, 134.46 x 201.69 um; floorplan check passes | frozen RTL, `make part-place`, `make ci-flow` |
+| Partition detailed route | **5,365** markers after two passes (30,972 after the first, in 37 min on 12 threads); the router was still running | frozen RTL, `make part-route` |
+| Partition SS setup / FF hold | **-14.8 ps** / **-12.0 ps** at global route (est.); **-21.1 ps** / **-0.5 ps** in the whole run of `8f1e5cd` | frozen RTL global route; partition whole run |
+| Partition slew at most 0.32 ns | 1 pin over at global route; **92** pins over in the whole run of `8f1e5cd` | as above |
+| Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS (whole run of `8f1e5cd`); the frozen RTL's grid adds M5 straps over the register files, not yet measured | partition whole run |
+| Top SS setup / FF hold | **-14.5 ps** (42 endpoints, partitions' pass-through inputs) / **-4.4 ps** (17, link inputs) on the frozen outline (est.); **-31.7 ps** / **-2.6 ps** for top C | `signoff run --only slack` on the frozen top; top C whole run |
+| Top IR drop at most 2% (bumps on M9) | 1.88% VDD, 1.75% VSS | top C whole run |
+| Top detailed route and DRC | 0 router markers on the frozen outline; top C's DRC had 128 markers in 9 rule items, all but 10 the partition's router markers | frozen top; top C whole run |
+| Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS, hold **-31.3 ps** at FF; shift: hold **-28.5 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` on the partition and top C |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); on the frozen top the extracted trunks spread over **46 ps** at SS | `make check-layout` on top C; trunk probe on the frozen top |
+| Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` on the partition and top C |
+| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 86.7% caught (control logic 85.0%) before the bench of the frozen RTL | `signoff run --only coverage` on the frozen RTL; `make mutants` in CI at `17975bd` |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
+| No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
 
-Each miss of the whole runs and of the project's own checks stands in
-`signoff/pending` with its figure. Passing checks of the partition's
-whole run: lock, design, bench, coverage, mutants, placement, grid,
-equivalence, RTL against the netlist, power, parasitics, corners,
-clocks, sdc, constrained, exceptions and macros; its structure and
-crossings passed by `--only` with the entries added since, and its
-gate-level simulation passed 22 of 22 by `--only` with the bench fixed.
-Passing checks of top C's whole run: lock, size, structure, design,
-equivalence, placement, bench, grid, crossings, parasitics, electrical,
-corners, RTL, power, macros, gate-level simulation (22 of 22), clocks,
-constrained, exceptions, sdc, coverage, routing, IR drop, mutants, LVS
-and goals.
+Closed: the specification with the freeze and the frozen outlines, the
+review table with a test or run for every row, the protocol models, the
+RTL of both levels, the testbench and reference model with the ready rule
+of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
+both modes with the top's share kept out of the partition's pass-through
+budgets, the frozen floorplans and pins with a check that fails on any
+change, scan chains reordered along the clock tree (hold cells down from
+7,480 to 2,387), the partition's global route without overflow, the top
+routed on the frozen outline, and the final revision's RTL, reference
+model and bench as patches in `eco/`.
 
-Closed: the specification, the review table, the protocol models, the
-RTL of both levels, the testbench and reference model, the constraints of
-both modes, placement, scan stitching with its shift simulation, the
-four-state reset check, the clock trees, routing to GDS at both levels,
-the partition's views from its routed database, the whole sign-off run
-of each level, the top's IR drop, and flat timing in both modes. Open:
-the partition's detailed route (pin access on M2), its slew, its
-register-file paths and its IR drop; the window at the partitions' valid
-inputs from the top's ports, which the frozen RTL addresses; the
-clock skew across the levels and the port inputs' setup and hold in
-flat timing; the top's M6.W.5 markers at the east edge; the partition
-rebuilt on the frozen RTL; `make signoff` end to end, which has not
-been run as one command.
+Open:
 
-Known weaknesses. The partition is three times its estimated size, and
-its router leaves thousands of end-of-line faults on M2 at the cells'
-pins after two passes (a pass takes about an hour). Every pass-through
-port of the top carries the clock latency of both levels with its 5%
-derates and no common path, so its window is narrow. The global-route
-estimate of the top's clock trunks was about 100 ps longer than their
-extracted delay, so the partitions' registers are clocked earlier than
-the top's after routing. The trunk trim at global route leaves routes
-that miss moved pins until repair (`EST-0026`). Sign-off at the top reads
-the partition through its Liberty views, and flat timing, which traces
-the partitions' own registers, reads a larger setup miss (-86.9 ps)
-at the same inputs, because its port delays count from the mean of every
-register on the die. Seven mutants survived every draw up to the freeze
-candidate (`tests/formal/mutants.rst`). The bench now kills survivor 26,
-which drops `fill_ready` for a cycle after each read fill, by checking
-the ready rule of the interface specification, section 4.6, in every
-cycle. Survivors 19, 94 and 95 (writeback table) and 23 (hop compare of
-partition 3) are proved equivalent by `make formal-mutants`; the table's
-proofs assume the tracker's result lanes as the specification states
-them, which is not itself proved. Survivors 4 and 102 (the ring node's
-request fields) are argued equivalent under the one-request ring
-protocol and not proved, so they stay survivors. CI
-takes about 39 minutes, not the 20 aimed at, because the partition's
-global placement at 73,000 cells takes 28.5 of them, and it kept only 1.3
-of its 8 threads busy on average.
+- The partition's detailed route on the frozen RTL, and then its whole
+  sign-off run, its views, the top rebuilt on them, both whole runs, flat
+  timing and the layout checks.
+- The partition's write-data setup into the data buffer (-14.8 ps at
+  global route): the later write clock moved the miss into hold repair's
+  delay cells on the same paths. The read row's select tree (four BUFx3
+  stages at 140 ps of slew) is the cause still to fix.
+- Hold at the partition's fill inputs (-12.0 ps at FF at global route):
+  with 110 ps of setup and 40 ps of hold given to the top, one more HB4
+  cell would break setup there.
+- The top's clock trunks: balanced on global-route estimates, they run 52
+  to 89 ps faster once routed, each by its own amount. The trunk trim on
+  the routed, extracted design is written (`flow/tulcea_rdu/eco_clock.tcl`)
+  but the repair stage cannot yet route its changes alone: incremental
+  global routing stops at `GRT-0703` on the routed database, and without
+  it the detailed router routes every net again (record
+  `runs/2026-12-21-freeze-route.rst`, section 5).
+- The partition's IR drop on the new grid, its slew after routing, and
+  `make signoff` end to end, which has not been run as one command.
+- The final revision's own sign-off configurations, its implementation in
+  the frozen outlines, and the hand-off views.
+
+Known weaknesses. The partition's first detailed-route pass leaves about
+0.38 markers a net, mostly M2 end-of-line keep-outs spread over the whole
+core, against 0.14 on the flow's stock gcd at lower density; one site of
+padding did not change that. A pass takes 37 to 64 minutes on 12 threads
+and 28 to 32 GB. Every pass-through port of the top carries the clock
+latency of both levels (about 800 ps at SS) with its 5% derates, so its
+window is narrow. Seven mutants survived every draw up to the freeze
+(`tests/formal/mutants.rst`): the bench now kills survivor 26 by the ready
+rule of the interface specification, section 4.6; survivors 19, 94 and 95
+(writeback table) and 23 (hop compare of partition 3) are proved
+equivalent by `make formal-mutants`, whose proofs assume the tracker's
+result lanes as the specification states them; survivors 4 and 102 (the
+ring node's request fields) are argued equivalent and not proved. The
+final revision adds 0.7% of the partition's cells (generic Yosys count),
+not the 8% of the statement of work, so its partition will stay near 49%
+rather than 53%. The reference model stops the simulation, rather than
+reporting, on a data beat for an ID with nothing due; the final
+revision's copy has the fix. CI takes about 39 minutes, not the 20 aimed
+at, because the partition's global placement takes 28.5 of them and keeps
+only 1.3 of its 8 threads busy on average.
 
 ### RTL freeze
 
-The RTL is frozen at commit `912bdf0`. It is the RTL of the
-runs above with the partition's inputs reworked: no input of `rdu_part`
-reaches a clock-gate enable (the core output FIFO and the hop register
-hold through multiplexers), and the tracker's fill and notice inputs
-reach their registers through a late select. The port behaviour of each
-changed unit is proved equal to that of `8f1e5cd` (`tests/formal/`). On
-this netlist, synthesized and placed on 2026-12-21 (73,441 cells with
-buffers and ties, against 71,359), the placed partition holds 10,794.2
-um2 of standard cells, 127.7 um2 of taps and 2,059.9 um2 of SRAM macros,
-with +5.9 ps of setup slack at SS after detailed placement (record
-`runs/2026-12-21-freeze-place.rst`). The outlines are frozen with the
-RTL: the partition at 134.46 x 201.69 um (core 132.30 x 198.45 um, 2:3,
-a die of 27,119 um2), which gives 48.85% on the synthesized area with scan
-flip-flops and 49.4% as placed, and the top at 628.992 x 214.65 um (42.77
-um of shared region, channels of 11.12 um, a die of 135,013 um2). The
-partition's floorplan takes its outline from `flow/common/frozen.tcl`, and
-sign-off holds both die areas to goals. Neither level has been routed on
-this RTL. From this commit on, every RTL change needs a reason from a
-report, a review row or a failing test, written in its commit message,
-and an equivalence proof or the bench must show what it changed.
+The RTL is frozen at commit `912bdf0`. It is the RTL of the earlier runs
+with the partition's inputs reworked: no input of `rdu_part` reaches a
+clock-gate enable (the core output FIFO and the hop register hold through
+multiplexers), and the tracker's fill and notice inputs reach their
+registers through a late select. The port behaviour of each changed unit
+is proved equal to that of `8f1e5cd` (`tests/formal/`). From this commit
+on, every RTL change needs a reason from a report, a review row or a
+failing test, written in its commit message, and an equivalence proof or
+the bench must show what it changed. The outlines, core boxes and pins
+are fixed numbers and files (`flow/common/frozen.tcl`,
+`flow/rdu_part/pins.tcl`, `flow/tulcea_rdu/pins.tcl`, written by
+`scripts/write_pins.tcl` from the frozen floorplans), and the floorplan
+check fails on any other (`make check-floorplan-faults` plants them).
 
 ## Repository
 
@@ -164,7 +166,9 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench` on both levels, coverage and
 mutants on the top, the partition's flow through global placement with the
-floorplan check on the result, and `signoff run --early` on both levels.
+floorplan check on the result and on a copy with planted faults,
+`signoff run --early` on both levels, and the bench of the final
+revision's patched copy.
 These steps run side by side, and their cores add up to the machine's 15:
 the partition's synthesis and placement 8 (then its early run 7 and the
 floorplan check 1), coverage and mutants 4, the benches of both levels 1,
@@ -202,6 +206,7 @@ synthesis 5.5 minutes, floorplan, grid and scan swap 2, global placement
 | `make eco-mutants`, `make eco-ci` | Coverage and mutants of the top in that copy; the copy's bench, coverage and mutants as CI runs them |
 | `make eco-faults` | The copy's planted faults of partial responses (`tests/cases/partial_*.patch`), each of which must fail the bench's partial run (outside CI) |
 | `make eco-cells` | Generic Yosys cell count of the partition, base against final |
+| `make check-floorplan-faults` | The floorplan check on a copy of the placed partition with planted faults (outline, pins, macro), each of which must be found |
 | `make ci` | The CI run |
 
 The build folder `build/` may be a link to a cache folder; every stage
