@@ -53,9 +53,19 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 partition    clock tree, reordered   -33.9      -715.4     -28.5  --         --    --           2026-12-21-scan-reorder.rst
 2026-12-21 both         bench, 11 runs, frozen  n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-bench-freeze.rst
 2026-12-21 top          coverage                n/a        n/a        n/a    n/a        n/a   n/a          2026-12-21-bench-freeze.rst
+2026-12-21 partition    detailed placement (8)  +0.3       0.0        --     --         --    10,865.9     2026-12-21-freeze-route.rst
+2026-12-21 partition    clock tree, reordered   -1.2       -1.9       -14.7  --         --    --           2026-12-21-freeze-route.rst
+2026-12-21 partition    global route            -14.8      -38.9      -12.0  0          --    --           2026-12-21-freeze-route.rst
+2026-12-21 partition    detailed route, pass 1  --         --         --     --         30972 --           2026-12-21-freeze-route.rst
+2026-12-21 partition    detailed route, pass 2  --         --         --     --         5365  --           2026-12-21-freeze-route.rst
+2026-12-21 top (est.)   global route            -11.5      -493.1     -2.0   0          --    --           2026-12-21-freeze-route.rst
+2026-12-21 top (est.)   detailed route          --         --         --     --         0     --           2026-12-21-freeze-route.rst
+2026-12-21 top (est.)   sign-off slack only     -14.5      -184.7     -4.4   0          0     --           2026-12-21-freeze-route.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
-The figure in brackets is ``WB_DEPTH``. Top B is the routed top of the
+The figure in brackets is ``WB_DEPTH``. Rows of
+2026-12-21-freeze-route.rst are on the frozen RTL and outlines; a top
+marked est. stands on views of the partition's global route database. Top B is the routed top of the
 tree-stage views, read through the routed partition's views; top A is the
 top rebuilt on those views. The sign-off rows count DRC as the router's
 markers; sign-off's own DRC ran on a sample of windows (see the records). The partition rows of 2026-12-21
