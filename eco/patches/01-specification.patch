@@ -415,7 +415,7 @@
  6 Clocking
  ==========
  
-@@ -949,3 +977,39 @@
+@@ -969,3 +997,39 @@
  
  The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
  same case, against one beat a cycle that the output FIFO allows.
