@@ -94,8 +94,11 @@ Open:
   `runs/2026-12-21-freeze-route.rst`, section 5).
 - The partition's IR drop on the new grid, its slew after routing, and
   `make signoff` end to end, which has not been run as one command.
-- The final revision's own sign-off configurations, its implementation in
-  the frozen outlines, and the hand-off views.
+- The final revision's implementation in the frozen outlines and its
+  sign-off runs (its configurations, with a `[frozen]` table that keeps
+  the base's pins, pin order and outline, are in
+  `eco/patches/06-signoff-frozen.patch` and have not been run), and the
+  hand-off views.
 
 Known weaknesses. The partition's first detailed-route pass leaves about
 0.38 markers a net, mostly M2 end-of-line keep-outs spread over the whole
