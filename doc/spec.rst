@@ -825,24 +825,24 @@ region to its minimum of 42.768 um. The die is 135,013.1 um2 and the core
 Pins are placed on M4 on the east and west edges and on M5 on the north
 and south edges. The capacity below counts every second track, which is
 0.096 um on both layers. The partition's side pins use only the middle
-band of 133.04 um between the SRAM rows, at a pitch of 0.192 um, and the
+band of 134.67 um between the SRAM rows, at a pitch of 0.192 um, and the
 north and south pins the core width. The following table compares the pins
-of each edge of the ``WB_DEPTH`` 8 partition with its capacity.
+of each edge of the frozen partition with its capacity.
 
 ========================= =========== =========== ========== ======= ======
 Edge                      Length (um) Layer       Capacity   Pins    Used
 ========================= =========== =========== ========== ======= ======
-Partition west            133.04      M4          1,385      662     48%
-Partition east            133.04      M4          1,385      641     46%
-Partition north           131.22      M5          1,366      290     21%
-Partition south           131.22      M5          1,366      121     9%
+Partition west            134.67      M4          1,402      662     47%
+Partition east            134.67      M4          1,402      641     46%
+Partition north           132.30      M5          1,378      290     21%
+Partition south           132.30      M5          1,378      121     9%
 ========================= =========== =========== ========== ======= ======
 
 The partition's west edge holds ``fwd_in`` (552), ``credit_out`` (12), the
 forward ring input (43), the ring return output (34) and 21 clock, reset
 and scan pins. The east edge holds the same pins without the 21. The top's
 west edge holds the link interface (514), the ring interface (78) and four
-clock and reset pins, 596 in all, over the core height of 210.87 um (27%
+clock and reset pins, 596 in all, over the core height of 212.49 um (27%
 of its capacity). The top's north and south
 pins of each group stand over and under the partition's pins, and its 17
 scan pins are on the south edge below the shared region.
