@@ -58,7 +58,7 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS, hold **-31.3 ps** at FF; shift: hold **-28.5 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` on the partition and top C |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); on the frozen top the extracted trunks spread over **46 ps** at SS | `make check-layout` on top C; trunk probe on the frozen top |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` on the partition and top C |
-| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 86.7% caught (control logic 85.0%) before the bench of the frozen RTL | `signoff run --only coverage` on the frozen RTL; `make mutants` in CI at `17975bd` |
+| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 90.0% caught (control logic 85.0%), survivors 4, 19, 23, 94, 95 and 102 | `make mutants` in `.ci/run` on a clean clone of `162baae` (frozen RTL) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
 | No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
 
