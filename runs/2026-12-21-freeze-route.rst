@@ -119,6 +119,17 @@ after its first pass, 33 of them M2 end-of-line keep-outs, or 0.14 a net,
 where the partition leaves 0.38 a net at density 0.60. The first pass
 was 16% shorter, with 3,000 fewer cells and about 5,100 fewer delay cells.
 
+The second pass left 5,365 markers in 63 min 54 s (5,387 in 68 min 42 s
+before), so the two runs converge at the same rate. The third pass stood at
+70% with 4,541 markers when the kernel killed the router for memory::
+
+   Out of memory: Killed process 17032 (openroad.bin) total-vm:33396200kB, anon-rss:32697308kB
+
+It held 32.7 GB while a CI run on a clean clone and the final revision's
+mutant run shared the 47 GB machine. The router needs the machine to
+itself at 12 threads, and no database of the frozen partition's detailed
+route exists yet.
+
 5 Repair stage on the routed database
 =====================================
 

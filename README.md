@@ -27,8 +27,9 @@ and the top, as top C, at commit `73dea0c` (record
 `signoff/pending`.
 
 On the frozen RTL the partition has been rebuilt from synthesis through
-global route and its detailed route was still running when these figures
-were taken, with 5,365 router markers after its second pass (record
+global route. Its detailed route left 5,365 router markers after its
+second pass and was killed for memory in its third, at 4,541 markers, so
+no routed database of the frozen partition exists yet (record
 `runs/2026-12-21-freeze-route.rst`, run of 2026-12-21, routing stages at
 commit `c18033e`, the top's stages at `743d1d3`). The top has been built and routed on the frozen outline, with
 0 router markers, on views of the partition's global-route database, so
@@ -48,7 +49,7 @@ The table gives each target against the latest run that measured it.
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 64,869 buffers and ties aside (73,441 with them and the SRAMs): passes | `signoff run --only size` on the frozen RTL's netlist |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 49.7% after placement, 134.46 x 201.69 um; floorplan check passes | frozen RTL, `make part-place`, `make ci-flow` |
-| Partition detailed route | **5,365** markers after two passes (30,972 after the first, in 37 min on 12 threads); the router was still running | frozen RTL, `make part-route` |
+| Partition detailed route | **5,365** markers after two passes (30,972 after the first, in 37 min on 12 threads); killed for memory (32.7 GB) in the third pass at 4,541 | frozen RTL, `make part-route` |
 | Partition SS setup / FF hold | **-14.8 ps** / **-12.0 ps** at global route (est.); **-21.1 ps** / **-0.5 ps** in the whole run of `8f1e5cd` | frozen RTL global route; partition whole run |
 | Partition slew at most 0.32 ns | 1 pin over at global route; **92** pins over in the whole run of `8f1e5cd` | as above |
 | Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS (whole run of `8f1e5cd`); the frozen RTL's grid adds M5 straps over the register files, not yet measured | partition whole run |
