@@ -61,7 +61,7 @@ The table gives each target against the latest run that measured it.
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` on the partition and top C |
 | Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 90.0% caught (control logic 85.0%), survivors 4, 19, 23, 94, 95 and 102 | `make mutants` in `.ci/run` on a clean clone of `162baae` (frozen RTL) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
-| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 86.7% caught (control 85.0%), with one new survivor, the inverted quarter mark of the data buffer (`rtl/rdu_data_buf.sv`, line 173 of the patched copy), not yet answered | `make eco-bench`, `make eco-mutants ECO_JOBS=3` on `162baae` and after |
+| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 86.7% caught (control 85.0%), with one new survivor, the inverted quarter mark of the data buffer (`rtl/rdu_data_buf.sv`, line 173 of the patched copy), not yet answered | `make eco-mutants ECO_JOBS=3` on `e855611`; `make eco-bench` on the latest commit |
 | No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
