@@ -98,6 +98,13 @@ row's register::
 So the later write clock moved the write data's miss from setup into the
 hold repair's delay cells on the same paths, and did not remove it.
 
+A trial of the global route stage on a copy of the tree stage's database
+(``openroad -threads 6``) ran setup repair once more after hold repair.
+It found nothing to repair (``RSZ-0098 No setup violations found``), and
+the stage still ended at -14.8 ps: the miss appears only after the last
+incremental route and legalization, whose parasitics the repair had not
+seen. A setup repair after that last route is the next thing to try.
+
 4 Detailed route
 ================
 
