@@ -2,9 +2,9 @@
 .. 2026-12-21-freeze-route.rst   Partition rebuilt on the frozen RTL
 .. ============================================================================
 
-==============================================================
+===================================================================
 Run record: partition and top rebuilt on the frozen RTL, 2026-12-21
-==============================================================
+===================================================================
 
 1 Runs
 ======
