@@ -21,20 +21,20 @@ each corner, each written in an OpenROAD session of its own.
 The table below gives the figures of both runs at SS with scan
 flip-flops, OCV derates and uncertainty, on ideal clocks.
 
-=============================== ============== ==============
-Figure                          Run 1 (16)     Run 2 (8)
-=============================== ============== ==============
+=============================== =============== ===============
+Figure                          Run 1 (16)      Run 2 (8)
+=============================== =============== ===============
 Die (um)                        633.74 x 217.08 623.38 x 213.03
-Cells of its own, synthesis     not recorded   8,454
-Cells of its own, placed        11,095         11,163
-Flip-flops                      2,457          2,457
-Standard cell area (um2)        1,554.9        1,558.8
-Macro area (um2)                112,979.2      108,614.0
-Utilization (with macros)       84.6%          84.3%
-SLVT share of cells             4.4%           4.4%
-Setup WNS (ps)                  -17.3          +18.1
-Setup TNS (ps)                  -17.3          0.0
-=============================== ============== ==============
+Cells of its own, synthesis     not recorded    8,454
+Cells of its own, placed        11,095          11,163
+Flip-flops                      2,457           2,457
+Standard cell area (um2)        1,554.9         1,558.8
+Macro area (um2)                112,979.2       108,614.0
+Utilization (with macros)       84.6%           84.3%
+SLVT share of cells             4.4%            4.4%
+Setup WNS (ps)                  -17.3           +18.1
+Setup TNS (ps)                  -17.3           0.0
+=============================== =============== ===============
 
 Run 1's one failing path was the link reset into partition 3, 4 levels
 and 4 buffers across the die; the reset's constraint then changed, and
