@@ -103,7 +103,12 @@ A trial of the global route stage on a copy of the tree stage's database
 It found nothing to repair (``RSZ-0098 No setup violations found``), and
 the stage still ended at -14.8 ps: the miss appears only after the last
 incremental route and legalization, whose parasitics the repair had not
-seen. A setup repair after that last route is the next thing to try.
+seen. A second trial added a setup repair after that last route, with an
+incremental route of its own. It resized 6 cells, removed 1 buffer and
+swapped 3 pin pairs, and the stage ended at +0.1 ps of setup at SS, with
+FF hold unchanged at -12.0 ps (TNS -277.9 ps against -272.3 ps). The global
+route stage now ends that way (``flow/common/global_route.tcl``); the
+frozen partition's database has not yet been rebuilt with it.
 
 4 Detailed route
 ================

@@ -61,6 +61,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top (est.)   global route            -11.5      -493.1     -2.0   0          --    --           2026-12-21-freeze-route.rst
 2026-12-21 top (est.)   detailed route          --         --         --     --         0     --           2026-12-21-freeze-route.rst
 2026-12-21 top (est.)   sign-off slack only     -14.5      -184.7     -4.4   0          0     --           2026-12-21-freeze-route.rst
+2026-12-21 partition    global route, trial     +0.1       0.0        -12.0  --         --    --           2026-12-21-freeze-route.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of

@@ -82,6 +82,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
+# Setup once more on the final route: the hold cells' placement and routes
+# cost the partition 14.8 ps of setup at SS that the repairs before had not
+# seen.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+
 # ASAP7's technology LEF has no antenna rules, so this finds nothing; it
 # stays in the flow so that a rule set that has them is repaired.
 repair_antennas

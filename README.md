@@ -81,9 +81,11 @@ Open:
   sign-off run, its views, the top rebuilt on them, both whole runs, flat
   timing and the layout checks.
 - The partition's write-data setup into the data buffer (-14.8 ps at
-  global route): the later write clock moved the miss into hold repair's
-  delay cells on the same paths. The read row's select tree (four BUFx3
-  stages at 140 ps of slew) is the cause still to fix.
+  global route) appeared after the stage's last incremental route. A setup
+  repair after that route took it to +0.1 ps in a trial of the stage and is
+  now in the flow, but the frozen partition has not been rebuilt with it.
+  The read row's select tree (four BUFx3 stages at 140 ps of slew) stays
+  the slowest part of those paths.
 - Hold at the partition's fill inputs (-12.0 ps at FF at global route):
   with 110 ps of setup and 40 ps of hold given to the top, one more HB4
   cell would break setup there.
