@@ -44,13 +44,21 @@ define run_stage
 	  openroad -no_init -no_splash -exit -threads $(or $(6),$(FLOW_THREADS)) $(3) 2>&1 | tee $(1)/logs/$(4).log
 endef
 
-# stage BUILD, DESIGN, STAGE, SCRIPT, INPUTS
+# stage BUILD, DESIGN, STAGE, SCRIPT, INPUTS[, ENVIRONMENT]
 define stage
 $(call stamp,$(1)/stamps/$(3).sha,$(4) $(5))
 
 $(1)/$(3).odb: $(1)/stamps/$(3).sha
-	$$(call run_stage,$(1),$(2),$(4),$(3)) || { rm -f $$@; false; }
+	$$(call run_stage,$(1),$(2),$(4),$(3),$(6)) || { rm -f $$@; false; }
 endef
+
+# A level's floorplan is either designed by its own script or, with
+# LEVEL_BASE_FLOORPLAN_DB set to another build's database of that level (its
+# 3_pdn.odb or final.odb), read from it: outline, core, rows, macros,
+# keep-outs, taps and pins. The power grid is then rebuilt by the level's own
+# grid script.
+PART_BASE_FLOORPLAN_DB ?=
+TOP_BASE_FLOORPLAN_DB  ?=
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -104,8 +112,13 @@ size-by-unit: $(PART_BUILD)/reports/1_synth_stat.txt
 
 PART_SDC := $(FLOW_DIR)/rdu_part/func.sdc $(FLOW_DIR)/rdu_part/placement.tcl
 
+ifeq ($(PART_BASE_FLOORPLAN_DB),)
 $(eval $(call stage,$(PART_BUILD),rdu_part,2_floorplan,$(FLOW_DIR)/rdu_part/floorplan.tcl,\
   $(PART_BUILD)/1_synth.v $(LIBRARIES) $(FLOW_DIR)/common/frozen.tcl $(FLOW_DIR)/rdu_part/pins.tcl))
+else
+$(eval $(call stage,$(PART_BUILD),rdu_part,2_floorplan,$(FLOW_DIR)/common/base_floorplan.tcl,\
+  $(PART_BUILD)/1_synth.v $(LIBRARIES) $(PART_BASE_FLOORPLAN_DB),BASE_FLOORPLAN_DB=$(PART_BASE_FLOORPLAN_DB)))
+endif
 $(eval $(call stage,$(PART_BUILD),rdu_part,3_pdn,$(FLOW_DIR)/rdu_part/pdn.tcl,\
   $(PART_BUILD)/2_floorplan.odb))
 $(eval $(call stage,$(PART_BUILD),rdu_part,4_scan,$(FLOW_DIR)/common/scan_swap.tcl,\
@@ -211,8 +224,13 @@ part-views: $(PART_VIEWS)
 
 TOP_SDC := $(FLOW_DIR)/tulcea_rdu/func.sdc
 
+ifeq ($(TOP_BASE_FLOORPLAN_DB),)
 $(eval $(call stage,$(TOP_BUILD),tulcea_rdu,2_floorplan,$(FLOW_DIR)/tulcea_rdu/floorplan.tcl,\
   $(TOP_BUILD)/1_synth.v $(PART_VIEWS) $(LIBRARIES) $(FLOW_DIR)/common/frozen.tcl $(wildcard $(FLOW_DIR)/tulcea_rdu/pins.tcl)))
+else
+$(eval $(call stage,$(TOP_BUILD),tulcea_rdu,2_floorplan,$(FLOW_DIR)/common/base_floorplan.tcl,\
+  $(TOP_BUILD)/1_synth.v $(PART_VIEWS) $(LIBRARIES) $(TOP_BASE_FLOORPLAN_DB),BASE_FLOORPLAN_DB=$(TOP_BASE_FLOORPLAN_DB)))
+endif
 $(eval $(call stage,$(TOP_BUILD),tulcea_rdu,3_pdn,$(FLOW_DIR)/tulcea_rdu/pdn.tcl,\
   $(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call stage,$(TOP_BUILD),tulcea_rdu,4_scan,$(FLOW_DIR)/common/scan_swap.tcl,\
