@@ -13,7 +13,9 @@ ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 # ------------------------------------------------------------------------------
 
 # The copy is taken from the committed tree, so the base revision's files in
-# the checkout are never touched.
+# the checkout are never touched. Its build folder is build/eco, so that its
+# flow and its sign-off configurations find this revision's databases in
+# build/eco/flow, and the base's two folders above the copy.
 eco-copy:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -21,6 +23,7 @@ eco-copy:
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --batch --forward --reject-file=- < $$patch || exit 1; \
 	done
+	ln -s .. $(ECO_SRC)/build
 
 # ------------------------------------------------------------------------------
 # Function
@@ -81,3 +84,9 @@ eco-cells: eco-copy $(ECO_DIR)/blackboxes.v
 	    -p "read_verilog -sv $(abspath $(ECO_DIR))/blackboxes.v; read_slang $$files; synth -top rdu_part -flatten; tee -o $(abspath $(ECO_DIR))/cells_$$revision.txt stat" || exit 1; \
 	done
 	grep -H 'cells$$\|Number of cells' $(ECO_DIR)/cells_base.txt $(ECO_DIR)/cells_final.txt
+
+# ------------------------------------------------------------------------------
+# Physical flow in the base revision's floorplans
+# ------------------------------------------------------------------------------
+
+include eco/flow.mk
