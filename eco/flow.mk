@@ -76,7 +76,7 @@ eco-top-compare: eco-top-pdn
 	$(call compare_floorplan,$(ECO_TOP_BASE_DB),$(ECO_FLOW)/tulcea_rdu/3_pdn.odb,tulcea_rdu_pdn)
 
 # The hand-off comparison: both levels' final databases against the base's
-eco-final-compare:
+eco-final-compare: $(PART_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	$(call compare_floorplan,$(PART_BUILD)/final.odb,$(ECO_FLOW)/rdu_part/final.odb,rdu_part_final)
 	$(call compare_floorplan,$(TOP_BUILD)/final.odb,$(ECO_FLOW)/tulcea_rdu/final.odb,tulcea_rdu_final)
 
