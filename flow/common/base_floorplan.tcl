@@ -207,7 +207,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set core [$block getCoreArea]
-puts [format "Cell area %.1f um2 with taps, %.1f %% of the core %.2f x %.2f um" $cell_area \
+puts [format "Instance area %.1f um2 with macros and taps, %.1f %% of the core %.2f x %.2f um" $cell_area \
   [expr {100.0 * $cell_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}] \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts "From $base_file: [llength [$block getRows]] rows, $macros macros, $blockages keep-outs, $taps taps and end caps, $pins signal pins"
