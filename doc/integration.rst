@@ -40,7 +40,11 @@ setup, FF at 0.77 V and 0 C for hold, and TT at 0.70 V and 25 C. The final
 revision, which adds 32-byte partial-line responses, is delivered as a
 second set of views in the same outlines and with every pin in the same
 place, together with a comparison of its pins and outlines against the base
-revision.
+revision. Each level of the final revision takes its outline, rows, macro
+places and pins from the base revision's database of that level, and its
+power grid is built by the same script. The comparison (``make
+eco-final-compare``) fails on any difference in these or in any supply
+shape.
 
 2 Clocks and resets
 ===================

@@ -62,6 +62,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top (est.)   detailed route          --         --         --     --         0     --           2026-12-21-freeze-route.rst
 2026-12-21 top (est.)   sign-off slack only     -14.5      -184.7     -4.4   0          0     --           2026-12-21-freeze-route.rst
 2026-12-21 partition    global route, trial     +0.1       0.0        -12.0  --         --    --           2026-12-21-freeze-route.rst
+2026-12-22 partition F  grid, base floorplan    --         --         --     --         --    9,840.6      2026-12-22-final-floorplan.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -73,4 +74,5 @@ markers; sign-off's own DRC ran on a sample of windows (see the records). The pa
 come from a rebuild of the same RTL on a new machine. The protocol models are recorded
 in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
-synthesized with the partition's settings and timed unplaced.
+synthesized with the partition's settings and timed unplaced. F marks the
+final revision, whose area is that of its synthesized netlist.

@@ -62,6 +62,7 @@ The table gives each target against the latest run that measured it.
 | Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 90.0% caught (control logic 85.0%), survivors 4, 19, 23, 94, 95 and 102 | `make mutants` in `.ci/run` on a clean clone of `162baae` (frozen RTL) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 86.7% caught (control 85.0%), with one new survivor, the inverted quarter mark of the data buffer (`rtl/rdu_data_buf.sv`, line 173 of the patched copy), not yet answered | `make eco-mutants ECO_JOBS=3` on `e855611`; `make eco-bench` on the latest commit |
+| Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 65,151 cells buffers and ties aside (base 64,869), 48.97% with scan flip-flops; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`) |
 | No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
@@ -98,11 +99,12 @@ Open:
   `runs/2026-12-21-freeze-route.rst`, section 5).
 - The partition's IR drop on the new grid, its slew after routing, and
   `make signoff` end to end, which has not been run as one command.
-- The final revision's implementation in the frozen outlines and its
-  sign-off runs (its configurations, with a `[frozen]` table that keeps
+- The final revision's implementation from placement on, its top, its
+  sign-off runs and the hand-off views. Its partition has been synthesized
+  and floorplanned in the base's floorplan and grid, which it matches
+  exactly. Its sign-off configurations, with a `[frozen]` table that keeps
   the base's pins, pin order and outline, are in
-  `eco/patches/06-signoff-frozen.patch` and have not been run), and the
-  hand-off views.
+  `eco/patches/06-signoff-frozen.patch` and have not been run.
 
 Known weaknesses. The partition's first detailed-route pass leaves about
 0.38 markers a net, mostly M2 end-of-line keep-outs spread over the whole
@@ -213,6 +215,10 @@ synthesis 5.5 minutes, floorplan, grid and scan swap 2, global placement
 | `make eco-mutants`, `make eco-ci` | Coverage and mutants of the top in that copy; the copy's bench, coverage and mutants as CI runs them |
 | `make eco-faults` | The copy's planted faults of partial responses (`tests/cases/partial_*.patch`), each of which must fail the bench's partial run (outside CI) |
 | `make eco-cells` | Generic Yosys cell count of the partition, base against final |
+| `make eco-part-synth`, `eco-part-floorplan`, `eco-part-pdn`, `eco-part-route`, `eco-part-final`, `eco-part-views`, `eco-top-pdn`, `eco-top-final` | The copy's flow in `build/eco/flow`, each level's floorplan read from the base's database of that level (`ECO_PART_BASE_DB`, `ECO_TOP_BASE_DB`, by default the base's `3_pdn.odb`) |
+| `make eco-flow` | Both levels of the final revision to GDS, then the comparison of floorplans, grids and final databases with the base |
+| `make eco-part-compare`, `eco-top-compare`, `eco-final-compare` | `scripts/compare_floorplan.tcl`: outline, core, rows, tracks, macros, taps, keep-outs, every pin and every supply shape against the base, failing on any difference |
+| `make eco-compare-faults` | The comparison on a copy of the final partition's grid with a pin and a macro moved and a strap taken out, each of which must be found |
 | `make check-floorplan-faults` | The floorplan check on a copy of the placed partition with planted faults (outline, pins, macro), each of which must be found |
 | `make ci` | The CI run |
 
