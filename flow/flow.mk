@@ -52,11 +52,11 @@ $(1)/$(3).odb: $(1)/stamps/$(3).sha
 	$$(call run_stage,$(1),$(2),$(4),$(3),$(6)) || { rm -f $$@; false; }
 endef
 
-# A level's floorplan is either designed by its own script or, with
-# LEVEL_BASE_FLOORPLAN_DB set to another build's database of that level (its
-# 3_pdn.odb or final.odb), read from it: outline, core, rows, macros,
-# keep-outs, taps and pins. The power grid is then rebuilt by the level's own
-# grid script.
+# A level's floorplan is designed by its own script. With
+# PART_BASE_FLOORPLAN_DB or TOP_BASE_FLOORPLAN_DB set to another build's
+# database of that level (its 3_pdn.odb or final.odb), it is read from there
+# instead: outline, core, rows, macros, keep-outs, taps and pins. The power
+# grid is then rebuilt by the level's own grid script.
 PART_BASE_FLOORPLAN_DB ?=
 TOP_BASE_FLOORPLAN_DB  ?=
 
