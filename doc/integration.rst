@@ -81,6 +81,11 @@ command.
 
    make handoff HANDOFF_REVISION=final HANDOFF_FLOW=build/eco/src/build/flow HANDOFF_SOURCE=build/eco/src
 
+Each level of the final revision takes its outline, rows, macro places and
+pins from the base revision's database of that level, and its power grid is
+built by the same script. The comparison (``make eco-final-compare``) fails
+on any difference in these or in any supply shape.
+
 1.3 Corners
 -----------
 
