@@ -81,37 +81,81 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Wires of every net whose pins changed go, so that the routers lay them
-# again; incremental global routing stops (GRT-0703) on a wire that misses
-# a moved pin.
+# Master and place of each movable cell
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    }
+  }
+  return $places
+}
+
+# Cells that kept their master and place are locked while the new and
+# resized ones are legalised, so that no routed cell moves.
+proc legalize {places_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] &&
+        [dict get $places_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net whose pins changed or moved go, so that the detailed
+# router lays them again along their new guides.
 proc unroute_changed {signatures_before} {
   set block [ord::get_db_block]
-  set changed 0
   dict for {name pins} [net_signatures] {
     if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
       continue
     }
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
   }
-  return $changed
 }
 
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[unrouted_nets] > 0} {
+  error "the routed database has [unrouted_nets] nets without wires"
+}
 set signatures_before [net_signatures]
+set places_before     [cell_places]
+
+# Incremental global routing starts before the first change: it keeps the
+# guides of every net and routes again only the nets whose cells change.
+global_route -start_incremental
 
 # A level may balance its clock on the extracted parasitics first
-# (flow/DESIGN/eco_clock.tcl).
-# New cells leave the parasitics inconsistent (EST-0104) until they are
-# estimated again, so the extraction is read back once more after them.
+# (flow/DESIGN/eco_clock.tcl). New cells leave the parasitics inconsistent
+# (EST-0104) until they are estimated again, so the extraction is read back
+# once more after them.
 if {[file exists flow/$design/eco_clock.tcl]} {
   source flow/$design/eco_clock.tcl
+  set clock_before [clock_report]
   if {[balance_clock] > 0} {
-    detailed_placement
-    unroute_changed $signatures_before
+    legalize $places_before
     estimate_parasitics -placement
     foreach corner $corners {
       read_spef -corner $corner $build/reports/11_eco_routed.spef
@@ -119,42 +163,131 @@ if {[file exists flow/$design/eco_clock.tcl]} {
   }
 }
 
-# The repair works on the extraction, with placement estimates for the nets
-# that it changes. Incremental global routing stopped at the first repaired
-# net (GRT-0703) on top C's routed database, whether it started before the
-# first change or after a global route of this session, so the changed nets
-# are unrouted and the global route is run again in full. The detailed
-# router then routed every net again (156,628 markers at 20% of its first
-# pass on top C), so this stage is not yet in the chain to the final
-# database.
 # Slew and capacitance go first, repaired to 10% below their limits, so that
-# extraction's spread between corners stays inside them.
+# extraction's spread between corners stays inside them. Setup repair
+# removes no buffers: inside an incremental session the resizer judges a
+# removal on the net's global route, which is still the old one for a net
+# changed earlier in the session. On the top that stopped the repair at its
+# first move after the trunk trim (GRT-0703, no segment at the pin
+# position), and crashed it in a session opened after a global route.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8
 set_dont_use $hold_cells
-detailed_placement
 
-set changed [unroute_changed $signatures_before]
+# Hold misses that repair leaves (RSZ-0064) get a delay cell each.
+source flow/common/hold_touchup.tcl
+for {set round 0} {$round < 3} {incr round} {
+  set plan [hold_touchups 8]
+  if {[llength $plan] == 0} {
+    break
+  }
+  insert_touchups $plan
+}
+legalize $places_before
+
+# The global router drops the wires of the nets that it routes again too,
+# which can be more than those whose pins changed (a resize that the repair
+# undid), so the count is taken after it.
+unroute_changed $signatures_before
+global_route -end_incremental
+set changed [unrouted_nets]
 puts "ECO: $changed nets to route again"
 
-global_route -congestion_iterations 30 -allow_congestion
-detailed_route -or_seed 42 -output_drc $build/reports/11_eco_drc.rpt
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Routed nets keep their wires, so the router lays only the changed ones.
+# It can stop on an untouched net whose pin has lost its access point
+# (DRT-1231); that net's wire goes too and the route runs again.
+proc route_changes {log} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set command [list detailed_route -or_seed 42 -verbose 1 -output_drc $::build/reports/11_eco_drc.rpt]
+    if {![catch {tee -file $log -append $command} message]} {
+      return $attempt
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    set channel [open $log r]
+    while {[gets $channel line] >= 0} {
+      if {![string match *DRT-1231* $line]} {
+        continue
+      }
+      foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne "NULL" && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+    close $channel
+    if {[llength $nets] == 0} {
+      error "DRT-1231 names no net in $log"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: DRT-1231 on [llength $nets] nets, their wires removed"
+  }
+  error "detailed routing stops on DRT-1231 after $attempt attempts"
+}
+
+file delete $build/logs/11_eco_detail_route.log $build/reports/11_eco_drc.rpt
+set route_start [clock seconds]
+set route_retries [route_changes $build/logs/11_eco_detail_route.log]
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 global_connect
 
 write_db $build/11_eco.odb
+
+set markers 0
+if {[file exists $build/reports/11_eco_drc.rpt]} {
+  set channel [open $build/reports/11_eco_drc.rpt r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "ECO: detailed route markers: $markers"
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/reports/11_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/11_eco.spef
+}
 set report [open $build/reports/11_eco.rpt w]
 puts $report $before
 puts $report [slack_line "after "]
 puts $report "nets routed again: $changed"
+puts $report [format "detailed route: %.1f min, %d markers, %d reruns on DRT-1231" $route_minutes $markers $route_retries]
+if {[info exists clock_before]} {
+  foreach line $clock_before {
+    puts $report "before $line"
+  }
+  foreach line [clock_report] {
+    puts $report "after  $line"
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $build/reports/11_eco.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $build/reports/11_eco.rpt

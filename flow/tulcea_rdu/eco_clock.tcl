@@ -16,3 +16,14 @@ proc balance_clock {} {
   puts "ECO trunk trim: $changes buffers"
   return $changes
 }
+
+# Trunk arrivals and the offset to the top's registers at SS, a line a clock
+proc clock_report {} {
+  set lines {}
+  foreach clock {link_clk ring_clk} {
+    lassign [trunk_balance $clock] arrivals latest offset
+    lappend lines [format "%s trunks %s, offset %.1f ps" $clock \
+      [join [lmap {pin arrival} $arrivals {format "%s %.1f" [lindex [split $pin /] 0] $arrival}] " "] $offset]
+  }
+  return $lines
+}
