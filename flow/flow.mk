@@ -123,15 +123,18 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 
 # Scan stitching, clock tree, routing, timing repair on the routed database
 # and the final database. Each stage from the tree on repairs setup at the
-# slow corner and hold at the fast one. The final database is taken from the
-# detailed route: the repair stage cannot yet route its changes alone (see
-# flow/common/eco.tcl). The tree stage reorders the scan chains along the
-# tree and rewrites the stitch's scan_chains.txt, so that listing is not an
-# input of its stamp.
-ROUTED_STAGE ?= 10_detail_route
+# slow corner and hold at the fast one. The tree stage reorders the scan
+# chains along the tree and rewrites the stitch's scan_chains.txt, so that
+# listing is not an input of its stamp.
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
-# back_end BUILD, DESIGN, SDC, EXTRA
+# The final database of each level comes from its routed stage. The repair
+# stage routes only the nets that it changed, but its detailed route has not
+# yet run on either level, so both take the detailed route's database.
+PART_ROUTED_STAGE ?= 10_detail_route
+TOP_ROUTED_STAGE  ?= 10_detail_route
+
+# back_end BUILD, DESIGN, SDC, EXTRA, ROUTED_STAGE
 define back_end
 $(call stage,$(1),$(2),7_stitch,$(FLOW_DIR)/common/scan_stitch.tcl,\
   $(1)/6_detail_place.odb)
@@ -148,13 +151,13 @@ $(1)/10_detail_route.odb: $(1)/stamps/10_detail_route.sha
 $(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
   $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)
-$(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(ROUTED_STAGE).odb)
+$(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(5).odb)
 
 $(1)/final.odb: $(1)/stamps/final.sha
-	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/final.tcl,12_final,ROUTED_DB=$(ROUTED_STAGE).odb) || { rm -f $$@; false; }
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/final.tcl,12_final,ROUTED_DB=$(5).odb) || { rm -f $$@; false; }
 endef
 
-$(eval $(call back_end,$(PART_BUILD),rdu_part,$(PART_SDC)))
+$(eval $(call back_end,$(PART_BUILD),rdu_part,$(PART_SDC),,$(PART_ROUTED_STAGE)))
 
 part-route: $(PART_BUILD)/10_detail_route.odb
 part-eco:   $(PART_BUILD)/11_eco.odb
@@ -228,7 +231,7 @@ top-scan:         $(TOP_BUILD)/4_scan.odb
 top-global-place: $(TOP_BUILD)/5_global_place.odb
 top-place:        $(TOP_BUILD)/6_detail_place.odb $(TOP_BUILD)/reports/6_detail_place.png
 
-$(eval $(call back_end,$(TOP_BUILD),tulcea_rdu,$(TOP_SDC),$(PART_VIEWS) $(FLOW_DIR)/tulcea_rdu/clock_tree.tcl))
+$(eval $(call back_end,$(TOP_BUILD),tulcea_rdu,$(TOP_SDC),$(PART_VIEWS) $(FLOW_DIR)/tulcea_rdu/clock_tree.tcl,$(TOP_ROUTED_STAGE)))
 
 top-route: $(TOP_BUILD)/10_detail_route.odb
 top-eco:   $(TOP_BUILD)/11_eco.odb
