@@ -91,11 +91,13 @@ Open:
   cell would break setup there.
 - The top's clock trunks: balanced on global-route estimates, they run 52
   to 89 ps faster once routed, each by its own amount. The trunk trim on
-  the routed, extracted design is written (`flow/tulcea_rdu/eco_clock.tcl`)
-  but the repair stage cannot yet route its changes alone: incremental
-  global routing stops at `GRT-0703` on the routed database, and without
-  it the detailed router routes every net again (record
-  `runs/2026-12-21-freeze-route.rst`, section 5).
+  the routed, extracted design is written (`flow/tulcea_rdu/eco_clock.tcl`),
+  and the repair stage's global route is now incremental: nets that it
+  leaves alone keep their guides and wires. `GRT-0703` came from the setup
+  repair's buffer removal inside the incremental session, which the stage
+  no longer uses. The stage's detailed route has not yet run, so the final
+  database of both levels is still the detailed route's
+  (`TOP_ROUTED_STAGE` in `flow/flow.mk`).
 - The partition's IR drop on the new grid, its slew after routing, and
   `make signoff` end to end, which has not been run as one command.
 - The final revision's implementation in the frozen outlines and its
