@@ -169,7 +169,7 @@ if {[file exists flow/$design/eco_clock.tcl]} {
 # removal on the net's global route, which is still the old one for a net
 # changed earlier in the session. On the top that stopped the repair at its
 # first move after the trunk trim (GRT-0703, no segment at the pin
-# position), and crashed it in a session opened after a global route.
+# position), and crashed it in a session opened after an earlier one.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
