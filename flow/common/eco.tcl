@@ -220,15 +220,17 @@ proc route_changes {log} {
         continue
       }
       foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-        set net [$block findNet $word]
-        if {$net eq "NULL"} {
-          set iterm [$block findITerm $word]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
+        foreach name [lsort -unique [list $word [string trimright $word .]]] {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
           }
-        }
-        if {$net ne "NULL" && $net ni $nets} {
-          lappend nets $net
+          if {$net ne "NULL" && $net ni $nets} {
+            lappend nets $net
+          }
         }
       }
     }
