@@ -236,7 +236,7 @@
      endtask
  
      // ========================================================================
-@@ -2619,6 +2649,519 @@
+@@ -2619,6 +2649,588 @@
  
  
      // ========================================================================
@@ -610,6 +610,74 @@
 +      wait_idle(2000, "partials to IDs not outstanding");
 +    endtask
 +
++    // One DATA response and one partial for every partition, or two DATA
++    // responses, each with its last quarter gap cycles after the rest. All
++    // are delivered before the task returns.
++    task late_responses(int gap, bit data_only);
++      rdu_request late[$];
++
++      for (int g = 0; g < GROUPS; g++) begin
++        late.push_back(new_read(g));
++        if (data_only)
++          late.push_back(new_read(g));
++        else
++          late.push_back(new_partial(g, prng.below(2), prng.next()));
++      end
++      post_and_wait(late);
++      foreach (late[i])
++        if (late[i].partial)
++          send_partial_split(late[i], 2, gap);
++        else
++          send_split(late[i], 0, gap);
++      wait_delivered(late, 600, "last quarter late");
++    endtask
++
++    // Reads held behind writebacks take one more line of each partition at
++    // every step, up to 63, and late responses are sent at every fill level
++    // on the way. Two sets of DATA responses follow on the empty buffer, for
++    // the lines that held reads kept throughout.
++    task partial_late_quarters();
++      int           gap = 12;
++      rdu_request   victims[$];
++      logic [127:0] slots[$];
++
++      for (int g = 0; g < GROUPS; g++)
++        for (int i = 0; i < TABLE_DEPTH; i++)
++          victims.push_back(new_writeback(g));
++      post_and_wait(victims);
++
++      for (int step = 0; step < DATA_LINES - 1; step++) begin
++        rdu_request held[$];
++
++        late_responses(gap, 1'b0);
++        for (int g = 0; g < GROUPS; g++) begin
++          logic [45:0] line = victims[g * TABLE_DEPTH + step % TABLE_DEPTH].line;
++          if (step % 2 == 0)
++            held.push_back(new_read(g, -1, line));
++          else
++            held.push_back(new_partial(g, prng.below(2), prng.next(), -1, line));
++        end
++        post_and_wait(held);
++        slots.delete();
++        foreach (held[i])
++          held[i].answer_slots(slots);
++        send_slots(slots);
++      end
++
++      wait_cycles(40);
++      for (int node = 1; node < NODES; node++)
++        expect_register(node, REG_OCCUPANCY);
++      slots.delete();
++      foreach (victims[i])
++        slots.push_back(comp_header(victims[i].id, 1, 1));
++      send_slots(slots);
++      wait_idle(3000, "late quarters with held reads");
++
++      late_responses(gap, 1'b1);
++      late_responses(gap, 1'b1);
++      wait_idle(1000, "late quarters on the empty buffer");
++    endtask
++
 +    // The header and first quarter are taken, the ring is reset, and the second
 +    // quarter follows. Neither the response nor CONTROL may change.
 +    task partial_ring_reset();
@@ -723,6 +791,7 @@
 +      partial_meetings();
 +      partial_holds();
 +      partial_errors();
++      partial_late_quarters();
 +      wait_credits(200);
 +      check_counters();
 +
@@ -756,7 +825,7 @@
      // Runs
      // ========================================================================
  
-@@ -2649,6 +3192,7 @@
+@@ -2649,6 +3261,7 @@
          "link_reset": begin watchdog_limit = 60000;  test_link_reset(); end
          "ring_reset": begin watchdog_limit = 40000;  test_ring_reset(); end
          "stress":     begin watchdog_limit = 30000;  test_stress();     end
