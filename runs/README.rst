@@ -62,6 +62,8 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top (est.)   detailed route          --         --         --     --         0     --           2026-12-21-freeze-route.rst
 2026-12-21 top (est.)   sign-off slack only     -14.5      -184.7     -4.4   0          0     --           2026-12-21-freeze-route.rst
 2026-12-21 partition    global route, trial     +0.1       0.0        -12.0  --         --    --           2026-12-21-freeze-route.rst
+2026-12-22 both (final) bench, 12 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-eco-mutant-4.rst
+2026-12-22 top (final)  coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-eco-mutant-4.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -73,4 +75,5 @@ markers; sign-off's own DRC ran on a sample of windows (see the records). The pa
 come from a rebuild of the same RTL on a new machine. The protocol models are recorded
 in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
-synthesized with the partition's settings and timed unplaced.
+synthesized with the partition's settings and timed unplaced. Rows marked
+final are of the final revision's patched copy.
