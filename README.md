@@ -61,7 +61,7 @@ The table gives each target against the latest run that measured it.
 | Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` on the partition and top C |
 | Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 90.0% caught (control logic 85.0%), survivors 4, 19, 23, 94, 95 and 102 | `make mutants` in `.ci/run` on a clean clone of `162baae` (frozen RTL) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
-| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 86.7% caught (control 85.0%), with one new survivor, the inverted quarter mark of the data buffer (`rtl/rdu_data_buf.sv`, line 173 of the patched copy), not yet answered | `make eco-mutants ECO_JOBS=3` on `e855611`; `make eco-bench` on the latest commit |
+| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
@@ -117,6 +117,9 @@ rule of the interface specification, section 4.6; survivors 19, 94 and 95
 equivalent by `make formal-mutants`, whose proofs assume the tracker's
 result lanes as the specification states them; survivors 4 and 102 (the
 ring node's request fields) are argued equivalent and not proved. The
+test that kills the final revision's survivor 4 reaches every data line
+only through the free list's present order, which the interface
+specification leaves open. The
 final revision adds 0.7% of the partition's cells (generic Yosys count),
 not the 8% of the statement of work, so its partition will stay near 49%
 rather than 53%. The reference model stops the simulation, rather than
