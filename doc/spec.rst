@@ -731,15 +731,24 @@ accepted value.
 The specification's planned size of the partition is 70,000 cells. The
 base netlist is 64,869 cells with buffers and ties aside, about 65,000.
 Buffers and ties are left out because placement and its repairs add port
-buffers, tie cells and repair buffers to them. The final revision adds
-about 8% of logic, which gives 64,869 x 1.08 = 70,059 cells (est.), so the
-planned size covers both revisions. The size check allows 1.5 times the
-planned size, 105,000 cells. On this netlist it read as follows
+buffers, tie cells and repair buffers to them. The size check allows 1.5
+times the planned size, 105,000 cells. On this netlist it read as follows
 (``signoff run signoff/rdu_part.toml --only size``, 2026-12-21):
 
 .. code-block:: text
 
    pass cells: 64869 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+
+The statement of work estimates the final revision at about 8% more logic,
+which would have given 64,869 x 1.08 = 70,059 cells. Its partition
+synthesized to 65,151 cells with buffers and ties aside, 0.43% above the
+base, and to 73,810 cells in all against 73,441 (``make eco-part-synth`` on
+commit ``13ed75a``, run record of the final revision's partition in the
+base floorplan). A partial response is merged through the bit mask that the
+data buffer's register files already have, so the change adds little beyond
+the decode of the byte enables and the handling of the partial header and
+its two quarters. The planned size therefore covers both revisions, and
+both are well inside the limit of 105,000 cells.
 
 The statement of work estimates 21,000 cells a partition, and the estimate
 that this document made from the storage, multiplexer inputs and compare
@@ -807,10 +816,13 @@ The core holds 735 rows of 2,450 sites, and the counted area fills it to
 48.85%. Placement of the same netlist reached 49.4% (section 11.2).
 
 Of the 12,826.1 um2, the SRAMs take 2,059.9 um2 and the logic 10,766.2 um2.
-The final revision adds about 8% of logic and drives the data buffer write
-masks, which adds up to 4 x 64 x 5 = 1,280 hold buffers (74.6 um2). Its
-utilization is then (10,766.2 x 1.08 + 74.6 + 2,059.9) / 26,254.9 = 52.4%
-(est.), in the same outline.
+The statement of work estimates the final revision at about 53% utilization,
+from its estimate of 8% more logic. Counted in the same way, the final
+revision's synthesized partition fills the frozen core to 48.97% (the run
+of section 11.1). It adds so little logic that the partition lands near
+49%, not 53%, in the frozen outline. Placement has not been run on it, so
+the figure leaves out the hold buffers that the data buffer's write masks
+may need, up to 4 x 64 x 5 = 1,280 (74.6 um2, 0.3% of the core, est.).
 
 The top outline follows from the partition outline. Its height is the
 partition's and two rows of 6.48 um, 214.65 um. Its width is the shared
