@@ -146,7 +146,7 @@
  
  4.6 Fill and notice ready
  -------------------------
-@@ -377,12 +426,51 @@
+@@ -377,6 +426,42 @@
  Ring reset and a ring request                   Section 7.2
  =============================================== =========================================================
  
@@ -189,17 +189,21 @@
  6 Latency and throughput
  ========================
  
- An uncontended read response is one whose ``DATA`` header and quarters 0
- to 2 arrive in one flit, with quarter 3 in the next flit, into an idle
--partition with an idle core port. The first-beat latency is the number of
-+partition with an idle core port. A partial response whose header and two
-+quarters arrive in one flit writes both quarters in its issue cycle, because
-+they use different SRAM pairs, so it is no slower than the cases below. Its
-+latency has not yet been measured by the testbench. The first-beat latency is the number of
- cycles from the rising edge at which the header's flit is taken from
- ``link_flit`` to the rising edge at which its beat 0 is taken from the
- core port with ``ready`` high.
-@@ -406,7 +494,10 @@
+@@ -394,6 +479,13 @@
+ Link sending every cycle, one flit queued ahead      10          13
+ ==================================================== =========== ===========
+ 
++A partial response whose header and two quarters arrive in one flit writes
++both quarters in its issue cycle, because they use different SRAM pairs.
++The ``partial`` run of the testbench sends every case of the table with
++such a partial response, and measured the same first-beat latency as for a
++``DATA`` response in each, 13 cycles at worst (``make eco-bench
++BENCH_JOBS=2`` on commit ``480742c``).
++
+ The block sustains one flit per cycle (64 bytes per ns) when responses are
+ spread over the partitions and the request-side condition of section 4.5
+ holds.
+@@ -406,7 +498,10 @@
  
  ``link_rst_n`` resets every link-domain register of both levels, the
  configuration registers included, and empties every buffer, table and
@@ -211,7 +215,7 @@
  after the reset is asserted, and until its synchronizer releases the logic
  behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
  and ``core<k>_valid`` are low, and ``link_valid`` is ignored.
-@@ -423,8 +514,9 @@
+@@ -423,8 +518,9 @@
  
  ``ring_rst_n`` resets the ring nodes only. A ring request in flight is
  lost without a response, although a write whose handshake with the link
@@ -223,7 +227,7 @@
  asserted and until the top's ring node has left reset. The first request
  that ``ring_in_ready`` allows is served.
  
-@@ -433,7 +525,9 @@
+@@ -433,7 +529,9 @@
  
  A request completes with ``ring_out_error`` high, and with no effect, when
  its node is 5 or more, its address is not in the register map, it writes a
@@ -234,7 +238,7 @@
  
  8 Register map
  ==============
-@@ -458,8 +552,12 @@
+@@ -458,8 +556,12 @@
                                                the decoder issues their flit
  0x04         ``STATUS``  RO      0            Bits 6:0: flits between the link input
                                                register and the decoder (0 to 64)
@@ -247,7 +251,7 @@
  8.3 Partition node (nodes 1 to 4)
  ---------------------------------
  
-@@ -510,8 +608,10 @@
+@@ -510,8 +612,10 @@
  Bits     Field            Description
  ======== ================ ===================================================================
  127:0    ``data``         The slot as received
@@ -260,7 +264,7 @@
  132      ``first_valid``  The slot is for the partition ``first_hops`` hops east
  134:133  ``first_hops``   Hops to the first destination
  135      ``second_valid`` A packed completion that crosses a group boundary also goes to
-@@ -529,6 +629,12 @@
+@@ -529,6 +633,12 @@
  both hop counts less one and the valid bit of the destination it took
  cleared.
  
@@ -273,7 +277,7 @@
  9.2 Credit lanes
  ----------------
  
-@@ -541,3 +647,7 @@
+@@ -541,3 +651,7 @@
  ``credit_out`` holds the lanes of partitions 0 to 3 in bits 2:0 to 11:9,
  each one cycle older than the one below it. ``u_part3.credit_in`` is
  tied low.
@@ -415,7 +419,7 @@
  6 Clocking
  ==========
  
-@@ -969,3 +997,39 @@
+@@ -981,3 +1009,40 @@
  
  The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
  same case, against one beat a cycle that the output FIFO allows.
@@ -447,11 +451,12 @@
 +Flip-flops          13,081       13,116       +35
 +=================== ============ ============ ==========
 +
-+The change is 0.7% of the partition, well below the 8% that the statement of
-+work allows for, because a partial response reuses the whole read path and
-+differs only in the mask and the quarter-written bits. The partition's
-+utilization is expected to stay near that of the base revision rather than
-+rise to 53%. Its mapped count, timing and layout have not been run on the
-+final revision. The byte mask reaches the register-file write inputs from
-+the issue window, beside the write data, whose paths had the partition's
-+worst setup slack in its whole run.
++The generic count grows by 0.7%, and the mapped netlist by 0.43% with
++buffers and ties aside (section 11.1), against the statement of work's
++estimate of about 8%. The partition therefore lands near 49%, not 53%, in
++the frozen outline (section 11.3), and stays well inside the size limit.
++The final revision's partition has been synthesized and floorplanned but
++not placed, so its timing and layout have not been run. The byte mask
++reaches the register-file write inputs from the issue window, beside the
++write data, whose paths had the partition's worst setup slack in its
++whole run.
