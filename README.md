@@ -124,9 +124,9 @@ ring node's request fields) are argued equivalent and not proved. The
 test that kills the final revision's survivor 4 reaches every data line
 only through the free list's present order, which the interface
 specification leaves open. The
-final revision adds 0.7% of the partition's cells (generic Yosys count),
-not the 8% of the statement of work, so its partition will stay near 49%
-rather than 53%. The reference model stops the simulation, rather than
+final revision adds 0.43% of the partition's cells at synthesis, not the
+8% that the statement of work estimates, so its partition lands near 49%
+rather than 53% in the frozen outline. The reference model stops the simulation, rather than
 reporting, on a data beat for an ID with nothing due; the final
 revision's copy has the fix. CI takes about 39 minutes, not the 20 aimed
 at, because the partition's global placement takes 28.5 of them and keeps
