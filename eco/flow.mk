@@ -15,7 +15,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) \
              PART_BASE_FLOORPLAN_DB=$(abspath $(ECO_PART_BASE_DB)) \
              TOP_BASE_FLOORPLAN_DB=$(abspath $(ECO_TOP_BASE_DB))
 
-.PHONY: eco-part-synth eco-part-floorplan eco-part-pdn eco-part-route eco-part-final eco-part-views
+.PHONY: eco-part-synth eco-part-floorplan eco-part-pdn eco-part-global-route eco-part-route eco-part-final eco-part-views
 .PHONY: eco-top-pdn eco-top-final eco-flow eco-part-compare eco-top-compare eco-final-compare eco-compare-faults
 
 # ------------------------------------------------------------------------------
@@ -30,6 +30,9 @@ eco-part-floorplan: eco-copy $(ECO_PART_BASE_DB)
 
 eco-part-pdn: eco-copy $(ECO_PART_BASE_DB)
 	$(ECO_MAKE) part-pdn
+
+eco-part-global-route: eco-copy $(ECO_PART_BASE_DB)
+	$(ECO_MAKE) part-global-route
 
 eco-part-route: eco-copy $(ECO_PART_BASE_DB)
 	$(ECO_MAKE) part-route

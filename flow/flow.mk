@@ -21,7 +21,7 @@ LIBRARIES    := $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/dont_use.tcl
 
 .PHONY: part-synth part-floorplan part-pdn part-scan part-global-place part-place part-views
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place
-.PHONY: part-route part-eco part-final top-route top-eco top-final
+.PHONY: part-global-route part-route part-eco part-final top-route top-eco top-final
 .PHONY: ci-flow flow-always size-by-unit
 
 # ------------------------------------------------------------------------------
@@ -172,9 +172,10 @@ endef
 
 $(eval $(call back_end,$(PART_BUILD),rdu_part,$(PART_SDC),,$(PART_ROUTED_STAGE)))
 
-part-route: $(PART_BUILD)/10_detail_route.odb
-part-eco:   $(PART_BUILD)/11_eco.odb
-part-final: $(PART_BUILD)/final.gds
+part-global-route: $(PART_BUILD)/9_global_route.odb
+part-route:        $(PART_BUILD)/10_detail_route.odb
+part-eco:          $(PART_BUILD)/11_eco.odb
+part-final:        $(PART_BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
 # GDS
