@@ -9,6 +9,11 @@ FLOW_THREADS ?= 8
 # this thread count.
 DETAIL_ROUTE_THREADS ?= 12
 
+# Empty lets the detailed router run to its own end. A number stops it after
+# that many passes; the value is part of the stage's stamp, so a database
+# routed that way is routed again once the number is taken off.
+DETAIL_ROUTE_END_ITERATION ?=
+
 PART_BUILD   := $(FLOW_BUILD)/rdu_part
 TOP_BUILD    := $(FLOW_BUILD)/tulcea_rdu
 
@@ -157,10 +162,16 @@ $(call stage,$(1),$(2),9_global_route,$(FLOW_DIR)/common/global_route.tcl,\
   $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/global_route.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)
 $(call stamp,$(1)/stamps/10_detail_route.sha,$(FLOW_DIR)/common/detail_route.tcl \
-  $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(wildcard $(FLOW_DIR)/$(2)/detail_route.tcl))
+  $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(wildcard $(FLOW_DIR)/$(2)/detail_route.tcl) \
+  $(1)/stamps/10_detail_route.end)
+
+$(1)/stamps/10_detail_route.end: flow-always
+	@mkdir -p $$(@D)
+	@echo "end iteration: $(DETAIL_ROUTE_END_ITERATION)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/10_detail_route.odb: $(1)/stamps/10_detail_route.sha
-	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/detail_route.tcl,10_detail_route,,$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/detail_route.tcl,10_detail_route,DETAIL_ROUTE_END_ITERATION=$(DETAIL_ROUTE_END_ITERATION),$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
 $(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
   $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)

@@ -17,12 +17,19 @@ if {![grt::have_routes]} {
 set route_args {}
 if {[file exists flow/$design/detail_route.tcl]} {
   source flow/$design/detail_route.tcl
-  if {[info exists detail_route_end_iteration]} {
-    lappend route_args -droute_end_iter $detail_route_end_iteration
-  }
 }
+if {[info exists ::env(DETAIL_ROUTE_END_ITERATION)] && $::env(DETAIL_ROUTE_END_ITERATION) ne ""} {
+  set detail_route_end_iteration $::env(DETAIL_ROUTE_END_ITERATION)
+}
+if {[info exists detail_route_end_iteration]} {
+  lappend route_args -droute_end_iter $detail_route_end_iteration
+}
+
+# Each pass writes its own marker report, so that a run stopped early still
+# shows where its markers stand.
 detailed_route \
   -output_drc $build/reports/10_detail_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -or_seed 42 \
   -verbose 1 \
   {*}$route_args
