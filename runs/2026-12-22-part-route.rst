@@ -78,3 +78,69 @@ Peak memory                         32.7 GB               32.7 GB
 
 The two runs converge alike: the touch-up's 44 delay cells changed
 nothing the router sees.
+
+The third pass took 54 minutes and left 4,126 markers, 22% fewer than the
+second. At that rate the router would not have ended within the session,
+and a run stopped by force leaves no database, so it was stopped in its
+fourth pass and started again from the same global route with
+``make part-route DETAIL_ROUTE_END_ITERATION=2``: two passes, which at the
+same seed and thread count repeat the first run's, and a database with
+their markers for the stages after routing. Each pass now writes its own
+marker report.
+
+5 Markers by cell and by strap column
+=====================================
+
+``scripts/route_markers.py`` reads a routed database and its marker
+report and counts the markers by class, by the cell family under each
+marker, and by the marker's place within the 5.4 um pitch of the core's
+M5 straps. On the first routed partition (the RTL of ``8f1e5cd``, two
+passes, 5,387 markers) it gave::
+
+   Lef58EolKeepOut M2: 2232 markers by cell family (markers, share, cells, markers a cell)
+     AO221x1                 894  40.1%    1629   0.549
+     OA222x2                 438  19.6%    1934   0.226
+     OA211x2                 225  10.1%    3526   0.064
+     AO32x1                  165   7.4%    1036   0.159
+     SDFHx1                  111   5.0%   12939   0.009
+     AO21x1                   96   4.3%    4887   0.020
+     ...
+     AO222x2                  24   1.1%     116   0.207
+
+   Markers by place in the 5.4 um strap pitch, 0.27 um bins from the core edge
+     Metal Spacing M3             22  670    8    9    5    3    7   11 ...
+     Short M3                      1   94    3    3    6    4    5    3 ...
+
+Two causes stand out. Four complex cell families (AO221, OA222, AO222 and
+AO32) carry 1,521 of the 2,232 M2 end-of-line keep-outs, 285 of the 413 M2
+end-of-line spacings and at least 147 of the 214 M2 shorts, at 0.16 to 0.55
+markers a cell where the other families have 0.01 to 0.06. And 764 of the
+970 M3 spacing faults and shorts lie in one 0.27 um bin of the strap
+pitch: the strap pairs' column, where each M5 strap meets every M2 rail
+of its net through a stacked via whose M3 pads stand every 0.54 um, and
+signal wires pass between the two nets' pads. The stock ASAP7 grid has
+the same straps at 11.88 um; the partition's 5.4 um pitch, chosen for
+IR drop, doubles the columns.
+
+A trial of both remedies runs on a branch of its own: the four families
+barred in synthesis and repair, and M3 kept free under each strap pair.
+
+6 Repair stage on the top's routed database
+===========================================
+
+The repair stage now keeps one incremental global route around all its
+changes, removes no buffer in setup repair (buffer removal inside an
+incremental session stopped global routing with ``GRT-0703``, or crashed),
+locks the placement of unchanged cells and unroutes only the nets whose
+pins changed. On a copy of the top routed on the partition's global-route
+views it found SS setup -17.6 ps and FF hold -0.2 ps on its extraction,
+trimmed the trunks with 9 buffers, repaired to -1.9 ps and +0.1 ps
+(estimated) and left 181 nets to route again, 0 cells moved. Its detailed
+route, at 4 threads, then routed every net again all the same::
+
+   [INFO DRT-0157] Number of guides:     150840
+       Completing 20% with 155709 violations.
+       Completing 30% with 167300 violations.
+
+and was stopped there. The stage therefore stays out of the chain to the
+final database at both levels.
