@@ -147,8 +147,9 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
 # The final database of each level comes from its routed stage. The repair
-# stage routes only the nets that it changed, but its detailed route has not
-# yet run on either level, so both take the detailed route's database.
+# stage unroutes only the nets that it changed, but on the top its detailed
+# route still routed every net again (167,300 markers at 30% of the first
+# pass), so both levels take the detailed route's database.
 PART_ROUTED_STAGE ?= 10_detail_route
 TOP_ROUTED_STAGE  ?= 10_detail_route
 

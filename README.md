@@ -96,7 +96,9 @@ Open:
   and the repair stage's global route is now incremental: nets that it
   leaves alone keep their guides and wires. `GRT-0703` came from the setup
   repair's buffer removal inside the incremental session, which the stage
-  no longer uses. The stage's detailed route has not yet run, so the final
+  no longer uses. Its detailed route, tried on the top with 181 nets to
+  route again, still routed every net again (167,300 markers at 30% of its
+  first pass, record `runs/2026-12-22-part-route.rst`), so the final
   database of both levels is still the detailed route's
   (`TOP_ROUTED_STAGE` in `flow/flow.mk`).
 - The partition's IR drop on the new grid, its slew after routing, and
