@@ -9,9 +9,10 @@ FLOW_THREADS ?= 8
 # this thread count.
 DETAIL_ROUTE_THREADS ?= 12
 
-# Empty lets the detailed router run to its own end. A number stops it after
-# that many passes; the value is part of the stage's stamp, so a database
-# routed that way is routed again once the number is taken off.
+# Empty lets the detailed router run to its own end. A number N is the last
+# pass, counted from 0 (with 2 the router began a third pass). The value is
+# part of the stage's stamp, so a database routed that way is routed again
+# once the number is taken off.
 DETAIL_ROUTE_END_ITERATION ?=
 
 PART_BUILD   := $(FLOW_BUILD)/rdu_part

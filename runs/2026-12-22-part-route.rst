@@ -83,10 +83,14 @@ The third pass took 54 minutes and left 4,126 markers, 22% fewer than the
 second. At that rate the router would not have ended within the session,
 and a run stopped by force leaves no database, so it was stopped in its
 fourth pass and started again from the same global route with
-``make part-route DETAIL_ROUTE_END_ITERATION=2``: two passes, which at the
-same seed and thread count repeat the first run's, and a database with
-their markers for the stages after routing. Each pass now writes its own
-marker report.
+``make part-route DETAIL_ROUTE_END_ITERATION=2``, meant as two passes with
+a database for the stages after routing. The passes repeated the first
+run's exactly (31,096 and 5,321 markers at the same seed and thread
+count), but the router counts its passes from 0 and began a third, which
+would have ended after the session's landing. It was stopped there, and
+the machine was given to the trial of section 5. No routed database of the
+frozen partition exists yet. The ``-drc_report_iter_step 1`` option wrote
+no report of its own after the first pass.
 
 5 Markers by cell and by strap column
 =====================================
