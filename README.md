@@ -27,16 +27,21 @@ and the top, as top C, at commit `73dea0c` (record
 `signoff/pending`.
 
 On the frozen RTL the partition has been rebuilt from synthesis through
-global route. Its detailed route left 5,365 router markers after its
-second pass and was killed for memory in its third, at 4,541 markers, so
-no routed database of the frozen partition exists yet (record
-`runs/2026-12-21-freeze-route.rst`, run of 2026-12-21, routing stages at
-commit `c18033e`, the top's stages at `743d1d3`). The top has been built and routed on the frozen outline, with
-0 router markers, on views of the partition's global-route database, so
-its timing figures are estimates. Neither level of the frozen RTL has had
-a whole sign-off run. Figures through an SRAM rest on its typical-only
-timing view, and figures at the top rest on the partition's abstract, so
-both are estimates.
+global route (0 overflow, SS setup +0.1 ps, FF hold -7.1 ps at global
+route, commit `106a86e`). Its detailed router converges too slowly to end
+within a session: 31,096, 5,321 and 4,126 markers after its first three
+passes, about 50 minutes each on 12 threads, so no routed database of the
+frozen partition exists yet (records `runs/2026-12-21-freeze-route.rst`
+and `runs/2026-12-22-part-route.rst`). Two causes were found in the
+markers: four complex cell families (AO221, OA222, AO222, AO32) with poor
+pin access, and signal wires on M3 between the stacked vias of the power
+straps. A trial that bars the four families and keeps M3 free under the
+straps runs on its own branch. The top has been built and routed on the
+frozen outline, with 0 router markers, on views of the partition's
+global-route database, so its timing figures are estimates. Neither level
+of the frozen RTL has had a whole sign-off run. Figures through an SRAM
+rest on its typical-only timing view, and figures at the top rest on the
+partition's abstract, so both are estimates.
 
 ![Top on the frozen outline, routed, drawn by OpenROAD: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
 
@@ -49,9 +54,9 @@ The table gives each target against the latest run that measured it.
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 64,869 buffers and ties aside (73,441 with them and the SRAMs): passes | `signoff run --only size` on the frozen RTL's netlist |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 49.7% after placement, 134.46 x 201.69 um; floorplan check passes | frozen RTL, `make part-place`, `make ci-flow` |
-| Partition detailed route | **5,365** markers after two passes (30,972 after the first, in 37 min on 12 threads); killed for memory (32.7 GB) in the third pass at 4,541 | frozen RTL, `make part-route` |
-| Partition SS setup / FF hold | **-14.8 ps** / **-12.0 ps** at global route (est.); **-21.1 ps** / **-0.5 ps** in the whole run of `8f1e5cd` | frozen RTL global route; partition whole run |
-| Partition slew at most 0.32 ns | 1 pin over at global route; **92** pins over in the whole run of `8f1e5cd` | as above |
+| Partition detailed route | **5,321** markers after two passes and **4,126** after three (31,096 after the first, 40 min on 12 threads, 54 min the third); stopped, the router does not end within a session | frozen RTL, `make part-route` at `106a86e` (`runs/2026-12-22-part-route.rst`) |
+| Partition SS setup / FF hold | **+0.1 ps** / **-7.1 ps** at global route (est., 11 endpoints at the notice and fill skid registers); **-21.1 ps** / **-0.5 ps** in the whole run of `8f1e5cd` | frozen RTL global route at `106a86e`; partition whole run |
+| Partition slew at most 0.32 ns | none over at global route (est., repaired to 10% below the limit); **92** pins over in the whole run of `8f1e5cd` | frozen RTL global route at `106a86e`; partition whole run |
 | Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS (whole run of `8f1e5cd`); the frozen RTL's grid adds M5 straps over the register files, not yet measured | partition whole run |
 | Top SS setup / FF hold | **-14.5 ps** (42 endpoints, partitions' pass-through inputs) / **-4.4 ps** (17, link inputs) on the frozen outline (est.); **-31.7 ps** / **-2.6 ps** for top C | `signoff run --only slack` on the frozen top; top C whole run |
 | Top IR drop at most 2% (bumps on M9) | 1.88% VDD, 1.75% VSS | top C whole run |
