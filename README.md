@@ -83,18 +83,23 @@ model and bench as patches in `eco/`.
 
 Open:
 
-- The partition's detailed route on the frozen RTL, and then its whole
-  sign-off run, its views, the top rebuilt on them, both whole runs, flat
-  timing and the layout checks.
-- The partition's write-data setup into the data buffer (-14.8 ps at
-  global route) appeared after the stage's last incremental route. A setup
-  repair after that route took it to +0.1 ps in a trial of the stage and is
-  now in the flow, but the frozen partition has not been rebuilt with it.
-  The read row's select tree (four BUFx3 stages at 140 ps of slew) stays
-  the slowest part of those paths.
-- Hold at the partition's fill inputs (-12.0 ps at FF at global route):
-  with 110 ps of setup and 40 ps of hold given to the top, one more HB4
-  cell would break setup there.
+- The partition's detailed route on the frozen RTL, which does not end
+  within a session, and then its whole sign-off run, its views, the top
+  rebuilt on them, both whole runs, flat timing and the layout checks.
+  The trial of the two remedies for the router's markers is in section 5
+  of `runs/2026-12-22-part-route.rst`.
+- The partition's write-data setup into the data buffer: the setup repair
+  after the last incremental route of global route holds it (+0.1 ps at
+  global route on `106a86e`); the routed figure is not yet known. The read
+  row's select tree (four BUFx3 stages at 140 ps of slew) stays the slowest
+  part of those paths.
+- Hold at the partition's notice and fill inputs (-7.1 ps at FF at global
+  route, 11 endpoints): the skid registers there are clocked 31 ps after
+  the port's reference at FF and 32 ps before it at SS, so their setup
+  can't take the smallest delay cell.
+- The `make handoff` views have been written once, on a mixed test set
+  (the old-RTL partition and the top on estimated views); neither level's
+  final databases of the frozen RTL exist yet.
 - The top's clock trunks: balanced on global-route estimates, they run 52
   to 89 ps faster once routed, each by its own amount. The trunk trim on
   the routed, extracted design is written (`flow/tulcea_rdu/eco_clock.tcl`),
