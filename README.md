@@ -78,8 +78,12 @@ both modes with the top's share kept out of the partition's pass-through
 budgets, the frozen floorplans and pins with a check that fails on any
 change, scan chains reordered along the clock tree (hold cells down from
 7,480 to 2,387), the partition's global route without overflow, the top
-routed on the frozen outline, and the final revision's RTL, reference
-model and bench as patches in `eco/`.
+routed on the frozen outline, the final revision's RTL, reference model
+and bench as patches in `eco/` with its mutants at the base's bar, its
+flow targets (`make eco-flow`) with each level's floorplan read from the
+base's database and compared with it exactly, the hand-off target (`make
+handoff`) with the integration notes, and `make signoff` as one schedule
+of both revisions with a timeline of its steps.
 
 Open:
 
