@@ -126,8 +126,53 @@ signal wires pass between the two nets' pads. The stock ASAP7 grid has
 the same straps at 11.88 um; the partition's 5.4 um pitch, chosen for
 IR drop, doubles the columns.
 
-A trial of both remedies runs on a branch of its own: the four families
-barred in synthesis and repair, and M3 kept free under each strap pair.
+A trial of both remedies ran on a branch of its own: the four families
+barred in synthesis and repair (``SYNTH_DONT_USE`` and
+``flow/common/dont_use.tcl``), and an M3 obstruction under each of the 25
+strap pairs of the core grid (``flow/rdu_part/pdn.tcl``). It was built
+from synthesis with ``make part-global-route FLOW_THREADS=3`` and routed
+with ``make part-route DETAIL_ROUTE_END_ITERATION=1`` at 12 threads.
+
+=================================== ===================== =====================
+Figure                              Frozen flow           Trial
+=================================== ===================== =====================
+Cells at synthesis                  73,441                76,373
+Cell area at synthesis (um2)        11,829.3              11,988.6
+SS setup / FF hold at the tree      -1.2 / -14.7 ps       -8.1 / -21.6 ps
+SS setup / FF hold at global route  +0.1 / -7.1 ps        -1.0 / -14.7 ps
+Hold endpoints left by touch-up     11                    20
+Global route overflow               0                     0
+Markers at 60% of pass 1            13,163                11,044
+Pass 1 markers / time               31,096 / 39 min 47 s  27,573 / 30 min 3 s
+=================================== ===================== =====================
+
+The first pass's markers by class and layer, frozen flow against trial::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    383      0    338      0     29      0
+   EOL                  0   1568      0    289      0    145      0     32      0      1
+   Metal Spacing       75    663      0   1956      0    571      0    309      0     35
+   Recheck             25   4708      0   2890      0    696      0    127      0     11
+   Short                0   1852     77    818     19    496     50    242      5     33
+   eolKeepOut           0  10776      0   1027      0    712      0    132      0      6
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    434      0    299      0     32      0
+   EOL                  0      0   1249      0    306      0    152      0     36      0      5
+   Metal Spacing      157      0    664      0    784      0    657      0    282      0     36
+   Recheck             23      0   4417      0   2940      0    906      0    160      0      3
+   Short                0      1   1971    106    914     43    647     45    218      1     27
+   eolKeepOut           0      0   7980      0   1127      0    798      0    135      0     18
+
+The M3 obstructions took M3 spacing faults from 1,956 to 784, and barring
+the four families took the M2 end-of-line keep-outs from 10,776 to 7,980
+and the M2 end-of-line spacings from 1,568 to 1,249. M4 took some of the
+load (spacing 571 to 657, shorts 496 to 647), and M2 shorts stayed (1,852
+to 1,971). The pass was 11% lower and a quarter shorter. The M2 keep-outs
+remain the largest class by far, so the two remedies are part of the cure
+and not the whole of it. The second pass, which took the frozen flow from
+31,096 to 5,321, ran after this record was written; the trial is not yet
+merged.
 
 6 Repair stage on the top's routed database
 ===========================================

@@ -62,6 +62,12 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-21 top (est.)   detailed route          --         --         --     --         0     --           2026-12-21-freeze-route.rst
 2026-12-21 top (est.)   sign-off slack only     -14.5      -184.7     -4.4   0          0     --           2026-12-21-freeze-route.rst
 2026-12-21 partition    global route, trial     +0.1       0.0        -12.0  --         --    --           2026-12-21-freeze-route.rst
+2026-12-22 partition    global route, touch-up  +0.1       0.0        -7.1   0          --    --           2026-12-22-part-route.rst
+2026-12-22 partition    detailed route, pass 1  --         --         --     --         31096 --           2026-12-22-part-route.rst
+2026-12-22 partition    detailed route, pass 2  --         --         --     --         5321  --           2026-12-22-part-route.rst
+2026-12-22 partition    detailed route, pass 3  --         --         --     --         4126  --           2026-12-22-part-route.rst
+2026-12-22 part (trial) global route            -1.0       -2.5       -14.7  0          --    --           2026-12-22-part-route.rst
+2026-12-22 part (trial) detailed route, pass 1  --         --         --     --         27573 --           2026-12-22-part-route.rst
 2026-12-22 part (final) grid, base floorplan    --         --         --     --         --    9,840.6      2026-12-22-final-floorplan.rst
 2026-12-22 both (final) bench, 12 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-eco-mutant-4.rst
 2026-12-22 top (final)  coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-eco-mutant-4.rst
@@ -77,5 +83,6 @@ come from a rebuild of the same RTL on a new machine. The protocol models are re
 in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
 synthesized with the partition's settings and timed unplaced. Rows marked
-final are of the final revision's patched copy; the area of its partition
-row is that of its synthesized netlist.
+trial are of the routing trial in section 5 of 2026-12-22-part-route.rst.
+Rows marked final are of the final revision's patched copy; the area of
+its partition row is that of its synthesized netlist.
