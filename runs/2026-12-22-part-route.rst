@@ -129,7 +129,9 @@ IR drop, doubles the columns.
 A trial of both remedies ran on a branch of its own: the four families
 barred in synthesis and repair (``SYNTH_DONT_USE`` and
 ``flow/common/dont_use.tcl``), and an M3 obstruction under each of the 25
-strap pairs of the core grid (``flow/rdu_part/pdn.tcl``). It was built
+strap pairs of the core grid (``flow/rdu_part/pdn.tcl``), kept as
+2026-12-22-routing-trial.patch beside this record (``git apply`` on
+``92a2404``). It was built
 from synthesis with ``make part-global-route FLOW_THREADS=3`` and routed
 with ``make part-route DETAIL_ROUTE_END_ITERATION=1`` at 12 threads.
 
