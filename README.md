@@ -36,7 +36,10 @@ and `runs/2026-12-22-part-route.rst`). Two causes were found in the
 markers: four complex cell families (AO221, OA222, AO222, AO32) with poor
 pin access, and signal wires on M3 between the stacked vias of the power
 straps. A trial that bars the four families and keeps M3 free under the
-straps runs on its own branch. The top has been built and routed on the
+straps left 27,573 markers after its first pass against 31,096, in 30
+minutes against 40; its M2 end-of-line keep-outs stay the largest class
+(7,980), and the trial is kept as a patch beside its record, not yet in
+the flow. The top has been built and routed on the
 frozen outline, with 0 router markers, on views of the partition's
 global-route database, so its timing figures are estimates. Neither level
 of the frozen RTL has had a whole sign-off run. Figures through an SRAM
