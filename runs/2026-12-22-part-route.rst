@@ -2,9 +2,9 @@
 .. 2026-12-22-part-route.rst   Frozen partition routed to its end
 .. ============================================================================
 
-===============================================================
+===================================================================
 Run record: frozen partition, global and detailed route, 2026-12-22
-===============================================================
+===================================================================
 
 1 Runs
 ======
