@@ -72,7 +72,10 @@ TOP_BASE_FLOORPLAN_DB  ?=
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, and RVT serves only the RTL's clock gate.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx4_* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
+# AO221, OA222, AO222 and AO32 are barred for their pin access (see
+# flow/common/dont_use.tcl).
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx4_* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R \
+                  AO221x*_ASAP7* OA222x*_ASAP7* AO32x*_ASAP7* AO222x*_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) \
          DONT_USE_CELLS='$(SYNTH_DONT_USE)'

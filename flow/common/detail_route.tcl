@@ -25,11 +25,11 @@ if {[info exists detail_route_end_iteration]} {
   lappend route_args -droute_end_iter $detail_route_end_iteration
 }
 
-# Each pass writes its own marker report, so that a run stopped early still
-# shows where its markers stand.
+# The marker report is written once the router ends. The router prints each
+# pass's markers by class and layer to the log, which is all that a run
+# stopped by force leaves.
 detailed_route \
   -output_drc $build/reports/10_detail_route_drc.rpt \
-  -drc_report_iter_step 1 \
   -or_seed 42 \
   -verbose 1 \
   {*}$route_args

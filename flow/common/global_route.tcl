@@ -91,6 +91,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
+# Slew once more: the repairs after the first slew repair left a 54 um net
+# of the partition's core queues at 430 ps at SS, against 320.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+
 # ASAP7's technology LEF has no antenna rules, so this finds nothing; it
 # stays in the flow so that a rule set that has them is repaired.
 repair_antennas

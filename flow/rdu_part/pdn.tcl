@@ -53,6 +53,70 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # ------------------------------------------------------------------------------
+# M3 under the core straps
+# ------------------------------------------------------------------------------
+
+# Each M5 strap meets every M2 rail of its net through a stacked via, whose
+# M3 pads stand every 0.54 um along the strap. Signal wires between a strap
+# pair's pads left 760 of the first partition route's 5,387 markers (M3
+# spacing and shorts against VDD and VSS), so M3 is kept free there.
+set block [ord::get_db_block]
+set m3 [[ord::get_db_tech] findLayer M3]
+set m5 [[ord::get_db_tech] findLayer M5]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc over_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+set strap_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} {
+        continue
+      }
+      if {[$box getDY] < [$box getDX]} {
+        continue
+      }
+      if {[over_macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        continue
+      }
+      lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set strap_boxes [lsort -integer -index 0 $strap_boxes]
+set gap_limit [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
+set merged {}
+foreach box $strap_boxes {
+  lassign $box x0 y0 x1 y1
+  if {[llength $merged] > 0} {
+    lassign [lindex $merged end] mx0 my0 mx1 my1
+    if {$x0 - $mx1 < $gap_limit && $y0 < $my1 && $y1 > $my0} {
+      lset merged end [list $mx0 [expr {min($my0, $y0)}] [expr {max($mx1, $x1)}] [expr {max($my1, $y1)}]]
+      continue
+    }
+  }
+  lappend merged $box
+}
+foreach box $merged {
+  lassign $box x0 y0 x1 y1
+  odb::dbObstruction_create $block $m3 $x0 $y0 $x1 $y1
+}
+puts "M3 kept free under [llength $merged] strap pairs ([llength $strap_boxes] straps)"
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
