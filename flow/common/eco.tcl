@@ -37,9 +37,32 @@ set block [ord::get_db_block]
 # changes; every other net keeps its extracted parasitics, read back at each
 # corner. Repair on the extraction alone fell back on wire-load models
 # (EST-0027) once the first cell went in.
+#
+# Extraction writes every wire back in its own order and drops the router's
+# patches. The detailed router then finds untouched nets open ("pin not
+# visited") and the whole die in violation, so each wire is kept in a copy
+# and put back once the extraction is written.
+set wire_copies {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend wire_copies $net $copy
+  }
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/reports/11_eco_routed.spef
+
+foreach {net copy} $wire_copies {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+puts "ECO: [expr {[llength $wire_copies] / 2}] routed wires restored after extraction"
+unset wire_copies
+
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/reports/11_eco_routed.spef
