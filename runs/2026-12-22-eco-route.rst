@@ -87,8 +87,8 @@ report, runs after the database is written.
 4 Figures
 =========
 
-The following table gives the stage's detailed route on the gcd before and
-after the fix, with the stock flow's own route of the design for
+The following table gives the scratch session's detailed route on the gcd
+before and after the fix, with the stock flow's own route of the design for
 comparison. The time after the fix spread from 20.6 to 24.2 s between
 runs.
 
@@ -109,6 +109,32 @@ the router finds on reading its own wires back. Each pass still visits the
 whole die, so the route takes about as long as a full route would on a
 design of this size, as the sign-off command's closing notes ("ECOs") say
 of every plain detailed route.
+
+The stage itself was then run on the same database, before and after the
+fix, from a scratch copy of the flow folder that gave the gcd its own
+layers, its RVT views, a 1.4 ns clock and a 62 ps hold uncertainty for
+the repair (``eco_constraints.tcl``), so that hold repair had work.
+Before the fix the stage died in the router's first pass with exit code
+139::
+
+       Completing 100% with 5335 violations.
+   Error: checkConnectivity break, net _021_
+   Objs not visited:
+   frPathSeg: begin (4617 6129 ) end ( 4617 6255 ) layerNum 6
+
+The following table gives the figures of the stage's own report.
+
+=============================== ================== ==================
+Figure (3 threads)              Before fix         After fix
+=============================== ================== ==================
+Hold cells inserted             12                 12
+Nets routed again               24                 24
+First pass violations           5,335              24
+Passes                          crash in 1st       4
+Markers at the end              no database        0
+Detailed route time             8 s to crash       0.5 min
+FF hold before / after          -6.6 ps / --       -6.6 / +8.4 ps
+=============================== ================== ==================
 
 5 Not checked
 =============
