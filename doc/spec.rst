@@ -746,12 +746,14 @@ times the planned size, 105,000 cells. On this netlist it read as follows
    pass cells: 68319 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
 
 The statement of work estimates the final revision at about 8% more logic,
-which would have given 68,319 x 1.08 = 73,785 cells. With the cell list
-of 2026-12-21, before the four families were barred, its partition
-synthesized to 65,151 cells with buffers and ties aside, 0.43% above the
-base's 64,869, and to 73,810 cells in all against 73,441 (``make
-eco-part-synth`` on commit ``13ed75a``, run record of the final revision's
-partition in the base floorplan). A partial response is merged through the bit mask that the
+which would have given 68,319 x 1.08 = 73,785 cells. Its partition
+synthesized to 68,288 cells with buffers and ties aside, 31 fewer than the
+base, and to 76,485 cells in all against 76,373 (``make eco-part-synth``
+with the present cell list, 2026-12-22). With the cell list of 2026-12-21,
+before the four families were barred, it gave 65,151 against the base's
+64,869 (commit ``13ed75a``, run record of the final revision's partition in
+the base floorplan). The final revision adds 35 flip-flops, and the mapper's
+choices move the logic cells by a few tenths of a percent either way. A partial response is merged through the bit mask that the
 data buffer's register files already have, so the change adds little beyond
 the decode of the byte enables and the handling of the partial header and
 its two quarters. The planned size therefore covers both revisions, and

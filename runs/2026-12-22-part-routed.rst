@@ -1,0 +1,143 @@
+.. ============================================================================
+.. 2026-12-22-part-routed.rst   Partition routed with the pin-access remedies
+.. ============================================================================
+
+==========================================================================
+Run record: partition routed with the pin-access remedies, 2026-12-22
+==========================================================================
+
+1 Runs
+======
+
+The frozen partition was built from synthesis on a new machine with the
+routing trial's two remedies taken into the flow (commit ``a290b85``): the
+AO221, OA222, AO222 and AO32 families barred in synthesis and repair, and
+M3 kept free under the core's 25 strap pairs. ``make part-global-route``
+ran at ``FLOW_THREADS=8`` and ``make part-route`` at 12 threads for the
+detailed router, with no end iteration set. Beside the detailed router
+only the top's flow ran, at 3 threads, on views of this global route.
+
+2 Global route
+==============
+
+The first global route left three pins over the slew limit, all on one
+54 um net of the core queues (``u_core_out/bank_value[137]``, an OAI21x1
+driving two flip-flops of queue 14 across the core)::
+
+   u_core_out/g_queue[14].g_entry[4].entry[4]$_DFF_P_/D  320.00  430.37 -110.37 (VIOLATED)
+   u_core_out/_29778_/Y                                  320.00  388.90  -68.90 (VIOLATED)
+
+The stage's slew repair had found it with nine others, and a repair
+afterwards had undone it. Leaving out the setup repairs' buffer removal
+did not change it, so that trial was dropped; a second slew repair after
+the last setup repair inserted 8 buffers on 4 nets and left no pin over
+the limit.
+
+=================================== ===================== =====================
+Figure                              Trial of 2026-12-22   This run
+=================================== ===================== =====================
+Cells at synthesis                  76,373                76,373
+SS setup / FF hold at the tree      -8.1 / -21.6 ps       -8.1 / -21.6 ps
+SS setup / FF hold at global route  -1.0 / -14.7 ps       0.0 / -11.4 ps
+FF hold TNS at global route         -102 ps               -60.5 ps
+Hold endpoints left by touch-up     20                    14
+Pins over the slew limit            --                    0
+Overflow                            0                     0
+Stage time, synthesis to global     --                    35 min
+route (8 threads)
+=================================== ===================== =====================
+
+The 14 hold endpoints left are again the skid registers of the notice
+and fill inputs, whose clock arrives after the port's reference at FF and
+before it at SS (run record of the frozen partition's route, section 3).
+
+3 Detailed route
+================
+
+The router's passes, against the frozen flow's of the same RTL:
+
+=========== =========================== ===========================
+Pass        Frozen flow (106a86e)       This run
+=========== =========================== ===========================
+1           31,096 / 39 min 47 s        27,178 / 15 min 44 s
+2           5,321 / 59 min 39 s         3,492 / 26 min 13 s
+3           4,126 / 54 min              1,944 / 20 min 2 s
+4           stopped                     62
+5                                       24
+=========== =========================== ===========================
+
+The first pass by class and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    468      0    266      0     28      0
+   EOL                  0   1227      0    311      0    156      0     39      0      0
+   Metal Spacing      147    633      0    816      0    668      0    237      0     20
+   Recheck             26   4482      0   2861      0    748      0    136      0      2
+   Short                0   1961     98    968     46    704     29    227      4     41
+   eolKeepOut           0   7671      0   1166      0    848      0    144      0      0
+
+and the third::
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0    102      0     59      0      5      0
+   EOL                  0    111     31      0     22      0      7      0      0
+   Metal Spacing       37     68    152      0     85      0     24      0      2
+   Recheck             10    149    100      0     14      0      0      0      0
+   Short                0     69     50      0     73      2     10      0      0
+   eolKeepOut           0    483    114      0    129      0     36      0      0
+
+The first pass matches the trial's (27,573), and it took half the time
+that the trial's had beside other work. The second and third passes,
+which re-route every net, left a third and a half of the frozen flow's
+markers, and from the fourth pass on the router works only around its
+markers.
+
+The router ended by itself after its ninth pass with no marker left:
+62, 24, 21, 8 and 8 markers after passes 4 to 8, and 0 after the ninth,
+in 1 hour 50 minutes in all on 12 threads (peak 32.3 GB)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 16:27:51, elapsed time = 01:50:12, memory = 27833.17 (MB), peak = 32308.17 (MB)
+   detailed route markers: 0
+
+This is the first routed database of the frozen partition.
+
+5 Top on views of this global route
+===================================
+
+While the partition was routed, the top was built from its synthesis
+(same cell list) through global route, detailed route and the repair
+stage on views of the partition's global-route database
+(``PART_VIEW_DB=9_global_route.odb``, 3 threads), so its figures are
+estimates. The repair stage ran with the fix of record
+2026-12-22-eco-route.rst, which keeps the routed wires through
+extraction.
+
+=================================== ===================== =====================
+Figure (top, est.)                  Global route          Repair stage
+=================================== ===================== =====================
+SS setup WNS                        -31.5 ps              -27.1 ps
+SS hold WNS                         -11.4 ps              +7.9 ps
+FF hold WNS                         -25.7 ps              -5.8 ps
+link_clk trunks to the partitions   --                    430.5 to 480.8 ps
+                                                          before, 466.7 to
+                                                          484.9 ps after
+ring_clk trunks to the partitions   --                    359.2 to 410.7 ps
+                                                          before, 410.1 to
+                                                          421.3 ps after
+Router markers                      0 (39 min)            0 (35 min)
+=================================== ===================== =====================
+
+The repair stage trimmed the trunks with 10 buffers, inserted 45 hold
+buffers and 49 delay cells, routed 413 nets again and ended with 0
+markers, without a retry on ``DRT-1231``. Its route's first pass left
+249 markers and its second 42, so untouched nets kept their wires::
+
+   ECO: 18904 routed wires restored after extraction
+   ECO: 413 nets to route again
+   detailed route: 34.9 min, 0 markers, 0 reruns on DRT-1231
+
+The misses left are the known two classes. Setup at SS fails at the
+pass-through inputs of partition 2 (``wbn2_valid`` -27.1 ps,
+``fill2_line[19]`` -23.9 ps), and hold at FF at the link inputs
+(``link_flit[23]`` into ``u_link_rx``, -5.8 ps).
