@@ -150,12 +150,12 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 # listing is not an input of its stamp.
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
-# The final database of each level comes from its routed stage. The repair
-# stage unroutes only the nets that it changed, but on the top its detailed
-# route still routed every net again (167,300 markers at 30% of the first
-# pass), so both levels take the detailed route's database.
+# The final database of each level comes from its routed stage. The top's
+# is the repair stage on its routed database. On the partition the repair
+# stage's route met 2,439 markers in its first pass (23 minutes), so the
+# partition takes the detailed route's database until that converges.
 PART_ROUTED_STAGE ?= 10_detail_route
-TOP_ROUTED_STAGE  ?= 10_detail_route
+TOP_ROUTED_STAGE  ?= 11_eco
 
 # back_end BUILD, DESIGN, SDC, EXTRA, ROUTED_STAGE
 define back_end

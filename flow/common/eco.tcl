@@ -202,6 +202,14 @@ set_dont_use $hold_cells
 
 # Hold misses that repair leaves (RSZ-0064) get a delay cell each.
 source flow/common/hold_touchup.tcl
+
+# A delay cell of global route that a later repair removed leaves its net's
+# name behind, so the numbering starts past those nets too.
+foreach net [$block getNets] {
+  if {[regexp {^hold_touchup_([0-9]+)_net$} [$net getName] match index]} {
+    set touchup_index [expr {max($touchup_index, $index + 1)}]
+  }
+}
 for {set round 0} {$round < 3} {incr round} {
   set plan [hold_touchups 8]
   if {[llength $plan] == 0} {
