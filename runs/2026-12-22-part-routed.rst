@@ -102,6 +102,45 @@ in 1 hour 50 minutes in all on 12 threads (peak 32.3 GB)::
 
 This is the first routed database of the frozen partition.
 
+4 Repair stage on the routed partition
+======================================
+
+``make part-eco`` read the routed database at 8 threads. Its extraction
+read SS setup -19.8 ps and FF hold -7.7 ps, and slew over the limit on 11
+nets. The first attempt stopped in the hold touch-up::
+
+   [ERROR ODB-0440] Attempt to connect iterm hold_touchup_40/Y to a null net
+
+A delay cell that global route had inserted (``hold_touchup_40``) was
+taken out by a later repair, which left its net's name behind, and the
+stage numbered its new cells from the instances only. The stage now
+numbers them past those nets too (commit ``2fc2827``). The second attempt
+repaired slew on 11 nets, setup to +5.4 ps (50 cells resized, one
+buffer), hold with 13 delay cells (one endpoint left, at
+``u_data_buf/g_sram[0]``'s write data), and unrouted 347 nets::
+
+   ECO: 82977 routed wires restored after extraction
+   ECO: 347 nets to route again
+
+Its route's first pass took 23 minutes at 8 threads (peak 33.1 GB) and
+met 2,439 markers, most of them M1 and M2 spacing and M2 and M3 shorts
+around the changed cells::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     65      0     30      0      2      0
+   EOL                  0     32      0     34      0     13      0      5      0      0
+   Metal Spacing      333    595      0     37      0     17      0      6      0      0
+   Recheck              1     74      0     52      0     14      0      3      0      0
+   Short                0    208     18    327      4     90      1     31      0      1
+   eolKeepOut           0    216      0    144      0     63      0     23      0      0
+
+At that rate the stage would not have ended in time for the partition's
+whole sign-off run within the session, so it was stopped in its second
+pass, and the final database was written from the detailed route
+(``PART_ROUTED_STAGE`` stays ``10_detail_route``). Why 347 changed nets
+meet seven times as many markers as the top's 413 is not yet known; the
+M1 spacing faults point at the legalized new and resized cells.
+
 5 Top on views of this global route
 ===================================
 
@@ -141,3 +180,57 @@ The misses left are the known two classes. Setup at SS fails at the
 pass-through inputs of partition 2 (``wbn2_valid`` -27.1 ps,
 ``fill2_line[19]`` -23.9 ps), and hold at FF at the link inputs
 (``link_flit[23]`` into ``u_link_rx``, -5.8 ps).
+
+6 Whole sign-off run of the routed partition
+============================================
+
+``make part-final part-views`` wrote the final database, the GDS and the
+views from the detailed route's database, and ``signoff run
+signoff/rdu_part.toml -j 4`` ran on them at commit ``2fc2827`` in 35
+minutes::
+
+   SIGNOFF FAIL rdu_part (not signed off): 20 passed; failed: mutants, routing, ir, drc, lvs, clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing, IR drop, DRC and LVS failed only on their pending rows, which
+nothing failed under any more, so those rows were taken out. The record
+check failed because the figures of ``runs/signoff.csv`` were those of the
+run of 2026-12-21 (71,351 cells at synthesis, 661,415 um of wire). The
+checks, against the whole run of the pre-freeze RTL of 2026-12-21:
+
+=============================== ============================= =============================
+Check                           2026-12-21 (``8f1e5cd``)      This run (frozen RTL)
+=============================== ============================= =============================
+Router markers                  5,387                         0
+DRC (59 of 294 windows)         9 rule items fail             passes
+LVS                             202 shorts                    passes
+IR drop, VDD / VSS              1.47% / 1.50%                 0.39% / 0.41%
+SS setup                        -21.1 ps, 46 endpoints        -19.75 ps, 49 endpoints,
+                                                              TNS -424.2 ps
+FF hold                         -0.5 ps, 1 endpoint           -7.74 ps, 43 endpoints,
+                                                              TNS -130.7 ps
+Slew over 0.32 ns at SS         92 pins (0.396 ns)            2 pins (0.321 ns)
+Clock slew at TT (60 ps)        passes                        77.9 ps on 4 pins
+Mutants (bar 85%)               passes                        83.3% (25 of 30)
+=============================== ============================= =============================
+
+::
+
+   fail setup/func/SS: -0.01975 ns (at least 0), u_part_in/bank_read_row[21]$_SDFF_PN0_/QN to u_data_buf/g_sram[1].u_sram/u_macro/wdata_in[1]; 49 of 26957 endpoints miss, by 0.4242 ns in all
+   fail hold/func/FF: -0.00774 ns (at least 0), u_part_in/g_stage_bank[1].g_stage_row[3].entry[61]$_DFF_P_/QN to u_data_buf/g_sram[0].u_sram/u_macro/wdata_in[61]; 43 of 26951 endpoints miss, by 0.1307 ns in all
+   fail slew/func/SS: 2 pins over; worst u_part_in/_19882_/A1 0.321 ns (at most 0.32), u_part_in/_21832_/A1 0.3207 ns (at most 0.32)
+   fail slew/func/TT: 77.876 ps (at most 60), u_core_out/beat_second$_DFF_P_/CLK; 4 of 13104 pins over
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The timing and slew misses are those that the repair stage of section 4
+repaired on its estimate (setup +5.4 ps, one hold endpoint left) before
+its route was stopped. The grid with M5 straps over the register files
+took the IR drop to under half of the partition's 1% share. The clock
+slew at the core port's ``beat_second`` register and the seven mutant
+survivors are new items; the partition's mutants are drawn afresh from
+the frozen RTL in each whole run.
+
+.. image:: images/rdu_part_frozen_routed.png
+   :width: 300
+
+The routed partition, drawn by OpenROAD: the eight register files at the
+north-east and south-east corners, the logic around them.

@@ -71,6 +71,13 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-22 part (final) grid, base floorplan    --         --         --     --         --    9,840.6      2026-12-22-final-floorplan.rst
 2026-12-22 both (final) bench, 12 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-eco-mutant-4.rst
 2026-12-22 top (final)  coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-eco-mutant-4.rst
+2026-12-22 partition    global route            0.0        0.0        -11.4  0          --    --           2026-12-22-part-routed.rst
+2026-12-22 partition    detailed route to end   --         --         --     --         0     --           2026-12-22-part-routed.rst
+2026-12-22 partition    repair stage, stopped   +5.4       0.0        --     --         2439  --           2026-12-22-part-routed.rst
+2026-12-22 partition    sign-off whole run      -19.8      -424.2     -7.7   --         0     11,917       2026-12-22-part-routed.rst
+2026-12-22 top (est.)   global route            -31.5      -1468.2    -25.7  0          --    --           2026-12-22-part-routed.rst
+2026-12-22 top (est.)   repair stage            -27.1      --         -5.8   --         0     --           2026-12-22-part-routed.rst
+2026-12-22 top          global route            0.0        0.0        -5.5   0          --    --           2026-12-22-part-routed.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -84,5 +91,5 @@ in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
 synthesized with the partition's settings and timed unplaced. Rows marked
 trial are of the routing trial in section 5 of 2026-12-22-part-route.rst.
-Rows marked final are of the final revision's patched copy; the area of
+The repair stage's row of 2026-12-22 gives its estimate after repair and its route's first-pass markers. The top row of 2026-12-22 without est. stands on the routed partition's views. Rows marked final are of the final revision's patched copy; the area of
 its partition row is that of its synthesized netlist.

@@ -12,41 +12,37 @@ reaches every level. The design is implemented in ASAP7 as a top level
 (`tulcea_rdu`, 8 SRAMs) and one hardened partition (`rdu_part`, 8 SRAMs)
 placed four times.
 
-![Top level after detailed placement: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_placed.png)
+![Top on the frozen outline, routed, drawn by OpenROAD: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
 
 ## Status
 
 The RTL is frozen at commit `912bdf0`, and with it the outlines: the
 partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
-once to `flow/*/pins.tcl`. **The design is not signed off.** The latest
-whole sign-off runs are those of the RTL before the freeze (`8f1e5cd`):
-the partition at commit `66d0d38` (record `runs/2026-12-21-part-signoff.rst`)
-and the top, as top C, at commit `73dea0c` (record
-`runs/2026-12-21-top-grid.rst`), both **SIGNOFF FAIL**, with every miss in
-`signoff/pending`.
+once to `flow/*/pins.tcl`. **The design is not signed off.**
 
-On the frozen RTL the partition has been rebuilt from synthesis through
-global route (0 overflow, SS setup +0.1 ps, FF hold -7.1 ps at global
-route, commit `106a86e`). Its detailed router converges too slowly to end
-within a session: 31,096, 5,321 and 4,126 markers after its first three
-passes, about 50 minutes each on 12 threads, so no routed database of the
-frozen partition exists yet (records `runs/2026-12-21-freeze-route.rst`
-and `runs/2026-12-22-part-route.rst`). Two causes were found in the
-markers: four complex cell families (AO221, OA222, AO222, AO32) with poor
-pin access, and signal wires on M3 between the stacked vias of the power
-straps. A trial that bars the four families and keeps M3 free under the
-straps left 27,573 markers after its first pass against 31,096, in 30
-minutes against 40; its M2 end-of-line keep-outs stay the largest class
-(7,980), and the trial is kept as a patch beside its record, not yet in
-the flow. The top has been built and routed on the
-frozen outline, with 0 router markers, on views of the partition's
-global-route database, so its timing figures are estimates. Neither level
-of the frozen RTL has had a whole sign-off run. Figures through an SRAM
-rest on its typical-only timing view, and figures at the top rest on the
-partition's abstract, so both are estimates.
+The frozen partition has been routed to the router's own end with no
+marker, for the first time (commit `a290b85`, record
+`runs/2026-12-22-part-routed.rst`): the flow now bars the AO221, OA222,
+AO222 and AO32 cells for their pin access and keeps M3 free under the
+power straps, and the router's passes went 27,178, 3,492, 1,944 and 62
+markers, ending after nine passes in 1 hour 50 minutes on 12 threads.
+Its whole sign-off run (at `2fc2827`) is **SIGNOFF FAIL** on four
+items, each in `signoff/pending`: setup at SS (-19.75 ps) and hold at FF
+(-7.74 ps) into the register files' write data, slew 1 ps over its limit
+on 2 pins, clock slew at TT on 4 clock pins, and the mutant draw (83.3%
+against 85%). Routing, DRC (on the deck's sample of windows), LVS, IR
+drop (0.39% VDD, 0.41% VSS) and every other check pass. The repair stage
+that is meant to close the timing and slew misses on the routed database
+works on the top but did not converge on the partition within the session.
 
-![Top on the frozen outline, routed, drawn by OpenROAD: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
+The top has been rebuilt on the routed partition's views; its whole
+sign-off run and both levels' own checks (flat timing, layout checks,
+scan shift) on these databases have not been run. The latest whole run of
+the top is that of the RTL before the freeze (top C, `73dea0c`, record
+`runs/2026-12-21-top-grid.rst`). Figures through an SRAM rest on its
+typical-only timing view, and figures at the top rest on the partition's
+abstract, so both are estimates.
 
 The table gives each target against the latest run that measured it.
 
@@ -54,23 +50,23 @@ The table gives each target against the latest run that measured it.
 |---|---|---|
 | Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload`, frozen RTL (`runs/2026-12-21-bench-freeze.rst`) |
 | First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
-| Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 64,869 buffers and ties aside (73,441 with them and the SRAMs): passes | `signoff run --only size` on the frozen RTL's netlist |
+| Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
-| Partition utilization 49%, 2:3 outline, channels at most 12 um | 49.7% after placement, 134.46 x 201.69 um; floorplan check passes | frozen RTL, `make part-place`, `make ci-flow` |
-| Partition detailed route | **5,321** markers after two passes and **4,126** after three (31,096 after the first, 40 min on 12 threads, 54 min the third); stopped, the router does not end within a session | frozen RTL, `make part-route` at `106a86e` (`runs/2026-12-22-part-route.rst`) |
-| Partition SS setup / FF hold | **+0.1 ps** / **-7.1 ps** at global route (est., 11 endpoints at the notice and fill skid registers); **-21.1 ps** / **-0.5 ps** in the whole run of `8f1e5cd` | frozen RTL global route at `106a86e`; partition whole run |
-| Partition slew at most 0.32 ns | none over at global route (est., repaired to 10% below the limit); **92** pins over in the whole run of `8f1e5cd` | frozen RTL global route at `106a86e`; partition whole run |
-| Partition IR drop at most 1% | **1.47%** VDD, **1.50%** VSS (whole run of `8f1e5cd`); the frozen RTL's grid adds M5 straps over the register files, not yet measured | partition whole run |
-| Top SS setup / FF hold | **-14.5 ps** (42 endpoints, partitions' pass-through inputs) / **-4.4 ps** (17, link inputs) on the frozen outline (est.); **-31.7 ps** / **-2.6 ps** for top C | `signoff run --only slack` on the frozen top; top C whole run |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um; floorplan check passes | frozen RTL, `make part-place` at `a290b85`; `make ci-flow` |
+| Partition detailed route | **0** markers, the router ending by itself after nine passes (27,178, 3,492, 1,944 and 62 after the first four), 1 h 50 min on 12 threads; sign-off's routing check passes | frozen RTL, `make part-route` at `a290b85` (`runs/2026-12-22-part-routed.rst`) |
+| Partition SS setup / FF hold | **-19.75 ps** (49 endpoints, register-file write data, TNS -424.2 ps) / **-7.74 ps** (43 endpoints, register-file write data), both modes | partition whole run at `2fc2827` on the routed frozen partition |
+| Partition slew at most 0.32 ns | **2** pins over at SS (0.321 ns, `u_part_in`); clock slew at most 60 ps at TT: **77.9 ps** on 4 clock pins (`u_core_out/beat_second`) | partition whole run at `2fc2827` |
+| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static, on the grid with M5 straps over the register files): passes | partition whole run at `2fc2827` |
+| Top SS setup / FF hold | **0.0 ps** / **-5.5 ps** (one link input, `link_flit[103]`) at global route on the routed partition's views (est.); after the repair stage on the global-route views: -27.1 ps / -5.8 ps | `make top-final` at `2fc2827`; top on global-route views (`runs/2026-12-22-part-routed.rst`, section 5) |
 | Top IR drop at most 2% (bumps on M9) | 1.88% VDD, 1.75% VSS | top C whole run |
 | Top detailed route and DRC | 0 router markers on the frozen outline; top C's DRC had 128 markers in 9 rule items, all but 10 the partition's router markers | frozen top; top C whole run |
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS, hold **-31.3 ps** at FF; shift: hold **-28.5 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` on the partition and top C |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); on the frozen top the extracted trunks spread over **46 ps** at SS | `make check-layout` on top C; trunk probe on the frozen top |
-| Clock slew at most 60 ps (TT), SLVT at most 25% | 41.4 ps partition, 41.5 ps top; SLVT 8.1% and 5.2% | `make check-layout` on the partition and top C |
-| Coverage of lines and branches at least 90% | lines 99.67%, branches 99.65%; mutants 90.0% caught (control logic 85.0%), survivors 4, 19, 23, 94, 95 and 102 | `make mutants` in `.ci/run` on a clean clone of `162baae` (frozen RTL) |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); the repair stage's trunk trim brought the top's trunks to the four partitions within 18 ps of each other at SS (est., on global-route views) | `make check-layout` on top C; top repair stage on global-route views |
+| Clock slew at most 60 ps (TT), SLVT at most 25% | partition **77.9 ps** on 4 of 13,104 clock pins (`u_core_out/beat_second`); top 41.5 ps; SLVT 8.1% and 5.2% | partition whole run at `2fc2827`; `make check-layout` on top C |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65%; top's mutants 90.0% caught (control logic 85.0%); partition's draw **83.3%** (25 of 30), survivors 8, 12, 18, 25, 29, 98 and 103 | `make mutants` in `.ci/run` on a clean clone of `162baae`; partition whole run at `2fc2827` |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
-| Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 65,151 cells buffers and ties aside (base 64,869), 48.97% with scan flip-flops; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`) |
+| Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
@@ -79,93 +75,63 @@ RTL of both levels, the testbench and reference model with the ready rule
 of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
 both modes with the top's share kept out of the partition's pass-through
 budgets, the frozen floorplans and pins with a check that fails on any
-change, scan chains reordered along the clock tree (hold cells down from
-7,480 to 2,387), the partition's global route without overflow, the top
-routed on the frozen outline, the final revision's RTL, reference model
-and bench as patches in `eco/` with its mutants at the base's bar, its
-flow targets (`make eco-flow`) with each level's floorplan read from the
-base's database and compared with it exactly, the hand-off target (`make
-handoff`) with the integration notes, and `make signoff` as one schedule
-of both revisions with a timeline of its steps.
+change, scan chains reordered along the clock tree, the partition's
+detailed route to its own end with no marker, its DRC on the deck's
+sample, LVS and IR drop within its 1% share, the repair stage's detailed
+route laying only the changed nets (record `runs/2026-12-22-eco-route.rst`),
+the final revision's RTL, reference model and bench as patches in `eco/`
+with its mutants at the base's bar, its flow targets (`make eco-flow`)
+with each level's floorplan read from the base's database and compared
+with it exactly, the hand-off target (`make handoff`) with the
+integration notes, and `make signoff` as one schedule of both revisions
+with a timeline of its steps.
 
 Open:
 
-- The partition's detailed route on the frozen RTL, which does not end
-  within a session, and then its whole sign-off run, its views, the top
-  rebuilt on them, both whole runs, flat timing and the layout checks.
-  The trial of the two remedies for the router's markers is in section 5
-  of `runs/2026-12-22-part-route.rst`.
-- The partition's write-data setup into the data buffer: the setup repair
-  after the last incremental route of global route holds it (+0.1 ps at
-  global route on `106a86e`); the routed figure is not yet known. The read
-  row's select tree (four BUFx3 stages at 140 ps of slew) stays the slowest
-  part of those paths.
-- Hold at the partition's notice and fill inputs (-7.1 ps at FF at global
-  route, 11 endpoints): the skid registers there are clocked 31 ps after
-  the port's reference at FF and 32 ps before it at SS, so their setup
-  can't take the smallest delay cell.
-- The `make handoff` views have been written once, on a mixed test set
-  (the old-RTL partition and the top on estimated views); neither level's
-  final databases of the frozen RTL exist yet.
-- The top's clock trunks: balanced on global-route estimates, they run 52
-  to 89 ps faster once routed, each by its own amount. The trunk trim on
-  the routed, extracted design is written (`flow/tulcea_rdu/eco_clock.tcl`),
-  and the repair stage's global route is now incremental: nets that it
-  leaves alone keep their guides and wires. `GRT-0703` came from the setup
-  repair's buffer removal inside the incremental session, which the stage
-  no longer uses. Its detailed route, tried on the top with 181 nets to
-  route again, still routed every net again (167,300 markers at 30% of its
-  first pass, record `runs/2026-12-22-part-route.rst`), so the final
-  database of both levels is still the detailed route's
-  (`TOP_ROUTED_STAGE` in `flow/flow.mk`).
-- The partition's IR drop on the new grid, its slew after routing, and
-  `make signoff` end to end, which has not been run as one command.
+- The partition's timing and slew misses (`rdu_part:slack`,
+  `rdu_part:electrical`): the repair stage reached +5.4 ps of setup and
+  left one hold endpoint on its estimate, but its route met 2,439 markers
+  in its first pass for 347 changed nets (M1 and M2 spacing, M2 and M3
+  shorts around the changed cells) and was stopped for time, so the
+  partition's final database is still the detailed route's.
+- Clock slew of 77.9 ps at TT on four clock pins of the partition's core
+  port (`rdu_part:clocks`), not yet looked at.
+- The partition's mutant draw of its whole run (83.3%, seven survivors,
+  `rdu_part:mutants`).
+- Hold at the partition's notice and fill inputs: the skid registers there
+  are clocked after the port's reference at FF and before it at SS, so the
+  window is narrow (14 endpoints left by the touch-up at global route; not
+  among the whole run's misses, which the write-data paths lead).
+- The top on the routed partition's views: its detailed route, repair
+  stage and whole sign-off run, then flat timing, the layout checks, scan
+  shift and the four-state check on both final databases, and `make
+  signoff` end to end, which has not been run as one command.
+- The top's link inputs (FF hold -5.5 ps at global route) and pass-through
+  ports, and the boundary skews, to be measured again on the new top.
 - The final revision's implementation from placement on, its top, its
-  sign-off runs and the hand-off views. Its partition has been synthesized
-  and floorplanned in the base's floorplan and grid, which it matches
-  exactly. Its sign-off configurations, with a `[frozen]` table that keeps
-  the base's pins, pin order and outline, are in
-  `eco/patches/06-signoff-frozen.patch` and have not been run.
+  sign-off runs and the hand-off views. Its sign-off configurations, with a
+  `[frozen]` table that keeps the base's pins, pin order and outline, are
+  in `eco/patches/06-signoff-frozen.patch` and have not been run.
 
-Known weaknesses. The partition's first detailed-route pass leaves about
-0.38 markers a net, mostly M2 end-of-line keep-outs spread over the whole
-core, against 0.14 on the flow's stock gcd at lower density; one site of
-padding did not change that. A pass takes 37 to 64 minutes on 12 threads
-and 28 to 32 GB. Every pass-through port of the top carries the clock
-latency of both levels (about 800 ps at SS) with its 5% derates, so its
-window is narrow. Seven mutants survived every draw up to the freeze
-(`tests/formal/mutants.rst`): the bench now kills survivor 26 by the ready
-rule of the interface specification, section 4.6; survivors 19, 94 and 95
-(writeback table) and 23 (hop compare of partition 3) are proved
-equivalent by `make formal-mutants`, whose proofs assume the tracker's
-result lanes as the specification states them; survivors 4 and 102 (the
-ring node's request fields) are argued equivalent and not proved. The
-test that kills the final revision's survivor 4 reaches every data line
-only through the free list's present order, which the interface
-specification leaves open. The
-final revision adds 0.43% of the partition's cells at synthesis, not the
-8% that the statement of work estimates, so its partition lands near 49%
-rather than 53% in the frozen outline. The reference model stops the simulation, rather than
-reporting, on a data beat for an ID with nothing due; the final
-revision's copy has the fix. CI takes about 39 minutes, not the 20 aimed
-at, because the partition's global placement takes 28.5 of them and keeps
-only 1.3 of its 8 threads busy on average.
-
-### RTL freeze
-
-The RTL is frozen at commit `912bdf0`. It is the RTL of the earlier runs
-with the partition's inputs reworked: no input of `rdu_part` reaches a
-clock-gate enable (the core output FIFO and the hop register hold through
-multiplexers), and the tracker's fill and notice inputs reach their
-registers through a late select. The port behaviour of each changed unit
-is proved equal to that of `8f1e5cd` (`tests/formal/`). From this commit
-on, every RTL change needs a reason from a report, a review row or a
-failing test, written in its commit message, and an equivalence proof or
-the bench must show what it changed. The outlines, core boxes and pins
-are fixed numbers and files (`flow/common/frozen.tcl`,
-`flow/rdu_part/pins.tcl`, `flow/tulcea_rdu/pins.tcl`, written by
-`scripts/write_pins.tcl` from the frozen floorplans), and the floorplan
-check fails on any other (`make check-floorplan-faults` plants them).
+Known weaknesses. Barring the four complex cell families adds 5.3% of
+cells and 1.3% of cell area to the partition. A pass of the partition's
+detailed router holds up to 33 GB. Every pass-through port of the top
+carries the clock latency of both levels (about 800 ps at SS) with its 5%
+derates, so its window is narrow. Seven mutants survived every draw up to
+the freeze (`tests/formal/mutants.rst`): the bench now kills survivor 26
+by the ready rule of the interface specification, section 4.6; survivors
+19, 94 and 95 (writeback table) and 23 (hop compare of partition 3) are
+proved equivalent by `make formal-mutants`, whose proofs assume the
+tracker's result lanes as the specification states them; survivors 4 and
+102 (the ring node's request fields) are argued equivalent and not
+proved. The test that kills the final revision's survivor 4 reaches every
+data line only through the free list's present order, which the interface
+specification leaves open. The final revision adds almost no cells at
+synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
+that the statement of work estimates, so its partition lands near 50%
+rather than 53% in the frozen outline. The reference model stops the
+simulation, rather than reporting, on a data beat for an ID with nothing
+due; the final revision's copy has the fix.
 
 ## Repository
 
@@ -210,11 +176,10 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `9879662`, `HOME=$(mktemp -d) .ci/run` passed
-in 39 minutes at these core counts (2026-12-21), while other runs held the
-load average between 8 and 19. The partition's path set that time:
-synthesis 5.5 minutes, floorplan, grid and scan swap 2, global placement
-28.5 and its early run 3. The other steps had ended after 15 minutes.
+On a clean clone of commit `2fc2827`, `HOME=$(mktemp -d) .ci/run` passed
+in 19.9 minutes at these core counts (2026-12-22), at nice 15 beside the
+partition's whole sign-off run and the top's flow; on `d2da3bc` it passed
+in 20.6 minutes beside the partition's repair stage.
 
 | Command | What it does |
 |---|---|
