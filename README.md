@@ -94,8 +94,10 @@ Open:
   in its first pass for 347 changed nets (M1 and M2 spacing, M2 and M3
   shorts around the changed cells) and was stopped for time, so the
   partition's final database is still the detailed route's.
-- Clock slew of 77.9 ps at TT on four clock pins of the partition's core
-  port (`rdu_part:clocks`), not yet looked at.
+- Clock slew of 77.9 ps at TT on four clock pins of the partition
+  (`rdu_part:clocks`). The register files' clock buffers hang on the
+  parent net of their nearest leaf buffer, and one such net now spans
+  43 x 84 um from its driver; the fix needs the tree stage again.
 - The partition's mutant draw of its whole run (83.3%, seven survivors,
   `rdu_part:mutants`).
 - Hold at the partition's notice and fill inputs: the skid registers there
