@@ -137,7 +137,21 @@ dict for {name items} $sram_nets {
   if {$best eq ""} {
     error "no flip-flop leaf below [$net getName] for $name"
   }
-  set parent [[[net_driver $best] findITerm A] getNet]
+
+  # A copy of the tree buffer above that leaf, beside it and on the same
+  # input, drives the register file's buffers alone. Hung on that buffer's
+  # own output, their 90 um of wire (43 x 84 um on the partition) put its
+  # slew at 77.9 ps at TT against 60 ps, since no tree buffer of that level
+  # is near the data buffer's register files.
+  set branch [net_driver [[[net_driver $best] findITerm A] getNet]]
+  lassign [$branch getLocation] fx fy
+  set feed   [odb::dbInst_create $block [$branch getMaster] sram_clkfeed_$sram_index]
+  set parent [odb::dbNet_create $block sram_clk_feed_$sram_index]
+  $parent setSigType CLOCK
+  [$feed findITerm A] connect [[$branch findITerm A] getNet]
+  [$feed findITerm Y] connect $parent
+  $feed setLocation $fx $fy
+  $feed setPlacementStatus PLACED
 
   # Beside the pins, on the side of the macro edge that they sit on
   set sram_box [$sram getBBox]
@@ -186,7 +200,7 @@ dict for {name items} $sram_nets {
       $pin connect $output
     }
   }
-  puts "Register file $name on sram_clk_$sram_index, fed from [$parent getName]"
+  puts "Register file $name on sram_clk_$sram_index, fed beside [$branch getName] from [[[$branch findITerm A] getNet] getName]"
   incr sram_index
 }
 
