@@ -135,10 +135,10 @@ around the changed cells::
    eolKeepOut           0    216      0    144      0     63      0     23      0      0
 
 At that rate the stage would not have ended in time for the partition's
-whole sign-off run within the session, so it was stopped in its second
+whole sign-off run, so it was stopped in its second
 pass, and the final database was written from the detailed route
 (``PART_ROUTED_STAGE`` stays ``10_detail_route``). Why 347 changed nets
-meet seven times as many markers as the top's 413 is not yet known; the
+meet ten times as many first-pass markers as the top's 413 (2,439 against 249) is not yet known; the
 M1 spacing faults point at the legalized new and resized cells.
 
 5 Top on views of this global route
@@ -226,11 +226,96 @@ repaired on its estimate (setup +5.4 ps, one hold endpoint left) before
 its route was stopped. The grid with M5 straps over the register files
 took the IR drop to under half of the partition's 1% share. The clock
 slew at the core port's ``beat_second`` register and the seven mutant
-survivors are new items; the partition's mutants are drawn afresh from
-the frozen RTL in each whole run.
+survivors are new items (section 8).
+
+A second whole run with the pending list brought up to date and
+``--record`` gave the same figures in 35 minutes and renewed
+``runs/signoff.csv``::
+
+   SIGNOFF OPEN rdu_part (not signed off): 24 passed; open: mutants, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. image:: images/rdu_part_frozen_routed.png
    :width: 300
 
 The routed partition, drawn by OpenROAD: the eight register files at the
 north-east and south-east corners, the logic around them.
+
+7 Top on the routed partition's views
+=====================================
+
+The partition's views were written from its final database, one corner a
+session, and the top was rebuilt on them from its floorplan with ``make
+top-final`` at 4 threads, repair stage included (commit ``2fc2827``).
+
+=================================== ===================== =====================
+Figure (top)                        Global-route views    Routed partition's
+                                    (section 5, est.)     views
+=================================== ===================== =====================
+SS setup at global route            -31.5 ps              0.0 ps
+FF hold at global route             -25.7 ps              -5.5 ps (1 endpoint)
+SS setup / FF hold, extracted,      -39.0 / -29.3 ps      +14.5 / -12.3 ps
+before the repair stage
+SS setup / FF hold after repair     -27.1 / -5.8 ps       -14.0 / -0.3 ps
+(estimate)
+Link trunks to the partitions       466.7 to 484.9 ps     488.9 to 500.6 ps
+after the trim (SS)
+Nets routed again / markers         413 / 0               198 / 0
+=================================== ===================== =====================
+
+The trunk trim brought the four partitions' link trunks from 445.1 to
+498.7 ps down to a spread of 11.7 ps, by delaying the three early ones.
+That cost partition 3's pass-through inputs their setup: before the
+repair stage the top met setup at SS with 14.5 ps to spare, and after it
+``fill3_line[11]`` into ``u_part3`` missed by 14.0 ps. The port budgets
+of these inputs count from the top's mean clock arrival, which the trim
+moved later.
+
+``signoff run signoff/tulcea_rdu.toml --only`` with every check but the
+bench's, the coverage's, the mutants', gate simulation, RTL equivalence
+and DRC ran on this top in 13 minutes::
+
+   SIGNOFF FAIL tulcea_rdu (not signed off): 19 passed; failed: goals; open: slack, levels; not run: design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, drc, rebuilt, faults, record
+   fail setup/func/SS: -0.018015 ns (at least 0), fill3_line[11] to u_part3/fill_line[11]; 6 of 8563 endpoints miss, by 0.1066 ns in all
+   fail hold/func/FF: -0.001111 ns (at least 0), link_flit[359] to u_link_rx/flit[359]$_DFF_P_/D; 5 of 8549 endpoints miss, by 0.002665 ns in all
+
+Routing, LVS, clocks (skew and slew), electrical, IR drop (1.74% VDD,
+1.66% VSS, with the bumps as sources) and the rest passed. The goals check
+failed only because the bench did not run, and levels reads the
+partition's run, which is OPEN. With the partition's 0.41%, the two
+levels' drop adds to 2.15%, within the statement of work's 3%. DRC, flat
+timing and the layout checks were not run on this top.
+
+8 Changes after the runs
+========================
+
+Two changes followed the whole runs and have not yet been through a
+routed database or a whole run.
+
+The clock slew came from the register files' clock buffers, which hung on
+the output of the level-6 tree buffer above their nearest leaf; for the
+data buffer's register files that buffer stands 62 to 93 um away, and the
+net (``clknet_6_47__leaf_link_clk_regs``) spanned 43 x 84 um. Each
+register file's buffers now hang on a copy of that tree buffer, placed
+beside it on the same input (commit ``85fd978``). On the tree stage's
+database with placement parasitics, ``beat_second``'s clock slew at TT
+went from 79.0 to 53.4 ps and the worst pin of that tree from 104.2 to
+59.5 ps. Taking the level-6 net whose driver is nearest the register file
+instead was tried first and put its pins at 82.4 ps. At global route:
+
+=================================== ===================== =====================
+Figure                              Before                After
+=================================== ===================== =====================
+SS setup WNS / TNS at the tree      -8.1 / -134.6 ps      -8.1 / -104.2 ps
+FF hold WNS / TNS at the tree       -21.6 / -1,004.5 ps   -20.3 / -579.8 ps
+SS setup at global route            0.0 ps                +0.1 ps
+FF hold WNS / TNS at global route   -11.4 / -60.5 ps      -3.8 / -7.2 ps
+Overflow                            0                     0
+=================================== ===================== =====================
+
+The bench gained two directed steps that kill survivors 12 (a notice that
+waits in its skid buffer, ``+test=limits``) and 98 (a ring reset of one
+edge, ``+test=ring_reset``), each with a planted fault in
+``tests/cases/``. Survivors 8, 18, 29 and 103 are argued equivalent and
+not proved, and survivor 25 stays open (section 8 of the mutant notes).
+The partition's mutant check has not been run again with them.
+

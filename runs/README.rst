@@ -78,6 +78,9 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-22 top (est.)   global route            -31.5      -1468.2    -25.7  0          --    --           2026-12-22-part-routed.rst
 2026-12-22 top (est.)   repair stage            -27.1      --         -5.8   --         0     --           2026-12-22-part-routed.rst
 2026-12-22 top          global route            0.0        0.0        -5.5   0          --    --           2026-12-22-part-routed.rst
+2026-12-22 top          repair stage            -14.0      --         -0.3   --         0     --           2026-12-22-part-routed.rst
+2026-12-22 top          sign-off, no DRC        -18.0      -106.6     -1.1   --         0     1,954.2      2026-12-22-part-routed.rst
+2026-12-22 partition    global route, new feed  +0.1       0.0        -3.8   0          --    --           2026-12-22-part-routed.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -91,5 +94,5 @@ in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
 synthesized with the partition's settings and timed unplaced. Rows marked
 trial are of the routing trial in section 5 of 2026-12-22-part-route.rst.
-The repair stage's row of 2026-12-22 gives its estimate after repair and its route's first-pass markers. The top row of 2026-12-22 without est. stands on the routed partition's views. Rows marked final are of the final revision's patched copy; the area of
+The repair stage's row of 2026-12-22 gives its estimate after repair and its route's first-pass markers. The top rows of 2026-12-22 without est. stand on the routed partition's views, and the top's sign-off row is a run without DRC and the RTL checks. The partition row marked new feed is the register files' clock feed of section 8 of 2026-12-22-part-routed.rst. Rows marked final are of the final revision's patched copy; the area of
 its partition row is that of its synthesized netlist.

@@ -27,22 +27,32 @@ marker, for the first time (commit `a290b85`, record
 AO222 and AO32 cells for their pin access and keeps M3 free under the
 power straps, and the router's passes went 27,178, 3,492, 1,944 and 62
 markers, ending after nine passes in 1 hour 50 minutes on 12 threads.
-Its whole sign-off run (at `2fc2827`) is **SIGNOFF FAIL** on four
-items, each in `signoff/pending`: setup at SS (-19.75 ps) and hold at FF
-(-7.74 ps) into the register files' write data, slew 1 ps over its limit
-on 2 pins, clock slew at TT on 4 clock pins, and the mutant draw (83.3%
-against 85%). Routing, DRC (on the deck's sample of windows), LVS, IR
-drop (0.39% VDD, 0.41% VSS) and every other check pass. The repair stage
-that is meant to close the timing and slew misses on the routed database
-works on the top but did not converge on the partition within the session.
+Its whole sign-off run (at `2fc2827`, run again with `--record`) is
+**SIGNOFF OPEN** with 24 checks passed and four items open, each in
+`signoff/pending`: setup at SS (-19.75 ps) and hold at FF (-7.74 ps) into
+the register files' write data, slew 1 ps over its limit on 2 pins, clock
+slew at TT on 4 clock pins, and the mutant draw (83.3% against 85%).
+Routing, DRC (on the deck's sample of windows), LVS and IR drop (0.39%
+VDD, 0.41% VSS) pass. The repair stage that is meant to close the timing
+and slew misses on the routed database works on the top, but on the
+partition its route met 2,439 markers in its first pass and was stopped. Since those runs, the
+register files' clock feed has been changed (clock slew 53.4 ps and FF
+hold -3.8 ps at global route, estimates) and the bench kills two of the
+seven surviving mutants; neither has been through a routed database or a
+whole run yet.
 
-The top has been rebuilt on the routed partition's views; its whole
-sign-off run and both levels' own checks (flat timing, layout checks,
-scan shift) on these databases have not been run. The latest whole run of
-the top is that of the RTL before the freeze (top C, `73dea0c`, record
-`runs/2026-12-21-top-grid.rst`). Figures through an SRAM rest on its
-typical-only timing view, and figures at the top rest on the partition's
-abstract, so both are estimates.
+The top has been rebuilt on the routed partition's views and routed, repair
+stage included, with 0 markers. A sign-off run without DRC and the RTL
+checks (bench, coverage, mutants, gate simulation, RTL equivalence) is
+**SIGNOFF FAIL** only on its goals, which need the bench, with setup at SS
+(-18.0 ps, partition 3's fill inputs), hold at FF (-1.1 ps, link inputs)
+and the levels check (the partition's run is OPEN) open, and routing, LVS, clocks, electrical and IR drop (1.74% VDD,
+1.66% VSS; 2.15% with the partition's) passing. Flat timing, the layout
+checks, scan shift and the top's DRC have not been run on these
+databases. Figures through an SRAM rest on its typical-only timing view,
+and figures at the top rest on the partition's abstract, so both are
+estimates. All figures of this section come from the runs of 2026-12-22
+recorded in `runs/2026-12-22-part-routed.rst`.
 
 The table gives each target against the latest run that measured it.
 
@@ -57,12 +67,12 @@ The table gives each target against the latest run that measured it.
 | Partition SS setup / FF hold | **-19.75 ps** (49 endpoints, register-file write data, TNS -424.2 ps) / **-7.74 ps** (43 endpoints, register-file write data), both modes | partition whole run at `2fc2827` on the routed frozen partition |
 | Partition slew at most 0.32 ns | **2** pins over at SS (0.321 ns, `u_part_in`); clock slew at most 60 ps at TT: **77.9 ps** on 4 clock pins (`u_core_out/beat_second`) | partition whole run at `2fc2827` |
 | Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static, on the grid with M5 straps over the register files): passes | partition whole run at `2fc2827` |
-| Top SS setup / FF hold | **0.0 ps** / **-5.5 ps** (one link input, `link_flit[103]`) at global route on the routed partition's views (est.); after the repair stage on the global-route views: -27.1 ps / -5.8 ps | `make top-final` at `2fc2827`; top on global-route views (`runs/2026-12-22-part-routed.rst`, section 5) |
-| Top IR drop at most 2% (bumps on M9) | 1.88% VDD, 1.75% VSS | top C whole run |
-| Top detailed route and DRC | 0 router markers on the frozen outline; top C's DRC had 128 markers in 9 rule items, all but 10 the partition's router markers | frozen top; top C whole run |
+| Top SS setup / FF hold | **-18.0 ps** (6 endpoints, `fill3_line[11]` into `u_part3`, TNS -106.6 ps) / **-1.1 ps** (5 link inputs, `link_flit[359]`), both modes, on the routed partition's views; +14.5 ps of setup before the repair stage's trunk trim | top sign-off run without DRC at `2fc2827` |
+| Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.66% VSS; with the partition's 0.41%, 2.15% against 3% | top sign-off run without DRC at `2fc2827` |
+| Top detailed route and DRC | 0 router markers, repair stage included; LVS passes; DRC not run on this top (top C's had 128 markers in 9 rule items) | top at `2fc2827`; top C whole run |
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS, hold **-31.3 ps** at FF; shift: hold **-28.5 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` on the partition and top C |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); the repair stage's trunk trim brought the top's trunks to the four partitions within 18 ps of each other at SS (est., on global-route views) | `make check-layout` on top C; top repair stage on global-route views |
-| Clock slew at most 60 ps (TT), SLVT at most 25% | partition **77.9 ps** on 4 of 13,104 clock pins (`u_core_out/beat_second`); top 41.5 ps; SLVT 8.1% and 5.2% | partition whole run at `2fc2827`; `make check-layout` on top C |
+| Clock slew at most 60 ps (TT), SLVT at most 25% | partition **77.9 ps** on 4 of 13,104 clock pins (`u_core_out/beat_second`); top passes; SLVT 8.1% and 5.2% | partition whole run and top run without DRC at `2fc2827`; SLVT from `make check-layout` on top C |
 | Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65%; top's mutants 90.0% caught (control logic 85.0%); partition's draw **83.3%** (25 of 30), survivors 8, 12, 18, 25, 29, 98 and 103 | `make mutants` in `.ci/run` on a clean clone of `162baae`; partition whole run at `2fc2827` |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
@@ -95,21 +105,22 @@ Open:
   shorts around the changed cells) and was stopped for time, so the
   partition's final database is still the detailed route's.
 - Clock slew of 77.9 ps at TT on four clock pins of the partition
-  (`rdu_part:clocks`). The register files' clock buffers hang on the
-  parent net of their nearest leaf buffer, and one such net now spans
-  43 x 84 um from its driver; the fix needs the tree stage again.
+  (`rdu_part:clocks`): the register files' clock buffers hung on a tree
+  net spanning 43 x 84 um. Their new feed (`85fd978`) gives 53.4 ps on the
+  tree stage's estimate and has not been routed.
 - The partition's mutant draw of its whole run (83.3%, seven survivors,
-  `rdu_part:mutants`).
+  `rdu_part:mutants`): two are now killed by the bench and four argued
+  equivalent without proof; survivor 25 is open.
 - Hold at the partition's notice and fill inputs: the skid registers there
   are clocked after the port's reference at FF and before it at SS, so the
   window is narrow (14 endpoints left by the touch-up at global route; not
   among the whole run's misses, which the write-data paths lead).
-- The top on the routed partition's views: its detailed route, repair
-  stage and whole sign-off run, then flat timing, the layout checks, scan
-  shift and the four-state check on both final databases, and `make
+- The top's whole sign-off run with DRC, flat timing, the layout checks,
+  scan shift and the four-state check on both final databases, and `make
   signoff` end to end, which has not been run as one command.
-- The top's link inputs (FF hold -5.5 ps at global route) and pass-through
-  ports, and the boundary skews, to be measured again on the new top.
+- The top's pass-through inputs and link inputs (`tulcea_rdu:slack`): the
+  trunk trim balances the partitions' clocks but moves the top's mean
+  arrival, against which the pass-through budgets count, later.
 - The final revision's implementation from placement on, its top, its
   sign-off runs and the hand-off views. Its sign-off configurations, with a
   `[frozen]` table that keeps the base's pins, pin order and outline, are
