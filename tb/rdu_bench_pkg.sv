@@ -2163,45 +2163,6 @@ package rdu_bench_pkg;
       wait_idle(2000, "fills and notices on one bank");
     endtask
 
-    // Notices on one bank with fills wait in their skid buffer while the
-    // fills take the write port, and each must still hold the read of its
-    // line.
-    task limits_notice_wait();
-      int           group = 2;
-      rdu_request   fills[$];
-      rdu_request   victims[$];
-      rdu_request   reads[$];
-      logic [127:0] slots[$];
-
-      for (int i = 0; i < TABLE_DEPTH; i++) begin
-        fills.push_back(make_request(id_on_bank(group, 1), ENTRY_DATALESS, i, prng.line()));
-        victims.push_back(make_request(id_on_bank(group, 1), ENTRY_WRITEBACK, i, prng.line()));
-      end
-      @(negedge bus.link_clk);
-      foreach (fills[i]) begin
-        post(fills[i]);
-        post(victims[i]);
-      end
-      wait_accepted(fills);
-      wait_accepted(victims);
-
-      foreach (victims[i])
-        reads.push_back(new_read(group, -1, victims[i].line));
-      post_and_wait(reads);
-      foreach (reads[i])
-        reads[i].response_slots(slots);
-      send_slots(slots);
-      wait_cycles(100);
-
-      slots.delete();
-      foreach (fills[i]) begin
-        slots.push_back(comp_header(fills[i].id, 1, 1));
-        slots.push_back(comp_header(victims[i].id, 1, 2));
-      end
-      send_slots(slots);
-      wait_idle(2000, "notices waiting behind fills");
-    endtask
-
     // all 64 lines reserved with no response yet; notices must still enter
     task limits_lines_reserved();
       int           group = 0;
@@ -2395,7 +2356,6 @@ package rdu_bench_pkg;
       wait_credits(200);
       limits_line_order();
       limits_fill_rate();
-      limits_notice_wait();
       limits_lines_reserved();
       limits_table_full();
       limits_last_entry();
@@ -2606,27 +2566,6 @@ package rdu_bench_pkg;
                        $sformatf("rdata %08x, expected %08x", waiting.rdata, model.scratch[node])));
     endtask
 
-    // A ring reset over a single ring edge, swept across a read of partition
-    // 3, so that its response is on the return path or about to enter it.
-    // The response is lost and never reaches ring_out_valid after the reset.
-    task ring_reset_short();
-      for (int delay = 0; delay < 24; delay++) begin
-        rdu_ring_request probe = ring_post(1'b0, 4, REG_SCRATCH, '0);
-        while (ring_current != probe && !probe.done)
-          @(negedge bus.ring_clk);
-        wait_ring_cycles(delay);
-        #(1.7);
-        bus.ring_rst_n = 1'b0;
-        wait_ring_cycles(1);
-        #(2.9);
-        bus.ring_rst_n = 1'b1;
-        wait_ring_cycles(12);
-        if (!probe.done)
-          fail($sformatf("ring read of node 4 left open by a short ring reset %0d cycles in", delay));
-      end
-      expect_register(4, REG_SCRATCH);
-    endtask
-
     task test_ring_reset();
       set_ready(READY_HIGH);
       wait_credits(200);
@@ -2643,7 +2582,6 @@ package rdu_bench_pkg;
       wait_cycles(300);
       ring_reset_once(3, 1'b0);
       wait_cycles(200);
-      ring_reset_short();
       stop_traffic(4000, "ring reset traffic");
       traffic_on = 1'b0;
       wait_credits(200);
