@@ -288,7 +288,7 @@ timing and the layout checks were not run on this top.
 8 Changes after the runs
 ========================
 
-Two changes followed the whole runs and have not yet been through a
+One change followed the whole runs and has not yet been through a
 routed database or a whole run.
 
 The clock slew came from the register files' clock buffers, which hung on
@@ -312,10 +312,14 @@ FF hold WNS / TNS at global route   -11.4 / -60.5 ps      -3.8 / -7.2 ps
 Overflow                            0                     0
 =================================== ===================== =====================
 
-The bench gained two directed steps that kill survivors 12 (a notice that
-waits in its skid buffer, ``+test=limits``) and 98 (a ring reset of one
-edge, ``+test=ring_reset``), each with a planted fault in
-``tests/cases/``. Survivors 8, 18, 29 and 103 are argued equivalent and
-not proved, and survivor 25 stays open (section 8 of the mutant notes).
-The partition's mutant check has not been run again with them.
+Directed bench steps were written for survivors 12 (a notice that waits
+in its skid buffer, ``+test=limits``) and 98 (a ring reset of one edge,
+``+test=ring_reset``), each failing on its planted fault and passing on
+the RTL in Verilator. The top's mutant check in CI then failed on its run
+of the unmutated RTL as Yosys reads it::
 
+   BENCH ERROR ring_reset cycle 6878: ring_in_ready 0 ring_out_valid 1 at the first ring edge after ring_rst_n rose, expected 0
+
+so the steps were taken out again and the survivors stay in the pending
+list. Survivors 8, 18, 29 and 103 were argued equivalent (not proved)
+and 25 is open; those notes are not yet in the mutant notes either.

@@ -37,9 +37,8 @@ VDD, 0.41% VSS) pass. The repair stage that is meant to close the timing
 and slew misses on the routed database works on the top, but on the
 partition its route met 2,439 markers in its first pass and was stopped. Since those runs, the
 register files' clock feed has been changed (clock slew 53.4 ps and FF
-hold -3.8 ps at global route, estimates) and the bench kills two of the
-seven surviving mutants; neither has been through a routed database or a
-whole run yet.
+hold -3.8 ps at global route, estimates); it has not been through a
+routed database or a whole run yet.
 
 The top has been rebuilt on the routed partition's views and routed, repair
 stage included, with 0 markers. A sign-off run without DRC and the RTL
@@ -109,8 +108,10 @@ Open:
   net spanning 43 x 84 um. Their new feed (`85fd978`) gives 53.4 ps on the
   tree stage's estimate and has not been routed.
 - The partition's mutant draw of its whole run (83.3%, seven survivors,
-  `rdu_part:mutants`): two are now killed by the bench and four argued
-  equivalent without proof; survivor 25 is open.
+  `rdu_part:mutants`). Directed steps that kill survivors 12 and 98 were
+  written, but the ring-reset step fails the mutant check's own run of
+  the unmutated RTL as Yosys reads it (`ring_out_valid` 1 at the first
+  ring edge after reset), so neither is in the bench yet.
 - Hold at the partition's notice and fill inputs: the skid registers there
   are clocked after the port's reference at FF and before it at SS, so the
   window is narrow (14 endpoints left by the touch-up at global route; not
