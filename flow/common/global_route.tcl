@@ -99,6 +99,11 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
+# A level may take back repair margins that it set before repair.
+if {[info procs after_repair] ne ""} {
+  after_repair
+}
+
 # ASAP7's technology LEF has no antenna rules, so this finds nothing; it
 # stays in the flow so that a rule set that has them is repaired.
 repair_antennas

@@ -2,8 +2,33 @@
 # global_route.tcl   Partition hooks of the global-route stage
 # ==============================================================================
 
-# Nothing to trim before repair: the partition's trees are the tree builder's.
+# ------------------------------------------------------------------------------
+# Repair margin at the register files
+# ------------------------------------------------------------------------------
+
+# The partition's trees are the tree builder's, so nothing is trimmed before
+# repair. Paths into the register files' write data came out of detailed
+# routing 19.8 ps worse in setup at SS and 15.7 ps worse in hold at FF than
+# global route had estimated them (whole run of the routed partition,
+# 2026-12-22), while the rest of the partition kept its estimates. Their
+# clock pins get that much more uncertainty for the repairs of this stage
+# only; sign-off reads func.sdc unchanged.
+set regfile_cells      [get_cells -hierarchical -filter {ref_name =~ fakeregfile_*}]
+set regfile_clock_pins [concat [get_pins -of_objects $regfile_cells -filter {name == wclk}] \
+                               [get_pins -of_objects $regfile_cells -filter {name == rclk}]]
+set regfile_margin_setup 25
+set regfile_margin_hold  15
+
 proc after_global_route {} {
+  set_clock_uncertainty -setup [expr {30 + $::regfile_margin_setup}] $::regfile_clock_pins
+  set_clock_uncertainty -hold  [expr {8 + $::regfile_margin_hold}]   $::regfile_clock_pins
+  puts "global route: [llength $::regfile_clock_pins] register-file clock pins repaired with\
+    $::regfile_margin_setup ps more setup and $::regfile_margin_hold ps more hold uncertainty"
+}
+
+proc after_repair {} {
+  set_clock_uncertainty -setup 30 $::regfile_clock_pins
+  set_clock_uncertainty -hold  8  $::regfile_clock_pins
 }
 
 # ------------------------------------------------------------------------------

@@ -9,10 +9,17 @@
 # extracted design and against the final partition's views, so that the
 # balance rests on the wires as laid. Pads only go in: each trunk up to the
 # latest, then the register tree or every trunk.
+#
+# On the routed top of 2026-12-22 the trim put one stage ahead of the
+# register tree for an offset of 31.9 ps, which moved the top's registers,
+# and the mean clock arrival that its port budgets count from, 19.5 ps
+# later once routed. Partition 3's fill inputs went from +14.5 to -18.0 ps
+# of setup at SS, behind the delay cells that their hold at FF needs. So the register tree keeps up to
+# 15 ps of offset here, half the boundary skew budget.
 source flow/tulcea_rdu/global_route.tcl
 
 proc balance_clock {} {
-  set changes [trim_trunks]
+  set changes [trim_trunks 15]
   puts "ECO trunk trim: $changes buffers"
   return $changes
 }

@@ -79,8 +79,11 @@ proc trunk_balance {clock} {
 
 # One trim from the measured figures. Rerouting after each step moved the
 # figures by up to 50 ps between rounds on the views of the partition's
-# tree stage, so the trim is worked out once and measured after.
-proc trim_trunks {} {
+# tree stage, so the trim is worked out once and measured after. With KEPT
+# given, the register tree takes only whole stages that leave at least that
+# offset, so that the top's mean clock arrival, which its port budgets count
+# from, moves no later than needed.
+proc trim_trunks {{kept ""}} {
   global pad_step stage_step
   set plan {}
   foreach clock {link_clk ring_clk} {
@@ -102,7 +105,11 @@ proc trim_trunks {} {
       }
     }
     if {$offset > 0} {
-      set stages [expr {int(round($offset / $stage_step))}]
+      if {$kept eq ""} {
+        set stages [expr {int(round($offset / $stage_step))}]
+      } else {
+        set stages [expr {int(floor(($offset - $kept) / $stage_step))}]
+      }
       if {$stages > 0} {
         lassign [[lindex $heads 0] getLocation] x y
         pad_loads $root $stages $x $y
