@@ -10,6 +10,8 @@ module tulcea_rdu_tb;
   rdu_tb_if bus ();
   rdu_bench bench;
   real      period_ns = 1.0;
+  logic     link_rst_pin = 1'b1;
+  logic     ring_rst_pin = 1'b1;
 
   // ==========================================================================
   // Design
@@ -17,9 +19,9 @@ module tulcea_rdu_tb;
 
   tulcea_rdu dut (
     .link_clk       (bus.link_clk),
-    .link_rst_n     (bus.link_rst_n),
+    .link_rst_n     (link_rst_pin),
     .ring_clk       (bus.ring_clk),
-    .ring_rst_n     (bus.ring_rst_n),
+    .ring_rst_n     (ring_rst_pin),
     .scan_en        (bus.scan_en),
     .scan_in        (bus.scan_in),
     .scan_out       (bus.scan_out),
@@ -111,6 +113,26 @@ module tulcea_rdu_tb;
   initial begin
     #(RING_PHASE_NS);
     forever #(RING_HALF_NS) bus.ring_clk = ~bus.ring_clk;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // The bench object writes the resets through its virtual interface. On
+  // such a write, Verilator 5 wakes edge events but does not evaluate a
+  // continuous assignment that reads the signal, so a gate between a reset
+  // port and a flip-flop (a buffer in a netlist, a mutant select) would keep
+  // its old value. The pins therefore follow the interface in processes of
+  // this module.
+  always begin
+    link_rst_pin = bus.link_rst_n;
+    wait (bus.link_rst_n !== link_rst_pin);
+  end
+
+  always begin
+    ring_rst_pin = bus.ring_rst_n;
+    wait (bus.ring_rst_n !== ring_rst_pin);
   end
 
   // ==========================================================================
