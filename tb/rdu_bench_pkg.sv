@@ -508,6 +508,8 @@ package rdu_bench_pkg;
         end
         ring_quiet_reports = 0;
         ring_offer_cycles  = 0;
+        if (bus.ring_in_ready)
+          fail("ring_in_ready high at the first ring edge after ring_rst_n fell");
       end else if (low) begin
         ring_quiet("while ring_rst_n is low");
       end else if (ring_was_low) begin
@@ -2163,6 +2165,45 @@ package rdu_bench_pkg;
       wait_idle(2000, "fills and notices on one bank");
     endtask
 
+    // Notices on one bank with fills wait in their skid buffer while the
+    // fills take the write port, and each must still hold the read of its
+    // line.
+    task limits_notice_wait();
+      int           group = 2;
+      rdu_request   fills[$];
+      rdu_request   victims[$];
+      rdu_request   reads[$];
+      logic [127:0] slots[$];
+
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        fills.push_back(make_request(id_on_bank(group, 1), ENTRY_DATALESS, i, prng.line()));
+        victims.push_back(make_request(id_on_bank(group, 1), ENTRY_WRITEBACK, i, prng.line()));
+      end
+      @(negedge bus.link_clk);
+      foreach (fills[i]) begin
+        post(fills[i]);
+        post(victims[i]);
+      end
+      wait_accepted(fills);
+      wait_accepted(victims);
+
+      foreach (victims[i])
+        reads.push_back(new_read(group, -1, victims[i].line));
+      post_and_wait(reads);
+      foreach (reads[i])
+        reads[i].response_slots(slots);
+      send_slots(slots);
+      wait_cycles(100);
+
+      slots.delete();
+      foreach (fills[i]) begin
+        slots.push_back(comp_header(fills[i].id, 1, 1));
+        slots.push_back(comp_header(victims[i].id, 1, 2));
+      end
+      send_slots(slots);
+      wait_idle(2000, "notices waiting behind fills");
+    endtask
+
     // all 64 lines reserved with no response yet; notices must still enter
     task limits_lines_reserved();
       int           group = 0;
@@ -2356,6 +2397,7 @@ package rdu_bench_pkg;
       wait_credits(200);
       limits_line_order();
       limits_fill_rate();
+      limits_notice_wait();
       limits_lines_reserved();
       limits_table_full();
       limits_last_entry();
@@ -2566,6 +2608,31 @@ package rdu_bench_pkg;
                        $sformatf("rdata %08x, expected %08x", waiting.rdata, model.scratch[node])));
     endtask
 
+    // A ring reset over a single ring edge, swept across a read of partition
+    // 3 so that its response is somewhere on the return path when the reset
+    // comes. The read is either answered before the reset or lost, and the
+    // next read after the reset must be served. Nothing here depends on the
+    // cycle in which the response would have come out. The next read is of
+    // the top's ID register, so that a stray response of the lost read can
+    // never pass for its answer.
+    task ring_reset_short();
+      for (int delay = 0; delay < 24; delay++) begin
+        rdu_ring_request probe = ring_post(1'b0, 4, REG_SCRATCH, '0);
+        while (ring_current != probe && !probe.done)
+          @(negedge bus.ring_clk);
+        wait_ring_cycles(delay);
+        #(1.7);
+        bus.ring_rst_n = 1'b0;
+        wait_ring_cycles(1);
+        #(2.9);
+        bus.ring_rst_n = 1'b1;
+        if (!probe.done)
+          fail($sformatf("ring read of node 4 neither answered nor lost by a short ring reset %0d cycles in",
+                         delay));
+        expect_register(0, REG_ID);
+      end
+    endtask
+
     task test_ring_reset();
       set_ready(READY_HIGH);
       wait_credits(200);
@@ -2582,6 +2649,7 @@ package rdu_bench_pkg;
       wait_cycles(300);
       ring_reset_once(3, 1'b0);
       wait_cycles(200);
+      ring_reset_short();
       stop_traffic(4000, "ring reset traffic");
       traffic_on = 1'b0;
       wait_credits(200);
