@@ -2378,6 +2378,35 @@ package rdu_bench_pkg;
     endtask
 
     // one core port held low for a long time under traffic
+    // A read released by its writeback drains into the last free entry of
+    // its core's queue while the core port is stalled. Each round pushes 13
+    // entries to the core, so four rounds put the queue tail at every
+    // position among the four queue banks.
+    task limits_release_last_entry();
+      int group = 3;
+      int core  = 2;
+      for (int round = 0; round < 4; round++) begin
+        rdu_request   victim = new_writeback(group, 7);
+        rdu_request   read   = new_read(group, core, victim.line);
+        rdu_request   pad    = new_dataless(group, core);
+        rdu_request   fillers[$];
+        logic [127:0] slots[$];
+
+        post_and_wait({victim});
+        post_and_wait({read, pad});
+        read.response_slots(slots);
+        slots.push_back(comp_header(pad.id, 1, 1));
+        send_slots(slots);
+        wait_cycles(40);
+
+        fill_core_queue(group, core, FIFO_BEATS + CORE_QUEUE - 1, fillers);
+        send_slots({comp_header(victim.id, 1, 2)});
+        wait_cycles(40);
+        ready_mode[group] = READY_HIGH;
+        wait_idle(1000, "released read into the last queue entry");
+      end
+    endtask
+
     task limits_stalled_port();
       traffic_defaults(SPREAD_RANDOM);
       traffic.read_cap = 24;
@@ -2402,6 +2431,7 @@ package rdu_bench_pkg;
       limits_table_full();
       limits_last_entry();
       limits_line_churn();
+      limits_release_last_entry();
       limits_stalled_port();
       wait_credits(200);
       check_counters();
