@@ -425,10 +425,12 @@ either complete normally or with the error.
 lost without a response, although a write whose handshake with the link
 domain has already started still lands. The configuration registers,
 status counters and all traffic are otherwise unchanged. ``ring_in_ready`` is low while the reset is
-asserted and until the top's ring node has left reset. From the first
-``ring_clk`` edge after the reset is asserted, ``ring_out_valid`` is low
-until a request accepted after the reset is answered. The first request
+asserted and until the top's ring node has left reset. The first request
 that ``ring_in_ready`` allows is served.
+
+From the first ``ring_clk`` edge after the reset is asserted,
+``ring_out_valid`` is low until a request accepted after the reset is
+answered.
 
 7.3 Ring errors
 ---------------
