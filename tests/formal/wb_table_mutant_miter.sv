@@ -7,6 +7,7 @@ module wb_table_mutant_miter
 #(
   parameter  bit ENVIRONMENT = 1'b1,
   parameter  bit INVARIANTS  = 1'b1,
+  parameter  bit ONE_MATCH   = 1'b0,
   localparam int WB_INDEX_W  = $clog2(WB_DEPTH)
 ) (
   input  logic                       clk,
@@ -277,6 +278,27 @@ module wb_table_mutant_miter
         if (u_before.lane_done[k - 1] && !u_before.lane_done[k]) begin
           assert (last_valid[k] && (last_kind[k] != TRK_READ));
         end
+      end
+    end
+  end
+
+  // The environment's notice rule, followed into the table: the entries in
+  // use are those of the shadow, with their lines, and no two of them hold
+  // one line, so a read matches at most one entry.
+  if (ONE_MATCH) begin : g_one_match
+    always_comb begin
+      if (started) begin
+        assert (shadow_valid == u_before.entry_valid);
+        for (int e = 0; e < WB_DEPTH; e++) begin
+          if (shadow_valid[e]) begin
+            assert (shadow_line[e] == u_before.entry_line[e]);
+          end
+          for (int f = e + 1; f < WB_DEPTH; f++) begin
+            assert (!(u_before.entry_valid[e] && u_before.entry_valid[f]
+                      && (u_before.entry_line[e] == u_before.entry_line[f])));
+          end
+        end
+        assert ((u_before.held_hit & (u_before.held_hit - 1'b1)) == '0);
       end
     end
   end
