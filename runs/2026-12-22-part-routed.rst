@@ -323,3 +323,6 @@ of the unmutated RTL as Yosys reads it::
 so the steps were taken out again and the survivors stay in the pending
 list. Survivors 8, 18, 29 and 103 were argued equivalent (not proved)
 and 25 is open; those notes are not yet in the mutant notes either.
+The run record of the partition's mutant draw gives the cause, which lay
+in the simulation of the check's netlist, and the steps that replaced
+these.

@@ -81,6 +81,9 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-22 top          repair stage            -14.0      --         -0.3   --         0     --           2026-12-22-part-routed.rst
 2026-12-22 top          sign-off, no DRC        -18.0      -106.6     -1.1   --         0     1,954.2      2026-12-22-part-routed.rst
 2026-12-22 partition    global route, new feed  +0.1       0.0        -3.8   0          --    --           2026-12-22-part-routed.rst
+2026-12-22 partition    mutants                 n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-part-mutants.rst
+2026-12-22 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-part-mutants.rst
+2026-12-22 both         bench, 11 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-part-mutants.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of

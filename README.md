@@ -38,7 +38,10 @@ and slew misses on the routed database works on the top, but on the
 partition its route met 2,439 markers in its first pass and was stopped. Since those runs, the
 register files' clock feed has been changed (clock slew 53.4 ps and FF
 hold -3.8 ps at global route, estimates); it has not been through a
-routed database or a whole run yet.
+routed database or a whole run yet. The bench now kills three more of the
+partition draw's survivors, and the partition's mutant check alone
+catches 27 of 30 (90.0%, control logic 95.0%), so that item is closed
+(`runs/2026-12-22-part-mutants.rst`); the whole run has not been repeated.
 
 The top has been rebuilt on the routed partition's views and routed, repair
 stage included, with 0 markers. A sign-off run without DRC and the RTL
@@ -72,7 +75,7 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS, hold **-31.3 ps** at FF; shift: hold **-28.5 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` on the partition and top C |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); the repair stage's trunk trim brought the top's trunks to the four partitions within 18 ps of each other at SS (est., on global-route views) | `make check-layout` on top C; top repair stage on global-route views |
 | Clock slew at most 60 ps (TT), SLVT at most 25% | partition **77.9 ps** on 4 of 13,104 clock pins (`u_core_out/beat_second`); top passes; SLVT 8.1% and 5.2% | partition whole run and top run without DRC at `2fc2827`; SLVT from `make check-layout` on top C |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65%; top's mutants 90.0% caught (control logic 85.0%); partition's draw **83.3%** (25 of 30), survivors 8, 12, 18, 25, 29, 98 and 103 | `make mutants` in `.ci/run` on a clean clone of `162baae`; partition whole run at `2fc2827` |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65%; top's mutants 93.3% caught (28 of 30, control logic 85.0%); partition's draw 90.0% (27 of 30, control logic 95.0%), survivors 18 and 29 proved equivalent under the notice rule, 103 proved equivalent and 8 argued | `make mutants MUTANT_JOBS=3` at `624878d`; `signoff run signoff/rdu_part.toml --only mutants` at `152b855` (`runs/2026-12-22-part-mutants.rst`) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
@@ -107,11 +110,6 @@ Open:
   (`rdu_part:clocks`): the register files' clock buffers hung on a tree
   net spanning 43 x 84 um. Their new feed (`85fd978`) gives 53.4 ps on the
   tree stage's estimate and has not been routed.
-- The partition's mutant draw of its whole run (83.3%, seven survivors,
-  `rdu_part:mutants`). Directed steps that kill survivors 12 and 98 were
-  written, but the ring-reset step fails the mutant check's own run of
-  the unmutated RTL as Yosys reads it (`ring_out_valid` 1 at the first
-  ring edge after reset), so neither is in the bench yet.
 - Hold at the partition's notice and fill inputs: the skid registers there
   are clocked after the port's reference at FF and before it at SS, so the
   window is narrow (14 endpoints left by the touch-up at global route; not
@@ -138,7 +136,10 @@ by the ready rule of the interface specification, section 4.6; survivors
 proved equivalent by `make formal-mutants`, whose proofs assume the
 tracker's result lanes as the specification states them; survivors 4 and
 102 (the ring node's request fields) are argued equivalent and not
-proved. The test that kills the final revision's survivor 4 reaches every
+proved. In the partition's own draw, survivors 18 and 29 (writeback
+table) and 103 (data buffer read enable) are proved equivalent in the same
+way, and survivor 8 (the partition's ring reset taking effect one edge
+late) is argued equivalent and not proved. The test that kills the final revision's survivor 4 reaches every
 data line only through the free list's present order, which the interface
 specification leaves open. The final revision adds almost no cells at
 synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
@@ -207,7 +208,7 @@ in 20.6 minutes beside the partition's repair stage.
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
-| `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 change no port, with faults that the same miters must reject (outside CI, about 10 minutes) |
+| `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 of the top's draw and 18, 29 and 103 of the partition's change no port, with faults that the same miters must reject (outside CI, about 40 minutes) |
 | `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, about 6 minutes) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
