@@ -208,7 +208,7 @@ in 20.6 minutes beside the partition's repair stage.
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
-| `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 of the top's draw and 18, 29 and 103 of the partition's change no port, with faults that the same miters must reject (outside CI, about 40 minutes) |
+| `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 of the top's draw and 18, 29 and 103 of the partition's change no port, with faults that the same miters must reject (outside CI, 22 minutes) |
 | `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, about 6 minutes) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
