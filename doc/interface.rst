@@ -428,6 +428,10 @@ status counters and all traffic are otherwise unchanged. ``ring_in_ready`` is lo
 asserted and until the top's ring node has left reset. The first request
 that ``ring_in_ready`` allows is served.
 
+From the first ``ring_clk`` edge after the reset is asserted,
+``ring_out_valid`` is low until a request accepted after the reset is
+answered.
+
 7.3 Ring errors
 ---------------
 
