@@ -586,9 +586,16 @@ foreach net [$block getNets] {
     break
   }
 }
+# The extraction reaches the timer only through SPEF. Read directly, every
+# net of the checks up to 2026-12-22 was timed with its pin capacitance
+# alone.
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_layout_[pid].spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } else {
   estimate_parasitics -placement
   note "the database is not routed, so wire parasitics are estimated from placement"

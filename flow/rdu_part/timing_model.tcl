@@ -20,10 +20,15 @@ read_sdc flow/rdu_part/func.sdc
 set_propagated_clock [all_clocks]
 
 # A routed database is extracted. Views of the tree stage, which let the top
-# start before the partition is routed, take estimated wires.
+# start before the partition is routed, take estimated wires. The extraction
+# stays in the database until it is written and read back as SPEF: read
+# directly, the views of 2026-12-22 and before timed every net with its pin
+# capacitance alone.
 if {$::env(VIEW_DB) eq "final.odb"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $build/reports/7_timing_model_$corner.spef
+  read_spef $build/reports/7_timing_model_$corner.spef
 } else {
   estimate_parasitics -placement
 }
