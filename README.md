@@ -146,7 +146,12 @@ synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
 that the statement of work estimates, so its partition lands near 50%
 rather than 53% in the frozen outline. The reference model stops the
 simulation, rather than reporting, on a data beat for an ID with nothing
-due; the final revision's copy has the fix.
+due; the final revision's copy has the fix. The hold touch-up
+(`flow/common/hold_touchup.tcl`) asks the timer for endpoints within its
+margin in seconds where the timer reads picoseconds, so it finds only the
+endpoints that miss hold outright and not those within 8 ps of it, as its
+log line says; it is left so until the partition is placed again, since
+the fix changes the inputs of every routed stage.
 
 ## Repository
 
