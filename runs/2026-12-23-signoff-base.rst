@@ -142,3 +142,125 @@ built on partition views, its trunk balance and the port budgets at the
 pass-through inputs rested on those views. Both scripts now write the
 extraction to SPEF and read it back (``fe1cc96``). The flat timing and
 the sign-off runs read extracted SPEF of their own and were not affected.
+
+6 Top on the corrected views
+============================
+
+The third schedule built the top from its floorplan on the corrected
+views, in 46 minutes at 8 threads. At global route the trunks to the four
+partitions read 476.0 to 523.1 ps at SS against a partition insertion of
+302.2 ps and the top's registers at 767.0 ps (offset +58.3 ps), and the
+trim balanced them with 11 buffers to 521.1 to 532.0 ps, offset -3.2 ps.
+The repairs of the stage left setup at the fill inputs of partitions 1 to
+3 and hold at the link inputs::
+
+   SS  setup WNS    -23.9 ps  TNS     -864.3 ps  hold WNS    -33.5 ps  TNS     -163.7 ps
+   FF  setup WNS    149.0 ps  TNS        0.0 ps  hold WNS    -31.3 ps  TNS     -971.5 ps
+   Hold touch-up: 85 endpoints within 8 ps at FF, 70 delay cells, 15 left
+
+The detailed router ended with no marker in 17 minutes at 8 threads
+(peak 12.7 GB). The repair stage read the routed top at SS setup -36.4 ps
+and FF hold -29.1 ps on its extraction, trimmed the trunks with 8 buffers
+(none ahead of the register tree, whose offset of 14.3 ps it now keeps),
+inserted 36 delay cells, routed 239 nets again in 13.9 minutes with no
+marker, and measured on its final extraction::
+
+   before  SS setup   -36.4 hold   -31.0  FF setup   149.9 hold   -29.1
+   after   SS setup     2.2 hold    19.7  FF setup   152.4 hold     0.3
+   after  link_clk trunks u_part0 477.0 u_part1 475.6 u_part2 465.2 u_part3 483.2, offset 19.8 ps
+
+7 Layout checks
+===============
+
+``make check-layout`` of the third schedule, the first on extracted
+wires:
+
+=============================================== ================= =================
+Check (limit)                                   Top C, 2026-12-21 This run
+=============================================== ================= =================
+Top port registers from their mean (30 ps, TT)  142.1 ps          55.5 ps
+Top to u_part0, data (30 ps)                    60.6 ps           67.5 ps
+Between partitions, data (30 ps)                up to 39.3 ps     34.0, 35.0, 43.2 ps
+Between partitions, scan (30 ps)                up to 55.2 ps     12.7, 11.7, 30.4 ps
+Top to u_part3, scan (30 ps)                    144.3 ps          24.0 ps
+Partition port registers (30 ps)                pass              28.4 ps, pass
+Partition utilization (48.6 to 49.0%)           pass              49.46%
+=============================================== ================= =================
+
+The figures of top C were measured without wires (section 5). At TT the
+partitions' clock pins sit at 334.5 to 361.6 ps and their registers behind
+the pins at 513.0 to 587.3 ps, against the top's registers at 574.5 ps on
+average. The partition's synthesized netlist fills 49.46% of its core
+since the four pin-access families were barred (``a290b85``), above the
+check's band around the statement of work's 49%.
+
+8 Whole sign-off run of the top
+===============================
+
+The top's run (68 minutes at ``-j 4``, 42 of them in DRC)::
+
+   SIGNOFF FAIL tulcea_rdu (not signed off): 26 passed; failed: drc, record; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+
+=============================== ============================= =============================
+Check                           Run without DRC, 2026-12-22   This run (38146d2)
+=============================== ============================= =============================
+SS setup                        -18.0 ps, 6 endpoints         -1.04 ps, 1 endpoint
+                                (fill3_line[11])              (fill2_id[7] into u_part2)
+FF hold                         -1.1 ps (link_flit[359])      +1.2 ps (link_flit[12])
+DRC on the deck's windows       not run                       clean; the pending row has
+                                                              nothing under it
+IR drop VDD / VSS               1.74% / 1.66%                 1.74% / 1.65%
+Electrical, clocks, routing,    pass                          pass
+LVS, bench, coverage, mutants,
+gate simulation
+Levels                          partition OPEN                partition OPEN
+Record                          --                            setup_slack_ns -0.001 ns
+                                                              against -0.032 ns recorded
+=============================== ============================= =============================
+
+The pending row of the top's DRC was removed. The record check reads
+``runs/signoff.csv``, whose top figures come from the run of 2026-12-22;
+a run with ``--record`` renews them and was not made.
+
+9 Flat timing and the schedule
+==============================
+
+``make flat-timing`` read both levels' netlists and the whole runs'
+parasitics, with no net unannotated:
+
+=========== ============== ============== ============== ==============
+Mode        SS setup       SS hold        FF setup       FF hold
+=========== ============== ============== ============== ==============
+func        -57.4 ps       -26.8 ps       +172.5 ps      -21.6 ps
+shift       +347.8 ps      -27.1 ps       +509.5 ps      -18.7 ps
+=========== ============== ============== ============== ==============
+
+Every R9 hop and credit lane meets, the least being +65.0 ps of SS hold
+on partition 0's credit lane to the decoder. The setup miss is the scan
+hop from ``u_part1`` to ``u_part2``, timed at the functional clock: the
+partition's ``scan_out_buffer_0`` (BUFx2) drives 83.7 fF of the top's wire
+at 555.6 ps of slew, and a delay cell on the receiving side adds 559 ps.
+Neither level's own run sees that slew, since the partition's output
+load is 5 fF and the top reads the partition's drive from its view. The
+hold misses are ``scan_in[7]`` into ``u_part0``'s ring node and the link
+inputs into ``u_link_rx``.
+
+The schedule's timeline (``2026-12-23-signoff-base.timeline.txt``, its
+generated copy) ran its eleven steps in 2 hours 15 minutes at the thread
+counts in its head line. Eight passed; the layout check, the top's run
+and flat timing failed on the figures above.
+
+10 Final revision's partition
+=============================
+
+Beside the top's run, ``make eco-part-global-route FLOW_THREADS=6`` took
+the final revision's partition from placement to global route in the
+base's floorplan: no overflow, SS setup -3.3 ps, FF hold -33.1 ps (TNS
+-105.5 ps), 54 hold endpoints left by the touch-up. It was not routed.
+
+11 Not run
+==========
+
+A clean checkout, the final revision's route and top, the partition's
+repair stage to its end, runs with ``--record`` and ``--release``, and the
+hand-off views' use by any consumer.

@@ -84,6 +84,14 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-22 partition    mutants                 n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-part-mutants.rst
 2026-12-22 top          coverage, mutants       n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-part-mutants.rst
 2026-12-22 both         bench, 11 runs          n/a        n/a        n/a    n/a        n/a   n/a          2026-12-22-part-mutants.rst
+2026-12-22 partition    global route, margin    +0.3       0.0        -3.9   0          --    --           2026-12-23-signoff-base.rst
+2026-12-22 partition    detailed route to end   --         --         --     --         0     --           2026-12-23-signoff-base.rst
+2026-12-23 partition    sign-off whole run      -14.7      -30.8      -4.7   --         0     11,893       2026-12-23-signoff-base.rst
+2026-12-23 top          global route            -23.9      -864.3     -31.3  0          --    --           2026-12-23-signoff-base.rst
+2026-12-23 top          repair stage            +2.2       0.0        +0.3   --         0     --           2026-12-23-signoff-base.rst
+2026-12-23 top          sign-off whole run      -1.0       -1.0       +1.2   --         0     --           2026-12-23-signoff-base.rst
+2026-12-23 flat         func and shift, SS, FF  -57.4      -151.0     -21.6  --         --    --           2026-12-23-signoff-base.rst
+2026-12-23 part (final) global route            -3.3       -6.6       -33.1  0          --    --           2026-12-23-signoff-base.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -97,5 +105,5 @@ in the protocol model document, and the early sign-off runs of both
 levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
 synthesized with the partition's settings and timed unplaced. Rows marked
 trial are of the routing trial in section 5 of 2026-12-22-part-route.rst.
-The repair stage's row of 2026-12-22 gives its estimate after repair and its route's first-pass markers. The top rows of 2026-12-22 without est. stand on the routed partition's views, and the top's sign-off row is a run without DRC and the RTL checks. The partition row marked new feed is the register files' clock feed of section 8 of 2026-12-22-part-routed.rst. Rows marked final are of the final revision's patched copy; the area of
+The repair stage's row of 2026-12-22 gives its estimate after repair and its route's first-pass markers. The top rows of 2026-12-22 without est. stand on the routed partition's views, and the top's sign-off row is a run without DRC and the RTL checks. The partition row marked new feed is the register files' clock feed of section 8 of 2026-12-22-part-routed.rst. The rows of 2026-12-23-signoff-base.rst come from make signoff-base; its top rows are the first on partition views that carry the partition's wires, and the repair stage's row is on its own extraction after its route. Rows marked final are of the final revision's patched copy; the area of
 its partition row is that of its synthesized netlist.

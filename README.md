@@ -12,7 +12,7 @@ reaches every level. The design is implemented in ASAP7 as a top level
 (`tulcea_rdu`, 8 SRAMs) and one hardened partition (`rdu_part`, 8 SRAMs)
 placed four times.
 
-![Top on the frozen outline, routed, drawn by OpenROAD: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
+![Top on the frozen outline, routed, drawn by OpenROAD from the final database of make signoff-base at 38146d2: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
 
 ## Status
 
@@ -21,40 +21,54 @@ partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
 once to `flow/*/pins.tcl`. **The design is not signed off.**
 
-The frozen partition has been routed to the router's own end with no
-marker, for the first time (commit `a290b85`, record
-`runs/2026-12-22-part-routed.rst`): the flow now bars the AO221, OA222,
-AO222 and AO32 cells for their pin access and keeps M3 free under the
-power straps, and the router's passes went 27,178, 3,492, 1,944 and 62
-markers, ending after nine passes in 1 hour 50 minutes on 12 threads.
-Its whole sign-off run (at `2fc2827`, run again with `--record`) is
-**SIGNOFF OPEN** with 24 checks passed and four items open, each in
-`signoff/pending`: setup at SS (-19.75 ps) and hold at FF (-7.74 ps) into
-the register files' write data, slew 1 ps over its limit on 2 pins, clock
-slew at TT on 4 clock pins, and the mutant draw (83.3% against 85%).
-Routing, DRC (on the deck's sample of windows), LVS and IR drop (0.39%
-VDD, 0.41% VSS) pass. The repair stage that is meant to close the timing
-and slew misses on the routed database works on the top, but on the
-partition its route met 2,439 markers in its first pass and was stopped. Since those runs, the
-register files' clock feed has been changed (clock slew 53.4 ps and FF
-hold -3.8 ps at global route, estimates); it has not been through a
-routed database or a whole run yet. The bench now kills three more of the
-partition draw's survivors, and the partition's mutant check alone
-catches 27 of 30 (90.0%, control logic 95.0%), so that item is closed
-(`runs/2026-12-22-part-mutants.rst`); the whole run has not been repeated.
+Both levels of the base revision went through `make signoff-base` at
+commit `38146d2` (record `runs/2026-12-23-signoff-base.rst`, timeline in
+its section 9): the partition from its routed database, its views and
+whole sign-off run, the top's flow on those views, the top's whole run,
+scan shift, the four-state check, the layout checks, flat timing and the
+hand-off views. The run was not started from a clean checkout, and the
+final revision was not part of it.
 
-The top has been rebuilt on the routed partition's views and routed, repair
-stage included, with 0 markers. A sign-off run without DRC and the RTL
-checks (bench, coverage, mutants, gate simulation, RTL equivalence) is
-**SIGNOFF FAIL** only on its goals, which need the bench, with setup at SS
-(-18.0 ps, partition 3's fill inputs), hold at FF (-1.1 ps, link inputs)
-and the levels check (the partition's run is OPEN) open, and routing, LVS, clocks, electrical and IR drop (1.74% VDD,
-1.66% VSS; 2.15% with the partition's) passing. Flat timing, the layout
-checks, scan shift and the top's DRC have not been run on these
-databases. Figures through an SRAM rest on its typical-only timing view,
-and figures at the top rest on the partition's abstract, so both are
-estimates. All figures of this section come from the runs of 2026-12-22
-recorded in `runs/2026-12-22-part-routed.rst`.
+The partition was routed again with the register files' new clock feed
+and a repair margin at their inputs in global route, to the router's own
+end with no marker in 1 hour 45 minutes on 12 threads. Its whole run is
+**SIGNOFF OPEN** with 26 checks passed and three open, each in
+`signoff/pending`: setup at SS -14.65 ps on 7 paths into the register
+files' write data, hold at FF -4.67 ps on 23 notice and fill inputs, slew
+up to 0.3396 ns on four high-fanout select nets (limit 0.32 ns), and
+clock slew 61.97 ps at TT on 3 clock pins (limit 60 ps). Mutants (90.0%),
+routing, DRC (on the deck's sample of windows), LVS and IR drop pass. The
+repair stage that is meant to close the slack and slew misses on the
+routed database works on the top; on the partition its route is a full
+second route (33 GB), which the kernel stopped in its first pass while
+the top's schedule ran beside it, so it has not ended on the partition.
+
+Every partition timing view written before this run timed the
+partition's nets with their pin capacitance alone, because the
+extraction reaches the timer only through SPEF; the layout check had the
+same fault. Both are fixed (`fe1cc96`), and the top of this run is the
+first built on views that carry the partition's wires (insertion delay
+302.2 ps at SS, where the old views gave 204.4 ps). Figures of earlier
+tops, their boundary skews and their trunk balance rested on the wireless
+views.
+
+The top was rebuilt from its floorplan on the corrected views, routed
+with no marker, and its repair stage closed setup and hold on its own
+extraction (+2.2 ps at SS, +0.3 ps at FF). Its whole sign-off run is
+**SIGNOFF FAIL** with 26 checks passed: setup at SS misses by 1.04 ps at
+one endpoint (`fill2_id[7]` into `u_part2`), the levels check reads the
+partition's OPEN run, DRC fails only because its pending row has nothing
+left under it (the deck's sample of windows is clean, so the M6.W.5
+markers at the east core edge are gone), and the record check fails
+because `runs/signoff.csv` still holds the top's figures of 2026-12-22.
+Electrical, clocks, routing, LVS, IR drop (1.74% VDD, 1.65% VSS; 2.15%
+with the partition's, against 3%), bench, coverage, mutants and gate
+simulation pass. Scan shift and the four-state check pass at both levels.
+The layout check and flat timing fail (table below). The whole schedule
+took 2 hours 15 minutes.
+
+Figures through an SRAM rest on its typical-only timing view, and figures
+at the top rest on the partition's abstract, so both are estimates.
 
 The table gives each target against the latest run that measured it.
 
@@ -64,22 +78,22 @@ The table gives each target against the latest run that measured it.
 | First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
-| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um; floorplan check passes | frozen RTL, `make part-place` at `a290b85`; `make ci-flow` |
-| Partition detailed route | **0** markers, the router ending by itself after nine passes (27,178, 3,492, 1,944 and 62 after the first four), 1 h 50 min on 12 threads; sign-off's routing check passes | frozen RTL, `make part-route` at `a290b85` (`runs/2026-12-22-part-routed.rst`) |
-| Partition SS setup / FF hold | **-19.75 ps** (49 endpoints, register-file write data, TNS -424.2 ps) / **-7.74 ps** (43 endpoints, register-file write data), both modes | partition whole run at `2fc2827` on the routed frozen partition |
-| Partition slew at most 0.32 ns | **2** pins over at SS (0.321 ns, `u_part_in`); clock slew at most 60 ps at TT: **77.9 ps** on 4 clock pins (`u_core_out/beat_second`) | partition whole run at `2fc2827` |
-| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static, on the grid with M5 straps over the register files): passes | partition whole run at `2fc2827` |
-| Top SS setup / FF hold | **-18.0 ps** (6 endpoints, `fill3_line[11]` into `u_part3`, TNS -106.6 ps) / **-1.1 ps** (5 link inputs, `link_flit[359]`), both modes, on the routed partition's views; +14.5 ps of setup before the repair stage's trunk trim | top sign-off run without DRC at `2fc2827` |
-| Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.66% VSS; with the partition's 0.41%, 2.15% against 3% | top sign-off run without DRC at `2fc2827` |
-| Top detailed route and DRC | 0 router markers, repair stage included; LVS passes; DRC not run on this top (top C's had 128 markers in 9 rule items) | top at `2fc2827`; top C whole run |
-| Flat timing, both modes, SS and FF | func: setup **-86.9 ps** at SS, hold **-31.3 ps** at FF; shift: hold **-28.5 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` on the partition and top C |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | top **142.1 ps**; top to `u_part0` **60.6 ps**; between partitions up to **55.2 ps** (scan); the repair stage's trunk trim brought the top's trunks to the four partitions within 18 ps of each other at SS (est., on global-route views) | `make check-layout` on top C; top repair stage on global-route views |
-| Clock slew at most 60 ps (TT), SLVT at most 25% | partition **77.9 ps** on 4 of 13,104 clock pins (`u_core_out/beat_second`); top passes; SLVT 8.1% and 5.2% | partition whole run and top run without DRC at `2fc2827`; SLVT from `make check-layout` on top C |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65%; top's mutants 93.3% caught (28 of 30, control logic 85.0%); partition's draw 90.0% (27 of 30, control logic 95.0%), survivors 18 and 29 proved equivalent under the notice rule, 103 proved equivalent and 8 argued | `make mutants MUTANT_JOBS=3` at `624878d`; `signoff run signoff/rdu_part.toml --only mutants` at `152b855` (`runs/2026-12-22-part-mutants.rst`) |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains, 4 of 4 faults, on the partition reordered along its tree | `make scan-shift-part` on the reordered tree stage (`runs/2026-12-21-scan-reorder.rst`) |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `38146d2` |
+| Partition detailed route | **0** markers, the router ending by itself after nine passes (27,785, 3,053, 1,793 and 84 after the first four), 1 h 45 min on 12 threads, peak 32.6 GB; sign-off's routing check passes | frozen RTL, `make part-route` at `0558dfa` (`runs/2026-12-23-signoff-base.rst`) |
+| Partition SS setup / FF hold | **-14.65 ps** (7 endpoints into register-file write data, TNS -30.8 ps) / **-4.67 ps** (23 notice and fill inputs, TNS -43.7 ps), both modes | partition whole run in `make signoff-base` at `38146d2` |
+| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | **20** pins over at SS (0.333 ns), 29 at FF (0.3396 ns), on four select nets of `u_part_in`; clock slew **61.97 ps** on 3 of 13,104 clock pins (core queue 13) | partition whole run in `make signoff-base` at `38146d2` |
+| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run in `make signoff-base` at `38146d2` |
+| Top SS setup / FF hold | **-1.04 ps** (1 endpoint, `fill2_id[7]` into `u_part2`) / +1.2 ps (link inputs), both modes, on partition views with wires | top whole run in `make signoff-base` at `38146d2` |
+| Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `38146d2` |
+| Top detailed route and DRC | 0 router markers, repair stage included (239 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `38146d2` |
+| Flat timing, both modes, SS and FF | func: setup **-57.4 ps** at SS (scan hop `u_part1` to `u_part2`), hold **-26.8 ps** at SS and **-21.6 ps** at FF; shift: hold **-27.1 ps** at SS, **-18.7 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `38146d2` |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers within 28.4 ps: passes; top port registers **55.5 ps**; top to `u_part0` **67.5 ps** (data); between partitions **34.0, 35.0 and 43.2 ps** (data), 12.7, 11.7 and **30.4 ps** (scan); top to `u_part3` 24.0 ps (scan) | `make check-layout` in `make signoff-base` at `38146d2`, the first on extracted wires |
+| SLVT at most 25% | 8.1% (partition) and 6.3% (top): passes | `make check-layout` in `make signoff-base` at `38146d2` |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%): passes; survivors 18, 29 and 103 proved equivalent, 8 argued | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `38146d2` (`runs/2026-12-22-part-mutants.rst`) |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `38146d2` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
-| No unknown control output after reset | none at either level | `make xcheck` (synthesized netlists) |
+| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` in `make signoff-base` at `38146d2` |
 
 Closed: the specification with the freeze and the frozen outlines, the
 review table with a test or run for every row, the protocol models, the
@@ -100,27 +114,34 @@ with a timeline of its steps.
 
 Open:
 
-- The partition's timing and slew misses (`rdu_part:slack`,
-  `rdu_part:electrical`): the repair stage reached +5.4 ps of setup and
-  left one hold endpoint on its estimate, but its route met 2,439 markers
-  in its first pass for 347 changed nets (M1 and M2 spacing, M2 and M3
-  shorts around the changed cells) and was stopped for time, so the
-  partition's final database is still the detailed route's.
-- Clock slew of 77.9 ps at TT on four clock pins of the partition
-  (`rdu_part:clocks`): the register files' clock buffers hung on a tree
-  net spanning 43 x 84 um. Their new feed (`85fd978`) gives 53.4 ps on the
-  tree stage's estimate and has not been routed.
-- Hold at the partition's notice and fill inputs: the skid registers there
-  are clocked after the port's reference at FF and before it at SS, so the
-  window is narrow (14 endpoints left by the touch-up at global route; not
-  among the whole run's misses, which the write-data paths lead).
-- The top's whole sign-off run with DRC, flat timing, the layout checks,
-  scan shift and the four-state check on both final databases, and `make
-  signoff` end to end, which has not been run as one command.
-- The top's pass-through inputs and link inputs (`tulcea_rdu:slack`): the
-  trunk trim balances the partitions' clocks but moves the top's mean
-  arrival, against which the pass-through budgets count, later.
-- The final revision's implementation from placement on, its top, its
+- The partition's slack, slew and clock slew (`rdu_part:slack`,
+  `rdu_part:electrical`, `rdu_part:clocks`). The setup misses run through
+  delay cells that hold repair put, against the register files' new hold
+  margin, on logic that the short paths share; the hold misses are the
+  notice and fill inputs' skid registers, whose clocks sit after the
+  port's reference at FF and before it at SS; the slew misses are four
+  select nets whose estimate had kept them 10% under the limit. The repair
+  stage on the routed database is the intended fix for all three classes,
+  and it needs the machine to itself (a full second route of 33 GB).
+- The partition's utilization in the layout check (49.46% of the core in
+  the synthesized netlist, band 48.6 to 49.0%) since the four pin-access
+  families were barred.
+- The top's setup at partition 2's fill inputs (`tulcea_rdu:slack`) and
+  its levels check, which reads the partition's OPEN run.
+- Clock skew at the top's port registers (55.5 ps) and across the levels
+  (up to 67.5 ps, data, top to `u_part0`), against 30 ps (`clock_skew_top`,
+  `clock_skew_levels`). The trunk trim balances the trunks at SS on the
+  partition's view; the skews at TT have not yet been traced to a cause
+  on these databases.
+- Flat timing (`flat_timing`): setup at SS -57.4 ps on the scan hop
+  from `u_part1` to `u_part2`, where a BUFx2 inside the partition drives
+  83.7 fF of top wire at 555.6 ps of slew, which neither level's own run
+  sees; hold at SS and FF up to -27.1 ps (`scan_in[7]` into `u_part0`'s
+  ring node, the link inputs). Every R9 hop and credit lane meets.
+- `make signoff` from a clean checkout with both revisions, which has
+  not been run as one command; `make signoff-base` ran once on a
+  checkout that held the partition's routed database.
+- The final revision's implementation from global route on, its top, its
   sign-off runs and the hand-off views. Its sign-off configurations, with a
   `[frozen]` table that keeps the base's pins, pin order and outline, are
   in `eco/patches/06-signoff-frozen.patch` and have not been run.
@@ -196,10 +217,10 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `2fc2827`, `HOME=$(mktemp -d) .ci/run` passed
-in 19.9 minutes at these core counts (2026-12-22), at nice 15 beside the
-partition's whole sign-off run and the top's flow; on `d2da3bc` it passed
-in 20.6 minutes beside the partition's repair stage.
+On a clean clone of commit `ecc210b`, `HOME=$(mktemp -d) .ci/run` passed
+in 20.4 minutes at these core counts (2026-12-23), at nice 19 beside the
+top's whole sign-off run; on `13d38cb` it passed in 20.6 minutes beside
+the top's flow.
 
 | Command | What it does |
 |---|---|
