@@ -103,14 +103,18 @@ both modes with the top's share kept out of the partition's pass-through
 budgets, the frozen floorplans and pins with a check that fails on any
 change, scan chains reordered along the clock tree, the partition's
 detailed route to its own end with no marker, its DRC on the deck's
-sample, LVS and IR drop within its 1% share, the repair stage's detailed
-route laying only the changed nets (record `runs/2026-12-22-eco-route.rst`),
+sample, LVS and IR drop within its 1% share, the partition's mutant
+draw, the top's DRC on the deck's sample, scan shift and the four-state
+check at both levels, the repair stage's detailed route keeping the
+untouched nets' wires on the top (record `runs/2026-12-22-eco-route.rst`;
+on the partition its router still passes over the whole die),
 the final revision's RTL, reference model and bench as patches in `eco/`
 with its mutants at the base's bar, its flow targets (`make eco-flow`)
 with each level's floorplan read from the base's database and compared
 with it exactly, the hand-off target (`make handoff`) with the
 integration notes, and `make signoff` as one schedule of both revisions
-with a timeline of its steps.
+with a timeline of its steps, whose base half has run once
+(`runs/2026-12-23-signoff-base.rst`).
 
 Open:
 
@@ -217,9 +221,10 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `ecc210b`, `HOME=$(mktemp -d) .ci/run` passed
-in 20.4 minutes at these core counts (2026-12-23), at nice 19 beside the
-top's whole sign-off run; on `13d38cb` it passed in 20.6 minutes beside
+On a clean clone of commit `2d0f938`, `HOME=$(mktemp -d) .ci/run` passed
+in 16.2 minutes at these core counts on an idle machine (2026-12-23); on
+`ecc210b` it passed in 20.4 minutes at nice 19 beside the top's whole
+sign-off run, and on `13d38cb` it passed in 20.6 minutes beside
 the top's flow.
 
 | Command | What it does |
