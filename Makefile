@@ -96,6 +96,10 @@ SIGNOFF_PARALLEL ?= 4
 SIGNOFF_RUN      := $(BUILD)/signoff
 SIGNOFF_DRY_RUN  := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
+# SIGNOFF_RECORD=--record lets each level's whole run write its figures to
+# runs/signoff.csv, whose record check the later runs are held to.
+SIGNOFF_RECORD   ?=
+
 # Thread counts go on every step's command line, so that a run repeats
 SIGNOFF_THREADS := SIGNOFF_JOBS=$(SIGNOFF_JOBS) FLOW_THREADS=$(FLOW_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) \
                    SCAN_JOBS=$(SCAN_JOBS) XCHECK_JOBS=$(XCHECK_JOBS) LAYOUT_THREADS=$(LAYOUT_THREADS) \
@@ -191,10 +195,10 @@ step-base-top-flow: step-base-top-synth step-base-part-views | signoff-start
 	$(SIGNOFF_STEP) $(MAKE) --no-print-directory top-final
 
 step-base-part-run: step-base-part-flow | signoff-start
-	$(SIGNOFF_STEP) $(SIGNOFF) run signoff/rdu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN)/rdu_part
+	$(SIGNOFF_STEP) $(SIGNOFF) run signoff/rdu_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN)/rdu_part
 
 step-base-top-run: step-base-top-flow | step-base-part-run signoff-start
-	$(SIGNOFF_STEP) $(SIGNOFF) run signoff/tulcea_rdu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN)/tulcea_rdu
+	$(SIGNOFF_STEP) $(SIGNOFF) run signoff/tulcea_rdu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN)/tulcea_rdu
 
 step-base-xcheck: step-base-part-flow step-base-top-synth | signoff-start
 	$(SIGNOFF_STEP) $(MAKE) --no-print-directory xcheck
@@ -229,10 +233,10 @@ step-final-top-flow: step-final-part-views step-base-top-flow | signoff-start
 	$(SIGNOFF_STEP) $(MAKE) --no-print-directory $(ECO_HOLD) eco-top-final
 
 step-final-part-run: step-final-part-route step-base-part-flow | signoff-start
-	$(SIGNOFF_STEP) env -C $(ECO_SRC) $(SIGNOFF) run signoff/rdu_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/rdu_part
+	$(SIGNOFF_STEP) env -C $(ECO_SRC) $(SIGNOFF) run signoff/rdu_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rdu_part
 
 step-final-top-run: step-final-top-flow step-base-top-flow | step-final-part-run signoff-start
-	$(SIGNOFF_STEP) env -C $(ECO_SRC) $(SIGNOFF) run signoff/tulcea_rdu.toml -j $(SIGNOFF_JOBS) --out build/signoff/tulcea_rdu
+	$(SIGNOFF_STEP) env -C $(ECO_SRC) $(SIGNOFF) run signoff/tulcea_rdu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tulcea_rdu
 
 step-final-xcheck: step-final-part-place step-final-top-flow | signoff-start
 	$(SIGNOFF_STEP) $(MAKE) --no-print-directory -C $(ECO_SRC) xcheck
