@@ -78,6 +78,49 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Slew limit at the pins
+# ------------------------------------------------------------------------------
+
+# write_timing_model writes no slew limit, so the top's repair and sign-off
+# checked none at the partition's pins. In flat timing of make signoff-base
+# at 38146d2 a BUFx2 port buffer of u_part1 drove scan_out[0] into 83.7 fF
+# of top wire at 555.6 ps, and the delay cell behind u_part2's scan_in[0]
+# then took 559 ps: a setup miss of 57.4 ps that neither level saw. The
+# kit's cells carry a limit of 320 ps on every pin, and so does the view.
+set units "  voltage_unit                   : \"1v\";\n"
+if {[string first $units $text] < 0} {
+  error "timing view $corner: no voltage_unit line to put the slew limit after"
+}
+set text [string map [list $units "$units  default_max_transition         : 320;\n"] $text]
+
+# ------------------------------------------------------------------------------
+# Mean register insertion
+# ------------------------------------------------------------------------------
+
+# The top balances its trunks so that the partition's registers are clocked,
+# on average, with its own (review finding R9). The view's
+# max_clock_tree_path is the latest register's late arrival, which sat
+# 42 ps after the mean at SS on the partition of make signoff-base at
+# 38146d2, so a top balanced on it clocked the partitions that much early.
+# The mean of the registers' clock arrivals, midway between early and late,
+# as the sign-off helper's mean_clock_arrival measures it (register files
+# aside), goes into the view as a comment for the top's trunk balance.
+set insertions {}
+foreach clock {link_clk ring_clk} {
+  set mean [mean_clock_arrival $clock]
+  if {$mean <= 0} {
+    error "timing view $corner: no mean clock arrival for $clock"
+  }
+  append insertions [format "  /* mean_register_insertion %s %.2f */\n" $clock $mean]
+}
+set head "library (rdu_part_$corner) \{\n"
+if {[string first $head $text] != 0} {
+  error "timing view $corner: the view does not start with its library line"
+}
+set text [string map [list $head "$head$insertions"] $text]
+puts -nonewline "timing view $corner: $insertions"
+
 set view [open $build/rdu_part_$corner.lib w]
 puts -nonewline $view $text
 close $view

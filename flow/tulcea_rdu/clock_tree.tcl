@@ -98,22 +98,29 @@ proc path_points {corners pitch} {
   return $points
 }
 
+# Every arrival of the trunk balance is taken midway between early and late,
+# as the sign-off helper takes the mean clock arrival that the port budgets
+# count from. The balance of make signoff-base at 38146d2 took the trunks'
+# late arrival and the latest partition register's (the view's
+# max_clock_tree_path) against the top registers' midway mean; sign-off and
+# flat timing then found the partitions' registers clocked well ahead of the
+# top's (boundary skew 67.5 ps at TT, top to u_part0).
 proc clock_arrival {pin} {
   sta::with_output_to_variable report [list report_arrival -scene SS $pin]
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $report match early late]} {
     error "no clock arrival at $pin: $report"
   }
-  return $late
+  return [expr {($early + $late) / 2.0}]
 }
 
-# Insertion delay of a partition clock pin at SS, from the partition's view
+# Mean register insertion of a partition clock pin at SS, which the
+# partition's SS view states in a comment (flow/rdu_part/timing_model.tcl)
 proc view_insertion {pin} {
   set channel [open $::env(PART_BUILD)/rdu_part_SS.lib r]
   set text [read $channel]
   close $channel
-  set pattern "pin\\(\"$pin\"\\).*?timing_type : max_clock_tree_path;\\s*cell_rise\\(scalar\\) \\u007b\\s*values\\(\"(\[-0-9.\]+)\"\\)"
-  if {![regexp $pattern $text match value]} {
-    error "no max_clock_tree_path for $pin in the partition's SS view"
+  if {![regexp "/\\* mean_register_insertion $pin (\[-0-9.\]+) \\*/" $text match value]} {
+    error "no mean_register_insertion of $pin in the partition's SS view"
   }
   return $value
 }
@@ -163,10 +170,10 @@ proc register_arrival {clock} {
       continue
     }
     sta::with_output_to_variable report [list report_arrival -scene SS "[$inst getName]/CLK"]
-    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $report match late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report match early late]} {
       continue
     }
-    set total [expr {$total + $late}]
+    set total [expr {$total + ($early + $late) / 2.0}]
     incr count
   }
   if {$count == 0} {
