@@ -114,7 +114,12 @@ That file holds the whole block, because the top's stream-out
 view was written with the partitions read through their own views, so its
 arcs into and out of a partition end at the partition's pins. Each clock
 pin of a Liberty view carries the insertion delay of its level at that
-corner (``min_clock_tree_path`` and ``max_clock_tree_path``).
+corner (``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest
+and the latest register). The partition's views also state the mean of its
+registers' clock arrivals, midway between early and late, in a comment
+(``mean_register_insertion``), which the top's trunks are balanced on, and
+a slew limit of 320 ps on every pin (``default_max_transition``), the limit
+of the kit's cells.
 
 Flat timing reads both netlists, links ``tulcea_rdu``, and reads the top's
 SPEF and each partition's SPEF with ``-path u_part0`` to ``-path u_part3``,

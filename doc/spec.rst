@@ -453,8 +453,15 @@ Clock          Mode     Period     Sinks
 tree to the registers of the top, its SRAMs and the clock pins of the four
 partitions, which sit at the same place on all four copies. Each partition
 clock pin is balanced as a sink that carries the partition's own insertion
-delay at each corner, taken from its timing view, so that the registers of
-both levels are clocked together. The SRAM clock pins are balanced with the
+delay, taken from its timing view, so that the registers of both levels are
+clocked together. The insertion delay is the mean clock arrival of the
+partition's registers at SS, midway between early and late, which the view
+states in a comment (``mean_register_insertion``); the trunks and the
+top's registers are measured the same way, since the port budgets of both
+levels count from such a mean. The view's ``max_clock_tree_path`` is the
+latest register's late arrival, 42.3 ps after the mean on the routed
+partition of ``38146d2``, and a balance on it clocks the partitions early.
+The SRAM clock pins are balanced with the
 registers rather than on a separate macro tree. The skew budget at every
 level boundary is 30 ps. This covers the hop from the decode register into
 partition 0, the hops between partitions, the credit lanes and the core,

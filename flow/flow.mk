@@ -150,11 +150,11 @@ part-place:        $(PART_BUILD)/6_detail_place.odb $(PART_BUILD)/reports/6_deta
 # listing is not an input of its stamp.
 BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/parasitics.tcl
 
-# The final database of each level comes from its routed stage. The top's
-# is the repair stage on its routed database. On the partition the repair
-# stage's route met 2,439 markers in its first pass (23 minutes), so the
-# partition takes the detailed route's database until that converges.
-PART_ROUTED_STAGE ?= 10_detail_route
+# The final database of each level comes from the repair stage on its routed
+# database. On the partition that stage's route passes over the whole die:
+# with 166 nets changed it began at 1,562 markers and ended at none after
+# seven passes, in 82.5 minutes at 8 threads and 33 GB (2026-12-23).
+PART_ROUTED_STAGE ?= 11_eco
 TOP_ROUTED_STAGE  ?= 11_eco
 
 # back_end BUILD, DESIGN, SDC, EXTRA, ROUTED_STAGE
