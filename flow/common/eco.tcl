@@ -17,16 +17,6 @@ source flow/common/dont_use.tcl
 source flow/common/parasitics.tcl
 source flow/$design/routing.tcl
 
-set scan_en_free     1
-set clock_tree_built 1
-read_sdc flow/$design/func.sdc
-set_propagated_clock [all_clocks]
-
-# A level may tighten its constraints for the repair; sign-off keeps func.sdc.
-if {[file exists flow/$design/eco_constraints.tcl]} {
-  source flow/$design/eco_constraints.tcl
-}
-
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -66,6 +56,22 @@ unset wire_copies
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/reports/11_eco_routed.spef
+}
+
+# The constraints are read once the extraction is in, as sign-off reads
+# them: each port budget counts from the register nearest the mean clock
+# arrival when the constraints are read. Read before, the reference was
+# chosen on clock arrivals without wires: on the partition of 2026-12-23 the
+# stage's own report read +3.8 ps of setup at the fill inputs where a
+# session in sign-off's order read -5.9 ps on the same extraction.
+set scan_en_free     1
+set clock_tree_built 1
+read_sdc flow/$design/func.sdc
+set_propagated_clock [all_clocks]
+
+# A level may tighten its constraints for the repair; sign-off keeps func.sdc.
+if {[file exists flow/$design/eco_constraints.tcl]} {
+  source flow/$design/eco_constraints.tcl
 }
 
 proc slack_line {label} {

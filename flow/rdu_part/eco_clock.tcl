@@ -15,7 +15,10 @@
 # along the net's longer axis move to a copy of its driver, placed at their
 # centre and fed from the driver's own input net, so both halves keep the
 # same depth of the tree. A leaf with fewer than four pins has its driver
-# sized up instead.
+# sized up instead. A net that also drives tree buffers is left: split on
+# the partition of 2026-12-23, the net of u_core_out/beat_second kept its
+# leaf buffers behind 30 ps more wire at FF once routed, and the registers
+# under them missed hold by 8.0 ps.
 
 set clock_slew_ss 58.0
 
@@ -49,6 +52,12 @@ proc leaf_split {net} {
   if {$driver eq "" || [llength [$net getBTerms]] > 0} {
     puts "ECO clock: [$net getName] has no buffer driver inside, left"
     return 0
+  }
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      puts "ECO clock: [$net getName] drives [[[$iterm getInst] getMaster] getName] too, left"
+      return 0
+    }
   }
   set inst   [$driver getInst]
   set master [$inst getMaster]
