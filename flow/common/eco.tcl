@@ -225,6 +225,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 legalize $places_before
 
+# A level's tightened constraints are taken back before the reports.
+if {[info procs after_eco_repair] ne ""} {
+  after_eco_repair
+}
+
 # The global router drops the wires of the nets that it routes again too,
 # which can be more than those whose pins changed (a resize that the repair
 # undid), so the count is taken after it.
