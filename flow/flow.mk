@@ -179,7 +179,8 @@ $(1)/10_detail_route.odb: $(1)/stamps/10_detail_route.sha
 	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/detail_route.tcl,10_detail_route,DETAIL_ROUTE_END_ITERATION=$(DETAIL_ROUTE_END_ITERATION),$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
 $(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
   $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
-  $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)
+  $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) \
+  $(FLOW_DIR)/common/hold_touchup.tcl $(FLOW_DIR)/common/extraction.tcl)
 $(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(5).odb)
 
 $(1)/final.odb: $(1)/stamps/final.sha
@@ -228,7 +229,7 @@ PART_VIEWS   := $(PART_BUILD)/rdu_part.lef $(foreach corner,$(PART_CORNERS),$(PA
 PART_VIEW_DB ?= final.odb
 
 $(eval $(call stamp,$(PART_BUILD)/stamps/views.sha,$(PART_BUILD)/$(PART_VIEW_DB) \
-  $(FLOW_DIR)/rdu_part/abstract.tcl $(FLOW_DIR)/rdu_part/timing_model.tcl $(PART_SDC) $(LIBRARIES)))
+  $(FLOW_DIR)/rdu_part/abstract.tcl $(FLOW_DIR)/rdu_part/timing_model.tcl $(FLOW_DIR)/common/extraction.tcl $(PART_SDC) $(LIBRARIES)))
 
 $(PART_VIEWS) &: $(PART_BUILD)/stamps/views.sha
 	$(call run_stage,$(PART_BUILD),rdu_part,$(FLOW_DIR)/rdu_part/abstract.tcl,7_abstract,VIEW_DB=$(PART_VIEW_DB))

@@ -64,7 +64,7 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/rdu_part.gds,$(HANDOFF_PART_BUILD)/fin
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/rdu_part.v,$(HANDOFF_PART_BUILD)/final.v))
 
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/stamps/rdu_part.sha,\
-  $(HANDOFF_PART_BUILD)/final.odb $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/handoff_corner.tcl))
+  $(HANDOFF_PART_BUILD)/final.odb $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/handoff_corner.tcl $(FLOW_DIR)/common/extraction.tcl))
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/stamps/rdu_part_views.sha,\
   $(HANDOFF_PART_BUILD)/stamps/views.sha $(HANDOFF_PART_BUILD)/rdu_part.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_BUILD)/rdu_part_$(corner).lib)))
@@ -110,7 +110,7 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/tulcea_rdu.v,$(HANDOFF_TOP_BUILD)/fina
 
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/stamps/tulcea_rdu.sha,\
   $(HANDOFF_TOP_BUILD)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_PART_VIEWS)/rdu_part_$(corner).lib) \
-  $(HANDOFF_SOURCE)/flow/tulcea_rdu/func.sdc $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/handoff_corner.tcl))
+  $(HANDOFF_SOURCE)/flow/tulcea_rdu/func.sdc $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/common/handoff_corner.tcl $(FLOW_DIR)/common/extraction.tcl))
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/stamps/tulcea_rdu_abstract.sha,\
   $(HANDOFF_TOP_BUILD)/final.odb $(FLOW_DIR)/common/handoff_abstract.tcl))
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/stamps/tulcea_rdu_sdc.sha,\

@@ -590,6 +590,8 @@ foreach net [$block getNets] {
 # net of the checks up to 2026-12-22 was timed with its pin capacitance
 # alone.
 if {$routed} {
+  source flow/common/extraction.tcl
+  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_layout_[pid].spef]

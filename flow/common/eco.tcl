@@ -42,6 +42,8 @@ foreach net [$block getNets] {
   }
 }
 
+source flow/common/extraction.tcl
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/reports/11_eco_routed.spef

@@ -17,6 +17,8 @@ read_db $build/final.odb
 # ASAP7 has one set of extraction rules, so the three corners' files hold the
 # same parasitics. Each corner still gets its own file, named as the chip's
 # flow looks it up.
+source flow/common/extraction.tcl
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $handoff/${design}_$corner.spef

@@ -25,6 +25,8 @@ set_propagated_clock [all_clocks]
 # directly, the views of 2026-12-22 and before timed every net with its pin
 # capacitance alone.
 if {$::env(VIEW_DB) eq "final.odb"} {
+  source flow/common/extraction.tcl
+  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $build/reports/7_timing_model_$corner.spef
