@@ -92,6 +92,14 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-23 top          sign-off whole run      -1.0       -1.0       +1.2   --         0     --           2026-12-23-signoff-base.rst
 2026-12-23 flat         func and shift, SS, FF  -57.4      -151.0     -21.6  --         --    --           2026-12-23-signoff-base.rst
 2026-12-23 part (final) global route            -3.3       -6.6       -33.1  0          --    --           2026-12-23-signoff-base.rst
+2026-12-23 partition    repair stage            -1.9       --         -8.0   --         0     --           2026-12-23-repair-balance.rst
+2026-12-23 flat (old)   func, top reference     -57.4      -625.9     +0.8   --         --    --           2026-12-23-repair-balance.rst
+2026-12-23 top (test)   global route            +0.1       0.0        +0.1   0          --    --           2026-12-23-repair-balance.rst
+2026-12-23 partition    sign-off whole run      -5.6       -24.9      -8.0   --         0     11,899       2026-12-23-repair-balance.rst
+2026-12-23 top          global route            0.0        0.0        +0.7   0          --    --           2026-12-23-repair-balance.rst
+2026-12-23 top          repair stage            +13.8      0.0        -14.8  --         0     --           2026-12-23-repair-balance.rst
+2026-12-23 top          sign-off whole run      +9.9       0.0        -13.9  --         0     1,965        2026-12-23-repair-balance.rst
+2026-12-23 flat         func and shift, SS, FF  -1.9       -7.6       -24.0  --         --    --           2026-12-23-repair-balance.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -106,4 +114,8 @@ levels in 2026-12-20-early.rst. The tracker row is the tracker alone,
 synthesized with the partition's settings and timed unplaced. Rows marked
 trial are of the routing trial in section 5 of 2026-12-22-part-route.rst.
 The repair stage's row of 2026-12-22 gives its estimate after repair and its route's first-pass markers. The top rows of 2026-12-22 without est. stand on the routed partition's views, and the top's sign-off row is a run without DRC and the RTL checks. The partition row marked new feed is the register files' clock feed of section 8 of 2026-12-22-part-routed.rst. The rows of 2026-12-23-signoff-base.rst come from make signoff-base; its top rows are the first on partition views that carry the partition's wires, and the repair stage's row is on its own extraction after its route. Rows marked final are of the final revision's patched copy; the area of
-its partition row is that of its synthesized netlist.
+its partition row is that of its synthesized netlist. In
+2026-12-23-repair-balance.rst, flat (old) is flat timing with the top's port
+reference on the databases of 38146d2, top (test) the top to global route
+on views of the routed partition in a scratch build, and the other rows
+come from make signoff-base at f3a6dbd.

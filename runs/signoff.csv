@@ -6,19 +6,19 @@ rdu_part,bench_link_gbyte_s,64
 rdu_part,bench_random_gbyte_s,64
 rdu_part,bench_steady_end_ns,5055
 rdu_part,bench_steady_start_ns,655
-rdu_part,cell_area_um2,11916.8
+rdu_part,cell_area_um2,11899.1
 rdu_part,core_area_um2,26254.9
 rdu_part,die_area_um2,27119.2
 rdu_part,excepted_endpoints,432
 rdu_part,exceptions,14
-rdu_part,hold_slack_ns,-0.00774
+rdu_part,hold_slack_ns,-0.008026
 rdu_part,max_delays_ns,1.5
 rdu_part,period_ns,1
-rdu_part,power_mw,87.1766
-rdu_part,setup_slack_ns,-0.01975
+rdu_part,power_mw,87.219
+rdu_part,setup_slack_ns,-0.005571
 rdu_part,synth_cells,76365
 rdu_part,timed_endpoints,55780
-rdu_part,wire_length_um,732111
+rdu_part,wire_length_um,732618
 tulcea_rdu,bench_bursty_gbyte_s,64
 tulcea_rdu,bench_cycles,5953
 tulcea_rdu,bench_first_beat_latency_cycles,13
@@ -26,16 +26,16 @@ tulcea_rdu,bench_link_gbyte_s,64
 tulcea_rdu,bench_random_gbyte_s,64
 tulcea_rdu,bench_steady_end_ns,5055
 tulcea_rdu,bench_steady_start_ns,655
-tulcea_rdu,cell_area_um2,1946.66
-tulcea_rdu,core_area_um2,130996
-tulcea_rdu,die_area_um2,132798
+tulcea_rdu,cell_area_um2,1965.12
+tulcea_rdu,core_area_um2,133196
+tulcea_rdu,die_area_um2,135013
 tulcea_rdu,excepted_endpoints,464
 tulcea_rdu,exceptions,16
-tulcea_rdu,hold_slack_ns,-0.002584
+tulcea_rdu,hold_slack_ns,-0.013864
 tulcea_rdu,max_delays_ns,1
 tulcea_rdu,period_ns,1
-tulcea_rdu,power_mw,411.729
-tulcea_rdu,setup_slack_ns,-0.031689
-tulcea_rdu,synth_cells,8442
+tulcea_rdu,power_mw,418.52
+tulcea_rdu,setup_slack_ns,0.009884
+tulcea_rdu,synth_cells,8492
 tulcea_rdu,timed_endpoints,19462
-tulcea_rdu,wire_length_um,156615
+tulcea_rdu,wire_length_um,159092

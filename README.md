@@ -21,51 +21,45 @@ partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
 once to `flow/*/pins.tcl`. **The design is not signed off.**
 
-Both levels of the base revision went through `make signoff-base` at
-commit `38146d2` (record `runs/2026-12-23-signoff-base.rst`, timeline in
-its section 9): the partition from its routed database, its views and
-whole sign-off run, the top's flow on those views, the top's whole run,
-scan shift, the four-state check, the layout checks, flat timing and the
-hand-off views. The run was not started from a clean checkout, and the
-final revision was not part of it.
+The latest figures come from `make signoff-base SIGNOFF_RECORD=--record`
+at commit `f3a6dbd` (record `runs/2026-12-23-repair-balance.rst`, its
+timeline beside it), which took the partition from its routed database
+through its repair stage, wrote its views, built the top from its
+floorplan, ran the whole sign-off run of each level and the project's own
+checks in 2 hours 36 minutes. It did not start from a clean checkout,
+and the final revision was not part of it.
 
-The partition was routed again with the register files' new clock feed
-and a repair margin at their inputs in global route, to the router's own
-end with no marker in 1 hour 45 minutes on 12 threads. Its whole run is
-**SIGNOFF OPEN** with 26 checks passed and three open, each in
-`signoff/pending`: setup at SS -14.65 ps on 7 paths into the register
-files' write data, hold at FF -4.67 ps on 23 notice and fill inputs, slew
-up to 0.3396 ns on four high-fanout select nets (limit 0.32 ns), and
-clock slew 61.97 ps at TT on 3 clock pins (limit 60 ps). Mutants (90.0%),
-routing, DRC (on the deck's sample of windows), LVS and IR drop pass. The
-repair stage that is meant to close the slack and slew misses on the
-routed database works on the top; on the partition its route is a full
-second route (33 GB), which the kernel stopped in its first pass while
-the top's schedule ran beside it, so it has not ended on the partition.
+The partition's repair stage ran to its end for the first time: 166
+changed nets routed again with no marker in 82.5 minutes. Its whole run
+is **SIGNOFF FAIL**, because the clock slew now passes (49.22 ps at TT
+against 60 ps) and its pending row had nothing left under it; the row is
+removed, and the misses that remain are listed in `signoff/pending`:
+setup at SS -5.57 ps at the fill inputs' skid registers (12 endpoints),
+hold at FF -8.03 ps at `u_core_out/beat_grant[1]` (14 endpoints), and
+slew up to 0.333 ns on 15 pins at SS and 24 at FF (limit 0.32 ns) on the
+same select nets as before. Routing, DRC on the deck's sample, LVS, IR
+drop (0.41%) and mutants (90.0%) pass.
 
-Every partition timing view written before this run timed the
-partition's nets with their pin capacitance alone, because the
-extraction reaches the timer only through SPEF; the layout check had the
-same fault. Both are fixed (`fe1cc96`), and the top of this run is the
-first built on views that carry the partition's wires (insertion delay
-302.2 ps at SS, where the old views gave 204.4 ps). Figures of earlier
-tops, their boundary skews and their trunk balance rested on the wireless
-views.
+The run found three faults of the flow, which are fixed on `main` but
+whose repair stage has not yet run to its end: the repair stage read its
+constraints before its extraction, so its port reference was chosen on
+clock arrivals without wires; every extraction of the flow counted vias
+as shorts, since the technology LEF gives the cut layers no resistance
+and sign-off sets them; and the partition's clock split took a net that
+also drove a leaf buffer, which cost the 8.03 ps of hold.
 
-The top was rebuilt from its floorplan on the corrected views, routed
-with no marker, and its repair stage closed setup and hold on its own
-extraction (+2.2 ps at SS, +0.3 ps at FF). Its whole sign-off run is
-**SIGNOFF FAIL** with 26 checks passed: setup at SS misses by 1.04 ps at
-one endpoint (`fill2_id[7]` into `u_part2`), the levels check reads the
-partition's OPEN run, DRC fails only because its pending row has nothing
-left under it (the deck's sample of windows is clean, so the M6.W.5
-markers at the east core edge are gone), and the record check fails
-because `runs/signoff.csv` still holds the top's figures of 2026-12-22.
-Electrical, clocks, routing, LVS, IR drop (1.74% VDD, 1.65% VSS; 2.15%
-with the partition's, against 3%), bench, coverage, mutants and gate
-simulation pass. Scan shift and the four-state check pass at both levels.
-The layout check and flat timing fail (table below). The whole schedule
-took 2 hours 15 minutes.
+The partitions' views now carry the kit's slew limit and the mean clock
+insertion of the partition's registers, and the top balances its trunks
+on midway arrivals against that mean; its trunk balance had clocked the
+partitions early, on the view's latest register. The top's whole run is
+**SIGNOFF FAIL** only on its record row, which the run renewed and which
+is removed; setup at SS now passes (+9.9 ps), and hold at FF misses by
+13.86 ps at partition 3's fill inputs (22 endpoints), where the repair
+stage padded the trunk to `u_part3` and repaired hold on the pads'
+estimated wires. DRC on the deck's sample, LVS, IR drop (1.74%; 2.15%
+with the partition's, against 3%), electrical, clocks, bench, coverage,
+mutants and gate simulation pass. Scan shift, the four-state check and
+the hand-off views pass. The layout check and flat timing fail (table).
 
 Figures through an SRAM rest on its typical-only timing view, and figures
 at the top rest on the partition's abstract, so both are estimates.
@@ -78,22 +72,22 @@ The table gives each target against the latest run that measured it.
 | First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
-| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `38146d2` |
-| Partition detailed route | **0** markers, the router ending by itself after nine passes (27,785, 3,053, 1,793 and 84 after the first four), 1 h 45 min on 12 threads, peak 32.6 GB; sign-off's routing check passes | frozen RTL, `make part-route` at `0558dfa` (`runs/2026-12-23-signoff-base.rst`) |
-| Partition SS setup / FF hold | **-14.65 ps** (7 endpoints into register-file write data, TNS -30.8 ps) / **-4.67 ps** (23 notice and fill inputs, TNS -43.7 ps), both modes | partition whole run in `make signoff-base` at `38146d2` |
-| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | **20** pins over at SS (0.333 ns), 29 at FF (0.3396 ns), on four select nets of `u_part_in`; clock slew **61.97 ps** on 3 of 13,104 clock pins (core queue 13) | partition whole run in `make signoff-base` at `38146d2` |
-| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run in `make signoff-base` at `38146d2` |
-| Top SS setup / FF hold | **-1.04 ps** (1 endpoint, `fill2_id[7]` into `u_part2`) / +1.2 ps (link inputs), both modes, on partition views with wires | top whole run in `make signoff-base` at `38146d2` |
-| Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `38146d2` |
-| Top detailed route and DRC | 0 router markers, repair stage included (239 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `38146d2` |
-| Flat timing, both modes, SS and FF | func: setup **-57.4 ps** at SS (scan hop `u_part1` to `u_part2`), hold **-26.8 ps** at SS and **-21.6 ps** at FF; shift: hold **-27.1 ps** at SS, **-18.7 ps** at FF; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `38146d2` |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers within 28.4 ps: passes; top port registers **55.5 ps**; top to `u_part0` **67.5 ps** (data); between partitions **34.0, 35.0 and 43.2 ps** (data), 12.7, 11.7 and **30.4 ps** (scan); top to `u_part3` 24.0 ps (scan) | `make check-layout` in `make signoff-base` at `38146d2`, the first on extracted wires |
-| SLVT at most 25% | 8.1% (partition) and 6.3% (top): passes | `make check-layout` in `make signoff-base` at `38146d2` |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%): passes; survivors 18, 29 and 103 proved equivalent, 8 argued | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `38146d2` (`runs/2026-12-22-part-mutants.rst`) |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `38146d2` |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f3a6dbd` |
+| Partition detailed route | **0** markers, the router ending by itself after nine passes (27,785, 3,053, 1,793 and 84 after the first four), 1 h 45 min on 12 threads, peak 32.6 GB; the repair stage's route of 166 nets: 0 markers after seven passes, 82.5 min on 8 threads; sign-off's routing check passes | frozen RTL, `make part-route` at `0558dfa` (`runs/2026-12-23-signoff-base.rst`); `make part-eco` at `c77639a` (`runs/2026-12-23-repair-balance.rst`) |
+| Partition SS setup / FF hold | **-5.57 ps** (12 endpoints at the fill inputs' skid registers, TNS -24.9 ps) / **-8.03 ps** (14 endpoints, `beat_grant[1]`, TNS -27.4 ps), both modes | partition whole run in `make signoff-base` at `f3a6dbd`, repair stage included |
+| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | **15** pins over at SS (0.3267 ns), 24 at FF (0.333 ns), on the select nets of `u_part_in`; clock slew 49.22 ps: passes | partition whole run in `make signoff-base` at `f3a6dbd` |
+| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run in `make signoff-base` at `f3a6dbd` |
+| Top SS setup / FF hold | +9.9 ps / **-13.86 ps** (22 endpoints at `u_part3`'s fill inputs, TNS -126 ps), both modes | top whole run in `make signoff-base` at `f3a6dbd` |
+| Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `f3a6dbd` |
+| Top detailed route and DRC | 0 router markers, repair stage included (62 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `f3a6dbd` |
+| Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers **31.8 ps**; top port registers **67.7 ps** (`core3_ready`); top to `u_part0` **31.8 ps** (data); between partitions **30.6, 33.5 and 35.8 ps** (data), 11.1, 21.1 and 23.4 ps (scan); top to `u_part3` **44.4 ps** (scan) | `make check-layout` in `make signoff-base` at `f3a6dbd` |
+| SLVT at most 25% | 8.1% (partition) and 4.9% (top): passes | `make check-layout` in `make signoff-base` at `f3a6dbd` |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%): passes; survivors 18, 29 and 103 proved equivalent, 8 argued | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`) |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
-| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` in `make signoff-base` at `38146d2` |
+| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` in `make signoff-base` at `f3a6dbd` |
 
 Closed: the specification with the freeze and the frozen outlines, the
 review table with a test or run for every row, the protocol models, the
@@ -102,49 +96,62 @@ of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
 both modes with the top's share kept out of the partition's pass-through
 budgets, the frozen floorplans and pins with a check that fails on any
 change, scan chains reordered along the clock tree, the partition's
-detailed route to its own end with no marker, its DRC on the deck's
-sample, LVS and IR drop within its 1% share, the partition's mutant
-draw, the top's DRC on the deck's sample, scan shift and the four-state
-check at both levels, the repair stage's detailed route keeping the
-untouched nets' wires on the top (record `runs/2026-12-22-eco-route.rst`;
-on the partition its router still passes over the whole die),
+detailed route to its own end with no marker and its repair stage's route
+to its end with no marker, its DRC on the deck's sample, LVS and IR drop
+within its 1% share, its clock slew, the partition's mutant draw, the
+top's setup, DRC on the deck's sample, LVS and IR drop, scan shift and
+the four-state check at both levels, the views' slew limit (the scan hop
+that flat timing found 57.4 ps short now meets), flat timing's port
+reference over the top's own registers as in the top's sign-off, the
+repair stage's detailed route keeping the untouched nets' wires,
 the final revision's RTL, reference model and bench as patches in `eco/`
 with its mutants at the base's bar, its flow targets (`make eco-flow`)
 with each level's floorplan read from the base's database and compared
 with it exactly, the hand-off target (`make handoff`) with the
 integration notes, and `make signoff` as one schedule of both revisions
-with a timeline of its steps, whose base half has run once
-(`runs/2026-12-23-signoff-base.rst`).
+with a timeline of its steps, whose base half has run twice
+(`runs/2026-12-23-signoff-base.rst`, `runs/2026-12-23-repair-balance.rst`).
 
 Open:
 
-- The partition's slack, slew and clock slew (`rdu_part:slack`,
-  `rdu_part:electrical`, `rdu_part:clocks`). The setup misses run through
-  delay cells that hold repair put, against the register files' new hold
-  margin, on logic that the short paths share; the hold misses are the
-  notice and fill inputs' skid registers, whose clocks sit after the
-  port's reference at FF and before it at SS; the slew misses are four
-  select nets whose estimate had kept them 10% under the limit. The repair
-  stage on the routed database is the intended fix for all three classes,
-  and it needs the machine to itself (a full second route of 33 GB).
+- The partition's slack and slew (`rdu_part:slack`,
+  `rdu_part:electrical`): setup -5.57 ps at the fill inputs, hold -8.03
+  ps at `beat_grant[1]`, slew up to 0.333 ns on the select nets of
+  `u_part_in`. The repair stage that reached them chose its port
+  reference before its extraction, counted vias as shorts and split a
+  clock net that drives a leaf buffer. All three are fixed on `main`
+  (`617afa0`, `9a9fec3`), with a repair margin of 10 ps of setup at the
+  register files (`393344f`); the stage with the fixes was started from the
+  routed database and had not ended when this README was written. Its
+  route passes over the whole die (33 GB), so it needs the machine nearly
+  to itself.
 - The partition's utilization in the layout check (49.46% of the core in
   the synthesized netlist, band 48.6 to 49.0%) since the four pin-access
   families were barred.
-- The top's setup at partition 2's fill inputs (`tulcea_rdu:slack`) and
-  its levels check, which reads the partition's OPEN run.
-- Clock skew at the top's port registers (55.5 ps) and across the levels
-  (up to 67.5 ps, data, top to `u_part0`), against 30 ps (`clock_skew_top`,
-  `clock_skew_levels`). The trunk trim balances the trunks at SS on the
-  partition's view; the skews at TT have not yet been traced to a cause
-  on these databases.
-- Flat timing (`flat_timing`): setup at SS -57.4 ps on the scan hop
-  from `u_part1` to `u_part2`, where a BUFx2 inside the partition drives
-  83.7 fF of top wire at 555.6 ps of slew, which neither level's own run
-  sees; hold at SS and FF up to -27.1 ps (`scan_in[7]` into `u_part0`'s
-  ring node, the link inputs). Every R9 hop and credit lane meets.
+- The top's hold at FF at partition 3's fill inputs (`tulcea_rdu:slack`,
+  -13.86 ps) and its levels check, which reads the partition's run. The
+  top's repair stage pads the trunks on the routed top and then repairs
+  hold on the pads' estimated wires; it also still reads its constraints
+  and counts vias as the partition's did, until it runs again with the
+  fixes.
+- Clock skew at the top's port registers (67.7 ps, `u_part3`'s registers)
+  and across the levels (31.8 ps top to `u_part0`, was 67.5 ps; up to 35.8
+  ps between partitions; 44.4 ps on the scan boundary to `u_part3`), and
+  at the partition's port registers (31.8 ps), against 30 ps
+  (`clock_skew_top`, `clock_skew_levels`). The registers behind a
+  partition's pins spread over 46 ps at TT, and the repair stage's trim
+  balances the trunks at SS, where the trunk to `u_part3` comes out 27 ps
+  late at TT.
+- Flat timing (`flat_timing`): FF hold -24.0 ps (func) and -21.0 ps
+  (shift) at `u_part3`'s fill inputs, the top's miss seen through the
+  partition's netlist, and SS setup -1.9 ps inside each partition into
+  its data buffer. Every R9 hop and credit lane meets.
 - `make signoff` from a clean checkout with both revisions, which has
-  not been run as one command; `make signoff-base` ran once on a
-  checkout that held the partition's routed database.
+  not been run as one command; `make signoff-base` ran twice on a
+  checkout that held the partition's routed database. The partition's
+  routes alone (1 h 45 min, then 82.5 min for the repair stage) leave the
+  whole schedule of both revisions over the six hours that it is meant to
+  fit in.
 - The final revision's implementation from global route on, its top, its
   sign-off runs and the hand-off views. Its sign-off configurations, with a
   `[frozen]` table that keeps the base's pins, pin order and outline, are
@@ -176,7 +183,13 @@ due; the final revision's copy has the fix. The hold touch-up
 margin in seconds where the timer reads picoseconds, so it finds only the
 endpoints that miss hold outright and not those within 8 ps of it, as its
 log line says; it is left so until the partition is placed again, since
-the fix changes the inputs of every routed stage.
+the fix changes the inputs of every routed stage. For the same reason the
+clock tree and global route stages still read their constraints before
+any parasitics, so their port reference is chosen on clock arrivals
+without wires. The top balances the partitions' mean register insertion
+over all their registers, while the boundary skews are read at the
+registers behind their pins; which of the two the balance should take
+has not been measured.
 
 ## Repository
 
@@ -236,16 +249,18 @@ the top's flow.
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
 | `make size-by-unit` | Cells and flip-flops of each partition unit from the latest partition synthesis |
 | `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level (detailed routing at `DETAIL_ROUTE_THREADS`, 12) |
-| `make part-final`, `make top-final` | Fill, the final database and the GDS of a level |
+| `make part-eco`, `make top-eco` | Repair stage on a level's routed database: extraction with sign-off's cut resistances, slew, setup and hold repair on it, the level's clock hook, and the route of the changed nets (the partition's passes over the whole die, about 33 GB) |
+| `make part-final`, `make top-final` | Fill, the final database and the GDS of a level, from its repair stage |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
 | `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 of the top's draw and 18, 29 and 103 of the partition's change no port, with faults that the same miters must reject (outside CI, 22 minutes) |
 | `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, about 6 minutes) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
-| `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics |
+| `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics, its port budgets counted from the top's own registers |
+| `make flat-timing-cases` | Planted faults that flat timing must fail on (`tests/cases/flat_timing_*`) |
 | `make build/flow/LEVEL/reports/final_gds.png` | Picture of a level's GDS with its wiring (KLayout) |
 | `make signoff` | Both revisions from the checkout to GDS, the whole sign-off run of each level, the own checks and the hand-off views, in steps run side by side at pinned thread counts, with each step's result and times in `build/signoff/timeline.txt` (hours) |
-| `make signoff-base`, `make signoff-final` | The same for one revision; the final revision's half also makes the base's flow, whose databases it reads |
+| `make signoff-base`, `make signoff-final` | The same for one revision; the final revision's half also makes the base's flow, whose databases it reads; `SIGNOFF_RECORD=--record` lets each whole run write its figures to `runs/signoff.csv` |
 | `make eco-copy` | Copy of the committed checkout in `build/eco/src` with the final revision's patches applied |
 | `make eco-bench`, `make eco-lint` | Lock, design and bench checks of both levels, and Verilator lint, in that copy |
 | `make eco-mutants`, `make eco-ci` | Coverage and mutants of the top in that copy; the copy's bench, coverage and mutants as CI runs them |
