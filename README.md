@@ -234,8 +234,10 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `2d0f938`, `HOME=$(mktemp -d) .ci/run` passed
-in 16.2 minutes at these core counts on an idle machine (2026-12-23); on
+On a clean clone of commit `27a1fe5`, `HOME=$(mktemp -d) .ci/run` passed
+in 19.3 minutes at these core counts beside the partition's repair stage
+at nice 19 (2026-12-23); on `2d0f938` it passed in 16.2 minutes on an
+idle machine; on
 `ecc210b` it passed in 20.4 minutes at nice 19 beside the top's whole
 sign-off run, and on `13d38cb` it passed in 20.6 minutes beside
 the top's flow.
