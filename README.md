@@ -12,7 +12,7 @@ reaches every level. The design is implemented in ASAP7 as a top level
 (`tulcea_rdu`, 8 SRAMs) and one hardened partition (`rdu_part`, 8 SRAMs)
 placed four times.
 
-![Top on the frozen outline, routed, drawn by OpenROAD from the final database of make signoff-base at 38146d2: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
+![Top on the frozen outline, routed, drawn by OpenROAD from the final database of make signoff-base at f3a6dbd: shared region with its eight SRAMs at the west, the four partitions east of it](runs/images/tulcea_rdu_frozen_routed.png)
 
 ## Status
 
