@@ -324,7 +324,15 @@ from the decoder into partition 0.
   Which of the two, and how much of the difference is the extraction, has
   not been measured.
 
-11 Not run
+11 Layout picture
+=================
+
+``runs/images/tulcea_rdu_frozen_routed.png`` is drawn by OpenROAD
+(``flow/common/layout_image.tcl``) from the top's final database of this
+run, scaled to 1,600 pixels wide. The partition's picture is that of
+``2026-12-23-signoff-base.rst``.
+
+12 Not run
 ==========
 
 A clean checkout, the final revision's route, top and runs, runs with
