@@ -28,8 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # {pin cell}, with the delay cell for it; those whose setup can't take the
 # smallest are counted and left.
 proc hold_touchups {margin {limit 2000}} {
+  # find_timing_paths reads its slack bound in the SDC's unit (ps); the
+  # path ends give their slack in seconds.
   set ends [find_timing_paths -path_delay min -corner FF -group_path_count $limit \
-    -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
+    -endpoint_path_count 1 -slack_max $margin]
   set misses {}
   foreach end $ends {
     lappend misses [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
