@@ -219,10 +219,13 @@ if {[info procs after_tree] ne ""} {
 # Repair on the built tree
 # ------------------------------------------------------------------------------
 
+# The constraints are read once the built tree's wires are estimated: each
+# port budget counts from the register nearest the mean clock arrival when
+# they are read (as in the repair stage, flow/common/eco.tcl).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc flow/$design/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement

@@ -17,11 +17,6 @@ source flow/common/dont_use.tcl
 source flow/common/parasitics.tcl
 source flow/$design/routing.tcl
 
-set scan_en_free     1
-set clock_tree_built 1
-read_sdc flow/$design/func.sdc
-set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -54,6 +49,14 @@ proc overflow_count {file} {
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+
+# The constraints are read once the global route's parasitics are in: each
+# port budget counts from the register nearest the mean clock arrival when
+# they are read (as in the repair stage, flow/common/eco.tcl).
+set scan_en_free     1
+set clock_tree_built 1
+read_sdc flow/$design/func.sdc
+set_propagated_clock [all_clocks]
 
 # A level may trim its clock tree on these parasitics before repair.
 if {[file exists flow/$design/global_route.tcl]} {
