@@ -18,10 +18,70 @@
 # 15 ps of offset here, half the boundary skew budget.
 source flow/tulcea_rdu/global_route.tcl
 
+#
+# The repairs then work on the trimmed trunks as routed and extracted. In
+# make signoff-base at f3a6dbd they worked on the pads' placement estimates
+# and on the trunk nets' extraction from before the trim: the stage read FF
+# hold -3.9 ps before the trim and repaired it, and its extraction after
+# routing read -14.8 ps at partition 3's fill inputs, which sign-off found
+# at -13.86 ps. So the trim is legalised, routed and extracted here, and the
+# stage goes on from that database as from a routed one (returning no
+# change, so that eco.tcl reads no estimates over it).
 proc balance_clock {} {
   set changes [trim_trunks 15]
   puts "ECO trunk trim: $changes buffers"
-  return $changes
+  if {$changes > 0} {
+    route_trim
+  }
+  return 0
+}
+
+# Legalises and routes the trim, extracts the routed top, reads the
+# extraction back at each corner, and opens a new incremental global route,
+# with the nets' signatures and the cells' places taken again so that the
+# repair's own routing later lays only what the repair changes.
+proc route_trim {} {
+  global build corners places_before signatures_before
+  legalize $places_before
+  unroute_changed $signatures_before
+  global_route -end_incremental
+  puts "ECO trunk trim: [unrouted_nets] nets to route"
+  set log $build/logs/11_eco_trim_route.log
+  file delete $log
+  tee -file $log [list detailed_route -or_seed 42 -verbose 1 -output_drc $build/reports/11_eco_trim_drc.rpt]
+  if {[unrouted_nets] > 0} {
+    error "ECO trunk trim: [unrouted_nets] nets left without wires after routing"
+  }
+
+  # Extraction drops the router's patches (eco.tcl, extracted parasitics),
+  # so each wire is kept in a copy and put back.
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend copies $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $build/reports/11_eco_trimmed.spef
+  foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/reports/11_eco_trimmed.spef
+  }
+  foreach line [clock_report] {
+    puts "ECO trunk trim, routed: $line"
+  }
+
+  set signatures_before [net_signatures]
+  set places_before     [cell_places]
+  global_route -start_incremental
 }
 
 # Trunk arrivals and the offset to the top's registers at SS, a line a clock
