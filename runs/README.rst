@@ -100,6 +100,12 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-23 top          repair stage            +13.8      0.0        -14.8  --         0     --           2026-12-23-repair-balance.rst
 2026-12-23 top          sign-off whole run      +9.9       0.0        -13.9  --         0     1,965        2026-12-23-repair-balance.rst
 2026-12-23 flat         func and shift, SS, FF  -1.9       -7.6       -24.0  --         --    --           2026-12-23-repair-balance.rst
+2026-12-23 partition    clock tree              -9.3       -139.1     -18.9  --         --    --           2026-12-23-rebuild.rst
+2026-12-23 partition    global route            +0.5       0.0        -12.4  0          --    --           2026-12-23-rebuild.rst
+2026-12-23 partition    detailed route, pass 1  --         --         --     --         27385 --           2026-12-23-rebuild.rst
+2026-12-23 partition    detailed route, pass 2  --         --         --     --         3228  --           2026-12-23-rebuild.rst
+2026-12-23 top (early)  global route            0.0        0.0        -11.6  0          --    --           2026-12-23-rebuild.rst
+2026-12-23 top (early)  global route, pitch 50  0.0        0.0        -22.1  0          --    --           2026-12-23-rebuild.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -118,4 +124,7 @@ its partition row is that of its synthesized netlist. In
 2026-12-23-repair-balance.rst, flat (old) is flat timing with the top's port
 reference on the databases of 38146d2, top (test) the top to global route
 on views of the routed partition in a scratch build, and the other rows
-come from make signoff-base at f3a6dbd.
+come from make signoff-base at f3a6dbd. The rows of
+2026-12-23-rebuild.rst come from a rebuild of the partition from
+synthesis on a new machine at f4c324c, and from the top to global route on
+views of that partition's clock tree stage in a scratch build folder.

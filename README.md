@@ -21,6 +21,18 @@ partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
 once to `flow/*/pins.tcl`. **The design is not signed off.**
 
+The machine of the latest session started with no build folder, so the
+partition was rebuilt from synthesis at `f4c324c` with three fixes of the
+flow (hold touch-up margin in ps, constraints read after the clock-tree and
+global-route stages' parasitics, and the top's trunk trim routed and
+extracted before its repairs; record `runs/2026-12-23-rebuild.rst`). It
+reached global route with no overflow (SS setup +0.5 ps, FF hold -12.4
+ps) and was in detailed routing, at 3,228 markers after the second pass,
+when this README was written: the router's passes took about 2.5 times as
+long as on the machine before. Nothing after it (repair stage, views, top,
+sign-off runs) ran again, so the figures below are still those of
+`f3a6dbd`.
+
 The latest figures come from `make signoff-base SIGNOFF_RECORD=--record`
 at commit `f3a6dbd` (record `runs/2026-12-23-repair-balance.rst`, its
 timeline beside it), which took the partition from its routed database
@@ -130,10 +142,17 @@ Open:
   families were barred.
 - The top's hold at FF at partition 3's fill inputs (`tulcea_rdu:slack`,
   -13.86 ps) and its levels check, which reads the partition's run. The
-  top's repair stage pads the trunks on the routed top and then repairs
-  hold on the pads' estimated wires; it also still reads its constraints
-  and counts vias as the partition's did, until it runs again with the
-  fixes.
+  top's repair stage padded the trunks on the routed top and then repaired
+  hold on the pads' estimated wires; since `f4c324c` it routes and extracts
+  the trim first, and that has not run yet. The cause lies deeper: each
+  100 um stage of the trunk to `u_part3` is about 29 ps of wire (57.5 ps
+  at SS, 44.3 ps at FF), while the nearer trunks and the register tree
+  take their delay in cells (24.0 and 12.9 ps a stage), so a trim at SS
+  leaves `u_part3`'s registers 20.7 ps after the top's at FF and its fill
+  inputs with almost no window (+0.7 ps setup, +1.4 ps hold at global
+  route on tree-stage views). A 50 um trunk pitch made it worse; trunks of
+  one length or wider trunk wires have not been tried
+  (`runs/2026-12-23-rebuild.rst`, section 4).
 - Clock skew at the top's port registers (67.7 ps, `u_part3`'s registers)
   and across the levels (31.8 ps top to `u_part0`, was 67.5 ps; up to 35.8
   ps between partitions; 44.4 ps on the scan boundary to `u_part3`), and
@@ -178,15 +197,14 @@ synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
 that the statement of work estimates, so its partition lands near 50%
 rather than 53% in the frozen outline. The reference model stops the
 simulation, rather than reporting, on a data beat for an ID with nothing
-due; the final revision's copy has the fix. The hold touch-up
-(`flow/common/hold_touchup.tcl`) asks the timer for endpoints within its
-margin in seconds where the timer reads picoseconds, so it finds only the
-endpoints that miss hold outright and not those within 8 ps of it, as its
-log line says; it is left so until the partition is placed again, since
-the fix changes the inputs of every routed stage. For the same reason the
-clock tree and global route stages still read their constraints before
-any parasitics, so their port reference is chosen on clock arrivals
-without wires. The top balances the partitions' mean register insertion
+due; the final revision's copy has the fix. The hold touch-up's
+margin (now in ps) and the clock-tree and global-route stages' reading of
+their constraints after their parasitics were fixed in `b750405` and
+`5e0fed2`, and have reached the partition's global route only. The
+partition's hold repair at global route stopped at -19.0 ps with two
+buffers (RSZ-0064) on the rebuild, which was not examined. A detailed
+route of the scratch top beside the partition's router needs 11 GB on
+top of its 34 GB, more than the machine's 47 GB leave. The top balances the partitions' mean register insertion
 over all their registers, while the boundary skews are read at the
 registers behind their pins; which of the two the balance should take
 has not been measured.
@@ -234,7 +252,9 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `27a1fe5`, `HOME=$(mktemp -d) .ci/run` passed
+On a clean clone of commit `b750405`, `HOME=$(mktemp -d) .ci/run` passed
+in 30 minutes beside the partition's flow at 8 threads, on the new machine
+of `runs/2026-12-23-rebuild.rst` (2026-12-23). On `27a1fe5` it passed
 in 19.3 minutes at these core counts beside the partition's repair stage
 at nice 19 (2026-12-23); on `2d0f938` it passed in 16.2 minutes on an
 idle machine; on
