@@ -461,6 +461,13 @@ top's registers are measured the same way, since the port budgets of both
 levels count from such a mean. The view's ``max_clock_tree_path`` is the
 latest register's late arrival, 42.3 ps after the mean on the routed
 partition of ``38146d2``, and a balance on it clocks the partitions early.
+The trunk segments carry a non-default rule of 0.12 um on M4 and M5 and
+0.16 um on M6 and M7, the next widths that the layers' width tables allow,
+so that the trunks take their delay in buffers as the register tree does
+and keep their balance across the corners: at minimum width each 100 um
+stage of the trunk to ``u_part3`` held about 29 ps of wire, and a balance
+at SS left that partition's registers 20.7 ps after the top's at FF
+(2026-12-23-rebuild.rst, section 4).
 The SRAM clock pins are balanced with the
 registers rather than on a separate macro tree. The skew budget at every
 level boundary is 30 ps. This covers the hop from the decode register into

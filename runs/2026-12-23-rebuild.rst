@@ -2,9 +2,9 @@
 .. 2026-12-23-rebuild.rst   Partition rebuilt from synthesis, top trunk study
 .. ============================================================================
 
-=====================================================================================
+=======================================================================================
 Run record: the partition rebuilt from synthesis on a new machine, and the top's trunks
-=====================================================================================
+=======================================================================================
 
 1 Runs
 ======
@@ -26,7 +26,8 @@ reused. All runs of 2026-12-23 from 08:30 UTC:
   database (``PART_VIEW_DB=8_clock_tree.odb``): once as committed, once
   with the trunk pitch at 50 um (section 4). A detailed route of the
   first was stopped after 15 minutes, at 11.4 GB beside the partition's
-  router at 34 GB, to keep the machine's 47 GB.
+  router at 34 GB, to keep the machine's 47 GB. Then the tree and global
+  route again with a wide wire rule on the trunks, twice (section 4).
 
 2 Fixes taken into this rebuild
 ===============================
@@ -87,7 +88,7 @@ The detailed router's first pass left 27,385 markers (27,178 on
 2026-12-22) and took about 45 minutes, the scratch top's flow running
 beside it; its second pass took 65 minutes with the router alone (26
 minutes on the machine of 2026-12-22) and left 3,228 markers (3,492 then),
-at up to 34 GB. The passes on this
+at up to 34 GB; the third left 1,844 (1,944 then). The passes on this
 machine took about 2.5 times as long, so the route, the repair stage after
 it and the runs that follow did not end inside this session's six hours.
 
@@ -131,9 +132,49 @@ trunks fell only to 20.6 ps, and the fill windows closed further::
    into u_part3 fill_*  SS setup  -0.5 | FF hold -2.1
    SS setup WNS -8.3 hold WNS -21.0;  FF hold WNS -25.3
 
-so it was dropped and the pitch stays at 100 um. What would give every
-trunk and the register tree the same share of wire (trunks laid to one
-length, or wider trunk wires with a non-default rule) has not been tried.
+so it was dropped and the pitch stays at 100 um.
+
+Wider trunk wires were then tried. M4 and M5 allow only 0.024 um or 0.12
+um and wider (their width tables), M6 and M7 0.032 or 0.16 um. A
+non-default rule of 0.12 um on M4 and M5 and 0.16 um on M6 and M7, put on
+the trunk nets of the global-routed scratch top in a probe session, moved
+the trunk to ``u_part3`` from 496.6 to 396.6 ps at SS and from 328.2 to
+234.0 ps at FF, so the global-route estimate reads the rule. In the flow
+(``flow/tulcea_rdu/clock_tree.tcl``, rule ``partition_trunk``) the first
+run put it on the trim's pad nets too, and the stage's second global route
+stopped::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (172, 5) usage=65446 limit=3400
+
+With the rule on the trunks' own segments only, the scratch top went
+through the tree and global route with no overflow::
+
+   SS  setup WNS      0.0 ps  TNS        0.0 ps  hold WNS     15.9 ps  TNS        0.0 ps
+   FF  setup WNS    150.1 ps  TNS        0.0 ps  hold WNS     -7.2 ps  TNS       -7.2 ps
+
+   top link_clk register mean SS 721.5 FF 440.6
+   u_part0/link_clk SS 462.8 FF 268.8
+   u_part1/link_clk SS 467.0 FF 272.5
+   u_part2/link_clk SS 466.3 FF 272.6
+   u_part3/link_clk SS 471.6 FF 276.5
+
+=============================== ================= ================= =================
+Fill inputs, SS setup / FF hold Minimum width     Pitch 50 um       Wide trunk rule
+=============================== ================= ================= =================
+``u_part0``                     54.4 / 18.2       42.7 / 8.5        63.1 / 24.8
+``u_part1``                     41.5 / 12.3       16.3 / -4.3       66.9 / 20.9
+``u_part2``                     3.9 / 1.0         1.7 / -2.4        14.7 / 21.2
+``u_part3``                     0.7 / 1.4         -0.5 / -2.1       6.0 / 28.3
+Trunk spread at FF              26.6 ps           20.6 ps           7.7 ps
+=============================== ================= ================= =================
+
+The trunks now spread by 7.7 ps at FF where they spread by 9 ps at SS,
+and the top's registers come 48 ps earlier at SS, which shortens the
+latency that the derates act on. The rule is taken into the flow
+(``flow/tulcea_rdu/clock_tree.tcl``). It was judged at global route only:
+no detailed route of wide trunk wires has run, on the scratch top or
+elsewhere, since the scratch top's router needs 11 GB beside the
+partition's 34 GB.
 
 5 Not run
 =========
@@ -143,4 +184,5 @@ views, the top on them, both whole sign-off runs, the layout checks, flat
 timing, scan shift, the four-state check and the hand-off views did not
 run in this session; the figures of the README and ``signoff/pending``
 still come from ``make signoff-base`` at ``f3a6dbd``. The top's new repair
-stage (``f4c324c``) has not run.
+stage (``f4c324c``) and any detailed route of the wide trunk wires have not
+run.

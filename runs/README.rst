@@ -106,6 +106,8 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-23 partition    detailed route, pass 2  --         --         --     --         3228  --           2026-12-23-rebuild.rst
 2026-12-23 top (early)  global route            0.0        0.0        -11.6  0          --    --           2026-12-23-rebuild.rst
 2026-12-23 top (early)  global route, pitch 50  0.0        0.0        -22.1  0          --    --           2026-12-23-rebuild.rst
+2026-12-23 partition    detailed route, pass 3  --         --         --     --         1844  --           2026-12-23-rebuild.rst
+2026-12-23 top (early)  global route, NDR trunk 0.0        0.0        -7.2   0          --    --           2026-12-23-rebuild.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of

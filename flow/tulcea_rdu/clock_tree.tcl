@@ -65,6 +65,26 @@ proc before_tree {} {
 # After the tree
 # ------------------------------------------------------------------------------
 
+# Trunk wires are five times the minimum width on M4 and M5 (0.12 um, the
+# next width that the layers' width table allows) and 0.16 um on M6 and M7.
+# At minimum width each 100 um stage of the trunk to u_part3 took 57.5 ps at
+# SS and 44.3 ps at FF, about 29 ps of it wire, which does not change with
+# the corner, while the nearer trunks and the register tree take their delay
+# in cells (24.0 and 12.9 ps a stage). A trim at SS then left u_part3's
+# registers 20.7 ps after the top's at FF, and its fill inputs with +0.7 ps
+# of setup and +1.4 ps of hold at global route (views of the partition's
+# tree stage, 2026-12-23). With the wide rule the same trunk read 396.6 ps
+# at SS and 234.0 ps at FF on global-route parasitics, where it had read
+# 496.6 and 328.2, scaling between the corners as the cells do. The rule
+# goes on the trunk's own segments only: with it on the trim's pad nets as
+# well, the global route after the trim stopped on an edge usage of 65,446
+# against 3,400 (GRT-0229).
+proc trunk_rule {} {
+  if {[[ord::get_db_block] findNonDefaultRule partition_trunk] eq "NULL"} {
+    create_ndr -name partition_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M5 0.048 M6:M7 0.064}
+  }
+}
+
 proc new_buffer {master x y {prefix partition_trunk}} {
   global trunk_index
   set block [ord::get_db_block]
@@ -208,6 +228,8 @@ proc after_tree {} {
       set buffer [new_buffer $trunk_master {*}$point]
       [$buffer findITerm A] connect $net
       set net [[$buffer findITerm Y] getNet]
+      trunk_rule
+      assign_ndr -ndr partition_trunk -net [$net getName]
       if {$head eq ""} {
         set head $buffer
       }

@@ -27,7 +27,7 @@ flow (hold touch-up margin in ps, constraints read after the clock-tree and
 global-route stages' parasitics, and the top's trunk trim routed and
 extracted before its repairs; record `runs/2026-12-23-rebuild.rst`). It
 reached global route with no overflow (SS setup +0.5 ps, FF hold -12.4
-ps) and was in detailed routing, at 3,228 markers after the second pass,
+ps) and was in detailed routing, at 1,844 markers after the third pass,
 when this README was written: the router's passes took about 2.5 times as
 long as on the machine before. Nothing after it (repair stage, views, top,
 sign-off runs) ran again, so the figures below are still those of
@@ -150,8 +150,12 @@ Open:
   take their delay in cells (24.0 and 12.9 ps a stage), so a trim at SS
   leaves `u_part3`'s registers 20.7 ps after the top's at FF and its fill
   inputs with almost no window (+0.7 ps setup, +1.4 ps hold at global
-  route on tree-stage views). A 50 um trunk pitch made it worse; trunks of
-  one length or wider trunk wires have not been tried
+  route on tree-stage views). A 50 um trunk pitch made it worse. Since
+  the following commit the trunk segments carry a non-default rule of
+  0.12 um on M4 and M5 and 0.16 um on M6 and M7: at global route on the
+  same views the trunks then spread by 7.7 ps at FF (26.6 ps before) and
+  `u_part3`'s fill inputs had +6.0 ps of setup and +28.3 ps of hold. No
+  detailed route of the wide trunks has run yet
   (`runs/2026-12-23-rebuild.rst`, section 4).
 - Clock skew at the top's port registers (67.7 ps, `u_part3`'s registers)
   and across the levels (31.8 ps top to `u_part0`, was 67.5 ps; up to 35.8
