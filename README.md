@@ -31,7 +31,11 @@ ps) and was in detailed routing, at 1,844 markers after the third pass,
 when this README was written: the router's passes took about 2.5 times as
 long as on the machine before. Nothing after it (repair stage, views, top,
 sign-off runs) ran again, so the figures below are still those of
-`f3a6dbd`.
+`f3a6dbd`. A scratch top to global route on the rebuilt partition's
+tree-stage views then showed why `u_part3`'s fill inputs miss hold at FF:
+its trunk is mostly wire, which does not scale with the corner. The trunk
+segments now carry a wide non-default rule (`a15ad16`), judged at global
+route only (open list).
 
 The latest figures come from `make signoff-base SIGNOFF_RECORD=--record`
 at commit `f3a6dbd` (record `runs/2026-12-23-repair-balance.rst`, its
