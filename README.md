@@ -260,7 +260,9 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `b750405`, `HOME=$(mktemp -d) .ci/run` passed
+On a clean clone of commit `a15ad16`, `HOME=$(mktemp -d) .ci/run` passed
+at nice 10 beside the partition's detailed router at 12 threads (started
+13:16, log ended 13:50 UTC, 2026-12-23). On `b750405` it passed
 in 30 minutes beside the partition's flow at 8 threads, on the new machine
 of `runs/2026-12-23-rebuild.rst` (2026-12-23). On `27a1fe5` it passed
 in 19.3 minutes at these core counts beside the partition's repair stage
