@@ -168,6 +168,55 @@ proc unrouted_nets {} {
   return $count
 }
 
+# Routed nets keep their wires, so the router lays only the changed ones;
+# a level's clock balance (eco_clock.tcl) routes its trim with it too. The
+# router can stop on an untouched net whose pin has lost its access point
+# (DRT-1231); that net's wire goes too and the route runs again.
+proc route_changes {log drc} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set command [list detailed_route -or_seed 42 -verbose 1 -output_drc $drc]
+    if {![catch {tee -file $log -append $command} message]} {
+      return $attempt
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    set channel [open $log r]
+    while {[gets $channel line] >= 0} {
+      if {![string match *DRT-1231* $line]} {
+        continue
+      }
+      foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
+        foreach name [lsort -unique [list $word [string trimright $word .]]] {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
+          }
+          if {$net ne "NULL" && $net ni $nets} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+    close $channel
+    if {[llength $nets] == 0} {
+      error "DRT-1231 names no net in $log"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: DRT-1231 on [llength $nets] nets, their wires removed"
+  }
+  error "detailed routing stops on DRT-1231 after $attempt attempts"
+}
+
 if {[unrouted_nets] > 0} {
   error "the routed database has [unrouted_nets] nets without wires"
 }
@@ -244,57 +293,10 @@ puts "ECO: $changed nets to route again"
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Routed nets keep their wires, so the router lays only the changed ones.
-# It can stop on an untouched net whose pin has lost its access point
-# (DRT-1231); that net's wire goes too and the route runs again.
-proc route_changes {log} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    set command [list detailed_route -or_seed 42 -verbose 1 -output_drc $::build/reports/11_eco_drc.rpt]
-    if {![catch {tee -file $log -append $command} message]} {
-      return $attempt
-    }
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set nets {}
-    set channel [open $log r]
-    while {[gets $channel line] >= 0} {
-      if {![string match *DRT-1231* $line]} {
-        continue
-      }
-      foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-        foreach name [lsort -unique [list $word [string trimright $word .]]] {
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set iterm [$block findITerm $name]
-            if {$iterm ne "NULL"} {
-              set net [$iterm getNet]
-            }
-          }
-          if {$net ne "NULL" && $net ni $nets} {
-            lappend nets $net
-          }
-        }
-      }
-    }
-    close $channel
-    if {[llength $nets] == 0} {
-      error "DRT-1231 names no net in $log"
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: DRT-1231 on [llength $nets] nets, their wires removed"
-  }
-  error "detailed routing stops on DRT-1231 after $attempt attempts"
-}
 
 file delete $build/logs/11_eco_detail_route.log $build/reports/11_eco_drc.rpt
 set route_start [clock seconds]
-set route_retries [route_changes $build/logs/11_eco_detail_route.log]
+set route_retries [route_changes $build/logs/11_eco_detail_route.log $build/reports/11_eco_drc.rpt]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 global_connect
 

@@ -48,7 +48,8 @@ proc route_trim {} {
   puts "ECO trunk trim: [unrouted_nets] nets to route"
   set log $build/logs/11_eco_trim_route.log
   file delete $log
-  tee -file $log [list detailed_route -or_seed 42 -verbose 1 -output_drc $build/reports/11_eco_trim_drc.rpt]
+  set retries [route_changes $log $build/reports/11_eco_trim_drc.rpt]
+  puts "ECO trunk trim: routed, $retries reruns on DRT-1231"
   if {[unrouted_nets] > 0} {
     error "ECO trunk trim: [unrouted_nets] nets left without wires after routing"
   }
