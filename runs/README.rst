@@ -108,6 +108,10 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-23 top (early)  global route, pitch 50  0.0        0.0        -22.1  0          --    --           2026-12-23-rebuild.rst
 2026-12-23 partition    detailed route, pass 3  --         --         --     --         1844  --           2026-12-23-rebuild.rst
 2026-12-23 top (early)  global route, NDR trunk 0.0        0.0        -7.2   0          --    --           2026-12-23-rebuild.rst
+2026-12-23 partition    detailed route, pass 4  --         --         --     --         100   --           2026-12-23-route-again.rst
+2026-12-23 partition    detailed route, pass 6  --         --         --     --         14    --           2026-12-23-route-again.rst
+2026-12-23 top (early)  detailed route, NDR     --         --         --     --         0     --           2026-12-23-route-again.rst
+2026-12-23 top (early)  repair stage, routed    +12.2      --         -41.9  --         --    --           2026-12-23-route-again.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -129,4 +133,8 @@ on views of the routed partition in a scratch build, and the other rows
 come from make signoff-base at f3a6dbd. The rows of
 2026-12-23-rebuild.rst come from a rebuild of the partition from
 synthesis on a new machine at f4c324c, and from the top to global route on
-views of that partition's clock tree stage in a scratch build folder.
+views of that partition's clock tree stage in a scratch build folder. The rows of
+2026-12-23-route-again.rst are the same partition's detailed route from
+its global route database again, and the scratch top of 2026-12-23-rebuild.rst
+routed with the wide trunk rule; its repair stage's row is what it read
+on the routed extraction before any repair.

@@ -21,21 +21,27 @@ partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
 once to `flow/*/pins.tcl`. **The design is not signed off.**
 
-The machine of the latest session started with no build folder, so the
-partition was rebuilt from synthesis at `f4c324c` with three fixes of the
-flow (hold touch-up margin in ps, constraints read after the clock-tree and
-global-route stages' parasitics, and the top's trunk trim routed and
-extracted before its repairs; record `runs/2026-12-23-rebuild.rst`). It
-reached global route with no overflow (SS setup +0.5 ps, FF hold -12.4
-ps) and was in detailed routing, at 1,844 markers after the third pass,
-when this README was written: the router's passes took about 2.5 times as
-long as on the machine before. Nothing after it (repair stage, views, top,
-sign-off runs) ran again, so the figures below are still those of
-`f3a6dbd`. A scratch top to global route on the rebuilt partition's
-tree-stage views then showed why `u_part3`'s fill inputs miss hold at FF:
-its trunk is mostly wire, which does not scale with the corner. The trunk
-segments now carry a wide non-default rule (`a15ad16`), judged at global
-route only (open list).
+The partition was rebuilt from synthesis at `f4c324c` on the present
+machine, with three fixes of the flow (hold touch-up margin in ps,
+constraints read after the clock-tree and global-route stages'
+parasitics, and the top's trunk trim routed and extracted before its
+repairs; record `runs/2026-12-23-rebuild.rst`), and reached global route
+with no overflow (SS setup +0.5 ps, FF hold -12.4 ps). Its detailed route
+from that database has not yet reached its end on this machine: the
+latest run, at 14 threads with the machine to itself, was at 14 markers
+after its sixth pass when this README was written, 5 hours in
+(27,385, 3,228, 1,844, 100, 22 and 14 after the passes; record
+`runs/2026-12-23-route-again.rst`). The first four passes took 3 h 4 min,
+about 2.6 times their time on the machine before, and the fifth took 76
+minutes on under two cores on average. Nothing after the route (repair
+stage, views, top, sign-off runs) ran again, so the sign-off figures
+below are still those of `f3a6dbd`. A scratch top on the rebuilt
+partition's tree-stage views showed why `u_part3`'s fill inputs miss hold
+at FF (its trunk is mostly wire, which does not scale with the corner),
+and the trunk segments now carry a wide non-default rule (`a15ad16`); that
+scratch top routed with the rule to no marker, and its routed trunks came
+out 25 to 45 ps faster than global route had estimated them (open
+list).
 
 The latest figures come from `make signoff-base SIGNOFF_RECORD=--record`
 at commit `f3a6dbd` (record `runs/2026-12-23-repair-balance.rst`, its
@@ -158,9 +164,14 @@ Open:
   the following commit the trunk segments carry a non-default rule of
   0.12 um on M4 and M5 and 0.16 um on M6 and M7: at global route on the
   same views the trunks then spread by 7.7 ps at FF (26.6 ps before) and
-  `u_part3`'s fill inputs had +6.0 ps of setup and +28.3 ps of hold. No
-  detailed route of the wide trunks has run yet
-  (`runs/2026-12-23-rebuild.rst`, section 4).
+  `u_part3`'s fill inputs had +6.0 ps of setup and +28.3 ps of hold
+  (`runs/2026-12-23-rebuild.rst`, section 4). Routed on those views, the
+  wide trunks ended with no marker, but came out at 426.0 to 463.9 ps at
+  SS on the repair stage's extraction (462.8 to 471.6 ps at global
+  route): 37.9 ps of spread, `u_part3` the latest, and FF hold -41.9 ps
+  before repair, so the balance rests on the repair stage's trim on the
+  routed extraction, whose route was still running when this README was
+  written (`runs/2026-12-23-route-again.rst`, section 3).
 - Clock skew at the top's port registers (67.7 ps, `u_part3`'s registers)
   and across the levels (31.8 ps top to `u_part0`, was 67.5 ps; up to 35.8
   ps between partitions; 44.4 ps on the scan boundary to `u_part3`), and
@@ -176,9 +187,10 @@ Open:
 - `make signoff` from a clean checkout with both revisions, which has
   not been run as one command; `make signoff-base` ran twice on a
   checkout that held the partition's routed database. The partition's
-  routes alone (1 h 45 min, then 82.5 min for the repair stage) leave the
-  whole schedule of both revisions over the six hours that it is meant to
-  fit in.
+  routes alone (1 h 45 min, then 82.5 min for the repair stage, on the
+  machine before; over 4 h 50 min for the first route on the present
+  machine) leave the whole schedule of both revisions over the six hours
+  that it is meant to fit in.
 - The final revision's implementation from global route on, its top, its
   sign-off runs and the hand-off views. Its sign-off configurations, with a
   `[frozen]` table that keeps the base's pins, pin order and outline, are
@@ -210,7 +222,11 @@ margin (now in ps) and the clock-tree and global-route stages' reading of
 their constraints after their parasitics were fixed in `b750405` and
 `5e0fed2`, and have reached the partition's global route only. The
 partition's hold repair at global route stopped at -19.0 ps with two
-buffers (RSZ-0064) on the rebuild, which was not examined. A detailed
+buffers (RSZ-0064) on the rebuild, which was not examined. Once few markers
+are left, the partition's detailed router holds each pass on a few
+routing windows while the other cores wait (its fifth pass: 76 minutes at
+1.4 cores on average); where those windows lie was not found, since the
+router writes its marker report only at its end. A detailed
 route of the scratch top beside the partition's router needs 11 GB on
 top of its 34 GB, more than the machine's 47 GB leave. The top balances the partitions' mean register insertion
 over all their registers, while the boundary skews are read at the
