@@ -101,8 +101,12 @@ extracted, they are 426.0 to 463.9 ps: 25 to 45 ps faster, and spread by
 does not hold once the wide wires are laid. Whether the global route's
 parasitic estimate takes the rule's width was not checked. The repair
 stage's trim on the routed extraction is what balances them here. The trim's own route (the
-route of ``26f7cd4``, with its rerun on DRT-1231) of 9 nets was running
-when this record was written.
+route of ``26f7cd4``, with its rerun on DRT-1231) of 9 nets started a
+pass over the whole die, and the kernel stopped it at 14.6 GB at about
+20:04 UTC, 6 minutes in, when the partition's router went back to all its
+threads and 33 GB in its seventh pass (the scratch top ran with an out-of-
+memory score that makes it the first to go). So the trim was not routed,
+and the repairs after it did not run.
 
 4 Not run
 =========

@@ -170,8 +170,9 @@ Open:
   SS on the repair stage's extraction (462.8 to 471.6 ps at global
   route): 37.9 ps of spread, `u_part3` the latest, and FF hold -41.9 ps
   before repair, so the balance rests on the repair stage's trim on the
-  routed extraction, whose route was still running when this README was
-  written (`runs/2026-12-23-route-again.rst`, section 3).
+  routed extraction, which planned 7 buffers; its route was stopped by
+  the kernel beside the partition's router, so the trim's result is not
+  known (`runs/2026-12-23-route-again.rst`, section 3).
 - Clock skew at the top's port registers (67.7 ps, `u_part3`'s registers)
   and across the levels (31.8 ps top to `u_part0`, was 67.5 ps; up to 35.8
   ps between partitions; 44.4 ps on the scan boundary to `u_part3`), and
