@@ -20,8 +20,9 @@ had written no database.
   changes the repair stage only, which had not started). The stamps of
   every stage up to global route held their hashes, so the stage started
   from the global-route database of ``2026-12-23-rebuild.rst`` (scripts of
-  ``f4c324c``) at 15:25 UTC. It was still routing when this record was
-  written (section 2).
+  ``f4c324c``) at 15:25 UTC. The route ended by itself with no marker at
+  21:04 UTC (section 2); the repair stage that make then started was
+  stopped at once, since it could not end inside this session.
 * ``make top-synth`` in the run clone, beside the router: passed.
 * The scratch top of ``2026-12-23-rebuild.rst`` (views written from the
   partition's clock-tree database, ``PART_VIEW_DB=8_clock_tree.odb``, and
@@ -50,7 +51,10 @@ machine with the scratch top and CI)::
    4        100   29:08     5:11:56      100
    5         22   1:16:29   1:44:53   (33 at 90%, stopped after 80 min)
    6         14   20:00     0:31:15
-   peak memory 35.2 GB
+   7          0   (about 40 minutes)
+   whole route: 5:40:30 elapsed, 52:31:28 cpu, peak memory 35.2 GB
+
+   detailed route markers: 0
 
 So the first four passes gave the same markers at both thread counts.
 The first four took 3 hours 4 minutes, against 1 hour 10 minutes for the

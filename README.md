@@ -27,13 +27,12 @@ constraints read after the clock-tree and global-route stages'
 parasitics, and the top's trunk trim routed and extracted before its
 repairs; record `runs/2026-12-23-rebuild.rst`), and reached global route
 with no overflow (SS setup +0.5 ps, FF hold -12.4 ps). Its detailed route
-from that database has not yet reached its end on this machine: the
-latest run, at 14 threads with the machine to itself, was at 14 markers
-after its sixth pass when this README was written, 5 hours in
-(27,385, 3,228, 1,844, 100, 22 and 14 after the passes; record
-`runs/2026-12-23-route-again.rst`). The first four passes took 3 h 4 min,
-about 2.6 times their time on the machine before, and the fifth took 76
-minutes on under two cores on average. Nothing after the route (repair
+from that database ended by itself with **no marker** after seven passes
+(27,385, 3,228, 1,844, 100, 22, 14 and 0 markers) in 5 h 40 min at 14
+threads with the machine to itself, peak 35.2 GB (record
+`runs/2026-12-23-route-again.rst`). The first four passes took 3 h 4
+min, about 2.6 times their time on the machine before, and the fifth took
+76 minutes on under two cores on average. Nothing after the route (repair
 stage, views, top, sign-off runs) ran again, so the sign-off figures
 below are still those of `f3a6dbd`. A scratch top on the rebuilt
 partition's tree-stage views showed why `u_part3`'s fill inputs miss hold
@@ -189,7 +188,7 @@ Open:
   not been run as one command; `make signoff-base` ran twice on a
   checkout that held the partition's routed database. The partition's
   routes alone (1 h 45 min, then 82.5 min for the repair stage, on the
-  machine before; over 4 h 50 min for the first route on the present
+  machine before; 5 h 40 min for the first route on the present
   machine) leave the whole schedule of both revisions over the six hours
   that it is meant to fit in.
 - The final revision's implementation from global route on, its top, its
