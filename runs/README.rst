@@ -110,6 +110,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-23 top (early)  global route, NDR trunk 0.0        0.0        -7.2   0          --    --           2026-12-23-rebuild.rst
 2026-12-23 partition    detailed route, pass 4  --         --         --     --         100   --           2026-12-23-route-again.rst
 2026-12-23 partition    detailed route, pass 6  --         --         --     --         14    --           2026-12-23-route-again.rst
+2026-12-23 partition    detailed route, end     --         --         --     --         0     --           2026-12-23-route-again.rst
 2026-12-23 top (early)  detailed route, NDR     --         --         --     --         0     --           2026-12-23-route-again.rst
 2026-12-23 top (early)  repair stage, routed    +12.2      --         -41.9  --         --    --           2026-12-23-route-again.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
