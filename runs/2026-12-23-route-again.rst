@@ -2,9 +2,9 @@
 .. 2026-12-23-route-again.rst   Partition's detailed route again, scratch top routed
 .. ============================================================================
 
-==========================================================================================
+============================================================================================
 Run record: the partition's detailed route from global route again, and a scratch top routed
-==========================================================================================
+============================================================================================
 
 1 Runs
 ======
