@@ -29,7 +29,8 @@ repairs; record `runs/2026-12-23-rebuild.rst`), and reached global route
 with no overflow (SS setup +0.5 ps, FF hold -12.4 ps). Its detailed route
 from that database ended by itself with **no marker** after seven passes
 (27,385, 3,228, 1,844, 100, 22, 14 and 0 markers) in 5 h 40 min at 14
-threads with the machine to itself, peak 35.2 GB (record
+threads (a scratch top beside it for part of the
+second and the late passes), peak 35.2 GB (record
 `runs/2026-12-23-route-again.rst`). The first four passes took 3 h 4
 min, about 2.6 times their time on the machine before, and the fifth took
 76 minutes on under two cores on average. Nothing after the route (repair
