@@ -25,11 +25,14 @@ if {[info exists detail_route_end_iteration]} {
   lappend route_args -droute_end_iter $detail_route_end_iteration
 }
 
-# The marker report is written once the router ends. The router prints each
-# pass's markers by class and layer to the log, which is all that a run
-# stopped by force leaves.
+# The marker report is written once the router ends, and a report of each
+# pass beside it (-drc_report_iter_step 1), so that a run stopped by force
+# still leaves the place of every marker of its last whole pass, and the
+# windows that hold a late pass can be found. The router also prints each
+# pass's markers by class and layer to the log.
 detailed_route \
   -output_drc $build/reports/10_detail_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -or_seed 42 \
   -verbose 1 \
   {*}$route_args
