@@ -25,9 +25,9 @@ formal-mutant-cases:
 	  rm -rf $$folder; mkdir -p $$folder; \
 	  sed -f $$file rtl/rdu_$$unit.sv > $$folder/edited.sv; \
 	  if cmp -s rtl/rdu_$$unit.sv $$folder/edited.sv; then echo "$$name: the edit changed nothing"; status=1; continue; fi; \
-	  sed "s/^module rdu_$$unit$$/module rdu_$${unit}_mutant/" $$folder/edited.sv > $$folder/rdu_$${unit}_mutant.sv; \
-	  if ! grep -q "^module rdu_$${unit}_mutant$$" $$folder/rdu_$${unit}_mutant.sv; then echo "$$name: module not renamed"; status=1; continue; fi; \
-	  if ! yosys -q -l $$folder/yosys.log -p "read_slang rtl/rdu_pkg.sv rtl/rdu_clock_gate.sv tests/formal/icg_blackbox.v \
+	  sed "s/^module rdu_$$unit\( (\)\{0,1\}$$/module rdu_$${unit}_mutant\1/" $$folder/edited.sv > $$folder/rdu_$${unit}_mutant.sv; \
+	  if ! grep -q "^module rdu_$${unit}_mutant\( (\)\{0,1\}$$" $$folder/rdu_$${unit}_mutant.sv; then echo "$$name: module not renamed"; status=1; continue; fi; \
+	  if ! yosys -q -l $$folder/yosys.log -p "read_slang rtl/rdu_pkg.sv rtl/rdu_clock_gate.sv tests/formal/icg_blackbox.v rtl/rdu_sync.sv \
 	       rtl/rdu_$$unit.sv $$folder/rdu_$${unit}_mutant.sv tests/formal/$${unit}_mutant_miter.sv \
 	       --top $${unit}_mutant_miter $$options; \
 	       hierarchy -top $${unit}_mutant_miter; proc; chformal -remove t:\$$check a:src=*rdu_$$unit* %i; \
