@@ -207,11 +207,15 @@ by the ready rule of the interface specification, section 4.6; survivors
 19, 94 and 95 (writeback table) and 23 (hop compare of partition 3) are
 proved equivalent by `make formal-mutants`, whose proofs assume the
 tracker's result lanes as the specification states them; survivors 4 and
-102 (the ring node's request fields) are argued equivalent and not
-proved. In the partition's own draw, survivors 18 and 29 (writeback
-table) and 103 (data buffer read enable) are proved equivalent in the same
-way, and survivor 8 (the partition's ring reset taking effect one edge
-late) is argued equivalent and not proved. The test that kills the final revision's survivor 4 reaches every
+102 (the ring node's request fields) are proved equivalent by the same
+target in a model of the whole ring on both clocks, whose proof assumes
+the interface specification's one-request rule and a link clock at least
+half as fast as the ring clock. In the partition's own draw, survivors 18
+and 29 (writeback table) and 103 (data buffer read enable) are proved
+equivalent in the same way, and survivor 8 (the partition's ring reset
+taking effect one edge late) is not proved: the statement that it equals
+the synchronizer with its assertion one ring edge late is false for a
+reset pulse that ends before the next ring edge. The test that kills the final revision's survivor 4 reaches every
 data line only through the free list's present order, which the interface
 specification leaves open. The final revision adds almost no cells at
 synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
@@ -302,7 +306,7 @@ the top's flow.
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level, from its repair stage |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
-| `make formal-mutants` | Proofs that survivors 19, 94, 95 and 23 of the top's draw and 18, 29 and 103 of the partition's change no port, with faults that the same miters must reject (outside CI, 22 minutes) |
+| `make formal-mutants` | Proofs that survivors 19, 94, 95, 23, 4 and 102 of the top's draw and 18, 29 and 103 of the partition's change no port, the check that finds the late-assertion statement for survivor 8 false, and faults that the same miters must reject (outside CI, 26 minutes) |
 | `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, about 6 minutes) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics, its port budgets counted from the top's own registers |
