@@ -105,7 +105,7 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers **31.8 ps**; top port registers **67.7 ps** (`core3_ready`); top to `u_part0` **31.8 ps** (data); between partitions **30.6, 33.5 and 35.8 ps** (data), 11.1, 21.1 and 23.4 ps (scan); top to `u_part3` **44.4 ps** (scan) | `make check-layout` in `make signoff-base` at `f3a6dbd` |
 | SLVT at most 25% | 8.1% (partition) and 4.9% (top): passes | `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%): passes; survivors 18, 29 and 103 proved equivalent, 8 argued | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`) |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
