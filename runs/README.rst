@@ -113,6 +113,14 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-23 partition    detailed route, end     --         --         --     --         0     --           2026-12-23-route-again.rst
 2026-12-23 top (early)  detailed route, NDR     --         --         --     --         0     --           2026-12-23-route-again.rst
 2026-12-23 top (early)  repair stage, routed    +12.2      --         -41.9  --         --    --           2026-12-23-route-again.rst
+2026-12-24 partition    global route            +0.2       0.0        -15.7  0          --    --           2026-12-24-route-windows.rst
+2026-12-24 partition    detailed route, pass 2  --         --         --     --         3310  --           2026-12-24-route-windows.rst
+2026-12-24 partition    detailed route, pass 4  --         --         --     --         73    --           2026-12-24-route-windows.rst
+2026-12-24 partition    detailed route, end     --         --         --     --         0     --           2026-12-24-route-windows.rst
+2026-12-24 partition    repair stage, routed    -3.0       --         -6.9   --         0     --           2026-12-24-route-windows.rst
+2026-12-24 partition    whole sign-off run      -1.8       -2.2       -6.1   0          0     11,910.0     2026-12-24-route-windows.rst
+2026-12-24 partition    global route, trial D   +0.5       0.0        -22.7  0          --    --           2026-12-24-route-windows.rst
+2026-12-24 partition    route, trial D, pass 1  --         --         --     --         27520 --           2026-12-24-route-windows.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -138,4 +146,7 @@ views of that partition's clock tree stage in a scratch build folder. The rows o
 2026-12-23-route-again.rst are the same partition's detailed route from
 its global route database again, and the scratch top of 2026-12-23-rebuild.rst
 routed with the wide trunk rule; its repair stage's row is what it read
-on the routed extraction before any repair.
+on the routed extraction before any repair. The rows of
+2026-12-24-route-windows.rst come from a rebuild of the partition at
+434a561 on a new machine; trial D is its placement trial with a partial
+blockage over the core port unit and padded clock cells.

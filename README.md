@@ -21,54 +21,56 @@ partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
 once to `flow/*/pins.tcl`. **The design is not signed off.**
 
-The partition was rebuilt from synthesis at `f4c324c` on the present
-machine, with three fixes of the flow (hold touch-up margin in ps,
-constraints read after the clock-tree and global-route stages'
-parasitics, and the top's trunk trim routed and extracted before its
-repairs; record `runs/2026-12-23-rebuild.rst`), and reached global route
-with no overflow (SS setup +0.5 ps, FF hold -12.4 ps). Its detailed route
-from that database ended by itself with **no marker** after seven passes
-(27,385, 3,228, 1,844, 100, 22, 14 and 0 markers) in 5 h 40 min at 14
-threads (a scratch top beside it for part of the
-second and the late passes), peak 35.2 GB (record
-`runs/2026-12-23-route-again.rst`). The first four passes took 3 h 4
-min, about 2.6 times their time on the machine before, and the fifth took
-76 minutes on under two cores on average. Nothing after the route (repair
-stage, views, top, sign-off runs) ran again, so the sign-off figures
-below are still those of `f3a6dbd`. A scratch top on the rebuilt
-partition's tree-stage views showed why `u_part3`'s fill inputs miss hold
-at FF (its trunk is mostly wire, which does not scale with the corner),
-and the trunk segments now carry a wide non-default rule (`a15ad16`); that
-scratch top routed with the rule to no marker, and its routed trunks came
-out 25 to 45 ps faster than global route had estimated them (open
-list).
+The partition's latest figures come from a rebuild from synthesis on
+the present machine, at commit `434a561` (record
+`runs/2026-12-24-route-windows.rst`): synthesis to global route in 39
+minutes at 14 threads (SS setup +0.2 ps, FF hold -15.7 ps, no overflow),
+a detailed route that ended by itself with **no marker** after five
+passes (27,632, 3,310, 2,048, 73 and 0 markers) in 1 h 41 min at 14
+threads, the repair stage's route of 252 changed nets with no marker in
+64.4 minutes, and the partition's whole sign-off run, its views and the
+four-state check as steps of the sign-off schedule (timeline of
+`434a561`). The whole run is **SIGNOFF FAIL** on the clock slew of one
+pin (68.54 ps at TT against 60 ps, `u_core_out/beat_second`), with setup
+at SS -1.80 ps on 2 endpoints (`core_ready` to `u_core_out`), hold at FF
+-6.05 ps on 19 endpoints (the notice inputs' skid registers) and slew
+0.3248 ns on 10 pins at FF (none at SS and TT) open in
+`signoff/pending`. Routing, DRC on the deck's sample, LVS, IR drop
+(0.41%) and mutants (90.0%) pass. The three flow faults that the run of
+`f3a6dbd` found (port reference chosen before extraction, vias counted
+as shorts, a clock split that took a net driving a leaf buffer) are
+fixed in this rebuild, and setup, hold and slew all came closer.
 
-The latest figures come from `make signoff-base SIGNOFF_RECORD=--record`
-at commit `f3a6dbd` (record `runs/2026-12-23-repair-balance.rst`, its
-timeline beside it), which took the partition from its routed database
-through its repair stage, wrote its views, built the top from its
-floorplan, ran the whole sign-off run of each level and the project's own
-checks in 2 hours 36 minutes. It did not start from a clean checkout,
-and the final revision was not part of it.
+The route's fifth pass, with 73 markers to clear, took 34 minutes on 1.3
+cores on average, a third of the route. The marker report that the
+router now writes after every pass places 51 of those 73 markers in one
+10 x 30 um window in the middle of the core port unit `u_core_out`,
+where the 128 queue-entry clock gates sit with their flip-flops and 384
+clock-tree buffers, mostly BUFx12 (a root and two leaves for every 19
+flip-flops), and most late markers are on those clock nets
+(`runs/images/rdu_part_clock_cluster.png`). Global placement could not
+spread that window, since the cells' padding leaves it no white space
+(its routability mode inflated 0.16% and ended short of its target). A
+trial with a partial placement blockage there and padded clock cells
+lowered the window's cell area from 51.9% to 43.6% but moved the wiring
+peak to the blockage's edge and left the first pass at 27,520 markers;
+its later passes are in the record. The top was not built on the
+rebuilt partition, so every top figure below is still that of
+`f3a6dbd`.
 
-The partition's repair stage ran to its end for the first time: 166
-changed nets routed again with no marker in 82.5 minutes. Its whole run
-is **SIGNOFF FAIL**, because the clock slew now passes (49.22 ps at TT
-against 60 ps) and its pending row had nothing left under it; the row is
-removed, and the misses that remain are listed in `signoff/pending`:
-setup at SS -5.57 ps at the fill inputs' skid registers (12 endpoints),
-hold at FF -8.03 ps at `u_core_out/beat_grant[1]` (14 endpoints), and
-slew up to 0.333 ns on 15 pins at SS and 24 at FF (limit 0.32 ns) on the
-same select nets as before. Routing, DRC on the deck's sample, LVS, IR
-drop (0.41%) and mutants (90.0%) pass.
-
-The run found three faults of the flow, which are fixed on `main` but
-whose repair stage has not yet run to its end: the repair stage read its
-constraints before its extraction, so its port reference was chosen on
-clock arrivals without wires; every extraction of the flow counted vias
-as shorts, since the technology LEF gives the cut layers no resistance
-and sign-off sets them; and the partition's clock split took a net that
-also drove a leaf buffer, which cost the 8.03 ps of hold.
+The top's latest figures come from `make signoff-base
+SIGNOFF_RECORD=--record` at commit `f3a6dbd` (record
+`runs/2026-12-23-repair-balance.rst`, its timeline beside it), which took
+the partition from its routed database through its repair stage, wrote
+its views, built the top from its floorplan, ran the whole sign-off run
+of each level and the project's own checks in 2 hours 36 minutes. It did
+not start from a clean checkout, and the final revision was not part of
+it. A scratch top on tree-stage partition views showed why `u_part3`'s
+fill inputs miss hold at FF (its trunk is mostly wire, which does not
+scale with the corner), and the trunk segments now carry a wide
+non-default rule (`a15ad16`); that scratch top routed with the rule to no
+marker, and its routed trunks came out 25 to 45 ps faster than global
+route had estimated them (`runs/2026-12-23-route-again.rst`).
 
 The partitions' views now carry the kit's slew limit and the mean clock
 insertion of the partition's registers, and the top balances its trunks
@@ -95,21 +97,21 @@ The table gives each target against the latest run that measured it.
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| Partition detailed route | **0** markers, the router ending by itself after nine passes (27,785, 3,053, 1,793 and 84 after the first four), 1 h 45 min on 12 threads, peak 32.6 GB; the repair stage's route of 166 nets: 0 markers after seven passes, 82.5 min on 8 threads; sign-off's routing check passes | frozen RTL, `make part-route` at `0558dfa` (`runs/2026-12-23-signoff-base.rst`); `make part-eco` at `c77639a` (`runs/2026-12-23-repair-balance.rst`) |
-| Partition SS setup / FF hold | **-5.57 ps** (12 endpoints at the fill inputs' skid registers, TNS -24.9 ps) / **-8.03 ps** (14 endpoints, `beat_grant[1]`, TNS -27.4 ps), both modes | partition whole run in `make signoff-base` at `f3a6dbd`, repair stage included |
-| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | **15** pins over at SS (0.3267 ns), 24 at FF (0.333 ns), on the select nets of `u_part_in`; clock slew 49.22 ps: passes | partition whole run in `make signoff-base` at `f3a6dbd` |
-| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run in `make signoff-base` at `f3a6dbd` |
+| Partition detailed route | **0** markers, the router ending by itself after five passes (27,632, 3,310, 2,048, 73, 0), 1 h 41 min on 14 threads, peak 34.6 GB, the fifth pass 34 min on 1.3 cores; the repair stage's route of 252 nets: 0 markers, 64.4 min on 14 threads; sign-off's routing check passes | `make part-final` at `434a561` and partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
+| Partition SS setup / FF hold | **-1.80 ps** (2 endpoints, `core_ready` to `u_core_out/core_data[18]`, TNS -2.2 ps) / **-6.05 ps** (19 endpoints, `wbn_id[0]` to the notice skid registers, TNS -46.3 ps), both modes | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
+| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | none over at SS and TT, **10** pins at FF (0.3248 ns, select nets of `u_part_in`); clock slew **68.54 ps** on one pin (`u_core_out/beat_second`) | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
+| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
 | Top SS setup / FF hold | +9.9 ps / **-13.86 ps** (22 endpoints at `u_part3`'s fill inputs, TNS -126 ps), both modes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top detailed route and DRC | 0 router markers, repair stage included (62 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers **31.8 ps**; top port registers **67.7 ps** (`core3_ready`); top to `u_part0` **31.8 ps** (data); between partitions **30.6, 33.5 and 35.8 ps** (data), 11.1, 21.1 and 23.4 ps (scan); top to `u_part3` **44.4 ps** (scan) | `make check-layout` in `make signoff-base` at `f3a6dbd` |
 | SLVT at most 25% | 8.1% (partition) and 4.9% (top): passes | `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `434a561`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
-| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` in `make signoff-base` at `f3a6dbd` |
+| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of the sign-off schedule at `434a561` |
 
 Closed: the specification with the freeze and the frozen outlines, the
 review table with a test or run for every row, the protocol models, the
@@ -120,7 +122,8 @@ budgets, the frozen floorplans and pins with a check that fails on any
 change, scan chains reordered along the clock tree, the partition's
 detailed route to its own end with no marker and its repair stage's route
 to its end with no marker, its DRC on the deck's sample, LVS and IR drop
-within its 1% share, its clock slew, the partition's mutant draw, the
+within its 1% share, the partition's mutant draw, the top's survivors 4
+and 102 proved equivalent, the
 top's setup, DRC on the deck's sample, LVS and IR drop, scan shift and
 the four-state check at both levels, the views' slew limit (the scan hop
 that flat timing found 57.4 ps short now meets), flat timing's port
@@ -136,17 +139,20 @@ with a timeline of its steps, whose base half has run twice
 
 Open:
 
-- The partition's slack and slew (`rdu_part:slack`,
-  `rdu_part:electrical`): setup -5.57 ps at the fill inputs, hold -8.03
-  ps at `beat_grant[1]`, slew up to 0.333 ns on the select nets of
-  `u_part_in`. The repair stage that reached them chose its port
-  reference before its extraction, counted vias as shorts and split a
-  clock net that drives a leaf buffer. All three are fixed on `main`
-  (`617afa0`, `9a9fec3`), with a repair margin of 10 ps of setup at the
-  register files (`393344f`); the stage with the fixes was started from the
-  routed database and had not ended when this README was written. Its
-  route passes over the whole die (33 GB), so it needs the machine nearly
-  to itself.
+- The partition's slack, slew and clock slew (`rdu_part:slack`,
+  `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
+  with the repair stage's three fixes: setup -1.80 ps at `core_ready`
+  into `u_core_out` (2 endpoints), hold -6.05 ps at the notice inputs'
+  skid registers (19 endpoints), slew 0.3248 ns on 10 select-net pins of
+  `u_part_in` at FF, and 68.54 ps of clock slew at TT on
+  `u_core_out/beat_second`, which the repair stage's clock hook read at
+  76.8 ps at SS and left; why it left it was not examined.
+- The partition's detailed route, whose last pass runs on one or two cores
+  for the cluster of queue-entry clock gates and tree buffers in the
+  middle of `u_core_out` (`runs/2026-12-24-route-windows.rst`, section
+  3). A partial placement blockage moved the wiring peak rather than
+  removing it; the tree builder's buffers for the 19-flop gated nets are
+  the next trial.
 - The partition's utilization in the layout check (49.46% of the core in
   the synthesized netlist, band 48.6 to 49.0%) since the four pin-access
   families were barred.
@@ -188,10 +194,11 @@ Open:
 - `make signoff` from a clean checkout with both revisions, which has
   not been run as one command; `make signoff-base` ran twice on a
   checkout that held the partition's routed database. The partition's
-  routes alone (1 h 45 min, then 82.5 min for the repair stage, on the
-  machine before; 5 h 40 min for the first route on the present
-  machine) leave the whole schedule of both revisions over the six hours
-  that it is meant to fit in.
+  flow alone (39 minutes to global route, 1 h 41 min of detailed route
+  and 64.4 min for the repair stage's route at 14 threads at `434a561`,
+  on a machine where the route of the machine before took 5 h 40 min)
+  leaves the whole schedule of both revisions over the six hours that it
+  is meant to fit in.
 - The final revision's implementation from global route on, its top, its
   sign-off runs and the hand-off views. Its sign-off configurations, with a
   `[frozen]` table that keeps the base's pins, pin order and outline, are
@@ -225,13 +232,12 @@ simulation, rather than reporting, on a data beat for an ID with nothing
 due; the final revision's copy has the fix. The hold touch-up's
 margin (now in ps) and the clock-tree and global-route stages' reading of
 their constraints after their parasitics were fixed in `b750405` and
-`5e0fed2`, and have reached the partition's global route only. The
-partition's hold repair at global route stopped at -19.0 ps with two
-buffers (RSZ-0064) on the rebuild, which was not examined. Once few markers
-are left, the partition's detailed router holds each pass on a few
-routing windows while the other cores wait (its fifth pass: 76 minutes at
-1.4 cores on average); where those windows lie was not found, since the
-router writes its marker report only at its end. A detailed
+`5e0fed2`, and have reached the partition's whole run (`434a561`). The
+partition's hold repair at global route stops short of its margin
+(RSZ-0064, -15.7 ps at `434a561`), which was not examined. Once few
+markers are left, the partition's detailed router holds each pass on the
+clock-gate cluster of `u_core_out` while the other cores wait (fifth pass
+of `434a561`: 34 minutes at 1.3 cores). A detailed
 route of the scratch top beside the partition's router needs 11 GB on
 top of its 34 GB, more than the machine's 47 GB leave. The top balances the partitions' mean register insertion
 over all their registers, while the boundary skews are read at the
