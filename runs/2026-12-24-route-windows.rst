@@ -10,7 +10,7 @@ Run record: the partition rebuilt to its whole run, and the router's late window
 ======
 
 The machine of this record (15 cores, 47 GB, AMD EPYC) started with no
-build folder. All runs from 2026-12-23 21:47 UTC to 2026-12-24 03:30 UTC.
+build folder. All runs from 2026-12-23 21:47 UTC to 2026-12-24 03:05 UTC.
 
 * ``make part-global-route FLOW_THREADS=14`` at ``434a561`` (the flow of
   ``4de6882``, which writes a marker report after every router pass), then
@@ -179,8 +179,13 @@ area from 51.9% to 43.6% after placement, with SS setup +0.5 ps and FF
 hold -22.7 ps (TNS -329.7 ps) at global route, but the guides' peak moved
 to the blockage's east edge at the same value. Its detailed route at 12
 threads (beside the partition's whole run at first) left 27,520 markers
-after the first pass (18:57), against 27,632. Its later passes are given
-in section 6 as far as they ran.
+after the first pass (18:57), against 27,632, and 3,169 after the second
+(27:48), against 3,310. Its second pass's busiest windows lie at x 90 to
+100 um, at the blockage's east edge (125, 114 and 99 markers at y 110,
+120 and 130 um), where the first route had them at x 70 to 80 um. So the
+blockage moved the dense window without thinning it, and the padded
+clock cells did not lower the markers there. The route was stopped in its
+third pass, since the answer was in.
 
 The finding that stands is the cause: the entry gates' trees. A tree of a
 root and two BUFx12 leaves for 19 flip-flops, 128 times in one band, is
@@ -195,4 +200,7 @@ The top's flow on these views, its whole run, the layout check, scan
 shift, flat timing and the hand-off views did not run in this session,
 since the machine went to trial D's route once the partition's run had
 started. The top's figures in the README are still those of
-``f3a6dbd``.
+``f3a6dbd``. Trial D's route was stopped in its third pass, and a trial
+of the tree builder's buffers for the gated entry nets was not run.
+No ``.ci/run`` ran in this session; the lock and design checks of the
+partition's configuration passed on the committed pending list.

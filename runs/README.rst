@@ -121,6 +121,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    whole sign-off run      -1.8       -2.2       -6.1   0          0     11,910.0     2026-12-24-route-windows.rst
 2026-12-24 partition    global route, trial D   +0.5       0.0        -22.7  0          --    --           2026-12-24-route-windows.rst
 2026-12-24 partition    route, trial D, pass 1  --         --         --     --         27520 --           2026-12-24-route-windows.rst
+2026-12-24 partition    route, trial D, pass 2  --         --         --     --         3169  --           2026-12-24-route-windows.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of

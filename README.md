@@ -53,8 +53,8 @@ spread that window, since the cells' padding leaves it no white space
 (its routability mode inflated 0.16% and ended short of its target). A
 trial with a partial placement blockage there and padded clock cells
 lowered the window's cell area from 51.9% to 43.6% but moved the wiring
-peak to the blockage's edge and left the first pass at 27,520 markers;
-its later passes are in the record. The top was not built on the
+peak to the blockage's edge, where the router's second pass then found
+its busiest windows (3,169 markers against 3,310). The top was not built on the
 rebuilt partition, so every top figure below is still that of
 `f3a6dbd`.
 
@@ -252,7 +252,7 @@ has not been measured.
 | `tb/`, `model/rdu_ref_pkg.sv` | Top-level testbench and its reference model |
 | `model/*.m` | Murphi models of the messages and of the decision pipeline |
 | `flow/` | Constraints by mode, synthesis settings and the Tcl stages of both levels |
-| `scripts/` | Floorplan check, scan shift simulation, four-state reset check, layout target checks, flat timing, partition cells by unit |
+| `scripts/` | Floorplan check, scan shift simulation, four-state reset check, layout target checks, flat timing, partition cells by unit, router marker maps by window (`marker_map.py`) and the clock-cell picture |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions read by `signoff` |
 | `doc/` | Specification, interface, review table, protocol models, integration notes |
