@@ -287,7 +287,9 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `a15ad16`, `HOME=$(mktemp -d) .ci/run` passed
+On a clean clone of commit `9bf075a`, `HOME=$(mktemp -d) .ci/run` passed
+in 22 minutes on an otherwise idle machine (2026-12-24, 03:05 to 03:27
+UTC). On a clean clone of `a15ad16` it passed
 at nice 10 beside the partition's detailed router at 12 threads (started
 13:16, log ended 13:50 UTC, 2026-12-23). On `b750405` it passed
 in 30 minutes beside the partition's flow at 8 threads, on the new machine
