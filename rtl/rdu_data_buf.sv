@@ -11,6 +11,7 @@ module rdu_data_buf
   // line allocation
   output logic                          free_line_valid,
   output logic [LINE_IDX_W-1:0]         free_line,
+  output logic                          lines_exhausted,
   input  logic                          alloc_valid,
 
   // quarter writes, one for each SRAM pair
@@ -109,6 +110,11 @@ module rdu_data_buf
   // them are found from registers alone, so an allocation, which comes late
   // from the issue decision, only selects among registers. Both registered
   // lines stay marked free until they are taken.
+  //
+  // lines_exhausted is high when no line was free at the clock edge. It is
+  // exact whenever free_line_valid is low, the only case in which it is
+  // read: the registered free line is left out of the test, since it is
+  // either still free (and free_line_valid stays high) or taken at that edge.
   assign any_free         = lowest_set(line_free);
   assign free_after_next  = lowest_set(line_free & ~decode_line(free_line_valid, free_line));
   assign free_after_spare = lowest_set(line_free
@@ -125,8 +131,11 @@ module rdu_data_buf
       free_line        <= '0;
       spare_line_valid <= 1'b0;
       spare_line       <= '0;
+      lines_exhausted  <= 1'b0;
     end else begin
-      line_free <= (line_free & ~taken) | returned | dropped;
+      line_free       <= (line_free & ~taken) | returned | dropped;
+      lines_exhausted <= !(|(line_free & ~decode_line(free_line_valid, free_line)))
+                      && !release_valid && !drop_valid;
       if (alloc_valid) begin
         {free_line_valid, free_line}   <= {spare_line_valid, spare_line};
         {spare_line_valid, spare_line} <= spare_line_valid ? free_after_spare : '0;
@@ -187,6 +196,7 @@ module rdu_data_buf
   assert property (@(posedge clk) disable iff (!rst_n) !release_valid || !line_free[release_line]);
   assert property (@(posedge clk) disable iff (!rst_n) !drop_valid || !line_free[drop_line]);
   assert property (@(posedge clk) disable iff (!rst_n) !free_line_valid || line_free[free_line]);
+  assert property (@(posedge clk) disable iff (!rst_n) free_line_valid || (lines_exhausted == !(|line_free)));
   assert property (@(posedge clk) disable iff (!rst_n) !spare_line_valid || (free_line_valid && line_free[spare_line] && (spare_line != free_line)));
 
 endmodule

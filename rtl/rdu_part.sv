@@ -104,10 +104,12 @@ module rdu_part
   logic [BANKS-1:0][STATE_W-1:0] bank_state;
   logic                          check_data;
   logic                          check_good;
+  logic                          check_lined;
 
   // issue to data buffer
   logic                       free_line_valid;
   logic [LINE_IDX_W-1:0]      free_line;
+  logic                       lines_exhausted;
   logic                       alloc_valid;
   logic [1:0]                 write_valid;
   logic [1:0][LINE_IDX_W-1:0] write_line;
@@ -187,8 +189,10 @@ module rdu_part
     .bank_state       (bank_state),
     .check_data       (check_data),
     .check_good       (check_good),
+    .check_lined      (check_lined),
     .free_line_valid  (free_line_valid),
     .free_line        (free_line),
+    .lines_exhausted  (lines_exhausted),
     .alloc_valid      (alloc_valid),
     .write_valid      (write_valid),
     .write_line       (write_line),
@@ -287,6 +291,7 @@ module rdu_part
     .rst_n           (link_reset_n),
     .free_line_valid (free_line_valid),
     .free_line       (free_line),
+    .lines_exhausted (lines_exhausted),
     .alloc_valid     (alloc_valid),
     .write_valid     (write_valid),
     .write_line      (write_line),
@@ -301,7 +306,7 @@ module rdu_part
     .read_data       (read_data),
     .release_valid   (release_valid),
     .release_line    (release_line),
-    .drop_valid      (drop_valid),
+    .drop_valid      (drop_valid && check_lined),
     .drop_line       (drop_line),
     .line_complete   (line_complete)
   );

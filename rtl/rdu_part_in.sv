@@ -26,13 +26,16 @@ module rdu_part_in
   output logic [BANKS-1:0][3:0]         bank_order,
   output logic [BANKS-1:0][STATE_W-1:0] bank_state,
 
-  // tracker check of the DATA header issued in the previous cycle
+  // tracker check of the DATA header issued in the previous cycle, and
+  // whether that header took a line
   input  logic                          check_data,
   input  logic                          check_good,
+  output logic                          check_lined,
 
   // data buffer line, quarter writes and quarter-written marks
   input  logic                          free_line_valid,
   input  logic [LINE_IDX_W-1:0]         free_line,
+  input  logic                          lines_exhausted,
   output logic                          alloc_valid,
   output logic [1:0]                    write_valid,
   output logic [1:0][LINE_IDX_W-1:0]    write_line,
@@ -280,10 +283,19 @@ module rdu_part_in
   logic [LANES-1:0]            header_ahead;
   logic [LANES-1:0]            issue;
   logic [2:0]                  issued_count;
+  logic                        recent_lined;
+  logic                        header_open;
 
   // A slot issues when every slot ahead of it issues and it shares no
   // tracker bank, no SRAM pair and no DATA header limit with them. A DATA
-  // header also waits for a free line.
+  // header also waits for a free line, but only while one is free or being
+  // returned. Every outstanding read without its header holds a line
+  // reservation (section 4.3 of the interface specification), so when no
+  // line is free and no line taken in the last cycle can come back, no
+  // read waits for its data: a DATA header is then an error, and it issues
+  // without a line.
+  assign header_open = free_line_valid || (lines_exhausted && !recent_lined);
+
   always_comb begin
     logic [BANKS-1:0] banks_ahead;
     logic [1:0]       pairs_ahead;
@@ -305,7 +317,7 @@ module rdu_part_in
       header_ahead[i]    = data_ahead;
       conflict           = (|(slot.banks & banks_ahead))
                         || (|(window_pairs[i] & pairs_ahead))
-                        || (window_data[i] && (data_ahead || !free_line_valid));
+                        || (window_data[i] && (data_ahead || !header_open));
       issue[i]           = open && window_valid[i] && !conflict;
       open               = open && !(window_valid[i] && conflict);
       if (window_valid[i]) begin
@@ -361,12 +373,14 @@ module rdu_part_in
   // Line allocation and quarter writes
   // --------------------------------------------------------------------------
 
-  // Every issued DATA header takes the next free line; the tracker checks it
-  // in the next cycle and the data buffer takes the line back if the header
-  // was bad. Quarter writes therefore never wait for the check. A quarter's
-  // quarter-written mark needs the check, so a quarter that issues with its
-  // header is marked one cycle later, on mark ports 0 and 1 (by SRAM pair),
-  // and every other quarter is marked as it issues, on ports 2 and 3.
+  // An issued DATA header takes the next free line if one is registered;
+  // the tracker checks it in the next cycle and the data buffer takes the
+  // line back if the header was bad. Quarter writes therefore never wait for
+  // the check. A header that issued without a line is bad, and its quarters
+  // are neither written nor marked. A quarter's quarter-written mark needs
+  // the check, so a quarter that issues with its header is marked one cycle
+  // later, on mark ports 0 and 1 (by SRAM pair), and every other quarter is
+  // marked as it issues, on ports 2 and 3.
   logic                       data_issue;
   logic                       recent_header;
   logic                       current_good;
@@ -380,7 +394,8 @@ module rdu_part_in
   logic [1:0]                 mark_pending_beat;
 
   assign data_issue  = |(issue & window_data);
-  assign alloc_valid = data_issue;
+  assign alloc_valid = data_issue && free_line_valid;
+  assign check_lined = recent_lined;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -406,7 +421,8 @@ module rdu_part_in
       user               = window_slot[pair_user[p]];
       pair_same_cycle[p] = header_ahead[pair_user[p]];
       pair_issue[p]      = pair_used[p] && issue[pair_user[p]];
-      write_valid[p]     = pair_issue[p] && (pair_same_cycle[p] || recent_header || current_good);
+      write_valid[p]     = pair_issue[p] && (pair_same_cycle[p] ? free_line_valid
+                                                             : (recent_header ? recent_lined : current_good));
       write_line[p]      = pair_same_cycle[p] ? free_line : current_line;
       write_beat[p]      = user.quarter[1];
       write_data[p]      = '0;
@@ -439,10 +455,12 @@ module rdu_part_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_header <= 1'b0;
+      recent_lined  <= 1'b0;
       current_good  <= 1'b0;
       mark_pending  <= '0;
     end else begin
       recent_header <= data_issue;
+      recent_lined  <= alloc_valid;
       mark_pending  <= pair_issue & pair_same_cycle;
       if (check_data) begin
         current_good <= check_good;
@@ -535,5 +553,8 @@ module rdu_part_in
   // --------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!rst_n) stage_count <= STAGE_CNT_W'(STAGE_DEPTH));
+
+  // a header that issued without a line is never found outstanding
+  assert property (@(posedge clk) disable iff (!rst_n) !(recent_header && !recent_lined && check_good));
 
 endmodule

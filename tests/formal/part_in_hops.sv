@@ -61,6 +61,7 @@ module part_in_hops
       .check_good       (check_good),
       .free_line_valid  (free_line_valid),
       .free_line        (free_line),
+      .lines_exhausted  (1'b0),
       .alloc_valid      (),
       .write_valid      (),
       .write_line       (),

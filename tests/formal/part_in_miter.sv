@@ -106,6 +106,7 @@ module part_in_miter
     .check_good       (check_good),
     .free_line_valid  (free_line_valid),
     .free_line        (free_line),
+    .lines_exhausted  (1'b0),
     .alloc_valid      (ports_after.alloc_valid),
     .write_valid      (ports_after.write_valid),
     .write_line       (ports_after.write_line),
