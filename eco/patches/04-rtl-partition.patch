@@ -1,6 +1,6 @@
 --- a/rtl/rdu_data_buf.sv
 +++ b/rtl/rdu_data_buf.sv
-@@ -18,11 +18,14 @@
+@@ -19,11 +19,14 @@
    input  logic [1:0][LINE_IDX_W-1:0]    write_line,
    input  logic [1:0]                    write_beat,
    input  logic [1:0][SLOT_W-1:0]        write_data,
@@ -16,7 +16,7 @@
  
    // beat reads
    input  logic                          read_valid,
-@@ -57,6 +60,12 @@
+@@ -58,6 +61,12 @@
      return {prefix[LINES-1], index};
    endfunction
  
@@ -29,7 +29,7 @@
    // one-hot decode in two halves, so that it maps to a predecoder
    function automatic logic [LINES-1:0] decode_line(input logic                  enable,
                                                     input logic [LINE_IDX_W-1:0] line);
-@@ -74,7 +83,9 @@
+@@ -75,7 +84,9 @@
    // --------------------------------------------------------------------------
  
    // SRAMs 0 and 1 hold beat bits 127:0 (even quarters), 2 and 3 bits
@@ -40,7 +40,7 @@
    for (genvar k = 0; k < SRAMS; k++) begin : g_sram
      localparam int PAIR = k / 2;
      localparam int HALF = k % 2;
-@@ -84,7 +95,7 @@
+@@ -85,7 +96,7 @@
        .write_en   (write_valid[PAIR]),
        .write_addr ({write_line[PAIR], write_beat[PAIR]}),
        .write_data (write_data[PAIR][64*HALF +: 64]),
@@ -49,7 +49,7 @@
        .read_en    (read_valid),
        .read_addr  ({read_line, read_beat}),
        .read_data  (read_data[64*k +: 64])
-@@ -155,9 +166,13 @@
+@@ -164,9 +175,13 @@
        logic [LINES-1:0] select;
        logic [1:0]       quarter;
        select  = decode_line(mark_valid[k], mark_line[k]);
@@ -68,7 +68,7 @@
    end
 --- a/rtl/rdu_part.sv
 +++ b/rtl/rdu_part.sv
-@@ -113,9 +113,11 @@
+@@ -115,9 +115,11 @@
    logic [1:0][LINE_IDX_W-1:0] write_line;
    logic [1:0]                 write_beat;
    logic [1:0][SLOT_W-1:0]     write_data;
@@ -80,7 +80,7 @@
    logic                       drop_valid;
    logic [LINE_IDX_W-1:0]      drop_line;
  
-@@ -194,9 +196,11 @@
+@@ -198,9 +200,11 @@
      .write_line       (write_line),
      .write_beat       (write_beat),
      .write_data       (write_data),
@@ -93,7 +93,7 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -292,9 +296,11 @@
+@@ -297,9 +301,11 @@
      .write_line      (write_line),
      .write_beat      (write_beat),
      .write_data      (write_data),
@@ -107,7 +107,7 @@
      .read_beat       (read_beat),
 --- a/rtl/rdu_part_in.sv
 +++ b/rtl/rdu_part_in.sv
-@@ -38,9 +38,11 @@
+@@ -41,9 +41,11 @@
    output logic [1:0][LINE_IDX_W-1:0]    write_line,
    output logic [1:0]                    write_beat,
    output logic [1:0][SLOT_W-1:0]        write_data,
@@ -120,7 +120,7 @@
  );
  
    localparam int LANES       = 4;
-@@ -53,6 +55,7 @@
+@@ -56,6 +58,7 @@
    localparam int START_DELAY = 4;
    localparam int START_W     = $clog2(START_DELAY + 1);
    localparam int OWED_W      = $clog2(STAGE_DEPTH + LANES + 1);
@@ -128,7 +128,7 @@
  
    typedef struct packed {
      logic [BANKS-1:0]  banks;
-@@ -451,6 +454,73 @@
+@@ -469,6 +472,73 @@
    end
  
    // --------------------------------------------------------------------------
