@@ -249,12 +249,13 @@ Port           Layer   y (um)    Bound
 The bounds are maximum delays without clock latency, and the resets have no
 hold check. ``link_rst_n`` must also reset the link receive layer, because
 both sides clear their credit counts together, and it must be held low for
-at least 4 ``ring_clk`` cycles. Either reset may be asserted alone at any
-time. A link reset loses the responses in flight and leaves the ring
-running, and a ring reset loses only a ring request in flight. At power-up
-both resets are held low while the clocks start, and they may be released in
-either order. The behaviour at the ports is given in the interface
-specification, section 7.
+at least 4 ``ring_clk`` cycles. ``ring_rst_n`` must be held low for at least
+one ``ring_clk`` cycle. Either reset may be asserted alone at any time. A
+link reset loses the responses in flight and leaves the ring running, and a
+ring reset loses only a ring request in flight. At power-up both resets are
+held low while the clocks start, and they may be released in either order.
+The behaviour at the ports is given in the interface specification, section
+7.
 
 3.3 Scan
 --------

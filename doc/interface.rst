@@ -53,8 +53,9 @@ Port            Dir   Width  Description
 
 The ring interface carries one request at a time. A request is taken in a
 cycle with ``ring_in_valid`` and ``ring_in_ready`` high. Its response is a
-single-cycle pulse on ``ring_out_valid``. ``ring_in_ready`` stays low from
-the accepted request until the cycle after its response.
+single-cycle pulse on ``ring_out_valid``. ``ring_in_ready`` is low from
+the cycle after an accepted request through the cycle of its response, and
+high in the next cycle unless a ring reset holds it low.
 
 =================== ===== ====== ======================================================
 Port                Dir   Width  Description
@@ -125,7 +126,8 @@ be zero.
 Bits      Field      Description
 ========= ========== ===================================================================
 127:125   ``kind``   Header kind (table below)
-124:123   ``count``  Completions in a packed completion, minus one (0 to 3)
+124:123   ``count``  ``COMP``: completions in the packed completion, minus one
+                     (0 to 3). Ignored in the other kinds
 122       ``spare``  Spare header bit, ignored in this revision
 121:112   ``id``     Transaction ID; the first ID of a packed completion
 111:108   ``state``  Response state, passed to the core unchanged
@@ -202,7 +204,8 @@ Bits    Field        Description
 ======= ============ ======================================================
 
 A completion beat holds only completions that are next in their core's
-queue, so packing never reorders a core's responses.
+queue, so packing never reorders a core's responses. How many waiting
+completions share a beat is free.
 
 4 Flow control
 ==============
@@ -248,6 +251,9 @@ beyond every notice already accepted and the notice skid buffer has room
 not depend on ``wbn<k>_valid``,
 on the fill port or on data buffer lines, so a read waiting for a line
 never blocks a writeback.
+
+A completion presented on ``link_flit`` in or after the cycle in which its
+notice was accepted finds the notice.
 
 4.4 Core port
 -------------
@@ -352,12 +358,17 @@ partition's issue stage.
 =============================================== =========================================================
 Meeting                                         Outcome
 =============================================== =========================================================
-Fill and response on one ID                     The response sees the ID as before the fill, so it is
-                                                an error unless an earlier fill made the ID outstanding
+Fill and response on one ID                     A response taken from ``link_flit`` in or after the
+                                                cycle in which its fill was accepted finds it (section
+                                                4.2). An earlier one is an error unless an earlier fill
+                                                made the ID outstanding
 Notice and read response on its line            The read is held if the notice was accepted in or
                                                 before the cycle in which the read's header was taken
                                                 from ``link_flit``. For a later notice the order is free
-Notice and completion of the same ID            As fill and response: the completion is an error
+Notice and completion of the same ID            A completion taken from ``link_flit`` in or after the
+                                                cycle in which its notice was accepted finds it
+                                                (section 4.3). An earlier one is an error unless an
+                                                earlier notice or dataless fill made the ID outstanding
 Retirement and read response on one line,       The read is not held by that writeback. It is
 in one flit, retirement first                   delivered after the writeback's completion and after
                                                 every read released before it
@@ -409,7 +420,10 @@ configuration registers included, and empties every buffer, table and
 queue. In-flight responses are lost. From the first ``link_clk`` edge
 after the reset is asserted, and until its synchronizer releases the logic
 behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
-and ``core<k>_valid`` are low, and ``link_valid`` is ignored.
+and ``core<k>_valid`` are low, and ``link_valid`` is ignored. At that edge
+the outputs still show their values from before the reset. A fill or
+notice taken there is lost with the rest, and a beat taken there is
+delivered.
 ``link_rst_n`` must be held low for at least 4 ``ring_clk`` cycles, so
 that every ring node sees the reset through its synchronizer. The ring
 domain keeps running. A ring request to a node whose link domain is in
@@ -421,7 +435,8 @@ either complete normally or with the error.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` resets the ring nodes only. A ring request in flight is
+``ring_rst_n`` resets the ring nodes only, and it must be held low for at
+least one ``ring_clk`` cycle. A ring request in flight is
 lost without a response, although a write whose handshake with the link
 domain has already started still lands. The configuration registers,
 status counters and all traffic are otherwise unchanged. ``ring_in_ready`` is low while the reset is
@@ -472,11 +487,14 @@ Address      Name          Access  Reset        Description
 ============ ============= ======= ============ ===================================================
 0x00         ``ID``        RO      0x52440200   Block and level identifier
 0x01         ``SCRATCH``   RW      0x00000000   Configuration scratch register
-0x02         ``RESPONSES`` RO      0            Read responses and completions processed
+0x02         ``RESPONSES`` RO      0            Good read responses and completion IDs, each
+                                                counted as it reaches the issue stage. A held
+                                                read is counted when it is held
 0x03         ``ERRORS``    RO      0            Responses to IDs that were not outstanding
 0x04         ``OCCUPANCY`` RO      0            Bits 4:0: writeback entries in use.
                                                 Bits 14:8: data lines reserved
-0x05         ``HELD``      RO      0            Read responses held behind a writeback
+0x05         ``HELD``      RO      0            Read responses held behind a writeback, counted
+                                                as each is held
 ============ ============= ======= ============ ===================================================
 
 9 Partition ports

@@ -497,9 +497,12 @@ samples through ``rdu_sync``.
 Each level has an ``rdu_reset_sync`` for ``link_rst_n`` on ``link_clk`` and
 for ``ring_rst_n`` on ``ring_clk``. Only these use asynchronous-reset
 flip-flops. All other registers are reset synchronously from the
-synchronized reset, or not at all where they hold only data. While the logic
-behind a port is in reset, its valid and ready outputs are low, no credit is
-returned and ``link_valid`` is ignored, so no port accepts a transfer.
+synchronized reset, or not at all where they hold only data. From the first
+clock edge after a reset is asserted until the logic behind a port leaves
+reset, the port's valid and ready outputs are low, no credit is returned and
+``link_valid`` is ignored, so no port accepts a transfer. The interface
+specification, section 7.1, gives the outcome of a transfer at that first
+edge.
 
 7.2 Link reset alone
 --------------------

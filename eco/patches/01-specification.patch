@@ -13,7 +13,7 @@
  A transfer on a valid/ready port happens in a cycle in which both are high
  at a rising edge.
  
-@@ -121,15 +123,18 @@
+@@ -122,16 +124,19 @@
  The header fields are as follows. Bits not listed are ignored and should
  be zero.
  
@@ -21,7 +21,8 @@
 -Bits      Field      Description
 -========= ========== ===================================================================
 -127:125   ``kind``   Header kind (table below)
--124:123   ``count``  Completions in a packed completion, minus one (0 to 3)
+-124:123   ``count``  ``COMP``: completions in the packed completion, minus one
+-                     (0 to 3). Ignored in the other kinds
 -122       ``spare``  Spare header bit, ignored in this revision
 -121:112   ``id``     Transaction ID; the first ID of a packed completion
 -111:108   ``state``  Response state, passed to the core unchanged
@@ -30,7 +31,8 @@
 +Bits      Field        Description
 +========= ============ =================================================================
 +127:125   ``kind``     Header kind (table below)
-+124:123   ``count``    Completions in a packed completion, minus one (0 to 3)
++124:123   ``count``    ``COMP``: completions in the packed completion, minus one
++                       (0 to 3). Ignored in the other kinds
 +122       ``spare``    ``PARTIAL``: half of the line (0: bytes 0 to 31, 1: bytes 32 to
 +                       63). Ignored in the other kinds
 +121:112   ``id``       Transaction ID; the first ID of a packed completion
@@ -41,7 +43,7 @@
  
  The kind field takes these values.
  
-@@ -139,14 +144,17 @@
+@@ -141,14 +146,17 @@
  0       ``NULL``        Empty slot, discarded
  1       ``DATA``        Read response; the next four slots are quarters 0 to 3 of the line
  2       ``COMP``        Packed completion of ``count+1`` consecutive IDs (``id`` to ``id+count``)
@@ -64,7 +66,7 @@
  
  The IDs of a packed completion wrap modulo 1024, so a packed completion can
  cross a core-group boundary (for example IDs 0x0FE to 0x101, or 0x3FF to
-@@ -157,21 +165,59 @@
+@@ -159,21 +167,59 @@
  
  A transaction ID is outstanding from the tracker fill or writeback notice
  that names it until the response that ends it is processed. The response
@@ -134,7 +136,7 @@
  completion beat carries one to eight completions of one core.
  
  ======= ============ ====================================================================
-@@ -264,7 +310,10 @@
+@@ -270,7 +316,10 @@
  flight. At the full link rate with reads spread evenly, a partition
  receives 0.2 read responses a cycle, so the time from a read fill's
  acceptance to its response at ``link_flit`` must stay under 320 cycles
@@ -146,7 +148,7 @@
  
  4.6 Fill and notice ready
  -------------------------
-@@ -377,6 +426,42 @@
+@@ -388,6 +437,42 @@
  Ring reset and a ring request                   Section 7.2
  =============================================== =========================================================
  
@@ -189,7 +191,7 @@
  6 Latency and throughput
  ========================
  
-@@ -394,6 +479,13 @@
+@@ -405,6 +490,13 @@
  Link sending every cycle, one flit queued ahead      10          13
  ==================================================== =========== ===========
  
@@ -203,7 +205,7 @@
  The block sustains one flit per cycle (64 bytes per ns) when responses are
  spread over the partitions and the request-side condition of section 4.5
  holds.
-@@ -406,7 +498,10 @@
+@@ -417,7 +509,10 @@
  
  ``link_rst_n`` resets every link-domain register of both levels, the
  configuration registers included, and empties every buffer, table and
@@ -214,10 +216,10 @@
 +a header. From the first ``link_clk`` edge
  after the reset is asserted, and until its synchronizer releases the logic
  behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
- and ``core<k>_valid`` are low, and ``link_valid`` is ignored.
-@@ -423,8 +518,9 @@
- 
- ``ring_rst_n`` resets the ring nodes only. A ring request in flight is
+ and ``core<k>_valid`` are low, and ``link_valid`` is ignored. At that edge
+@@ -438,8 +533,9 @@
+ ``ring_rst_n`` resets the ring nodes only, and it must be held low for at
+ least one ``ring_clk`` cycle. A ring request in flight is
  lost without a response, although a write whose handshake with the link
 -domain has already started still lands. The configuration registers,
 -status counters and all traffic are otherwise unchanged. ``ring_in_ready`` is low while the reset is
@@ -227,7 +229,7 @@
  asserted and until the top's ring node has left reset. The first request
  that ``ring_in_ready`` allows is served.
  
-@@ -433,7 +529,9 @@
+@@ -452,7 +548,9 @@
  
  A request completes with ``ring_out_error`` high, and with no effect, when
  its node is 5 or more, its address is not in the register map, it writes a
@@ -238,7 +240,7 @@
  
  8 Register map
  ==============
-@@ -458,8 +556,12 @@
+@@ -477,8 +575,12 @@
                                                the decoder issues their flit
  0x04         ``STATUS``  RO      0            Bits 6:0: flits between the link input
                                                register and the decoder (0 to 64)
@@ -251,7 +253,7 @@
  8.3 Partition node (nodes 1 to 4)
  ---------------------------------
  
-@@ -510,8 +612,10 @@
+@@ -532,8 +634,10 @@
  Bits     Field            Description
  ======== ================ ===================================================================
  127:0    ``data``         The slot as received
@@ -264,7 +266,7 @@
  132      ``first_valid``  The slot is for the partition ``first_hops`` hops east
  134:133  ``first_hops``   Hops to the first destination
  135      ``second_valid`` A packed completion that crosses a group boundary also goes to
-@@ -529,6 +633,12 @@
+@@ -551,6 +655,12 @@
  both hop counts less one and the valid bit of the destination it took
  cleared.
  
@@ -277,7 +279,7 @@
  9.2 Credit lanes
  ----------------
  
-@@ -541,3 +651,7 @@
+@@ -563,3 +673,7 @@
  ``credit_out`` holds the lanes of partitions 0 to 3 in bits 2:0 to 11:9,
  each one cycle older than the one below it. ``u_part3.credit_in`` is
  tied low.
@@ -419,7 +421,7 @@
  6 Clocking
  ==========
  
-@@ -981,3 +1009,40 @@
+@@ -1007,3 +1035,40 @@
  
  The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
  same case, against one beat a cycle that the output FIFO allows.
