@@ -14,8 +14,10 @@ top-level testbench, selected with ``+test=``, and a name in parentheses
 is a directed test of that run. Every run named passed on the frozen RTL
 (commit ``912bdf0``) in ``signoff run signoff/tulcea_rdu.toml --only
 lock,design,bench`` and in the same run of ``signoff/rdu_part.toml``
-(record ``runs/2026-12-21-bench-freeze.rst``). R9 and R11 rest on runs of
-the flow, as their rows say.
+(record ``runs/2026-12-21-bench-freeze.rst``), except
+``holds_bad_header_full`` of S3, which tests a later change of the RTL and
+is not in that record. R9 and R11 rest on runs of the flow, as their rows
+say.
 
 1 Architecture review
 =====================
@@ -213,15 +215,21 @@ the RTL, and the fourth was already handled by the design.
      - A read response to an ID that is not outstanding took a data line
        reserved for a valid read, which then found no line.
      - high
-     - Every ``DATA`` header takes a line at issue. The outstanding flags
-       are checked in the next cycle, and a bad header returns its line
-       then, with its quarters discarded. A header waits while no free line
-       is registered, so the free list never underflows (section 2.3).
-       Fixed.
+     - A ``DATA`` header takes the registered free line at issue, and the
+       outstanding flags are checked in the next cycle. A bad header
+       returns its line then, with its quarters discarded. While no line is
+       registered, a header waits only while a line is free or is coming
+       back from the header issued in the cycle before. With no line free
+       and none coming back, no read can be outstanding, so the header
+       issues without a line, is found bad and is dropped with its quarters
+       neither written nor marked (sections 2.3 and 4.3). Fixed.
      - ``holds``: a duplicate, a never-filled ID and a writeback ID sent as
        ``DATA`` headers while 64 reads are outstanding and 63 of them held,
-       then the valid read (``holds_duplicate``), and ``slots`` with bad
-       headers whose quarters look like headers (``slots_encodings``).
+       then the valid read (``holds_duplicate``), and a ``DATA`` header
+       for an ID that is not outstanding while all 64 lines hold reads held
+       behind a writeback whose completion follows it
+       (``holds_bad_header_full``). ``slots`` with bad headers whose
+       quarters look like headers (``slots_encodings``).
    * - S4
      - Sixteen staging slots return credits over a round trip of 10 cycles
        to partition 3, which allows 1.6 slots a cycle. One flit a cycle is

@@ -166,7 +166,7 @@ A ``DATA`` header for an ID that is not an outstanding read, and a ``COMP``
 ID that is not an outstanding dataless request or writeback, is an error.
 It is counted in the partition's ``ERRORS`` register and dropped, and the
 four quarters after an erroneous ``DATA`` header are discarded. A dropped
-response changes no other state. In particular it takes no data line.
+response changes no other state. In particular it reserves no data line.
 
 3 Core port beats
 =================

@@ -199,12 +199,20 @@ issue. A ``DATA`` header is good only if its read flag is set, and a
 A fill or notice sets its flag one cycle after its tracker write, so that a
 response never finds a flag without its entry.
 
-Every ``DATA`` header takes the next free line at issue, from a register
-that the free list keeps loaded, and waits in the issue window while that
-register is empty. Its quarters are written to the line as they issue,
-without waiting for the check. A header found not outstanding returns its
-line in the next cycle, and its quarters are discarded. A bad response is
-counted in ``ERRORS`` and dropped.
+A ``DATA`` header takes the free line that the free list keeps in a
+register, and its quarters are written to the line as they issue, without
+waiting for the check. A header found not outstanding returns its line in
+the next cycle, and its quarters are discarded. While no free line is
+registered, a header waits in the issue window only as long as a line is
+free in the list or can come back. A line can come back when the header
+issued in the cycle before took it, because that header's check returns it
+if the header is bad. The wait lasts a few cycles at most. When no line is
+free and none can come back, all 64 lines belong to reads already
+processed. Each accepted read fill reserves a line until its response has
+left the data buffer (section 4.3), so no read can then be outstanding,
+and the header is bad. It issues without a line, its check in the next
+cycle finds the ID not outstanding, and its quarters are neither written
+nor marked. A bad response is counted in ``ERRORS`` and dropped.
 
 3 Memories
 ==========
@@ -305,9 +313,14 @@ list allows one allocation and one release a cycle.
 starts at 64, falls by one for each accepted read fill and rises by one for
 each line freed. ``fill_ready`` is high only while the count is at least one
 and the fill skid buffer has room. An accepted fill therefore never waits
-for a line. A good response finds one at the latest when a bad header has
-given back the line that it took. A writeback takes no line, so a read
-waiting for a line cannot block the writeback that would release it.
+for a line, and a good ``DATA`` header always finds the line that its fill
+reserved, at the latest when a bad header issued in the cycle before has
+given back the line that it took. A header whose ID is not an outstanding
+read never waits for a line that only a later response can free (for
+example when all 64 lines hold reads held behind a writeback whose
+completion comes after the header), because it then issues without a line
+(section 2.3). A writeback takes no line, so a read waiting for a line
+cannot block the writeback that would release it.
 
 4.4 Writeback entries
 ---------------------

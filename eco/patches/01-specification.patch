@@ -81,13 +81,13 @@
 +is an error. It is counted in the partition's ``ERRORS`` register and
 +dropped, and the quarters after an erroneous header (four after ``DATA``,
 +two after ``PARTIAL``) are discarded. A dropped response changes no other
-+state. In particular it takes no data line.
++state. In particular it reserves no data line.
  
 -A ``DATA`` header for an ID that is not an outstanding read, and a ``COMP``
 -ID that is not an outstanding dataless request or writeback, is an error.
 -It is counted in the partition's ``ERRORS`` register and dropped, and the
 -four quarters after an erroneous ``DATA`` header are discarded. A dropped
--response changes no other state. In particular it takes no data line.
+-response changes no other state. In particular it reserves no data line.
 +2.4 Partial-line responses
 +--------------------------
 +
@@ -176,7 +176,7 @@
 +writeback                                       in ``HELD``. Its bytes are already in its line, and it
 +                                                is delivered after the writeback's completion
 +Partial to an ID that is not an outstanding     An error, counted in ``ERRORS``. Its two quarters are
-+read                                            discarded and it takes no line
++read                                            discarded and it reserves no line
 +``PARTIAL`` header while ``CONTROL.PARTIAL``    Counted in ``DROPS`` and discarded. The two slots after
 +is clear                                        it are read as headers
 +Write of ``CONTROL.PARTIAL`` while flits are    Each flit is decoded with the value at its issue from
@@ -356,9 +356,9 @@
  
  The decoder holds one slot credit counter for each partition, zero after
  reset. The head flit is issued only if every partition that it addresses has
-@@ -206,6 +216,16 @@
- line in the next cycle, and its quarters are discarded. A bad response is
- counted in ``ERRORS`` and dropped.
+@@ -214,6 +224,16 @@
+ cycle finds the ID not outstanding, and its quarters are neither written
+ nor marked. A bad response is counted in ``ERRORS`` and dropped.
  
 +A ``PARTIAL`` header is a header lane of kind 1, so the issue rules, the
 +tracker check, the line allocation and the hold-or-issue decision treat it
@@ -373,7 +373,7 @@
  3 Memories
  ==========
  
-@@ -229,10 +249,10 @@
+@@ -237,10 +257,10 @@
                                                                 Quarter q is in pair q[0], beat q[1]
  ============== ======================= ============ ========== ==================================================
  
@@ -388,7 +388,7 @@
  
  3.2 Flip-flop arrays
  --------------------
-@@ -249,6 +269,7 @@
+@@ -257,6 +277,7 @@
  Writeback table            partition   8 x 60           480
  Held reads                 partition   64 x 22          1,408
  Quarter-written bits       partition   64 x 4           256
@@ -396,7 +396,7 @@
  Per-core queues            partition   16 x 8 x 19      2,432
  Output FIFO                partition   4 x 288          1,152
  ========================== =========== ================ ============
-@@ -345,8 +366,10 @@
+@@ -358,8 +379,10 @@
  lanes all belong to one core never fits.
  
  A round-robin arbiter chooses among the cores whose queue head is ready. A
@@ -409,7 +409,7 @@
  the four-beat output FIFO, counting beats already on their way from the data
  buffer. A data response takes two consecutive grants, beat 0 then beat 1,
  with the arbiter held on that core. A completion grant packs up to eight
-@@ -428,6 +451,11 @@
+@@ -441,6 +464,11 @@
  The ``holds`` run of the testbench replays the counterexamples at the
  ports.
  
@@ -421,7 +421,7 @@
  6 Clocking
  ==========
  
-@@ -1007,3 +1035,40 @@
+@@ -1020,3 +1048,40 @@
  
  The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
  same case, against one beat a cycle that the output FIFO allows.
