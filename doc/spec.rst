@@ -206,7 +206,7 @@ the next cycle, and its quarters are discarded. While no free line is
 registered, a header waits in the issue window only as long as a line is
 free in the list or can come back. A line can come back when the header
 issued in the cycle before took it, because that header's check returns it
-if the header is bad. The wait lasts a few cycles at most. When no line is
+if the header is bad. The wait lasts two cycles at most. When no line is
 free and none can come back, all 64 lines belong to reads already
 processed. Each accepted read fill reserves a line until its response has
 left the data buffer (section 4.3), so no read can then be outstanding,
