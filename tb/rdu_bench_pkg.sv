@@ -819,6 +819,15 @@ package rdu_bench_pkg;
                        register_name(node, address), value & mask, seen & mask, mask));
     endtask
 
+    task read_register(int node, int address, output logic [31:0] value);
+      bit error;
+      bit lost;
+      ring_access(1'b0, node, address, '0, value, error, lost);
+      if (lost || error)
+        fail($sformatf("ring read of %s: error %0b lost %0b, expected data",
+                       register_name(node, address), error, lost));
+    endtask
+
     task expect_ring_error(bit write, int node, int address, logic [31:0] wdata);
       logic [31:0] seen;
       bit          error;
@@ -1657,6 +1666,81 @@ package rdu_bench_pkg;
       wait_idle(2000, "duplicate with 63 held");
     endtask
 
+    // Writeback 0x3C4 holds 64 reads of its line, which reserve every line of
+    // partition 3. A DATA header to an ID that is not outstanding then comes
+    // ahead of the writeback's completion. It takes no line, so it must not
+    // wait for one, and the completion and the reads behind it still leave.
+    task holds_bad_header_full();
+      int           group    = 3;
+      int           core     = 9;
+      logic [45:0]  line     = 46'h3D8C8C9742FA;
+      int           stray_id = group * GROUP_IDS + 8'h0F;
+      rdu_request   victim;
+      rdu_request   reads[$];
+      rdu_request   order[$];
+      logic [127:0] slots[$];
+      logic [511:0] stray;
+      logic [31:0]  errors_before;
+      logic [31:0]  held_before;
+      logic [31:0]  errors_after;
+      logic [31:0]  held_after;
+      int           tag = new_tag();
+
+      read_register(group + 1, REG_ERRORS, errors_before);
+      read_register(group + 1, REG_HELD, held_before);
+
+      victim = make_request(group * GROUP_IDS + 8'hC4, ENTRY_WRITEBACK, core, line);
+      post_and_wait({victim});
+
+      // the stray ID is kept out of the draw
+      traffic.id_busy[stray_id] = 1'b1;
+      for (int i = 0; i < DATA_LINES; i++)
+        reads.push_back(new_read(group, core, line));
+      traffic.id_busy[stray_id] = 1'b0;
+      post_and_wait(reads);
+
+      foreach (reads[i])
+        reads[i].response_slots(slots);
+      send_slots(slots);
+
+      // header and quarters 0 to 2, then quarter 3 beside the completion
+      stray = prng.flit();
+      send_flit(make_flit(data_header(stray_id, 6), stray[127:0], stray[255:128],
+                          stray[383:256]), 60, tag);
+      send_flit(make_flit(stray[511:384], comp_header(victim.id, 1, 0), null_slot(),
+                          null_slot()));
+      wait_taken(tag);
+      foreach (reads[i])
+        if (first_beat_at.exists(reads[i].id))
+          fail($sformatf("core%0d: read %03x delivered while writeback %03x is outstanding",
+                         group, reads[i].id, victim.id));
+
+      order.push_back(victim);
+      foreach (reads[i])
+        order.push_back(reads[i]);
+      wait_delivered(order, 1000, "stray header with every line held");
+      if (!traffic.in_flight(order[DATA_LINES])) begin
+        for (int i = 1; i < order.size(); i++) begin
+          if (!left_before(order[i - 1], order[i])) begin
+            fail($sformatf("core%0d: completion %03x and its held reads left as%s",
+                           group, victim.id, delivery_order(order)));
+            break;
+          end
+        end
+      end
+
+      read_register(group + 1, REG_ERRORS, errors_after);
+      read_register(group + 1, REG_HELD, held_after);
+      if (errors_after != errors_before + 1)
+        fail($sformatf("node %0d ERRORS rose from %0d to %0d, expected one error",
+                       group + 1, errors_before, errors_after));
+      if (held_after != held_before + DATA_LINES)
+        fail($sformatf("node %0d HELD rose from %0d to %0d, expected %0d held reads",
+                       group + 1, held_before, held_after, DATA_LINES));
+      wait_idle(500, "stray header with every line held");
+      expect_register(group + 1, REG_OCCUPANCY);
+    endtask
+
     task test_holds();
       set_ready(READY_HIGH);
       wait_credits(200);
@@ -1667,6 +1751,7 @@ package rdu_bench_pkg;
       holds_duplicate();
       holds_counterexamples();
       holds_decision_cases();
+      holds_bad_header_full();
       wait_credits(200);
       check_counters();
     endtask
