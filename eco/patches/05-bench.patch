@@ -129,7 +129,7 @@
  
      // fill and notice skid buffers, as the port transfers fill them: the
      // tracker bank (ID[1:0]) of each waiting request
-@@ -836,7 +837,7 @@
+@@ -847,7 +848,7 @@
          fail($sformatf("ring write of %s: error %0b rdata %08x lost %0b, expected success and zero",
                         register_name(node, address), error, seen, lost));
        else if (model.register_writable(node, address))
@@ -138,7 +138,7 @@
      endtask
  
      // counters of the traffic just run; the link side must be idle
-@@ -868,6 +869,7 @@
+@@ -879,6 +880,7 @@
        traffic.error_permille     = 0;
        traffic.reserved_permille  = 0;
        traffic.cross_permille     = 0;
@@ -146,7 +146,7 @@
        traffic.min_delay          = 120;
        traffic.read_cap           = 48;
        traffic.comp_cap           = 40;
-@@ -900,13 +902,16 @@
+@@ -911,13 +913,16 @@
        gbyte_s = real'(window_flits * FLIT_BYTES) / (real'(window_cycles) * period_ns);
      endtask
  
@@ -164,7 +164,7 @@
        set_ready(READY_HIGH);
        start_traffic();
        measure_window(600, 4400, gbyte_s);
-@@ -922,12 +927,22 @@
+@@ -933,12 +938,22 @@
                 test_name, comp_share, traffic.headers, ids_per_comp);
        $display("%s: fill to response %.0f cycles on average (at least 120), %0d slots padded",
                 test_name, mean_delay, traffic.padded_slots);
@@ -190,7 +190,7 @@
      endtask
  
      // ========================================================================
-@@ -1045,12 +1060,27 @@
+@@ -1056,12 +1071,27 @@
  
      // an uncontended read: header and quarters 0 to 2 in one flit, quarter 3 next
      function void send_uncontended(rdu_request read, int tag_header, int tag_next);
@@ -218,7 +218,7 @@
      function int beat_latency(rdu_request read, int tag);
        if (!first_beat_at.exists(read.id) || !taken_cycle.exists(tag)) begin
          fail($sformatf("core%0d: no first beat seen for read %03x", read.group(), read.id));
-@@ -1066,7 +1096,7 @@
+@@ -1077,7 +1107,7 @@
        return int'(credit_delay[tag]) - idle_return;
      endfunction
  
@@ -227,7 +227,7 @@
        int idle_limit[GROUPS] = '{9, 12, 12, 12};
        int busy_limit[GROUPS] = '{10, 13, 13, 13};
        int worst              = 0;
-@@ -1167,7 +1197,7 @@
+@@ -1178,7 +1208,7 @@
          end
        end
  
@@ -236,7 +236,49 @@
      endtask
  
      // ========================================================================
-@@ -2619,6 +2649,588 @@
+@@ -1667,10 +1697,11 @@
+     endtask
+ 
+     // Writeback 0x3C4 holds 64 reads of its line, which reserve every line of
+-    // partition 3. A DATA header to an ID that is not outstanding then comes
+-    // ahead of the writeback's completion. It takes no line, so it must not
+-    // wait for one, and the completion and the reads behind it still leave.
+-    task holds_bad_header_full();
++    // partition 3. A DATA or PARTIAL header to an ID that is not outstanding
++    // then comes ahead of the writeback's completion. It takes no line, so it
++    // must not wait for one, and the completion and the reads behind it still
++    // leave.
++    task holds_bad_header_full(bit partial = 1'b0);
+       int           group    = 3;
+       int           core     = 9;
+       logic [45:0]  line     = 46'h3D8C8C9742FA;
+@@ -1703,12 +1734,20 @@
+         reads[i].response_slots(slots);
+       send_slots(slots);
+ 
+-      // header and quarters 0 to 2, then quarter 3 beside the completion
++      // header and all but its last quarter, then that quarter beside the completion
+       stray = prng.flit();
+-      send_flit(make_flit(data_header(stray_id, 6), stray[127:0], stray[255:128],
+-                          stray[383:256]), 60, tag);
+-      send_flit(make_flit(stray[511:384], comp_header(victim.id, 1, 0), null_slot(),
+-                          null_slot()));
++      if (partial) begin
++        send_flit(make_flit(null_slot(), null_slot(),
++                            partial_header(stray_id, 6, 1'b1, 32'hffff_ffff), stray[127:0]),
++                  60, tag);
++        send_flit(make_flit(stray[255:128], comp_header(victim.id, 1, 0), null_slot(),
++                            null_slot()));
++      end else begin
++        send_flit(make_flit(data_header(stray_id, 6), stray[127:0], stray[255:128],
++                            stray[383:256]), 60, tag);
++        send_flit(make_flit(stray[511:384], comp_header(victim.id, 1, 0), null_slot(),
++                            null_slot()));
++      end
+       wait_taken(tag);
+       foreach (reads[i])
+         if (first_beat_at.exists(reads[i].id))
+@@ -2802,6 +2841,589 @@
  
  
      // ========================================================================
@@ -791,6 +833,7 @@
 +      partial_meetings();
 +      partial_holds();
 +      partial_errors();
++      holds_bad_header_full(1'b1);
 +      partial_late_quarters();
 +      wait_credits(200);
 +      check_counters();
@@ -825,7 +868,7 @@
      // Runs
      // ========================================================================
  
-@@ -2649,6 +3261,7 @@
+@@ -2832,6 +3454,7 @@
          "link_reset": begin watchdog_limit = 60000;  test_link_reset(); end
          "ring_reset": begin watchdog_limit = 40000;  test_ring_reset(); end
          "stress":     begin watchdog_limit = 30000;  test_stress();     end
