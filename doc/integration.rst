@@ -287,7 +287,11 @@ build folder.
 Every budget is an input or output delay that counts from the mean clock
 arrival at the registers behind the ports. The minimum delays are zero.
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
-with a 5 fF load. The budgets of the top are given below.
+with a 5 fF load. The constraints hold ``scan_en`` at no constant value in
+either mode, so its setup and hold at the SE pins of the scan flip-flops and
+clock gates are checked in both. It reaches the registers of both clocks and
+is timed against each with the budget of that clock's chains. The budgets of
+the top are given below.
 
 ======================================= ============ ============= ==========
 Ports                                   Clock        ``func``      ``shift``
@@ -298,7 +302,7 @@ Ports                                   Clock        ``func``      ``shift``
 ``fill<k>_*``, ``wbn<k>_*``             ``link_clk`` 550 ps        4,000 ps
 ``ring_in_*``, ``ring_out_*``           ``ring_clk`` 4,000 ps      4,000 ps
 ``scan_en``, chains 0 to 6              ``link_clk`` 500 ps        4,000 ps
-Chain 7                                 ``ring_clk`` 5,000 ps      4,000 ps
+``scan_en``, chain 7                    ``ring_clk`` 5,000 ps      4,000 ps
 ======================================= ============ ============= ==========
 
 4.2 Partition
@@ -323,7 +327,7 @@ Ports                                   Clock        ``func`` max / min  ``shift
 ``fill_*``, ``wbn_*``                   ``link_clk`` 660 / -40 ps        4,000 / -40 ps
 ``ring_fwd_*``, ``ring_ret_*``          ``ring_clk`` 5,010 / 0 ps        4,000 / 0 ps
 ``scan_en``, chains 0 to 6              ``link_clk`` 500 / 0 ps          4,000 / 0 ps
-Chain 7                                 ``ring_clk`` 5,000 / 0 ps        4,000 / 0 ps
+``scan_en``, chain 7                    ``ring_clk`` 5,000 / 0 ps        4,000 / 0 ps
 ======================================= ============ =================== ===================
 
 The bits of ``core_header`` that are reserved (17 and 22 to 31) are tied

@@ -31,21 +31,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan shift is off in this mode. The placement flow sets scan_en_free to time
-# the shift paths at the functional clock, so that they get hold repair too.
-# scan_en itself settles over slow shift cycles before any capture, so the
-# flow leaves its setup to the shift mode.
-if {[info exists ::scan_en_free]} {
-  set_false_path -setup -from [get_ports scan_en]
+# scan_en takes no case value, so that its paths to the SE pins of the scan
+# flip-flops, the clock gates and the partitions are timed against its port
+# budget. A constant on the port or on the SE pins would remove those checks.
 
-  # The chains leave the last partition for the top's registers across the
-  # die. Shift runs at the 10 ns shift period, where the shift mode times
-  # these paths at sign-off, so the flow gives them that period for setup
-  # and keeps their hold at the launch edge.
+# The chains leave the last partition for the top's registers across the
+# die. Shift runs at the 10 ns shift period, where the shift mode times
+# these paths at sign-off, so the flow (scan_en_free) gives them that period
+# for setup and keeps their hold at the launch edge.
+if {[info exists ::scan_en_free]} {
   set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
   set_multicycle_path -hold  9  -to [get_pins -hierarchical */SI]
-} else {
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Reserved core header bits are tied low inside the partition, and its timing
@@ -124,6 +120,11 @@ set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
 
+# scan_en reaches chain 7's flip-flops too, so it takes chain 7's budget
+# against ring_clk as well.
+set_input_delay  {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
@@ -149,3 +150,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks ring_clk]
+
+# scan_en is timed to the registers of each clock by that clock's own delay
+# above. What one clock's delay gives the other clock's registers is no
+# transfer, so those pairs keep only a bound of one ring_clk cycle.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks link_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks link_clk]

@@ -31,8 +31,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan shift: every scan flip-flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en takes no case value, so that its rise into shift and its fall out
+# of it are timed to the SE pins at the shift clock. The functional paths
+# through D are then timed at the shift period too, a setup check no tighter
+# than the functional mode's and the same hold check.
 
 # Reserved core header bits are tied low inside the partition, and its timing
 # view has no arc for a constant pin, so the constant is stated on the pins.
@@ -84,6 +86,10 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
+# scan_en reaches chain 7's flip-flops too.
+set_input_delay  {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
@@ -109,3 +115,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks ring_clk]
+
+# scan_en is timed to the registers of each clock by that clock's own delay
+# above. What one clock's delay gives the other clock's registers is no
+# transfer, so those pairs keep only a bound of one ring_clk cycle.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks link_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks link_clk]
