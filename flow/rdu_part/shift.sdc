@@ -119,8 +119,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks link_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks ring_clk]
 
-# scan_en is timed to the registers of each clock by that clock's own delay
-# above. What one clock's delay gives the other clock's registers is no
-# transfer, so those pairs keep only a bound of one ring_clk cycle.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks link_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks link_clk]
+# scan_en has a delay against each clock, and its paths to the other clock's
+# registers are no transfer, but the 1 ns bound above would fail them. Its
+# paths to the ring_clk registers, from both delays, are bounded to one
+# ring_clk cycle, and its hold there is still checked against ring_clk. Its
+# paths from the ring_clk delay to the link_clk registers get the same bound,
+# and the link_clk delay times those registers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en]
