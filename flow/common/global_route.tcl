@@ -70,7 +70,8 @@ if {[file exists flow/$design/global_route.tcl]} {
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+file delete -force $build/reports/9_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -83,7 +84,8 @@ if {[info procs after_hold_repair] ne ""} {
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $build/reports/9_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # Setup once more on the final route: the hold cells' placement and routes
 # cost the partition 14.8 ps of setup at SS that the repairs before had not
@@ -92,7 +94,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $build/reports/9_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # Slew once more: the repairs after the first slew repair left a 54 um net
 # of the partition's core queues at 430 ps at SS, against 320.
@@ -100,7 +103,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $build/reports/9_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # A level may take back repair margins that it set before repair.
 if {[info procs after_repair] ne ""} {
@@ -113,6 +117,9 @@ repair_antennas
 check_placement -verbose
 global_connect
 
+# The incremental routes allow congestion, so that an overflow left by the
+# repairs reaches this check, which keeps its database, rather than stopping
+# the stage with GRT-0116. Each route writes its report only when it overflows.
 set overflow [overflow_count $build/reports/9_congestion_repaired.rpt]
 if {$overflow > 0} {
   write_db $build/9_global_route_overflow.odb
