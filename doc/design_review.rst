@@ -15,8 +15,9 @@ is a directed test of that run. Every run named passed on the frozen RTL
 (commit ``912bdf0``) in ``signoff run signoff/tulcea_rdu.toml --only
 lock,design,bench`` and in the same run of ``signoff/rdu_part.toml``
 (record ``runs/2026-12-21-bench-freeze.rst``), except
-``holds_bad_header_full`` of S3, which tests a later change of the RTL and
-is not in that record. R9 and R11 rest on runs of the flow, as their rows
+``holds_bad_header_full`` of S3, which tests the change of the RTL after
+the freeze in ``af916d3`` and passed in the same runs at ``02b12d3``
+(record ``runs/2026-12-24-stray-header.rst``). R9 and R11 rest on runs of the flow, as their rows
 say.
 
 1 Architecture review

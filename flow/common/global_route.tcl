@@ -23,9 +23,12 @@ set block [ord::get_db_block]
 # Global route
 # ------------------------------------------------------------------------------
 
+# Every route of the stage writes one congestion report, and only when it
+# overflows: an incremental route writes to the file named first.
+set congestion_report $build/reports/9_congestion.rpt
+file delete -force $congestion_report
 pin_access
-global_route -congestion_iterations 100 -allow_congestion \
-  -congestion_report_file $build/reports/9_congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
 
 # An overflow stops the stage here: detailed routing starts only from a
 # global route without one.
@@ -47,6 +50,17 @@ proc overflow_count {file} {
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
+
+# An incremental route after a repair can leave an overflow, which the
+# full route had spread. Repair on such a route is also slow, since each of
+# its route updates iterates on the congestion. Such a route is replaced by
+# a full one.
+proc route_again_if_congested {report} {
+  if {[overflow_count $report] > 0} {
+    file delete -force $report
+    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report
+  }
+}
 
 estimate_parasitics -global_routing
 
@@ -70,8 +84,9 @@ if {[file exists flow/$design/global_route.tcl]} {
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-file delete -force $build/reports/9_congestion_repaired.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+route_again_if_congested $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -84,8 +99,9 @@ if {[info procs after_hold_repair] ne ""} {
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
-file delete -force $build/reports/9_congestion_repaired.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+route_again_if_congested $congestion_report
 
 # Setup once more on the final route: the hold cells' placement and routes
 # cost the partition 14.8 ps of setup at SS that the repairs before had not
@@ -94,8 +110,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-file delete -force $build/reports/9_congestion_repaired.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+route_again_if_congested $congestion_report
 
 # Slew once more: the repairs after the first slew repair left a 54 um net
 # of the partition's core queues at 430 ps at SS, against 320.
@@ -103,8 +120,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-file delete -force $build/reports/9_congestion_repaired.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_repaired.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+route_again_if_congested $congestion_report
 
 # A level may take back repair margins that it set before repair.
 if {[info procs after_repair] ne ""} {
@@ -119,8 +137,8 @@ global_connect
 
 # The incremental routes allow congestion, so that an overflow left by the
 # repairs reaches this check, which keeps its database, rather than stopping
-# the stage with GRT-0116. Each route writes its report only when it overflows.
-set overflow [overflow_count $build/reports/9_congestion_repaired.rpt]
+# the stage with GRT-0116.
+set overflow [overflow_count $congestion_report]
 if {$overflow > 0} {
   write_db $build/9_global_route_overflow.odb
 } else {
@@ -149,5 +167,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 puts [exec cat $report_file]
 
 if {$overflow > 0} {
-  error "global route leaves $overflow overflow markers ($build/reports/9_congestion_repaired.rpt)"
+  error "global route leaves $overflow overflow markers ($congestion_report)"
 }

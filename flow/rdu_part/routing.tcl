@@ -12,10 +12,4 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # room for pin access.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M6 0.20
-
-# M5 keeps 15%. At 20%, the incremental route after hold repair was one
-# vertical track short in three gcells over the staging entries of
-# u_part_in, where their gated clock nets, which route on M4 to M6, cross.
-set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M4-M6 0.20
