@@ -23,12 +23,9 @@ set block [ord::get_db_block]
 # Global route
 # ------------------------------------------------------------------------------
 
-# Every route of the stage writes one congestion report, and only when it
-# overflows: an incremental route writes to the file named first.
-set congestion_report $build/reports/9_congestion.rpt
-file delete -force $congestion_report
 pin_access
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/reports/9_congestion.rpt
 
 # An overflow stops the stage here: detailed routing starts only from a
 # global route without one.
@@ -50,17 +47,6 @@ proc overflow_count {file} {
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
-
-# An incremental route after a repair can leave an overflow, which the
-# full route had spread. Repair on such a route is also slow, since each of
-# its route updates iterates on the congestion. Such a route is replaced by
-# a full one.
-proc route_again_if_congested {report} {
-  if {[overflow_count $report] > 0} {
-    file delete -force $report
-    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report
-  }
-}
 
 estimate_parasitics -global_routing
 
@@ -84,9 +70,7 @@ if {[file exists flow/$design/global_route.tcl]} {
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-route_again_if_congested $congestion_report
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -99,9 +83,7 @@ if {[info procs after_hold_repair] ne ""} {
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-route_again_if_congested $congestion_report
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # Setup once more on the final route: the hold cells' placement and routes
 # cost the partition 14.8 ps of setup at SS that the repairs before had not
@@ -110,9 +92,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-route_again_if_congested $congestion_report
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # Slew once more: the repairs after the first slew repair left a 54 um net
 # of the partition's core queues at 430 ps at SS, against 320.
@@ -120,9 +100,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-route_again_if_congested $congestion_report
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # A level may take back repair margins that it set before repair.
 if {[info procs after_repair] ne ""} {
@@ -135,10 +113,7 @@ repair_antennas
 check_placement -verbose
 global_connect
 
-# The incremental routes allow congestion, so that an overflow left by the
-# repairs reaches this check, which keeps its database, rather than stopping
-# the stage with GRT-0116.
-set overflow [overflow_count $congestion_report]
+set overflow [overflow_count $build/reports/9_congestion_repaired.rpt]
 if {$overflow > 0} {
   write_db $build/9_global_route_overflow.odb
 } else {
@@ -167,5 +142,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 puts [exec cat $report_file]
 
 if {$overflow > 0} {
-  error "global route leaves $overflow overflow markers ($congestion_report)"
+  error "global route leaves $overflow overflow markers ($build/reports/9_congestion_repaired.rpt)"
 }
