@@ -122,6 +122,11 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    global route, trial D   +0.5       0.0        -22.7  0          --    --           2026-12-24-route-windows.rst
 2026-12-24 partition    route, trial D, pass 1  --         --         --     --         27520 --           2026-12-24-route-windows.rst
 2026-12-24 partition    route, trial D, pass 2  --         --         --     --         3169  --           2026-12-24-route-windows.rst
+2026-12-24 both         bench, stray header     n/a        n/a        n/a    n/a        n/a   n/a          2026-12-24-stray-header.rst
+2026-12-24 partition    clock tree, scan_en     +1.0       0.0        -19.6  --         --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    global route, stopped   -9.8       --         -19.9  3          --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    global route, M5 15%    -2.1       --         -38.5  23         --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    global route, again     -4.3       --         -38.2  41         --    --           2026-12-24-stray-header.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -150,4 +155,8 @@ routed with the wide trunk rule; its repair stage's row is what it read
 on the routed extraction before any repair. The rows of
 2026-12-24-route-windows.rst come from a rebuild of the partition at
 434a561 on a new machine; trial D is its placement trial with a partial
-blockage over the core port unit and padded clock cells.
+blockage over the core port unit and padded clock cells. The rows of
+2026-12-24-stray-header.rst are on the mended RTL with scan_en timed; the
+three global routes were stopped, and their overflow is that of the
+incremental route that stopped them or was left after repair (gcells),
+their hold the last figure before the stop.

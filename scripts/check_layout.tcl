@@ -775,8 +775,9 @@ dict for {clock times} $sram_times {
 
 # Port budgets count from the mean clock arrival at the level's registers,
 # and the registers behind the ports stay within the skew limit of it. The
-# resets are bounded without clock latency, and scan_en is held low in func
-# and reaches every flip-flop, so none of these is judged.
+# resets are bounded without clock latency, and scan_en reaches every
+# flip-flop, whose spread is that of the whole tree, so none of these is
+# judged.
 proc timed_port {name} {
   global clock_ports
   return [expr {$name ni [dict values $clock_ports] && ![string match *_rst_n $name] && $name ne "scan_en"}]

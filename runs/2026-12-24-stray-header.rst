@@ -1,0 +1,180 @@
+.. ============================================================================
+.. 2026-12-24-stray-header.rst   Stray read header mended, scan enable timed
+.. ============================================================================
+
+==============================================================================
+Run record: a stray read header with every line held, and the scan enable
+==============================================================================
+
+1 Runs
+======
+
+The machine of this record (15 cores, 47 GB) started with no build folder.
+All runs are of 2026-12-24, from 14:38 UTC.
+
+* ``make bench`` on the mended RTL (``af916d3``), and the holds run of the
+  testbench on the RTL before it (``c213646``) with the new test.
+* ``make formal-unit UNIT=part_in`` (the input unit against ``8f1e5cd``)
+  on ``af916d3``.
+* ``make eco-bench`` on the patched copy with the new tests.
+* ``.ci/run`` on a clean clone of ``02b12d3``.
+* ``make signoff-base SIGNOFF_RECORD=--record FLOW_THREADS=12
+  DETAIL_ROUTE_THREADS=14`` three times: at ``02b12d3`` (stopped by its
+  global route), at ``56ddbda`` (stopped in its global route, which would
+  have repeated the first) and at ``46644da`` (section 5).
+
+2 Fault and mend
+================
+
+A ``DATA`` header took the registered free data line at issue, and waited
+in the issue window while none was registered, whether or not its ID was
+outstanding, because the outstanding check runs one cycle after issue. With
+64 reads held behind one writeback, every line holds data, and a header to
+an ID that is not outstanding, arriving ahead of the writeback's
+completion, waited for a line that only that completion could free. The
+partition stopped delivering, and its staging buffer, then the decoder and
+the link, stopped behind it.
+
+Every accepted read fill reserves a line until its response has left the
+data buffer, so with no line free and none coming back no read can be
+waiting for its data. The data buffer now registers ``lines_exhausted`` (no
+line free at the clock edge, exact whenever no free line is registered).
+The issue window lets a header issue without a line when that flag is set
+and no header took a line in the cycle before (whose bad check would return
+it). Such a header allocates nothing, its quarters are neither written nor
+marked, and its check's drop is kept from the data buffer. A good header
+takes its reserved line as before. The longest wait for a returning line
+is two cycles.
+
+3 Tests
+=======
+
+The testbench test ``holds_bad_header_full`` (holds run) sends the input of
+the fault on partition 3: notice 0x3C4, 64 reads of its line, their 64
+``DATA`` responses, then a header to ID 0x30F with quarters 0 to 2, and
+quarter 3 beside the completion of 0x3C4. It expects ``ERRORS`` + 1,
+``HELD`` + 64, and the completion followed by the 64 reads in arrival order
+on ``core3`` within 1,000 cycles. The final revision's bench runs it with a
+``PARTIAL`` header in its partial run. Each of its checks was seen to fail
+once on a planted bad input.
+
+========================================== ========================================== ==========================================
+Run                                        Before the mend (``c213646``)              After (``af916d3``, ``c5c41d0``)
+========================================== ========================================== ==========================================
+holds run, base                            ``BENCH ERROR holds cycle 5303: stray      ``holds: 7783 cycles, 347 flits, 486 core
+                                           header with every line held: response to   beats, 0 errors``, ``BENCH PASS``
+                                           3c4 not delivered in 1000 cycles``, then
+                                           ``ERRORS rose from 0 to 0``; ``BENCH
+                                           FAIL``, 8 errors
+partial run, final revision                fails the same way, cycle 5023             passes, 34,463 cycles, 0 errors
+``make bench``, both levels                n/a                                        15 of 15 at each level; 64 GB/s, first
+                                                                                      beat 13 cycles
+``make eco-bench``, both levels            n/a                                        16 of 16 at each level; partial run 64
+                                                                                      GB/s, first beat 13 cycles
+========================================== ========================================== ==========================================
+
+With ``lines_exhausted`` tied low the mended input unit is equivalent to
+the one of ``8f1e5cd`` (``tests/formal/part_in_miter.sv``, task prove,
+PASS), so the change acts only when no line is free. The input unit's new
+assertion, that a header which issued without a line is never found
+outstanding, is evaluated by the testbench's simulator: with the check
+term removed from it, the holds run stopped on it at partition 3
+(``rdu_part_in.sv:558: Assertion failed``), and with it the holds run
+passes.
+
+4 Scan enable
+=============
+
+Both levels' ``func.sdc`` held ``scan_en`` at 0 by case analysis, the flow
+gave its setup a false path, and ``shift.sdc`` held it at 1, so its input
+delays timed nothing. A constant on the SE pins removes their checks in
+OpenSTA as one on the port does, so ``scan_en`` now takes no constant in
+either mode. It has its ``link_clk`` budget (500 ps in ``func``, 4,000 ps
+in ``shift``) and a second delay against ``ring_clk`` for chain 7. Its
+paths to the other clock's registers get a bound of one ``ring_clk``
+cycle. A first form of those bounds, naming launch clock, port and capture
+clock, failed sign-off's exceptions check in CI (``4 of 16 exceptions
+match no path``), and the form of ``56ddbda`` passes it. The chains' SI
+checks carry no condition on SE, so they were timed before and are timed
+the same now.
+
+At global placement (estimated wires, ideal clocks, 4 threads) the
+partition's 13,264 SE pins met the budget: ``link_clk`` setup +45.1 ps at
+SS and hold +51.2 ps at FF in ``func``. After the clock tree, the SE pins of
+the clock gates are clocked about 190 ps before the flip-flops, and in the
+global route of ``02b12d3`` timing repair left ``scan_en`` to
+``u_core_out/g_queue[10].g_entry[1].u_entry_gate/u_icg/SE`` at -9.8 ps, the
+worst setup endpoint of the stage (20 endpoints).
+
+5 Layout
+========
+
+The partition was taken from synthesis to global route four times on the
+mended RTL and the new constraints, and no global route was accepted, so
+detailed routing did not start. Synthesis to the scan stage took 8 minutes
+and global placement to the clock tree 25 minutes at 12 threads.
+
+* At ``02b12d3`` the stage's timing repair took setup at SS to -9.8 ps (20
+  endpoints, the worst ``scan_en`` to
+  ``u_core_out/g_queue[10].g_entry[1].u_entry_gate/u_icg/SE``) and hold at
+  FF from -38.3 to -19.9 ps, and the incremental route after the hold
+  repair stopped the stage::
+
+      [ERROR GRT-0116] Global routing finished with congestion.
+      violation type: Vertical congestion ... capacity:19 usage:20 overflow:1
+      bbox = (15.9600, 137.9400) - (16.5300, 138.5100)
+
+  Three gcells over ``u_part_in``'s staging entries, where the gated entry
+  clock nets cross, were one vertical track short.
+* At ``56ddbda`` (the constraints that pass in CI) the run repeated the
+  first line for line through global placement, and was stopped in its
+  global route. Its clock-tree database served the two runs after it.
+* At ``46644da``, with M5 at 15% reduction instead of 20% and incremental
+  routes that allow congestion, the incremental route after the first slew
+  repair left 23 gcells one or two tracks short over ``u_part_in``, and
+  hold repair then spent over 20 minutes in its first iteration: each delay
+  cell updates the routes, and each update iterated on the congestion
+  (``FastRouteCore::run`` under ``RepairHold::makeHoldDelay``). Stopped.
+* At ``c63a4cb``, with M5 back at 20% and a full route after any
+  incremental route that overflows, the same route left 41 gcells, the
+  full route after it the same 41, and hold repair was as slow. Setup
+  repair had ended at -4.3 ps on 5 endpoints, the worst ``scan_en`` to
+  the SE pin of a queue-entry clock gate of ``u_core_out``. Stopped.
+
+Probes outside the flow on the same clock-tree database, with the stage's
+own script up to its first repair, at 12 threads:
+
+=============================================================== ==================
+Route                                                           Overflow (gcells)
+=============================================================== ==================
+First route of the stage                                        0
+After the level's clock-tree hook                               0
+Incremental route after slew repair (19 buffers on 15 nets)     41
+Full route in the same session after it                         41
+Same, after ``grt::clear_route_guides``                         41
+Incremental route with ``pin_access`` again after placement     41
+Full route in a new session on that placement                   0
+=============================================================== ==================
+
+So the overflow comes from routing again in a session that has routed
+before, not from the placement. The first route and the new session's
+route both cleared their overflow in extra iterations (10 in the new
+session), and why the later routes of a session do not was not found.
+The placement of ``434a561``, whose stage passed, is not at hand to
+compare. Neither flow change helped, and both are taken back in ``b7433e3``: the stage stops on
+``GRT-0116`` again as soon as an incremental route overflows, which costs
+less than repair on a congested route.
+
+6 Not run
+=========
+
+* Detailed route, the repair stage, the final database, the views and the
+  whole sign-off runs of both levels, on the mended RTL and the new
+  constraints; so the ``scan_en`` budget is not judged by sign-off yet, and
+  every sign-off figure in the README is still that of the layouts before
+  this change.
+* The top's flow and every project check after layout (scan shift, the
+  four-state check, the layout check, flat timing, hand-off views).
+* The final revision's layout, and its coverage and mutants on the mended
+  RTL (``make eco-mutants``); its bench ran (section 3).
+* ``make formal-mutants``, whose cases do not touch the changed lines.

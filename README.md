@@ -21,6 +21,27 @@ partition at 134.46 x 201.69 um (a die of 27,119 um2) and the top at
 628.992 x 214.65 um (135,013 um2), with every pin of both levels written
 once to `flow/*/pins.tcl`. **The design is not signed off.**
 
+One change was made to the RTL after the freeze, in `af916d3`. A read
+header for an ID that is not outstanding, arriving while all 64 data
+lines of a partition hold reads held behind a writeback whose completion
+follows it, waited for a data line forever and stopped the partition. Such
+a header now issues without a line when no line is free or coming back
+(specification, section 2.3). The testbench test `holds_bad_header_full`
+fails on the RTL before the change and passes after it, in both revisions,
+and with its new input held low the input unit is proved equivalent to the
+one before. The constraints of both levels, which both revisions share,
+now time `scan_en` to every SE pin in both modes against its budget in the
+integration notes, section 4, instead of holding it constant (`56ddbda`).
+The partition was taken to global route four times on the changed RTL and
+constraints, and each time the stage stopped on an overflow that its
+incremental route leaves after the first repair, although a full route of
+the same placement in a new session has none (record
+`runs/2026-12-24-stray-header.rst`). So no layout, sign-off run or
+hand-off view exists yet for the changed design, and every layout and
+sign-off figure below comes from the layouts before the change (the
+partition at `434a561`, the top at `f3a6dbd`), whose RTL has the
+stray-header fault and whose constraints hold `scan_en` constant.
+
 The partition's latest figures come from a rebuild from synthesis on
 the present machine, at commit `434a561` (record
 `runs/2026-12-24-route-windows.rst`): synthesis to global route in 39
@@ -111,9 +132,15 @@ The table gives each target against the latest run that measured it.
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
+| A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `02b12d3` (`runs/2026-12-24-stray-header.rst`) |
+| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); after the global route's setup repair, -4.3 ps at a clock gate's SE pin in `u_core_out` (estimate, run stopped); not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4 and 5 |
 | No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of the sign-off schedule at `434a561` |
 
 Closed: the specification with the freeze and the frozen outlines, the
+stray read header's mend in both revisions with its test, the
+specification's statements of the header's line wait and of the eight
+behaviours that it had left open (both revisions), the constraints that
+time `scan_en` in both modes at both levels, the
 review table with a test or run for every row, the protocol models, the
 RTL of both levels, the testbench and reference model with the ready rule
 of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
@@ -138,6 +165,17 @@ with a timeline of its steps, whose base half has run twice
 (`runs/2026-12-23-signoff-base.rst`, `runs/2026-12-23-repair-balance.rst`).
 
 Open:
+
+- The layout and sign-off of the changed design (the stray-header mend
+  and the timed `scan_en`) at both levels and in both revisions. The
+  partition's global route stops on an overflow of 23 to 41 gcells over
+  `u_part_in`'s staging entries that the stage's incremental route leaves
+  after its first slew repair; a full route in the same session leaves the
+  same, and one in a new session on the same placement leaves none. Hold
+  repair on such a route is slow, since each delay cell's route update
+  iterates on the congestion. `scan_en` reaches the SE pins of the clock
+  gates, which are clocked about 190 ps before the flip-flops, and setup
+  repair at global route left it at -4.3 ps there.
 
 - The partition's slack, slew and clock slew (`rdu_part:slack`,
   `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
