@@ -48,20 +48,6 @@ proc overflow_count {file} {
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 
-# An incremental route after a repair can end with an overflow that a full
-# route of the same placement clears (2026-12-24), so on GRT-0116 the design
-# is routed again in full, and that route must end without one.
-proc end_incremental_route {} {
-  global build
-  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt} message]} {
-    if {![string match *0116* $message]} {
-      error $message
-    }
-    puts "incremental route overflowed ($message), routing again in full"
-    global_route -congestion_iterations 100 -congestion_report_file $build/reports/9_congestion_repaired.rpt
-  }
-}
-
 estimate_parasitics -global_routing
 
 # The constraints are read once the global route's parasitics are in: each
@@ -84,7 +70,7 @@ if {[file exists flow/$design/global_route.tcl]} {
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-end_incremental_route
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -97,7 +83,7 @@ if {[info procs after_hold_repair] ne ""} {
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
-end_incremental_route
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # Setup once more on the final route: the hold cells' placement and routes
 # cost the partition 14.8 ps of setup at SS that the repairs before had not
@@ -106,7 +92,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-end_incremental_route
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # Slew once more: the repairs after the first slew repair left a 54 um net
 # of the partition's core queues at 430 ps at SS, against 320.
@@ -114,7 +100,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-end_incremental_route
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
 # A level may take back repair margins that it set before repair.
 if {[info procs after_repair] ne ""} {
