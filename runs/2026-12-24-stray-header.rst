@@ -17,11 +17,15 @@ All runs are of 2026-12-24, from 14:38 UTC.
 * ``make formal-unit UNIT=part_in`` (the input unit against ``8f1e5cd``)
   on ``af916d3``.
 * ``make eco-bench`` on the patched copy with the new tests.
-* ``.ci/run`` on a clean clone of ``02b12d3``.
+* ``.ci/run`` on clean clones of ``02b12d3`` (failed in the early
+  partition run, section 4) and ``2bb08c1`` (passed in 21 minutes), and
+  ``make eco-mutants ECO_JOBS=4`` on a clean clone of ``2bb08c1`` (lines
+  99.69%, branches 99.67%, mutants 90.0%, control 85.0%, as before).
 * ``make signoff-base SIGNOFF_RECORD=--record FLOW_THREADS=12
   DETAIL_ROUTE_THREADS=14`` three times: at ``02b12d3`` (stopped by its
   global route), at ``56ddbda`` (stopped in its global route, which would
-  have repeated the first) and at ``46644da`` (section 5).
+  have repeated the first), at ``46644da`` and at ``c63a4cb``, and ``make
+  part-global-route FLOW_THREADS=12`` at ``9ee7138`` (section 5).
 
 2 Fault and mend
 ================
@@ -109,8 +113,8 @@ worst setup endpoint of the stage (20 endpoints).
 5 Layout
 ========
 
-The partition was taken from synthesis to global route four times on the
-mended RTL and the new constraints, and no global route was accepted, so
+The partition was taken from synthesis to global route on the mended RTL
+and the new constraints five times. No global route stage ended, so
 detailed routing did not start. Synthesis to the scan stage took 8 minutes
 and global placement to the clock tree 25 minutes at 12 threads.
 
@@ -130,40 +134,52 @@ and global placement to the clock tree 25 minutes at 12 threads.
   first line for line through global placement, and was stopped in its
   global route. Its clock-tree database served the two runs after it.
 * At ``46644da``, with M5 at 15% reduction instead of 20% and incremental
-  routes that allow congestion, the incremental route after the first slew
-  repair left 23 gcells one or two tracks short over ``u_part_in``, and
-  hold repair then spent over 20 minutes in its first iteration: each delay
+  routes that allow congestion, the congestion report after the
+  incremental route that follows the first slew repair listed 23 gcells
+  one or two tracks short over ``u_part_in``, and hold repair then spent over 20 minutes in its first iteration: each delay
   cell updates the routes, and each update iterated on the congestion
   (``FastRouteCore::run`` under ``RepairHold::makeHoldDelay``). Stopped.
 * At ``c63a4cb``, with M5 back at 20% and a full route after any
-  incremental route that overflows, the same route left 41 gcells, the
-  full route after it the same 41, and hold repair was as slow. Setup
+  incremental route whose report lists an overflow, the report listed 41
+  gcells after that route and again after the full route, and hold
+  repair was as slow. Setup
   repair had ended at -4.3 ps on 5 endpoints, the worst ``scan_en`` to
   the SE pin of a queue-entry clock gate of ``u_core_out``. Stopped.
 
 Probes outside the flow on the same clock-tree database, with the stage's
-own script up to its first repair, at 12 threads:
+own script up to its first repair, at 12 threads (the last at 4). The
+router prints its own final congestion table only with ``-verbose``, and
+the report file is what the flow read:
 
-=============================================================== ==================
-Route                                                           Overflow (gcells)
-=============================================================== ==================
-First route of the stage                                        0
-After the level's clock-tree hook                               0
-Incremental route after slew repair (19 buffers on 15 nets)     41
-Full route in the same session after it                         41
-Same, after ``grt::clear_route_guides``                         41
-Incremental route with ``pin_access`` again after placement     41
-Full route in a new session on that placement                   0
-=============================================================== ==================
+=============================================================== ============== =============
+Route                                                           Router's table Report file
+=============================================================== ============== =============
+First route of the stage                                        0              none
+After the level's clock-tree hook                               0              none
+Incremental route after slew repair (19 buffers on 15 nets)     not printed    41 gcells
+Full route in the same session after it                         0              41 gcells
+Same, after ``grt::clear_route_guides``                         not printed    41 gcells
+Incremental route with ``pin_access`` again after placement     not printed    41 gcells
+Full route in a new session on that placement                   0              none
+=============================================================== ============== =============
 
-So the overflow comes from routing again in a session that has routed
-before, not from the placement. The first route and the new session's
-route both cleared their overflow in extra iterations (10 in the new
-session), and why the later routes of a session do not was not found.
-The placement of ``434a561``, whose stage passed, is not at hand to
-compare. Neither flow change helped, and both are taken back in ``b7433e3``: the stage stops on
-``GRT-0116`` again as soon as an incremental route overflows, which costs
-less than repair on a congested route.
+So the report file can list gcells that the route cleared in its extra
+iterations, and the decisions of ``46644da`` and ``c63a4cb``, which read
+that file, rested on it: their full route probably ended without
+overflow, and why hold repair was slow in those two runs was not found
+(both let the incremental routes allow congestion, which the run of
+``02b12d3``, whose hold repair was quick, did not). Both changes are
+taken back in ``b7433e3``.
+
+In ``9ee7138`` the stage's script caught ``GRT-0116`` of an incremental
+route to follow it with a full route. Its run from the same clock-tree
+database repeated the run of ``02b12d3`` figure for figure (setup -9.8 ps
+on 20 endpoints, hold -19.9 ps after repair, 115 delay cells of the hold
+touch-up) and stopped in the same place on the same error, which the catch
+did not take. It is taken back in ``d9c2b66``, so the flow is again that
+of ``434a561``. The next step is a full route in a new session once the
+repairs are done, which the probes show clear on this design, and a look
+at why the later routes of one session do not clear.
 
 6 Not run
 =========

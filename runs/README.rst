@@ -127,6 +127,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    global route, stopped   -9.8       --         -19.9  3          --    --           2026-12-24-stray-header.rst
 2026-12-24 partition    global route, M5 15%    -2.1       --         -38.5  23         --    --           2026-12-24-stray-header.rst
 2026-12-24 partition    global route, again     -4.3       --         -38.2  41         --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    global route, catch     -9.8       --         -19.9  3          --    --           2026-12-24-stray-header.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of

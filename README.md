@@ -32,11 +32,12 @@ and with its new input held low the input unit is proved equivalent to the
 one before. The constraints of both levels, which both revisions share,
 now time `scan_en` to every SE pin in both modes against its budget in the
 integration notes, section 4, instead of holding it constant (`56ddbda`).
-The partition was taken to global route four times on the changed RTL and
-constraints, and each time the stage stopped on an overflow that its
-incremental route leaves after the first repair, although a full route of
-the same placement in a new session has none (record
-`runs/2026-12-24-stray-header.rst`). So no layout, sign-off run or
+The partition was taken to global route five times on the changed RTL and
+constraints, and the stage never ended: on the flow of `434a561` its
+incremental route after hold repair stops on `GRT-0116` (one track short
+in three gcells over `u_part_in`'s staging entries), and three changes to
+the stage did not help and are taken back (record
+`runs/2026-12-24-stray-header.rst`, section 5). So no layout, sign-off run or
 hand-off view exists yet for the changed design, and every layout and
 sign-off figure below comes from the layouts before the change (the
 partition at `434a561`, the top at `f3a6dbd`), whose RTL has the
@@ -130,10 +131,10 @@ The table gives each target against the latest run that measured it.
 | SLVT at most 25% | 8.1% (partition) and 4.9% (top): passes | `make check-layout` in `make signoff-base` at `f3a6dbd` |
 | Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `434a561`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
-| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
+| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `02b12d3` (`runs/2026-12-24-stray-header.rst`) |
-| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); after the global route's setup repair, -4.3 ps at a clock gate's SE pin in `u_core_out` (estimate, run stopped); not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4 and 5 |
+| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); after the global route's setup repair, -9.8 ps at a clock gate's SE pin in `u_core_out`, 20 endpoints (estimate of `02b12d3` and `9ee7138`, stage stopped); not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4 and 5 |
 | No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of the sign-off schedule at `434a561` |
 
 Closed: the specification with the freeze and the frozen outlines, the
@@ -168,14 +169,16 @@ Open:
 
 - The layout and sign-off of the changed design (the stray-header mend
   and the timed `scan_en`) at both levels and in both revisions. The
-  partition's global route stops on an overflow of 23 to 41 gcells over
-  `u_part_in`'s staging entries that the stage's incremental route leaves
-  after its first slew repair; a full route in the same session leaves the
-  same, and one in a new session on the same placement leaves none. Hold
-  repair on such a route is slow, since each delay cell's route update
-  iterates on the congestion. `scan_en` reaches the SE pins of the clock
-  gates, which are clocked about 190 ps before the flip-flops, and setup
-  repair at global route left it at -4.3 ps there.
+  partition's global route stops on `GRT-0116` in the incremental route
+  after hold repair, one vertical track short in three gcells over
+  `u_part_in`'s staging entries. A full route of the placement after the
+  first repair clears its overflow, in a new session and in the same one
+  (router's own table), but the congestion report file still lists 41
+  gcells after the latter, and two runs that read that file were misled.
+  A full route in a new session after the repairs is the next step.
+  `scan_en` reaches the SE pins of the clock gates, which are clocked
+  about 190 ps before the flip-flops, and setup repair at global route
+  left it at -9.8 ps there (20 endpoints).
 
 - The partition's slack, slew and clock slew (`rdu_part:slack`,
   `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
