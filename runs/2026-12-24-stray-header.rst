@@ -22,7 +22,7 @@ All runs are of 2026-12-24, from 14:38 UTC.
   ``make eco-mutants ECO_JOBS=4`` on a clean clone of ``2bb08c1`` (lines
   99.69%, branches 99.67%, mutants 90.0%, control 85.0%, as before).
 * ``make signoff-base SIGNOFF_RECORD=--record FLOW_THREADS=12
-  DETAIL_ROUTE_THREADS=14`` three times: at ``02b12d3`` (stopped by its
+  DETAIL_ROUTE_THREADS=14`` four times: at ``02b12d3`` (stopped by its
   global route), at ``56ddbda`` (stopped in its global route, which would
   have repeated the first), at ``46644da`` and at ``c63a4cb``, and ``make
   part-global-route FLOW_THREADS=12`` at ``9ee7138`` (section 5).

@@ -133,7 +133,7 @@ The table gives each target against the latest run that measured it.
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
-| A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `02b12d3` (`runs/2026-12-24-stray-header.rst`) |
+| A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
 | `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); after the global route's setup repair, -9.8 ps at a clock gate's SE pin in `u_core_out`, 20 endpoints (estimate of `02b12d3` and `9ee7138`, stage stopped); not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4 and 5 |
 | No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of the sign-off schedule at `434a561` |
 
@@ -328,9 +328,12 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `9bf075a`, `HOME=$(mktemp -d) .ci/run` passed
-in 22 minutes on an otherwise idle machine (2026-12-24, 03:05 to 03:27
-UTC). On a clean clone of `a15ad16` it passed
+On a clean clone of commit `2bb08c1`, `HOME=$(mktemp -d) .ci/run` passed
+in 21 minutes beside a run of the final revision's mutants at 4 jobs
+(2026-12-24, from 18:08 UTC); on `02b12d3` it had failed in the
+partition's early run on constraints that sign-off's exceptions check
+found matching no path. On `9bf075a` it passed in 22 minutes on an
+otherwise idle machine (2026-12-24, 03:05 to 03:27 UTC). On a clean clone of `a15ad16` it passed
 at nice 10 beside the partition's detailed router at 12 threads (started
 13:16, log ended 13:50 UTC, 2026-12-23). On `b750405` it passed
 in 30 minutes beside the partition's flow at 8 threads, on the new machine
