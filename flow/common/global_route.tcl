@@ -2,11 +2,30 @@
 # global_route.tcl   Global routing, repair on its parasitics, antenna repair
 # ==============================================================================
 
+# The stage runs in three sessions (GLOBAL_ROUTE_STEP):
+#   1  route the tree's database; repair slew, setup and hold on that route;
+#      write 9_1_repaired.odb
+#   2  route 9_1_repaired.odb anew; repair setup and slew once more; write
+#      9_2_repaired.odb
+#   3  route 9_2_repaired.odb anew; antennas, checks, 9_global_route.odb and
+#      the stage's report
+# Each database is routed in full in a fresh session. On the partition of
+# 02b12d3, the incremental route after hold repair stopped the stage with
+# GRT-0116 (three gcells over u_part_in's staging entries one vertical track
+# short), while a full route of the same placement in a new session ended
+# with no overflow. A full route repeated in the same session left the
+# congestion report file listing 41 gcells against the router's own clean
+# table, so each final route here is the first of its session.
+
 set build  $::env(BUILD_DIR)
 set design $::env(DESIGN)
+set step   $::env(GLOBAL_ROUTE_STEP)
+if {$step ni {1 2 3}} {
+  error "GLOBAL_ROUTE_STEP must be 1, 2 or 3, not '$step'"
+}
 
 source flow/common/corners.tcl
-read_db $build/8_clock_tree.odb
+read_db $build/[dict get {1 8_clock_tree.odb 2 9_1_repaired.odb 3 9_2_repaired.odb} $step]
 
 # A level may pad its cells for pin access (flow/DESIGN/placement.tcl).
 set gpl_padding {}
@@ -23,10 +42,13 @@ set block [ord::get_db_block]
 # Global route
 # ------------------------------------------------------------------------------
 
+# A report file left by an earlier run would read as this route's overflow.
+file delete -force $build/reports/9_${step}_congestion.rpt
 pin_access
 global_route -congestion_iterations 100 -allow_congestion \
-  -congestion_report_file $build/reports/9_congestion.rpt
+  -congestion_report_file $build/reports/9_${step}_congestion.rpt
 
+# The router writes its report file only when the route leaves congestion.
 # An overflow stops the stage here: detailed routing starts only from a
 # global route without one.
 proc overflow_count {file} {
@@ -43,6 +65,12 @@ proc overflow_count {file} {
   close $channel
   return $count
 }
+set overflow [overflow_count $build/reports/9_${step}_congestion.rpt]
+if {$overflow > 0 && $step != 3} {
+  write_db $build/9_${step}_overflow.odb
+  error "global route of step $step leaves $overflow overflow markers\
+    ($build/reports/9_${step}_congestion.rpt)"
+}
 
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -58,51 +86,61 @@ set clock_tree_built 1
 read_sdc flow/$design/func.sdc
 set_propagated_clock [all_clocks]
 
-# A level may trim its clock tree on these parasitics before repair.
+# A level may trim its clock tree on the first route's parasitics before
+# repair (after_global_route), and set repair margins for the repairs of
+# steps 1 and 2 (repair_margins) that it takes back after them (after_repair).
 if {[file exists flow/$design/global_route.tcl]} {
   source flow/$design/global_route.tcl
+}
+if {$step == 1 && [info procs after_global_route] ne ""} {
   after_global_route
 }
-
-# Slew and capacitance to 10% below their limits: after routing the
-# partition had 92 pins over the slew limit at SS, on nets that extraction
-# read longer than global routing had.
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
-if {[info procs after_hold_repair] ne ""} {
-  after_hold_repair
+if {$step != 3 && [info procs repair_margins] ne ""} {
+  repair_margins
 }
-set_dont_use $hold_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
 
-# Setup once more on the final route: the hold cells' placement and routes
-# cost the partition 14.8 ps of setup at SS that the repairs before had not
-# seen.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+if {$step == 1} {
+  # Slew and capacitance to 10% below their limits: after routing the
+  # partition had 92 pins over the slew limit at SS, on nets that extraction
+  # read longer than global routing had.
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
 
-# Slew once more: the repairs after the first slew repair left a 54 um net
-# of the partition's core queues at 430 ps at SS, against 320.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+  if {[info procs after_hold_repair] ne ""} {
+    after_hold_repair
+  }
+  set_dont_use $hold_cells
+  # The hold cells are legalised here and routed in full by step 2.
+  detailed_placement
+  check_placement -verbose
+  write_db $build/9_1_repaired.odb
+  exit
+}
 
-# A level may take back repair margins that it set before repair.
+if {$step == 2} {
+  # Setup once more on a route of the hold cells: their placement and routes
+  # cost the partition 14.8 ps of setup at SS that the repairs before had
+  # not seen.
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+
+  # Slew once more: the repairs after the first slew repair left a 54 um net
+  # of the partition's core queues at 430 ps at SS, against 320.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  check_placement -verbose
+  write_db $build/9_2_repaired.odb
+  exit
+}
+
+# Step 3: the route of the repaired placement, judged as routed.
 if {[info procs after_repair] ne ""} {
   after_repair
 }
@@ -113,7 +151,6 @@ repair_antennas
 check_placement -verbose
 global_connect
 
-set overflow [overflow_count $build/reports/9_congestion_repaired.rpt]
 if {$overflow > 0} {
   write_db $build/9_global_route_overflow.odb
 } else {
@@ -142,5 +179,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 puts [exec cat $report_file]
 
 if {$overflow > 0} {
-  error "global route leaves $overflow overflow markers ($build/reports/9_congestion_repaired.rpt)"
+  error "global route leaves $overflow overflow markers ($build/reports/9_3_congestion.rpt)"
 }

@@ -19,7 +19,7 @@ set regfile_clock_pins [concat [get_pins -of_objects $regfile_cells -filter {nam
 set regfile_margin_setup 25
 set regfile_margin_hold  15
 
-proc after_global_route {} {
+proc repair_margins {} {
   set_clock_uncertainty -setup [expr {30 + $::regfile_margin_setup}] $::regfile_clock_pins
   set_clock_uncertainty -hold  [expr {8 + $::regfile_margin_hold}]   $::regfile_clock_pins
   puts "global route: [llength $::regfile_clock_pins] register-file clock pins repaired with\
