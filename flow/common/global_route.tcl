@@ -5,10 +5,10 @@
 # The stage runs in three sessions (GLOBAL_ROUTE_STEP):
 #   1  route the tree's database; repair slew, setup and hold on that route;
 #      write 9_1_repaired.odb
-#   2  route 9_1_repaired.odb anew; repair setup and slew once more; write
-#      9_2_repaired.odb
-#   3  route 9_2_repaired.odb anew; antennas, checks, 9_global_route.odb and
-#      the stage's report
+#   2  legalise and route 9_1_repaired.odb anew; repair setup and slew once
+#      more; write 9_2_repaired.odb
+#   3  legalise and route 9_2_repaired.odb anew; antennas, checks,
+#      9_global_route.odb and the stage's report
 # Each database is routed in full in a fresh session. On the partition of
 # 02b12d3, the incremental route after hold repair stopped the stage with
 # GRT-0116 (three gcells over u_part_in's staging entries one vertical track
@@ -41,6 +41,16 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
+
+# Steps 1 and 2 write their repairs unlegalised, and the next step legalises
+# them before it routes. On 197b8dd, whose stage ran in sessions, a
+# detailed_placement after hold repair in step 1 stopped the session with
+# GRT-0116 even with no incremental route open: the repairs' own
+# incremental routing of the moved nets met the same congestion.
+if {$step != 1} {
+  detailed_placement
+  check_placement -verbose
+}
 
 # A report file left by an earlier run would read as this route's overflow.
 file delete -force $build/reports/9_${step}_congestion.rpt
@@ -117,9 +127,7 @@ if {$step == 1} {
     after_hold_repair
   }
   set_dont_use $hold_cells
-  # The hold cells are legalised here and routed in full by step 2.
-  detailed_placement
-  check_placement -verbose
+  # Step 2 legalises the hold cells and routes them in full.
   write_db $build/9_1_repaired.odb
   exit
 }
@@ -134,8 +142,6 @@ if {$step == 2} {
   # of the partition's core queues at 430 ps at SS, against 320.
   estimate_parasitics -global_routing
   repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement
-  check_placement -verbose
   write_db $build/9_2_repaired.odb
   exit
 }
