@@ -167,12 +167,14 @@ $(call stamp,$(1)/stamps/9_global_route.sha,$(FLOW_DIR)/common/global_route.tcl 
   $(1)/8_clock_tree.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/global_route.tcl) $(FLOW_DIR)/common/hold_touchup.tcl)
 
-# Three sessions, each routing its input in full (flow/common/global_route.tcl).
+# Four sessions, each routing its input in full (flow/common/global_route.tcl).
 $(1)/9_global_route.odb: $(1)/stamps/9_global_route.sha
-	rm -f $(1)/9_1_repaired.odb $(1)/9_2_repaired.odb
+	rm -f $(1)/9_1_repaired.odb $(1)/9_2_repaired.odb $(1)/9_3_repaired.odb
 	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/global_route.tcl,9_1_global_route,GLOBAL_ROUTE_STEP=1) || { rm -f $$@; false; }
 	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/global_route.tcl,9_2_global_route,GLOBAL_ROUTE_STEP=2) || { rm -f $$@; false; }
-	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/global_route.tcl,9_global_route,GLOBAL_ROUTE_STEP=3) || { rm -f $$@; false; }
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/global_route.tcl,9_3_global_route,GLOBAL_ROUTE_STEP=3) || { rm -f $$@; false; }
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/global_route.tcl,9_global_route,GLOBAL_ROUTE_STEP=4) || { rm -f $$@; false; }
+
 $(call stamp,$(1)/stamps/10_detail_route.sha,$(FLOW_DIR)/common/detail_route.tcl \
   $(1)/9_global_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(wildcard $(FLOW_DIR)/$(2)/detail_route.tcl) \
   $(1)/stamps/10_detail_route.end)

@@ -2,30 +2,35 @@
 # global_route.tcl   Global routing, repair on its parasitics, antenna repair
 # ==============================================================================
 
-# The stage runs in three sessions (GLOBAL_ROUTE_STEP):
+# The stage runs in four sessions (GLOBAL_ROUTE_STEP), each of which routes
+# its input in full as its first route:
 #   1  route the tree's database; repair slew, setup and hold on that route;
 #      write 9_1_repaired.odb
-#   2  legalise and route 9_1_repaired.odb anew; repair setup and slew once
-#      more; write 9_2_repaired.odb
-#   3  legalise and route 9_2_repaired.odb anew; antennas, checks,
+#   2  legalise and route 9_1_repaired.odb; put delay cells on the hold
+#      misses that repair left (the level's after_hold_repair); write
+#      9_2_repaired.odb
+#   3  legalise and route 9_2_repaired.odb; repair setup and slew once more;
+#      write 9_3_repaired.odb
+#   4  legalise and route 9_3_repaired.odb; antennas, checks,
 #      9_global_route.odb and the stage's report
-# Each database is routed in full in a fresh session. On the partition of
-# 02b12d3, the incremental route after hold repair stopped the stage with
+# On the partition of 02b12d3 and 197b8dd, the incremental route that
+# followed the first round of hold delay cells stopped the stage with
 # GRT-0116 (three gcells over u_part_in's staging entries one vertical track
 # short), while a full route of the same placement in a new session ended
 # with no overflow. A full route repeated in the same session left the
 # congestion report file listing 41 gcells against the router's own clean
-# table, so each final route here is the first of its session.
+# table, so each route here is the first of its session. Each session
+# writes its changes unlegalised and the next legalises them.
 
 set build  $::env(BUILD_DIR)
 set design $::env(DESIGN)
 set step   $::env(GLOBAL_ROUTE_STEP)
-if {$step ni {1 2 3}} {
-  error "GLOBAL_ROUTE_STEP must be 1, 2 or 3, not '$step'"
+if {$step ni {1 2 3 4}} {
+  error "GLOBAL_ROUTE_STEP must be 1 to 4, not '$step'"
 }
 
 source flow/common/corners.tcl
-read_db $build/[dict get {1 8_clock_tree.odb 2 9_1_repaired.odb 3 9_2_repaired.odb} $step]
+read_db $build/[dict get {1 8_clock_tree.odb 2 9_1_repaired.odb 3 9_2_repaired.odb 4 9_3_repaired.odb} $step]
 
 # A level may pad its cells for pin access (flow/DESIGN/placement.tcl).
 set gpl_padding {}
@@ -42,11 +47,6 @@ set block [ord::get_db_block]
 # Global route
 # ------------------------------------------------------------------------------
 
-# Steps 1 and 2 write their repairs unlegalised, and the next step legalises
-# them before it routes. On 197b8dd, whose stage ran in sessions, a
-# detailed_placement after hold repair in step 1 stopped the session with
-# GRT-0116 even with no incremental route open: the repairs' own
-# incremental routing of the moved nets met the same congestion.
 if {$step != 1} {
   detailed_placement
   check_placement -verbose
@@ -76,7 +76,7 @@ proc overflow_count {file} {
   return $count
 }
 set overflow [overflow_count $build/reports/9_${step}_congestion.rpt]
-if {$overflow > 0 && $step != 3} {
+if {$overflow > 0 && $step != 4} {
   write_db $build/9_${step}_overflow.odb
   error "global route of step $step leaves $overflow overflow markers\
     ($build/reports/9_${step}_congestion.rpt)"
@@ -98,14 +98,14 @@ set_propagated_clock [all_clocks]
 
 # A level may trim its clock tree on the first route's parasitics before
 # repair (after_global_route), and set repair margins for the repairs of
-# steps 1 and 2 (repair_margins) that it takes back after them (after_repair).
+# steps 1 to 3 (repair_margins) that it takes back after them (after_repair).
 if {[file exists flow/$design/global_route.tcl]} {
   source flow/$design/global_route.tcl
 }
 if {$step == 1 && [info procs after_global_route] ne ""} {
   after_global_route
 }
-if {$step != 3 && [info procs repair_margins] ne ""} {
+if {$step != 4 && [info procs repair_margins] ne ""} {
   repair_margins
 }
 
@@ -123,16 +123,20 @@ if {$step == 1} {
   set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 8 -max_buffer_percent 40
-  if {[info procs after_hold_repair] ne ""} {
-    after_hold_repair
-  }
   set_dont_use $hold_cells
-  # Step 2 legalises the hold cells and routes them in full.
   write_db $build/9_1_repaired.odb
   exit
 }
 
 if {$step == 2} {
+  if {[info procs after_hold_repair] ne ""} {
+    after_hold_repair
+  }
+  write_db $build/9_2_repaired.odb
+  exit
+}
+
+if {$step == 3} {
   # Setup once more on a route of the hold cells: their placement and routes
   # cost the partition 14.8 ps of setup at SS that the repairs before had
   # not seen.
@@ -142,11 +146,11 @@ if {$step == 2} {
   # of the partition's core queues at 430 ps at SS, against 320.
   estimate_parasitics -global_routing
   repair_design -slew_margin 10 -cap_margin 10
-  write_db $build/9_2_repaired.odb
+  write_db $build/9_3_repaired.odb
   exit
 }
 
-# Step 3: the route of the repaired placement, judged as routed.
+# Step 4: the route of the repaired placement, judged as routed.
 if {[info procs after_repair] ne ""} {
   after_repair
 }
@@ -185,5 +189,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 puts [exec cat $report_file]
 
 if {$overflow > 0} {
-  error "global route leaves $overflow overflow markers ($build/reports/9_3_congestion.rpt)"
+  error "global route leaves $overflow overflow markers ($build/reports/9_4_congestion.rpt)"
 }

@@ -43,17 +43,8 @@ proc after_repair {} {
 # ahead of its data pin.
 source flow/common/hold_touchup.tcl
 
+# One round, in a session of its own after hold repair (step 2 of the
+# stage): the next session legalises the cells and routes them.
 proc after_hold_repair {} {
-  for {set round 0} {$round < 3} {incr round} {
-    set plan [hold_touchups 8]
-    if {[llength $plan] == 0} {
-      break
-    }
-    global_route -start_incremental
-    insert_touchups $plan
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-  }
+  insert_touchups [hold_touchups 8]
 }
