@@ -121,8 +121,9 @@ and global placement to the clock tree 25 minutes at 12 threads.
 * At ``02b12d3`` the stage's timing repair took setup at SS to -9.8 ps (20
   endpoints, the worst ``scan_en`` to
   ``u_core_out/g_queue[10].g_entry[1].u_entry_gate/u_icg/SE``) and hold at
-  FF from -38.3 to -19.9 ps, and the incremental route after the hold
-  repair stopped the stage::
+  FF from -38.3 to -19.9 ps, and the incremental route after the first
+  round of hold delay cells (the partition's touch-up hook, 115 cells)
+  stopped the stage::
 
       [ERROR GRT-0116] Global routing finished with congestion.
       violation type: Vertical congestion ... capacity:19 usage:20 overflow:1
@@ -176,10 +177,10 @@ route to follow it with a full route. Its run from the same clock-tree
 database repeated the run of ``02b12d3`` figure for figure (setup -9.8 ps
 on 20 endpoints, hold -19.9 ps after repair, 115 delay cells of the hold
 touch-up) and stopped in the same place on the same error, which the catch
-did not take. It is taken back in ``d9c2b66``, so the flow is again that
-of ``434a561``. The next step is a full route in a new session once the
-repairs are done, which the probes show clear on this design, and a look
-at why the later routes of one session do not clear.
+did not take. The catch sat on the incremental route after the hook,
+while the error came from the hook's own incremental route: the log names
+the line of the hook's call, which was read as the route after it. It is
+taken back in ``d9c2b66``. The stage's mend is in section 7.
 
 6 Not run
 =========

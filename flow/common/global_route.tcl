@@ -17,10 +17,8 @@
 # followed the first round of hold delay cells stopped the stage with
 # GRT-0116 (three gcells over u_part_in's staging entries one vertical track
 # short), while a full route of the same placement in a new session ended
-# with no overflow. A full route repeated in the same session left the
-# congestion report file listing 41 gcells against the router's own clean
-# table, so each route here is the first of its session. Each session
-# writes its changes unlegalised and the next legalises them.
+# with no overflow. So each route here is the first of its session. Each
+# session writes its changes unlegalised and the next legalises them.
 
 set build  $::env(BUILD_DIR)
 set design $::env(DESIGN)
@@ -52,34 +50,20 @@ if {$step != 1} {
   check_placement -verbose
 }
 
-# A report file left by an earlier run would read as this route's overflow.
-file delete -force $build/reports/9_${step}_congestion.rpt
+# The router itself judges the route: without -allow_congestion it stops
+# with GRT-0116 on any overflow left after its extra iterations, and that
+# stops the stage, with the database written for a look. Its report file is
+# not the judge: the router writes it whenever a pass meets congestion, and
+# on the partition of 739d69d it listed the same 41 gcells, one or two
+# vertical tracks short over u_part_in's staging entries, after full routes
+# whose own final table (-verbose) had no overflow and which ended without
+# GRT-0116 (probes on the database of step 1, 2026-12-24).
+set congestion_file $build/reports/9_${step}_congestion.rpt
+file delete -force $congestion_file
 pin_access
-global_route -congestion_iterations 100 -allow_congestion \
-  -congestion_report_file $build/reports/9_${step}_congestion.rpt
-
-# The router writes its report file only when the route leaves congestion.
-# An overflow stops the stage here: detailed routing starts only from a
-# global route without one.
-proc overflow_count {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set count 0
-  set channel [open $file r]
-  while {[gets $channel line] >= 0} {
-    if {[string match *violation* $line] || [string match *congestion* [string tolower $line]]} {
-      incr count
-    }
-  }
-  close $channel
-  return $count
-}
-set overflow [overflow_count $build/reports/9_${step}_congestion.rpt]
-if {$overflow > 0 && $step != 4} {
+if {[catch {global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion_file} message]} {
   write_db $build/9_${step}_overflow.odb
-  error "global route of step $step leaves $overflow overflow markers\
-    ($build/reports/9_${step}_congestion.rpt)"
+  error "global route of step $step: $message (congestion in $congestion_file)"
 }
 
 # ------------------------------------------------------------------------------
@@ -161,11 +145,7 @@ repair_antennas
 check_placement -verbose
 global_connect
 
-if {$overflow > 0} {
-  write_db $build/9_global_route_overflow.odb
-} else {
-  write_db $build/9_global_route.odb
-}
+write_db $build/9_global_route.odb
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -174,7 +154,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 set report_file $build/reports/9_global_route.rpt
 set report [open $report_file w]
-puts $report "global route overflow markers: $overflow"
+puts $report "global route: no overflow left (the router stops on any with GRT-0116)"
 foreach corner $corners {
   puts $report [format "%-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
@@ -188,6 +168,3 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 puts [exec cat $report_file]
 
-if {$overflow > 0} {
-  error "global route leaves $overflow overflow markers ($build/reports/9_4_congestion.rpt)"
-}
