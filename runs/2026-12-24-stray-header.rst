@@ -180,9 +180,86 @@ touch-up) and stopped in the same place on the same error, which the catch
 did not take. The catch sat on the incremental route after the hook,
 while the error came from the hook's own incremental route: the log names
 the line of the hook's call, which was read as the route after it. It is
-taken back in ``d9c2b66``. The stage's mend is in section 7.
+taken back in ``d9c2b66``. The stage's mend is in section 6.
 
-6 Not run
+6 Global route in sessions
+==========================
+
+Runs of the evening of 2026-12-24 (from 19:43 UTC), on the clock-tree
+database of ``56ddbda`` (whose stamps still matched), at 12 threads.
+
+* ``197b8dd`` ran the stage in three sessions, each routing its input in
+  full. Its first session stopped on ``GRT-0116`` at the same place, with
+  no incremental route left open by the stage itself.
+* ``a55b56c`` left the legalisation of each session's repairs to the next
+  session, and stopped the same way. The log's line number pointed at the
+  closing brace of the hold hook's call, and the error came from inside
+  it: the partition's hold touch-up (``flow/rdu_part/global_route.tcl``)
+  ends each round of delay cells with an incremental route, and that
+  route, after the first round's 115 cells, is the one that met the three
+  short gcells in every run since ``02b12d3``. The catch of ``9ee7138``
+  sat on the route after the hook, which is why it took nothing.
+* ``739d69d`` gave the touch-up a session of its own (one round, no
+  route), so the stage is four sessions: repairs to hold on the first
+  route; delay cells; setup and slew once more; the final route. Its second
+  session stopped on the flow's own overflow count, 41 gcells in the
+  router's report file after a full route in a fresh session.
+
+Probes on the first session's database (legalised, then routed in full
+with ``-verbose`` at 4 threads, report file deleted before each route):
+
+========================================== ================ ==================== ==================
+Route                                      Router's table   Report file          ``GRT-0116``
+========================================== ================ ==================== ==================
+As the stage                               0 overflow       41 gcells            n/a (allowed)
+M5 reduction 0.10 instead of 0.20          0 overflow       the same 41 gcells   n/a (allowed)
+Constraints read first (2,352 clock nets)  0 overflow       the same 41 gcells   n/a (allowed)
+Without ``-allow_congestion`` (8 threads)  0 overflow       the same 41 gcells   not raised
+========================================== ================ ==================== ==================
+
+So the router writes its report file whenever a pass meets congestion,
+even when its extra iterations then clear it, and the flow had judged the
+file. From ``b68995c`` each route runs without ``-allow_congestion``, so
+the router itself stops the stage on any overflow it leaves, and each
+route prints the router's final table. The same cause explains the
+report files of ``46644da`` and ``c63a4cb`` (section 5), whose changes
+rested on them.
+
+The second to fourth sessions of ``b68995c`` ran by hand (at 12 threads,
+the stage's own commands) from the first session's database of
+``739d69d``, whose first session takes the same path: its first route met
+no congestion, so it differs only in the flag that ``b68995c`` took off.
+The stage's stamp was then written as the make rule writes it.
+
+================================= ===================================================
+Session                           Result
+================================= ===================================================
+1 (``739d69d``)                   slew repair on 15 nets; setup at SS -9.8 ps (20
+                                  endpoints); hold at FF -38.3 to -19.9 ps (figures
+                                  of ``a55b56c``'s first session, whose path to the
+                                  end of hold repair is the same: the log of
+                                  ``739d69d``'s was overwritten by a make that was
+                                  started again and stopped)
+2                                 hold touch-up: 337 endpoints within 8 ps at FF,
+                                  158 delay cells, 179 left (their setup can't take
+                                  the smallest cell)
+3                                 setup repair at SS, with the stage's 25 ps
+                                  register-file margin, from -82.4 ps (a register
+                                  file's write data) to -1.1 ps; slew repair on 13
+                                  nets
+4                                 no overflow in the router's table; SS setup
+                                  -9.3 ps (TNS -104.6 ps), FF hold -15.4 ps (TNS
+                                  -305.9 ps)
+================================= ===================================================
+
+The worst setup endpoints at the end of the stage are all ``scan_en`` to
+the SE pins of ``u_part_in``'s staging entries (-9.3 ps at
+``g_stage_bank[1].g_stage_row[6].entry[49]``), and the worst hold ones the
+fill and notice inputs' skid registers (-15.4 ps, ``fill_line[42]`` to
+``u_tracker/fill_skid[0][43]``) and one queue entry to another inside
+``u_core_out`` (-14.2 ps). Detailed routing started from this database.
+
+8 Not run
 =========
 
 * Detailed route, the repair stage, the final database, the views and the

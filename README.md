@@ -169,16 +169,11 @@ Open:
 
 - The layout and sign-off of the changed design (the stray-header mend
   and the timed `scan_en`) at both levels and in both revisions. The
-  partition's global route stops on `GRT-0116` in the incremental route
-  after hold repair, one vertical track short in three gcells over
-  `u_part_in`'s staging entries. A full route of the placement after the
-  first repair clears its overflow, in a new session and in the same one
-  (router's own table), but the congestion report file still lists 41
-  gcells after the latter, and two runs that read that file were misled.
-  A full route in a new session after the repairs is the next step.
-  `scan_en` reaches the SE pins of the clock gates, which are clocked
-  about 190 ps before the flip-flops, and setup repair at global route
-  left it at -9.8 ps there (20 endpoints).
+  partition's global route now ends (`b68995c`, four sessions, each
+  routing its input in full and judged by the router itself; record
+  `runs/2026-12-24-stray-header.rst`, section 6) with no overflow, SS
+  setup -9.3 ps (all `scan_en` to the SE pins of `u_part_in`'s staging
+  entries) and FF hold -15.4 ps. The rest is in the status above.
 
 - The partition's slack, slew and clock slew (`rdu_part:slack`,
   `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
