@@ -26,6 +26,11 @@ All runs are of 2026-12-24, from 14:38 UTC.
   global route), at ``56ddbda`` (stopped in its global route, which would
   have repeated the first), at ``46644da`` and at ``c63a4cb``, and ``make
   part-global-route FLOW_THREADS=12`` at ``9ee7138`` (section 5).
+* From 19:43 UTC: ``make signoff-base`` with the same settings at
+  ``197b8dd``, ``a55b56c`` and ``739d69d`` (each stopped in its global
+  route), probes of the global route, the second to fourth global-route
+  sessions of ``b68995c`` by hand, and ``make signoff-base`` at
+  ``b68995c`` from detailed routing on (sections 6 and 7).
 
 2 Fault and mend
 ================
@@ -186,7 +191,7 @@ taken back in ``d9c2b66``. The stage's mend is in section 6.
 ==========================
 
 Runs of the evening of 2026-12-24 (from 19:43 UTC), on the clock-tree
-database of ``56ddbda`` (whose stamps still matched), at 12 threads.
+database of ``56ddbda``, whose stamps still matched, at 12 threads.
 
 * ``197b8dd`` ran the stage in three sessions, each routing its input in
   full. Its first session stopped on ``GRT-0116`` at the same place, with
@@ -259,14 +264,48 @@ fill and notice inputs' skid registers (-15.4 ps, ``fill_line[42]`` to
 ``u_tracker/fill_skid[0][43]``) and one queue entry to another inside
 ``u_core_out`` (-14.2 ps). Detailed routing started from this database.
 
+7 Detailed route and repair stage
+=================================
+
+``make signoff-base SIGNOFF_RECORD=--record FLOW_THREADS=12
+DETAIL_ROUTE_THREADS=14`` at ``b68995c`` (timeline header), started at
+21:31 UTC from the global route of section 6.
+
+* Detailed route: **0 markers**, the router ending by itself after six
+  passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min at 14 threads,
+  peak 34.0 GB.
+* Repair stage, on the routed database extracted with sign-off's rules
+  (its register-file margin of 10 ps in): before its repairs SS setup
+  -32.9 ps, FF hold -15.1 ps. It split 7 leaf clock nets over 58 ps of
+  clock slew at SS, repaired slew on 10 nets, setup to +5.0 ps with the
+  margin (193 endpoints), hold to -8.5 ps, and put 31 delay cells on the
+  hold misses left (rounds of 30, 1 and 0 cells; 48 endpoints within
+  8 ps left, whose setup can't take the smallest cell). 409 nets were
+  routed again: markers after its passes 3,121, 1,235 and 4,267 (the
+  third pass, 31 minutes, raised the count). The session ended in its
+  fourth pass at 00:15 UTC on 2026-12-25, so the stage was stopped and
+  wrote no database. The repair stage of ``434a561`` had gone from 1,562
+  markers to none in seven passes. Why this one's third pass grew was not
+  examined.
+
+The repair stage's slack figures are the flow's own, on its extraction
+with sign-off's rules and its 10 ps register-file margin. Sign-off has
+not judged them.
+
+
 8 Not run
 =========
 
-* Detailed route, the repair stage, the final database, the views and the
-  whole sign-off runs of both levels, on the mended RTL and the new
-  constraints; so the ``scan_en`` budget is not judged by sign-off yet, and
-  every sign-off figure in the README is still that of the layouts before
-  this change.
+* The end of the partition's repair stage, the final database, the
+  views and the whole sign-off runs of both levels, on the mended RTL and
+  the new constraints. So the ``scan_en`` budget is not yet judged by
+  sign-off, and every sign-off figure in the README is still that of the
+  layouts before this change.
+* Sign-off's clocks check holds registers on port paths within 30 ps of
+  their mean clock arrival. With ``scan_en`` timed, that reaches every
+  scan flip-flop, and the staging entries of ``u_part_in`` are clocked
+  63 ps ahead of the mean at global route. The check has not been run on
+  this design.
 * The top's flow and every project check after layout (scan shift, the
   four-state check, the layout check, flat timing, hand-off views).
 * The final revision's layout, and its coverage and mutants on the mended

@@ -32,16 +32,24 @@ and with its new input held low the input unit is proved equivalent to the
 one before. The constraints of both levels, which both revisions share,
 now time `scan_en` to every SE pin in both modes against its budget in the
 integration notes, section 4, instead of holding it constant (`56ddbda`).
-The partition was taken to global route five times on the changed RTL and
-constraints, and the stage never ended: on the flow of `434a561` its
-incremental route after hold repair stops on `GRT-0116` (one track short
-in three gcells over `u_part_in`'s staging entries), and three changes to
-the stage did not help and are taken back (record
-`runs/2026-12-24-stray-header.rst`, section 5). So no layout, sign-off run or
-hand-off view exists yet for the changed design, and every layout and
-sign-off figure below comes from the layouts before the change (the
-partition at `434a561`, the top at `f3a6dbd`), whose RTL has the
-stray-header fault and whose constraints hold `scan_en` constant.
+The partition's global route stopped on `GRT-0116` in five runs on the
+changed RTL and constraints. The error came from the incremental route
+after the first round of hold delay cells, and the router's congestion
+report file, which the flow had read as the route's result, lists any
+congestion that a pass meets, even congestion that the router's later
+iterations clear. From `b68995c` the stage runs in four sessions, each
+routing its input in full and judged by the router itself (record
+`runs/2026-12-24-stray-header.rst`, section 6). On that flow the changed
+partition reached global route with no overflow (SS setup -9.3 ps, all
+`scan_en` to SE pins; FF hold -15.4 ps) and detailed route with **no
+marker** after six passes in 1 h 24 min at 14 threads. Its repair stage
+had repaired setup to +5.0 ps with its margin and was routing 409
+changed nets again when the session ended, so it was stopped (section 7).
+No final database, sign-off run or hand-off view exists yet for the
+changed design. Every layout and sign-off figure below therefore comes
+from the layouts before the change (the partition at `434a561`, the top
+at `f3a6dbd`). Their RTL has the stray-header fault, and their
+constraints hold `scan_en` constant.
 
 The partition's latest figures come from a rebuild from synthesis on
 the present machine, at commit `434a561` (record
@@ -119,7 +127,7 @@ The table gives each target against the latest run that measured it.
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| Partition detailed route | **0** markers, the router ending by itself after five passes (27,632, 3,310, 2,048, 73, 0), 1 h 41 min on 14 threads, peak 34.6 GB, the fifth pass 34 min on 1.3 cores; the repair stage's route of 252 nets: 0 markers, 64.4 min on 14 threads; sign-off's routing check passes | `make part-final` at `434a561` and partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
+| Partition detailed route | changed design (`b68995c`): **0** markers, the router ending by itself after six passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min on 14 threads, peak 34.0 GB, repair stage not ended (`runs/2026-12-24-stray-header.rst`, section 7); before the change (`434a561`): **0** markers, the router ending by itself after five passes (27,632, 3,310, 2,048, 73, 0), 1 h 41 min on 14 threads, peak 34.6 GB, the fifth pass 34 min on 1.3 cores; the repair stage's route of 252 nets: 0 markers, 64.4 min on 14 threads; sign-off's routing check passes | `make part-final` at `434a561` and partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
 | Partition SS setup / FF hold | **-1.80 ps** (2 endpoints, `core_ready` to `u_core_out/core_data[18]`, TNS -2.2 ps) / **-6.05 ps** (19 endpoints, `wbn_id[0]` to the notice skid registers, TNS -46.3 ps), both modes | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
 | Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | none over at SS and TT, **10** pins at FF (0.3248 ns, select nets of `u_part_in`); clock slew **68.54 ps** on one pin (`u_core_out/beat_second`) | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
 | Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
@@ -134,14 +142,16 @@ The table gives each target against the latest run that measured it.
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
-| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); after the global route's setup repair, -9.8 ps at a clock gate's SE pin in `u_core_out`, 20 endpoints (estimate of `02b12d3` and `9ee7138`, stage stopped); not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4 and 5 |
+| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); at the end of global route **-9.3 ps** at SS, the worst endpoints all `scan_en` to SE pins of `u_part_in`'s staging entries (TNS -104.6 ps, estimate of `b68995c`); the repair stage did not end; not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4, 6 and 7 |
 | No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of the sign-off schedule at `434a561` |
 
 Closed: the specification with the freeze and the frozen outlines, the
 stray read header's mend in both revisions with its test, the
 specification's statements of the header's line wait and of the eight
 behaviours that it had left open (both revisions), the constraints that
-time `scan_en` in both modes at both levels, the
+time `scan_en` in both modes at both levels, the partition's global
+route of the changed design in four sessions judged by the router itself
+and its detailed route with no marker, the
 review table with a test or run for every row, the protocol models, the
 RTL of both levels, the testbench and reference model with the ready rule
 of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
@@ -169,11 +179,16 @@ Open:
 
 - The layout and sign-off of the changed design (the stray-header mend
   and the timed `scan_en`) at both levels and in both revisions. The
-  partition's global route now ends (`b68995c`, four sessions, each
-  routing its input in full and judged by the router itself; record
-  `runs/2026-12-24-stray-header.rst`, section 6) with no overflow, SS
-  setup -9.3 ps (all `scan_en` to the SE pins of `u_part_in`'s staging
-  entries) and FF hold -15.4 ps. The rest is in the status above.
+  partition is routed with no marker on the flow of `b68995c`. Its
+  repair stage, final database, views and sign-off run, the top, the
+  checks after layout and the final revision's layout are still to run
+  (record `runs/2026-12-24-stray-header.rst`, sections 6 to 8).
+  `scan_en` is the partition's worst setup at global route (-9.3 ps at
+  SE pins of `u_part_in`'s staging entries, clocked 63 ps ahead of the
+  mean clock arrival that its budget counts from). With `scan_en` timed,
+  every scan flip-flop is a register on a port path, so sign-off's rule
+  that such registers lie within 30 ps of their mean clock arrival now
+  reaches every flip-flop. That rule has not been run on this design.
 
 - The partition's slack, slew and clock slew (`rdu_part:slack`,
   `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
