@@ -128,6 +128,10 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    global route, M5 15%    -2.1       --         -38.5  23         --    --           2026-12-24-stray-header.rst
 2026-12-24 partition    global route, again     -4.3       --         -38.2  41         --    --           2026-12-24-stray-header.rst
 2026-12-24 partition    global route, catch     -9.8       --         -19.9  3          --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    global route, sessions  -9.3       -104.6     -15.4  0          --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    detailed route, end     --         --         --     --         0     --           2026-12-24-stray-header.rst
+2026-12-24 partition    repair stage, before    -32.9      --         -15.1  --         --    --           2026-12-24-stray-header.rst
+2026-12-24 partition    repair route, pass 3    --         --         --     --         4267  --           2026-12-24-stray-header.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -158,6 +162,10 @@ on the routed extraction before any repair. The rows of
 434a561 on a new machine; trial D is its placement trial with a partial
 blockage over the core port unit and padded clock cells. The rows of
 2026-12-24-stray-header.rst are on the mended RTL with scan_en timed; the
-three global routes were stopped, and their overflow is that of the
-incremental route that stopped them or was left after repair (gcells),
-their hold the last figure before the stop.
+four global routes before the sessions were stopped, and their overflow
+is the count of gcells in the router's congestion report file, which
+lists congestion that any pass met (that record, section 6); their hold
+is the last figure before the stop. The sessions' route is that of
+b68995c, whose overflow is the router's own; the repair stage's row is
+what it read on the routed extraction before its repairs, and its route
+was stopped in its fourth pass.
