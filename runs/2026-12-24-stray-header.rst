@@ -281,10 +281,10 @@ DETAIL_ROUTE_THREADS=14`` at ``b68995c`` (timeline header), started at
   margin (193 endpoints), hold to -8.5 ps, and put 31 delay cells on the
   hold misses left (rounds of 30, 1 and 0 cells; 48 endpoints within
   8 ps left, whose setup can't take the smallest cell). 409 nets were
-  routed again: markers after its passes 3,121, 1,235 and 4,267 (the
-  third pass, 31 minutes, raised the count). The session ended in its
-  fourth pass at 00:15 UTC on 2026-12-25, so the stage was stopped and
-  wrote no database. The repair stage of ``434a561`` had gone from 1,562
+  routed again: markers after its passes 3,121, 1,235, 4,267 (the third
+  pass, 31 minutes, raised the count), 2,375 and 2,274. The stage was
+  stopped in its sixth pass at 00:42 UTC on 2026-12-25, before the end of
+  the session, and wrote no database. The repair stage of ``434a561`` had gone from 1,562
   markers to none in seven passes. Why this one's third pass grew was not
   examined.
 
@@ -301,11 +301,27 @@ not judged them.
   the new constraints. So the ``scan_en`` budget is not yet judged by
   sign-off, and every sign-off figure in the README is still that of the
   layouts before this change.
-* Sign-off's clocks check holds registers on port paths within 30 ps of
-  their mean clock arrival. With ``scan_en`` timed, that reaches every
-  scan flip-flop, and the staging entries of ``u_part_in`` are clocked
-  63 ps ahead of the mean at global route. The check has not been run on
-  this design.
+* Sign-off's clocks check holds registers on port paths within 5% of the
+  period or 30 ps of their mean clock arrival (its help's words for the
+  kit). With ``scan_en`` timed, that may reach every scan flip-flop and
+  clock gate. The check has not been run on this design. A probe outside
+  the flow read the clock arrivals (midway between early and late) at the
+  clock pins behind all 13,266 SE pins, on the detailed route with the
+  repair stage's extraction and before its repairs:
+
+  ================================ ======= ========= ==================== ====================
+  Clock pins                       Count   Mean, SS  Range about mean, SS Range about mean, FF
+  ================================ ======= ========= ==================== ====================
+  ``link_clk`` flip-flops          12,937  298.5 ps  -40.6 to +34.4 ps    -20.7 to +24.1 ps
+  ``link_clk`` clock gates         164     202.4 ps  -49.9 to +31.4 ps    -28.3 to +18.0 ps
+  ``ring_clk`` flip-flops          165     84.4 ps   -2.0 to +2.0 ps      -2.1 to +1.8 ps
+  ================================ ======= ========= ==================== ====================
+
+  Two ``link_clk`` flip-flops lie more than 30 ps from their mean at SS,
+  and none more than 50 ps. The clock gates run about 96 ps ahead of the
+  flip-flops at SS, so if sign-off counts them with the flip-flops, all
+  164 lie over 50 ps from the mean of the two together. The script was a
+  scratch probe and is not in the repository.
 * The top's flow and every project check after layout (scan shift, the
   four-state check, the layout check, flat timing, hand-off views).
 * The final revision's layout, and its coverage and mutants on the mended

@@ -132,6 +132,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    detailed route, end     --         --         --     --         0     --           2026-12-24-stray-header.rst
 2026-12-24 partition    repair stage, before    -32.9      --         -15.1  --         --    --           2026-12-24-stray-header.rst
 2026-12-24 partition    repair route, pass 3    --         --         --     --         4267  --           2026-12-24-stray-header.rst
+2026-12-24 partition    repair route, pass 5    --         --         --     --         2274  --           2026-12-24-stray-header.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -168,4 +169,4 @@ lists congestion that any pass met (that record, section 6); their hold
 is the last figure before the stop. The sessions' route is that of
 b68995c, whose overflow is the router's own; the repair stage's row is
 what it read on the routed extraction before its repairs, and its route
-was stopped in its fourth pass.
+was stopped in its sixth pass.

@@ -43,8 +43,9 @@ routing its input in full and judged by the router itself (record
 partition reached global route with no overflow (SS setup -9.3 ps, all
 `scan_en` to SE pins; FF hold -15.4 ps) and detailed route with **no
 marker** after six passes in 1 h 24 min at 14 threads. Its repair stage
-had repaired setup to +5.0 ps with its margin and was routing 409
-changed nets again when the session ended, so it was stopped (section 7).
+repaired setup to +5.0 ps with its margin. Its route of 409 changed nets
+still had 2,274 markers after five passes, and it was stopped before the
+end of the session (section 7).
 No final database, sign-off run or hand-off view exists yet for the
 changed design. Every layout and sign-off figure below therefore comes
 from the layouts before the change (the partition at `434a561`, the top
@@ -186,9 +187,12 @@ Open:
   `scan_en` is the partition's worst setup at global route (-9.3 ps at
   SE pins of `u_part_in`'s staging entries, clocked 63 ps ahead of the
   mean clock arrival that its budget counts from). With `scan_en` timed,
-  every scan flip-flop is a register on a port path, so sign-off's rule
-  that such registers lie within 30 ps of their mean clock arrival now
-  reaches every flip-flop. That rule has not been run on this design.
+  every scan flip-flop and clock gate may count as a register on a port
+  path, which sign-off's clocks check holds near the mean clock arrival.
+  That check has not been run on this design. On the detailed route, a
+  probe found the `link_clk` flip-flops within -40.6 to +34.4 ps of their
+  mean at SS, and the 164 clock gates about 96 ps ahead of them (record,
+  section 8).
 
 - The partition's slack, slew and clock slew (`rdu_part:slack`,
   `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
