@@ -186,10 +186,14 @@ $(1)/stamps/10_detail_route.end: flow-always
 
 $(1)/10_detail_route.odb: $(1)/stamps/10_detail_route.sha
 	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/detail_route.tcl,10_detail_route,DETAIL_ROUTE_END_ITERATION=$(DETAIL_ROUTE_END_ITERATION),$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
-$(call stage,$(1),$(2),11_eco,$(FLOW_DIR)/common/eco.tcl,\
+$(call stamp,$(1)/stamps/11_eco.sha,$(FLOW_DIR)/common/eco.tcl \
   $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
-  $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) \
+  $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/eco_route.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) \
   $(FLOW_DIR)/common/hold_touchup.tcl $(FLOW_DIR)/common/extraction.tcl)
+
+# The repair stage ends in a detailed route, at the router's thread count.
+$(1)/11_eco.odb: $(1)/stamps/11_eco.sha
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/eco.tcl,11_eco,,$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
 $(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(5).odb)
 
 $(1)/final.odb: $(1)/stamps/final.sha

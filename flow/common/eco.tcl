@@ -175,7 +175,7 @@ proc unrouted_nets {} {
 proc route_changes {log drc} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 3} {incr attempt} {
-    set command [list detailed_route -or_seed 42 -verbose 1 -output_drc $drc]
+    set command [list detailed_route -or_seed 42 -verbose 1 -output_drc $drc -drc_report_iter_step 1]
     if {![catch {tee -file $log -append $command} message]} {
       return $attempt
     }
@@ -288,6 +288,26 @@ unroute_changed $signatures_before
 global_route -end_incremental
 set changed [unrouted_nets]
 puts "ECO: $changed nets to route again"
+
+# A level may have every signal net routed again on the guides that global
+# route left (eco_route_all in flow/DESIGN/eco_route.tcl). The closing help
+# reports 20 minutes and slack within 7 ps that way on a block where the
+# router's pass over a partly routed die stopped on DRT-1231.
+set eco_route_all 0
+if {[file exists flow/$design/eco_route.tcl]} {
+  source flow/$design/eco_route.tcl
+}
+if {$eco_route_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed more nets removed, every signal net is routed again"
+  set changed [unrouted_nets]
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route
