@@ -189,7 +189,7 @@ $(1)/10_detail_route.odb: $(1)/stamps/10_detail_route.sha
 $(call stamp,$(1)/stamps/11_eco.sha,$(FLOW_DIR)/common/eco.tcl \
   $(1)/10_detail_route.odb $(FLOW_DIR)/$(2)/routing.tcl $(BACK_END) $(3) $(4) \
   $(wildcard $(FLOW_DIR)/$(2)/eco_constraints.tcl $(FLOW_DIR)/$(2)/eco_clock.tcl $(FLOW_DIR)/$(2)/eco_route.tcl $(FLOW_DIR)/$(2)/global_route.tcl $(FLOW_DIR)/$(2)/clock_tree.tcl) \
-  $(FLOW_DIR)/common/hold_touchup.tcl $(FLOW_DIR)/common/extraction.tcl)
+  $(FLOW_DIR)/common/hold_touchup.tcl $(FLOW_DIR)/common/hold_path_touchup.tcl $(FLOW_DIR)/common/extraction.tcl)
 
 # The repair stage ends in a detailed route, at the router's thread count.
 $(1)/11_eco.odb: $(1)/stamps/11_eco.sha

@@ -257,8 +257,10 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8
 set_dont_use $hold_cells
 
-# Hold misses that repair leaves (RSZ-0064) get a delay cell each.
+# Hold misses that repair leaves (RSZ-0064) get a delay cell each, on the
+# first input along the hold path whose setup slack holds it.
 source flow/common/hold_touchup.tcl
+source flow/common/hold_path_touchup.tcl
 
 # A delay cell of global route that a later repair removed leaves its net's
 # name behind, so the numbering starts past those nets too.
@@ -268,7 +270,7 @@ foreach net [$block getNets] {
   }
 }
 for {set round 0} {$round < 3} {incr round} {
-  set plan [hold_touchups 8]
+  set plan [hold_path_touchups 8]
   if {[llength $plan] == 0} {
     break
   }
