@@ -31,6 +31,10 @@ All runs are of 2026-12-24, from 14:38 UTC.
   route), probes of the global route, the second to fourth global-route
   sessions of ``b68995c`` by hand, and ``make signoff-base`` at
   ``b68995c`` from detailed routing on (sections 6 and 7).
+* On 2026-12-25 from 01:56 UTC: ``make signoff-base`` with the same
+  settings at ``019544e`` (stopped in its repair stage's route for the
+  next commit) and at ``7bd3264``, from the repair stage on; probes of the
+  hold misses on the detailed route (section 9).
 
 2 Fault and mend
 ================
@@ -281,12 +285,15 @@ DETAIL_ROUTE_THREADS=14`` at ``b68995c`` (timeline header), started at
   margin (193 endpoints), hold to -8.5 ps, and put 31 delay cells on the
   hold misses left (rounds of 30, 1 and 0 cells; 48 endpoints within
   8 ps left, whose setup can't take the smallest cell). 409 nets were
-  routed again: markers after its passes 3,121, 1,235, 4,267 (the third
-  pass, 31 minutes, raised the count), 2,375 and 2,274. The stage was
-  stopped in its sixth pass at 00:42 UTC on 2026-12-25, before the end of
-  the session, and wrote no database. The repair stage of ``434a561`` had gone from 1,562
-  markers to none in seven passes. Why this one's third pass grew was not
-  examined.
+  routed again. The router's first two passes left 3,121 and 1,235
+  markers, 356 of them M1 spacing in both. In its third pass it stopped on
+  ``DRT-1231`` (no access point at
+  ``u_core_out/g_queue[12].g_entry[7].entry[2]$_DFF_P_/D``, a pin of an
+  untouched net). The stage removed that net's wire and ran the route
+  again from its start: 4,267, 2,375 and 2,274 markers after three
+  passes, the M1 spacing markers now 712. The stage was stopped in the
+  following pass at 00:42 UTC on 2026-12-25, before the end of the
+  session, and wrote no database.
 
 The repair stage's slack figures are the flow's own, on its extraction
 with sign-off's rules and its 10 ps register-file margin. Sign-off has
@@ -296,15 +303,15 @@ not judged them.
 8 Not run
 =========
 
-* The end of the partition's repair stage, the final database, the
-  views and the whole sign-off runs of both levels, on the mended RTL and
-  the new constraints. So the ``scan_en`` budget is not yet judged by
-  sign-off, and every sign-off figure in the README is still that of the
-  layouts before this change.
+* The top's whole sign-off run and the checks after layout (scan shift,
+  the four-state check of the top, the layout check, flat timing, the
+  hand-off views) on the changed partition, and the final revision's
+  layout (section 9 says how far the top got).
 * Sign-off's clocks check holds registers on port paths within 5% of the
   period or 30 ps of their mean clock arrival (its help's words for the
   kit). With ``scan_en`` timed, that may reach every scan flip-flop and
-  clock gate. The check has not been run on this design. A probe outside
+  clock gate. The partition's whole run of section 9 passes this item
+  (port skew 40.1 ps). Before that run, a probe outside
   the flow read the clock arrivals (midway between early and late) at the
   clock pins behind all 13,266 SE pins, on the detailed route with the
   repair stage's extraction and before its repairs:
@@ -322,8 +329,105 @@ not judged them.
   flip-flops at SS, so if sign-off counts them with the flip-flops, all
   164 lie over 50 ps from the mean of the two together. The script was a
   scratch probe and is not in the repository.
-* The top's flow and every project check after layout (scan shift, the
-  four-state check, the layout check, flat timing, hand-off views).
 * The final revision's layout, and its coverage and mutants on the mended
   RTL (``make eco-mutants``); its bench ran (section 3).
 * ``make formal-mutants``, whose cases do not touch the changed lines.
+
+9 Repair stage on every net, and the partition's sign-off run
+=============================================================
+
+``make signoff-base SIGNOFF_RECORD=--record FLOW_THREADS=12
+DETAIL_ROUTE_THREADS=14`` at ``7bd3264`` (timeline header), from
+02:32 UTC on 2026-12-25. Every stage up to the detailed route was that of
+section 7 (their stamps matched), so the run began at the repair stage.
+Two changes of the flow came before it:
+
+* ``019544e``: the partition's repair stage routes every signal net
+  again on the guides that global route left
+  (``flow/rdu_part/eco_route.tcl``), as the closing help reports for a
+  route that stopped on ``DRT-1231``. Its detailed route runs at the
+  router's thread count (14) and writes a marker report after each pass.
+* ``7bd3264``: the hold delay cells go on the first cell input along the
+  worst hold path, from the endpoint back, whose own setup slack holds
+  the cell by the rule of the touch-up (2.3 times its FF delay with 5 ps
+  to spare), instead of at the endpoint only
+  (``flow/common/hold_path_touchup.tcl``). A probe on the detailed route
+  of section 7 with the repair stage's extraction listed 38 hold misses
+  at FF before repair: the notice and fill inputs' skid, entry and head
+  registers of ``u_tracker``, whose data pins also close the select
+  paths from ``wbn_valid`` and ``fill_valid`` (660 ps of input delay)
+  with 10 to 40 ps of setup at SS, so a cell at the data pin was refused.
+  On that database, one round of the new plan placed 140 cells for 147
+  endpoints within 8 ps and took FF hold from -15.1 to -6.0 ps.
+
+Repair stage (``build/flow/rdu_part/reports/11_eco.rpt``, on its own
+extraction with sign-off's rules and its 10 ps register-file margin):
+
+================================ ===========================================
+Step                             Result
+================================ ===========================================
+before repair                    SS setup -32.9 ps, FF hold -15.1 ps
+clock hook                       7 leaf nets over 58 ps of clock slew at SS
+                                 split; the leaf net of
+                                 ``u_core_out/g_queue[15].g_entry[4]`` left,
+                                 since it also drives an INVx2
+slew, setup and hold repair      as in section 7: setup +5.0 ps with the
+                                 margin, hold -8.5 ps
+hold delay cells along the path  rounds of 60, 22 and 9 cells for 67, 29 and
+                                 16 endpoints within 8 ps (36, 18 and 6 of
+                                 them ahead of the endpoint's own pin); 7
+                                 endpoints left in each round
+route                            496 changed nets and 83,136 others
+                                 routed again: 28,437, 3,876, 2,493, 185,
+                                 70, 18, 18 and **0 markers**, 145.7 min at
+                                 14 threads, peak 37.5 GB
+after the route                  SS setup **-26.5 ps**, FF hold **+0.1 ps**
+================================ ===========================================
+
+The worst setup path after the route runs from ``fill_valid`` through
+``u_tracker/u_fill_select`` to ``u_tracker/lines_reserved[3]`` and now
+holds three delay cells: ``hold_touchup_2`` of global route (23.2 ps at
+SS), ``hold_touchup_223`` of this stage at an input of the select logic
+(an HB2, 60.5 ps at SS behind an INVx1, where the rule allowed for 46 ps)
+and ``hold_touchup_247`` at the register's data pin (23.8 ps). Without the
+last two the path has about +57 ps. So the rule of 2.3 times the FF
+delay underrated the cell behind a slow input, and cells of later rounds
+stacked on the same path, each judged on the setup slack before the
+wires of the new nets were estimated. The plan takes no cell back when
+the path's setup then falls under its margin; that guard is the next
+change.
+
+The partition's whole sign-off run (step ``base-part-run``, 46 min 37 s):
+**SIGNOFF FAIL**, 25 checks passed::
+
+   SIGNOFF FAIL rdu_part (not signed off): 25 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* electrical failed only on the pending row of the slew misses at FF of
+  ``434a561``: nothing fails under it now, and the row is removed.
+* slack: setup in ``func`` at SS -27.2 ps on 36 of 40,227 endpoints
+  (``fill_valid`` to ``u_tracker/lines_reserved[3]``), TNS -211.6 ps.
+  Setup at TT +74.7 ps and at FF +104.0 ps. Hold passes at every corner
+  in both modes: +17.0 ps at SS, +11.7 ps at TT, +0.37 ps at FF.
+  ``shift`` meets setup (+421.3 ps at SS). Sign-off's report lists only
+  the worst paths of each group. A probe outside sign-off (the final
+  database, sign-off's SS and FF extraction, ``func.sdc``) read the
+  ``scan_en`` paths in ``func``: setup -1.8 ps at SS at the SE pins of
+  ``u_data_buf/line_complete[26]``, ``[23]`` and
+  ``quarter_written[0][168]``, hold +9.0 ps at FF. The probe's script
+  was a scratch file and is not in the repository.
+* clocks: clock slew 71.86 ps at TT against 60 ps on one pin,
+  ``u_core_out/g_queue[15].g_entry[4].entry[0]$_DFF_P_/CLK``, in both
+  modes: the leaf net that the clock hook left. Registers on port paths
+  lie within 40.1 ps of their mean clock arrival (``port_skew_ns``) and
+  pass; clock skew 72.9 ps, latency 298.4 ps.
+* Passed: routing (0 markers), DRC on the deck's sample of 59 of 294
+  windows, LVS, IR drop 0.41%, power 87.6 mW, equivalence, gate-level
+  simulation, bench, coverage (lines 99.63%, branches 99.58%), mutants
+  (90.0%, control 95.0%), rtl, design, structure, crossings,
+  constrained, exceptions, sdc, parasitics, corners, macros, placement,
+  grid, size, goals and lock.
+
+The figures went to ``runs/signoff.csv`` (``--record``). The layout
+picture ``runs/images/rdu_part_stray_header_routed.png`` is drawn by
+OpenROAD from the final database of this run.
+

@@ -131,8 +131,10 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    global route, sessions  -9.3       -104.6     -15.4  0          --    --           2026-12-24-stray-header.rst
 2026-12-24 partition    detailed route, end     --         --         --     --         0     --           2026-12-24-stray-header.rst
 2026-12-24 partition    repair stage, before    -32.9      --         -15.1  --         --    --           2026-12-24-stray-header.rst
-2026-12-24 partition    repair route, pass 3    --         --         --     --         4267  --           2026-12-24-stray-header.rst
-2026-12-24 partition    repair route, pass 5    --         --         --     --         2274  --           2026-12-24-stray-header.rst
+2026-12-24 partition    repair route, pass 2    --         --         --     --         1235  --           2026-12-24-stray-header.rst
+2026-12-24 partition    repair route, again     --         --         --     --         2274  --           2026-12-24-stray-header.rst
+2026-12-25 partition    repair stage, all nets  -26.5      --         +0.1   --         0     --           2026-12-24-stray-header.rst
+2026-12-25 partition    whole sign-off run      -27.2      -211.6     +0.4   0          0     12,017.2     2026-12-24-stray-header.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -167,6 +169,10 @@ four global routes before the sessions were stopped, and their overflow
 is the count of gcells in the router's congestion report file, which
 lists congestion that any pass met (that record, section 6); their hold
 is the last figure before the stop. The sessions' route is that of
-b68995c, whose overflow is the router's own; the repair stage's row is
-what it read on the routed extraction before its repairs, and its route
-was stopped in its sixth pass.
+b68995c, whose overflow is the router's own; the repair stage's rows of
+2026-12-24 are what it read on the routed extraction before its repairs
+and its route's markers before it stopped on DRT-1231 and after three
+passes of its second attempt, which was stopped. The rows of 2026-12-25
+come from make signoff-base at 7bd3264: the repair stage, which routed
+every net again, on its own extraction after its route, and the
+partition's whole sign-off run.

@@ -42,18 +42,30 @@ routing its input in full and judged by the router itself (record
 `runs/2026-12-24-stray-header.rst`, section 6). On that flow the changed
 partition reached global route with no overflow (SS setup -9.3 ps, all
 `scan_en` to SE pins; FF hold -15.4 ps) and detailed route with **no
-marker** after six passes in 1 h 24 min at 14 threads. Its repair stage
-repaired setup to +5.0 ps with its margin. Its route of 409 changed nets
-still had 2,274 markers after five passes, and it was stopped before the
-end of the session (section 7).
-No final database, sign-off run or hand-off view exists yet for the
-changed design. Every layout and sign-off figure below therefore comes
-from the layouts before the change (the partition at `434a561`, the top
-at `f3a6dbd`). Their RTL has the stray-header fault, and their
-constraints hold `scan_en` constant.
+marker** after six passes in 1 h 24 min at 14 threads. Its repair stage's
+route of the changed nets alone, with every other wire kept, did not
+converge (2,274 markers after a rerun on `DRT-1231`, section 7). From
+`019544e` that stage routes every signal net again on its kept guides,
+and from `7bd3264` its hold delay cells go on the first input along the
+hold path whose setup slack holds them. On that flow, `make signoff-base
+SIGNOFF_RECORD=--record` at `7bd3264` took the changed partition through
+its repair stage (**0 markers** after eight passes, 145.7 min at 14
+threads), its views and its whole sign-off run (section 9): **SIGNOFF
+FAIL**, 25 checks passed. Hold now passes at every corner in both modes
+(+0.37 ps at FF) and slew passes. Open are setup in `func` at SS,
+**-27.2 ps** on 36 endpoints (`fill_valid` to
+`u_tracker/lines_reserved[3]`, where delay cells of the hold repair
+stacked on the select path; `scan_en` to SE pins of `u_data_buf` at
+-1.8 ps in a probe on the same extraction), and clock slew, **71.86 ps** at
+TT on one pin whose leaf net the repair stage's clock hook left because it
+also drives an inverter. The electrical check failed only on its pending
+row, which is removed. The top, the checks after layout and the final
+revision were not run on the changed partition in that session, so every
+top figure below is still that of `f3a6dbd`, whose partition had the
+stray-header fault and held `scan_en` constant.
 
-The partition's latest figures come from a rebuild from synthesis on
-the present machine, at commit `434a561` (record
+Before the change, the partition was rebuilt from synthesis on the
+present machine at commit `434a561` (record
 `runs/2026-12-24-route-windows.rst`): synthesis to global route in 39
 minutes at 14 threads (SS setup +0.2 ps, FF hold -15.7 ps, no overflow),
 a detailed route that ended by itself with **no marker** after five
@@ -61,11 +73,11 @@ passes (27,632, 3,310, 2,048, 73 and 0 markers) in 1 h 41 min at 14
 threads, the repair stage's route of 252 changed nets with no marker in
 64.4 minutes, and the partition's whole sign-off run, its views and the
 four-state check as steps of the sign-off schedule (timeline of
-`434a561`). The whole run is **SIGNOFF FAIL** on the clock slew of one
+`434a561`). That whole run was **SIGNOFF FAIL** on the clock slew of one
 pin (68.54 ps at TT against 60 ps, `u_core_out/beat_second`), with setup
 at SS -1.80 ps on 2 endpoints (`core_ready` to `u_core_out`), hold at FF
 -6.05 ps on 19 endpoints (the notice inputs' skid registers) and slew
-0.3248 ns on 10 pins at FF (none at SS and TT) open in
+0.3248 ns on 10 pins at FF (none at SS and TT) then open in
 `signoff/pending`. Routing, DRC on the deck's sample, LVS, IR drop
 (0.41%) and mutants (90.0%) pass. The three flow faults that the run of
 `f3a6dbd` found (port reference chosen before extraction, vias counted
@@ -128,23 +140,23 @@ The table gives each target against the latest run that measured it.
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| Partition detailed route | changed design (`b68995c`): **0** markers, the router ending by itself after six passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min on 14 threads, peak 34.0 GB, repair stage not ended (`runs/2026-12-24-stray-header.rst`, section 7); before the change (`434a561`): **0** markers, the router ending by itself after five passes (27,632, 3,310, 2,048, 73, 0), 1 h 41 min on 14 threads, peak 34.6 GB, the fifth pass 34 min on 1.3 cores; the repair stage's route of 252 nets: 0 markers, 64.4 min on 14 threads; sign-off's routing check passes | `make part-final` at `434a561` and partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
-| Partition SS setup / FF hold | **-1.80 ps** (2 endpoints, `core_ready` to `u_core_out/core_data[18]`, TNS -2.2 ps) / **-6.05 ps** (19 endpoints, `wbn_id[0]` to the notice skid registers, TNS -46.3 ps), both modes | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
-| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | none over at SS and TT, **10** pins at FF (0.3248 ns, select nets of `u_part_in`); clock slew **68.54 ps** on one pin (`u_core_out/beat_second`) | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
-| Partition IR drop at most 1% | 0.39% VDD, 0.41% VSS (static): passes | partition whole run of the sign-off schedule at `434a561` (`runs/2026-12-24-route-windows.rst`) |
+| Partition detailed route | changed design: detailed route (`b68995c`) **0** markers after six passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min on 14 threads, peak 34.0 GB; repair stage routing every net again on its guides (`7bd3264`) **0** markers after eight passes (28,437 to 0), 145.7 min on 14 threads, peak 37.5 GB; sign-off's routing check passes | `make signoff-base` at `b68995c` (detailed route) and at `7bd3264` (repair stage and partition whole run), `runs/2026-12-24-stray-header.rst`, sections 7 and 9 |
+| Partition SS setup / FF hold | setup **-27.2 ps** at SS in `func` (36 endpoints, `fill_valid` to `u_tracker/lines_reserved[3]`, and register-file write data at -13.3 ps; TNS -211.6 ps), +421.3 ps in `shift` / hold +0.37 ps at FF in both modes: passes | partition whole run in `make signoff-base` at `7bd3264` (`runs/2026-12-24-stray-header.rst`, section 9) |
+| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | slew: none over, passes; clock slew **71.86 ps** on one pin (`u_core_out/g_queue[15].g_entry[4].entry[0]`, a leaf net that also drives an inverter, which the repair stage's clock hook leaves) | partition whole run in `make signoff-base` at `7bd3264` |
+| Partition IR drop at most 1% | 0.41% (static): passes | partition whole run in `make signoff-base` at `7bd3264` |
 | Top SS setup / FF hold | +9.9 ps / **-13.86 ps** (22 endpoints at `u_part3`'s fill inputs, TNS -126 ps), both modes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top detailed route and DRC | 0 router markers, repair stage included (62 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers **31.8 ps**; top port registers **67.7 ps** (`core3_ready`); top to `u_part0` **31.8 ps** (data); between partitions **30.6, 33.5 and 35.8 ps** (data), 11.1, 21.1 and 23.4 ps (scan); top to `u_part3` **44.4 ps** (scan) | `make check-layout` in `make signoff-base` at `f3a6dbd` |
 | SLVT at most 25% | 8.1% (partition) and 4.9% (top): passes | `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `434a561`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `7bd3264`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
-| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition at global placement +45.1 ps setup at SS, +51.2 ps hold at FF (estimate); at the end of global route **-9.3 ps** at SS, the worst endpoints all `scan_en` to SE pins of `u_part_in`'s staging entries (TNS -104.6 ps, estimate of `b68995c`); the repair stage did not end; not judged by sign-off | `runs/2026-12-24-stray-header.rst`, sections 4, 6 and 7 |
-| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of the sign-off schedule at `434a561` |
+| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `7bd3264` with sign-off's extraction: `func` setup **-1.8 ps** at SS (`scan_en` to `u_data_buf/line_complete[26]`'s SE pin, in a probe outside sign-off; sign-off's report lists only the worst of its 36 setup misses), hold +9.0 ps at FF; `shift` meets setup (sign-off, +421.3 ps); sign-off's port-register skew item passes with `scan_en` timed (40.1 ps); top not run | partition whole run in `make signoff-base` at `7bd3264` and a probe on its database (`runs/2026-12-24-stray-header.rst`, section 9) |
+| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of `make signoff-base` at `7bd3264` (changed design's netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
 stray read header's mend in both revisions with its test, the
@@ -152,7 +164,10 @@ specification's statements of the header's line wait and of the eight
 behaviours that it had left open (both revisions), the constraints that
 time `scan_en` in both modes at both levels, the partition's global
 route of the changed design in four sessions judged by the router itself
-and its detailed route with no marker, the
+and its detailed route with no marker, the changed partition's repair
+stage routing every net again with no marker and its whole sign-off run
+with hold, slew, IR drop, DRC on the deck's sample, LVS, equivalence and
+mutants passing (`7bd3264`), the
 review table with a test or run for every row, the protocol models, the
 RTL of both levels, the testbench and reference model with the ready rule
 of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
@@ -179,29 +194,26 @@ with a timeline of its steps, whose base half has run twice
 Open:
 
 - The layout and sign-off of the changed design (the stray-header mend
-  and the timed `scan_en`) at both levels and in both revisions. The
-  partition is routed with no marker on the flow of `b68995c`. Its
-  repair stage, final database, views and sign-off run, the top, the
-  checks after layout and the final revision's layout are still to run
-  (record `runs/2026-12-24-stray-header.rst`, sections 6 to 8).
-  `scan_en` is the partition's worst setup at global route (-9.3 ps at
-  SE pins of `u_part_in`'s staging entries, clocked 63 ps ahead of the
-  mean clock arrival that its budget counts from). With `scan_en` timed,
-  every scan flip-flop and clock gate may count as a register on a port
-  path, which sign-off's clocks check holds near the mean clock arrival.
-  That check has not been run on this design. On the detailed route, a
-  probe found the `link_clk` flip-flops within -40.6 to +34.4 ps of their
-  mean at SS, and the 164 clock gates about 96 ps ahead of them (record,
-  section 8).
-
-- The partition's slack, slew and clock slew (`rdu_part:slack`,
-  `rdu_part:electrical`, `rdu_part:clocks`) on the rebuild of `434a561`
-  with the repair stage's three fixes: setup -1.80 ps at `core_ready`
-  into `u_core_out` (2 endpoints), hold -6.05 ps at the notice inputs'
-  skid registers (19 endpoints), slew 0.3248 ns on 10 select-net pins of
-  `u_part_in` at FF, and 68.54 ps of clock slew at TT on
-  `u_core_out/beat_second`, which the repair stage's clock hook read at
-  76.8 ps at SS and left; why it left it was not examined.
+  and the timed `scan_en`) at the top and in the final revision. The
+  changed partition has a final database, views and a whole sign-off run
+  of `7bd3264` (record `runs/2026-12-24-stray-header.rst`, section 9);
+  the top's flow on those views, its whole run, the checks after layout
+  and the final revision's layout are still to run.
+- The partition's setup in `func` at SS (`rdu_part:slack`, -27.2 ps on
+  36 endpoints, TNS -211.6 ps): the repair stage's hold delay cells along
+  the hold path stacked an HB2 (60.5 ps at SS, where the planner's rule of
+  2.3 times its FF delay allowed for 46 ps) and an HB1 on the select path
+  from `fill_valid`, and nothing took them back when setup then fell
+  below its margin. A guard that takes out each new delay cell whose
+  output is left with under 5 ps of setup slack is the next change. The
+  register files' write data (-13.3 ps) and `scan_en` to SE pins of
+  `u_data_buf` (-1.8 ps, probe) also miss.
+- The partition's clock slew (`rdu_part:clocks`, 71.86 ps at TT on
+  `u_core_out/g_queue[15].g_entry[4].entry[0]`): its leaf net also drives
+  an INVx2, and the repair stage's clock hook leaves any leaf net that
+  drives more than clock pins, so that a split never moves tree buffers
+  (the hold miss of `u_core_out/beat_second` at `f3a6dbd`). Splitting
+  such a net's flip-flops alone would keep that rule.
 - The partition's detailed route, whose last pass runs on one or two cores
   for the cluster of queue-entry clock gates and tree buffers in the
   middle of `u_core_out` (`runs/2026-12-24-route-windows.rst`, section
@@ -368,7 +380,7 @@ the top's flow.
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
 | `make size-by-unit` | Cells and flip-flops of each partition unit from the latest partition synthesis |
 | `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level (detailed routing at `DETAIL_ROUTE_THREADS`, 12) |
-| `make part-eco`, `make top-eco` | Repair stage on a level's routed database: extraction with sign-off's cut resistances, slew, setup and hold repair on it, the level's clock hook, and the route of the changed nets (the partition's passes over the whole die, about 33 GB) |
+| `make part-eco`, `make top-eco` | Repair stage on a level's routed database: extraction with sign-off's cut resistances, slew, setup and hold repair on it, the level's clock hook, hold delay cells along the hold path, and the route of the changed nets (the partition routes every net again on its guides, about 37 GB at 14 threads) |
 | `make part-final`, `make top-final` | Fill, the final database and the GDS of a level, from its repair stage |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
