@@ -431,3 +431,87 @@ The figures went to ``runs/signoff.csv`` (``--record``). The layout
 picture ``runs/images/rdu_part_stray_header_routed.png`` is drawn by
 OpenROAD from the final database of this run.
 
+10 Top on the changed partition's views
+=======================================
+
+In the same run, the top's flow (step ``base-top-flow``) started at
+05:12 UTC on the views of section 9 and reached its repair stage's route.
+Its global route report (``build/flow/tulcea_rdu/reports/9_global_route.rpt``)
+read no overflow, SS setup **-895.2 ps** (TNS -186,875.7 ps) and FF
+setup -647.8 ps, FF hold -17.8 ps. The worst setup paths are all
+``scan_en`` into the partitions' ``scan_en`` pins, worst into
+``u_part3``::
+
+   757.2  757.2   clock network delay (propagated)
+   500.0 1257.2 v input external delay
+    47.9 1305.1 v scan_en (in)
+   ...   (ten buffers across the die, up to 126.8 ps each)
+    66.5 2124.1 v u_part3/scan_en (rdu_part)
+ 1000.0 1000.0   clock link_clk (rise edge)
+  418.8 1418.8   clock network delay (propagated)
+  -30.0 1388.8   clock uncertainty
+ -159.9 1228.9   library setup time
+                 -895.2   slack (VIOLATED)
+
+The partition's view asks for ``scan_en`` 159.9 ps ahead of its clock
+pin, since the partition's own distribution to its 13,266 SE pins takes
+most of its 500 ps budget (section 9: -1.8 ps at SS). The top's budget
+for ``scan_en`` in ``func`` is the same 500 ps, counted from the mean
+clock arrival at the top's registers (757.2 ps at SS), so the path from
+the top's port to a partition's pin has about -28 ps before any wire or
+buffer. Unlike the core, fill and notice ports, whose partition budget
+keeps the top's share out (integration notes, section 4.2), the
+``scan_en`` budget gives the top no share. So the integration notes'
+500 ps in ``func`` cannot be met at the top with the partition's budget
+as it is, and the top's distribution, which repair built along the die
+from slow buffers, adds over 800 ps.
+
+The top's repair stage (``build/flow/tulcea_rdu/reports/11_eco.rpt``)
+read SS setup -664.9 ps and FF hold -14.6 ps before repair, trimmed the
+trunks (link_clk trunks 428.6 to 443.8 ps after routing the trim, 403.8
+to 440.1 ps before), repaired setup only to -782.7 ps at
+``u_part3/scan_en`` (1,614 endpoints left, its own estimate) and hold with
+37 hold buffers; the hold path touch-up found nothing within 8 ps. Its
+route of 560 nets stopped once on ``DRT-1231``
+(``u_top_regs/scratch[4]$_SDFFE_PN0P_/SI``), ran again from its start
+and ended after the router's own passes with **35 markers** in 25.6 min
+(1,595, 104, 55, 36, then 35 in every later pass): 14 rechecks, 10
+metal spacing, 6 shorts and 5 end-of-line faults, most of them signal
+nets against VSS or VDD on M3 near x = 50 um. After the route: SS setup
+-674.7 ps, FF hold +5.5 ps. The repair stage of ``f3a6dbd`` had ended
+with none; why these markers stay was not examined.
+
+The top's flow step passed (the flow does not stop on markers) at
+06:36 UTC. Its whole sign-off run was stopped at 06:40 UTC, since it
+could not end within the session, and wrote no report. Scan shift, the
+layout check and the hand-off views ran beside it (section 11).
+Flat timing, which waits for the top's run, did not start.
+
+11 Checks after layout
+======================
+
+The steps of the same run that follow the top's flow, from its timeline
+(``runs/2026-12-24-stray-header.timeline.txt``, which the schedule
+writes; the stopped top run has no line in it):
+
+* ``make xcheck`` (before the top's flow, on both levels' netlists):
+  no unknown control output at either level; 2 of 2 planted faults caught
+  at each.
+* ``make scan-shift``: 8 of 8 chains shift clean at each level (the
+  partition's 13,099 stages in chains of 1,848 and one of 163); 4 of 4
+  planted faults caught at each level.
+* ``make handoff``: the views of both levels were written
+  (``build/handoff/base``), each corner in a session of its own. They
+  stand on a top that sign-off has not judged.
+* ``make check-layout``: FAIL. At the partition, utilization 49.45% of
+  the core in the synthesized netlist against 48.6 to 49.0%; outline,
+  channels, SLVT (8.0%), pins, tree, port-register skew (27.3 ps, link_clk)
+  and macro clock slew pass. At the top, link_clk registers behind the
+  ports within 45.6 ps of their mean (``core3_ready``) and boundary skew
+  38.9 ps (``u_part0`` to ``u_part1``, data), 31.3 ps (``u_part1`` to
+  ``u_part2``, data), 30.9 ps (``u_part0`` to ``u_part1``, scan) and
+  36.7 ps (top to ``u_part3``, scan), against 30 ps; the other
+  boundaries, pins, trees, channels (widest 11.46 um), SLVT (5.4%) and
+  macro clock slew pass.
+* ``make flat-timing`` waits for the top's run and did not start.
+

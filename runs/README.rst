@@ -135,6 +135,8 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-24 partition    repair route, again     --         --         --     --         2274  --           2026-12-24-stray-header.rst
 2026-12-25 partition    repair stage, all nets  -26.5      --         +0.1   --         0     --           2026-12-24-stray-header.rst
 2026-12-25 partition    whole sign-off run      -27.2      -211.6     +0.4   0          0     12,017.2     2026-12-24-stray-header.rst
+2026-12-25 top          global route            -895.2     -186,875.7 -17.8  0          --    --           2026-12-24-stray-header.rst
+2026-12-25 top          repair stage, routed    -674.7     --         +5.5   --         35    --           2026-12-24-stray-header.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -175,4 +177,6 @@ and its route's markers before it stopped on DRT-1231 and after three
 passes of its second attempt, which was stopped. The rows of 2026-12-25
 come from make signoff-base at 7bd3264: the repair stage, which routed
 every net again, on its own extraction after its route, and the
-partition's whole sign-off run.
+partition's whole sign-off run, and the top's flow on that partition's
+views (its global route and its repair stage on its own extraction after
+its route).

@@ -60,9 +60,13 @@ stacked on the select path; `scan_en` to SE pins of `u_data_buf` at
 TT on one pin whose leaf net the repair stage's clock hook left because it
 also drives an inverter. The electrical check failed only on its pending
 row, which is removed. The top, the checks after layout and the final
-revision were not run on the changed partition in that session, so every
-top figure below is still that of `f3a6dbd`, whose partition had the
-stray-header fault and held `scan_en` constant.
+revision were not judged by sign-off on the changed partition in that
+session, so every top figure below is still that of `f3a6dbd`, whose
+partition had the stray-header fault and held `scan_en` constant. The
+top's flow on the new views met `scan_en` at **-895.2 ps** at global
+route (SS, into `u_part3`): the top's 500 ps budget leaves nothing for
+its own distribution once the partition's view asks for 159.9 ps of
+setup (section 10).
 
 Before the change, the partition was rebuilt from synthesis on the
 present machine at commit `434a561` (record
@@ -139,7 +143,7 @@ The table gives each target against the latest run that measured it.
 | First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
-| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.46%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f3a6dbd` |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.45%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `7bd3264` |
 | Partition detailed route | changed design: detailed route (`b68995c`) **0** markers after six passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min on 14 threads, peak 34.0 GB; repair stage routing every net again on its guides (`7bd3264`) **0** markers after eight passes (28,437 to 0), 145.7 min on 14 threads, peak 37.5 GB; sign-off's routing check passes | `make signoff-base` at `b68995c` (detailed route) and at `7bd3264` (repair stage and partition whole run), `runs/2026-12-24-stray-header.rst`, sections 7 and 9 |
 | Partition SS setup / FF hold | setup **-27.2 ps** at SS in `func` (36 endpoints, `fill_valid` to `u_tracker/lines_reserved[3]`, and register-file write data at -13.3 ps; TNS -211.6 ps), +421.3 ps in `shift` / hold +0.37 ps at FF in both modes: passes | partition whole run in `make signoff-base` at `7bd3264` (`runs/2026-12-24-stray-header.rst`, section 9) |
 | Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | slew: none over, passes; clock slew **71.86 ps** on one pin (`u_core_out/g_queue[15].g_entry[4].entry[0]`, a leaf net that also drives an inverter, which the repair stage's clock hook leaves) | partition whole run in `make signoff-base` at `7bd3264` |
@@ -148,14 +152,14 @@ The table gives each target against the latest run that measured it.
 | Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top detailed route and DRC | 0 router markers, repair stage included (62 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers **31.8 ps**; top port registers **67.7 ps** (`core3_ready`); top to `u_part0` **31.8 ps** (data); between partitions **30.6, 33.5 and 35.8 ps** (data), 11.1, 21.1 and 23.4 ps (scan); top to `u_part3` **44.4 ps** (scan) | `make check-layout` in `make signoff-base` at `f3a6dbd` |
-| SLVT at most 25% | 8.1% (partition) and 4.9% (top): passes | `make check-layout` in `make signoff-base` at `f3a6dbd` |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers 27.3 ps: passes; top port registers **45.6 ps** (`core3_ready`); between partitions **38.9 and 31.3 ps** (data, `u_part0` to `u_part1` and `u_part1` to `u_part2`), 28.6 ps (`u_part2` to `u_part3`); top to `u_part0` 23.6 ps (data); scan **30.9 ps** (`u_part0` to `u_part1`) and **36.7 ps** (top to `u_part3`); on a top whose repair route ended with 35 markers | `make check-layout` in `make signoff-base` at `7bd3264` |
+| SLVT at most 25% | 8.0% (partition) and 5.4% (top): passes | `make check-layout` in `make signoff-base` at `7bd3264` |
 | Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `7bd3264`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f3a6dbd` |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `7bd3264` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
-| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `7bd3264` with sign-off's extraction: `func` setup **-1.8 ps** at SS (`scan_en` to `u_data_buf/line_complete[26]`'s SE pin, in a probe outside sign-off; sign-off's report lists only the worst of its 36 setup misses), hold +9.0 ps at FF; `shift` meets setup (sign-off, +421.3 ps); sign-off's port-register skew item passes with `scan_en` timed (40.1 ps); top not run | partition whole run in `make signoff-base` at `7bd3264` and a probe on its database (`runs/2026-12-24-stray-header.rst`, section 9) |
+| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `7bd3264` with sign-off's extraction: `func` setup **-1.8 ps** at SS (`scan_en` to `u_data_buf/line_complete[26]`'s SE pin, in a probe outside sign-off; sign-off's report lists only the worst of its 36 setup misses), hold +9.0 ps at FF; `shift` meets setup (sign-off, +421.3 ps); sign-off's port-register skew item passes with `scan_en` timed (40.1 ps); top, flow's own figures on the new views: **-895.2 ps** at global route, -674.7 ps after its repair stage (SS, into `u_part3`), not judged by sign-off | partition whole run in `make signoff-base` at `7bd3264` and a probe on its database (`runs/2026-12-24-stray-header.rst`, section 9) |
 | No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of `make signoff-base` at `7bd3264` (changed design's netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
@@ -196,9 +200,21 @@ Open:
 - The layout and sign-off of the changed design (the stray-header mend
   and the timed `scan_en`) at the top and in the final revision. The
   changed partition has a final database, views and a whole sign-off run
-  of `7bd3264` (record `runs/2026-12-24-stray-header.rst`, section 9);
-  the top's flow on those views, its whole run, the checks after layout
-  and the final revision's layout are still to run.
+  of `7bd3264` (record `runs/2026-12-24-stray-header.rst`, section 9).
+  The top's flow on those views ran to a final database whose repair
+  stage's route ended with 35 markers, most against the supply on M3
+  (section 10); its whole run, flat timing and the final revision's
+  layout are still to run.
+- `scan_en` in `func` at the top: its 500 ps budget (integration notes,
+  section 4.1) counts from the top's registers, and the partition's view
+  asks for it 159.9 ps ahead of its clock pin because the partition's own
+  distribution takes its whole 500 ps, so the path to a partition's pin
+  has about -28 ps before any wire. The top's global route read **-895.2
+  ps** at SS into `u_part3` (ten slow buffers across the die), and its
+  repair stage left -674.7 ps. Unlike the pass-through ports, the
+  `scan_en` budgets give the top no share. A true figure for the
+  integration notes, or a budget split that keeps a share for the top,
+  is still to be made (record, section 10).
 - The partition's setup in `func` at SS (`rdu_part:slack`, -27.2 ps on
   36 endpoints, TNS -211.6 ps): the repair stage's hold delay cells along
   the hold path stacked an HB2 (60.5 ps at SS, where the planner's rule of
@@ -246,14 +262,13 @@ Open:
   routed extraction, which planned 7 buffers; its route was stopped by
   the kernel beside the partition's router, so the trim's result is not
   known (`runs/2026-12-23-route-again.rst`, section 3).
-- Clock skew at the top's port registers (67.7 ps, `u_part3`'s registers)
-  and across the levels (31.8 ps top to `u_part0`, was 67.5 ps; up to 35.8
-  ps between partitions; 44.4 ps on the scan boundary to `u_part3`), and
-  at the partition's port registers (31.8 ps), against 30 ps
-  (`clock_skew_top`, `clock_skew_levels`). The registers behind a
-  partition's pins spread over 46 ps at TT, and the repair stage's trim
-  balances the trunks at SS, where the trunk to `u_part3` comes out 27 ps
-  late at TT.
+- Clock skew at the top's port registers (45.6 ps, `core3_ready`) and
+  across the levels (38.9 and 31.3 ps between partitions, data; 30.9 and
+  36.7 ps on scan boundaries), against 30 ps (`clock_skew_top`,
+  `clock_skew_levels`; `make check-layout` at `7bd3264`, on a top whose
+  repair route ended with 35 markers). The partition's own port registers
+  now pass (27.3 ps). The registers behind a partition's pins spread over
+  47.7 ps at TT, and the repair stage's trim balances the trunks at SS.
 - Flat timing (`flat_timing`): FF hold -24.0 ps (func) and -21.0 ps
   (shift) at `u_part3`'s fill inputs, the top's miss seen through the
   partition's netlist, and SS setup -1.9 ps inside each partition into
