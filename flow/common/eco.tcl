@@ -274,7 +274,9 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $plan] == 0} {
     break
   }
+  set first $touchup_index
   insert_touchups $plan
+  remove_costly_touchups $first $touchup_index 5
 }
 legalize $places_before
 

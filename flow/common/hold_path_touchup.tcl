@@ -15,6 +15,10 @@
 # the miss, the pin that takes the largest gets it. The caller inserts the
 # plan with insert_touchups, legalises and reroutes.
 
+# Pins whose delay cell took more setup than the rule allowed; later rounds
+# pass them by.
+set touchup_refused {}
+
 proc hold_path_touchups {margin {limit 2000}} {
   set ends [find_timing_paths -path_delay min -corner FF -group_path_count $limit \
     -endpoint_path_count 1 -slack_max $margin]
@@ -72,7 +76,7 @@ proc hold_path_touchups {margin {limit 2000}} {
     set best_cell ""
     set best_delay 0
     foreach pin_name $candidates {
-      if {$pin_name in $taken} {
+      if {$pin_name in $taken || $pin_name in $::touchup_refused} {
         continue
       }
       set setup [get_property [get_pins $pin_name] slack_max]
@@ -110,4 +114,50 @@ proc hold_path_touchups {margin {limit 2000}} {
   }
   puts "Hold path touch-up: [llength $misses] endpoints within $margin ps at FF, [llength $plan] delay cells ($moved ahead of the endpoint's own pin), $skipped left"
   return $plan
+}
+
+# The rule of 2.3 times the FF delay is an estimate: on the partition of
+# 2026-12-25 an HB2 took 60.5 ps at SS behind a slow inverter, and delay
+# cells of later rounds stacked on one path, which then missed setup by
+# 26.5 ps. So each new delay cell (hold_touchup_FIRST up to LAST) whose
+# output is left with less than MARGIN ps of setup slack goes again, and
+# its pin is refused from then on.
+proc remove_costly_touchups {first last margin} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set index $first} {$index < $last} {incr index} {
+    set name "hold_touchup_$index"
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set setup [get_property [get_pins $name/Y] slack_max]
+    if {$setup >= $margin} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]] {
+      if {[get_full_name $pin] ne "$name/Y"} {
+        lappend ::touchup_refused [get_full_name $pin]
+      }
+    }
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    foreach iterm $loads {
+      $iterm connect $input
+    }
+    incr removed
+  }
+  puts "Hold path touch-up: $removed of [expr {$last - $first}] delay cells taken out again for setup under $margin ps"
+  return $removed
 }
