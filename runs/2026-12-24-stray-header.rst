@@ -394,8 +394,13 @@ last two the path has about +57 ps. So the rule of 2.3 times the FF
 delay underrated the cell behind a slow input, and cells of later rounds
 stacked on the same path, each judged on the setup slack before the
 wires of the new nets were estimated. The plan takes no cell back when
-the path's setup then falls under its margin; that guard is the next
-change.
+the path's setup then falls under its margin. From ``1490832`` each new
+cell whose output is left with under 5 ps of setup slack goes again and
+its pin is refused in later rounds. A probe with the guard on the
+detailed route before repair (zero-wire estimates for the new nets, no
+setup repair before it) took 1 of 140 cells out in its first round and
+none of 29 and 8 in the next two, ending at FF hold -7.2 ps. The repair
+stage has not run with it.
 
 The partition's whole sign-off run (step ``base-part-run``, 46 min 37 s):
 **SIGNOFF FAIL**, 25 checks passed::

@@ -220,8 +220,10 @@ Open:
   the hold path stacked an HB2 (60.5 ps at SS, where the planner's rule of
   2.3 times its FF delay allowed for 46 ps) and an HB1 on the select path
   from `fill_valid`, and nothing took them back when setup then fell
-  below its margin. A guard that takes out each new delay cell whose
-  output is left with under 5 ps of setup slack is the next change. The
+  below its margin. From `1490832` a guard takes out each new delay cell
+  whose output is left with under 5 ps of setup slack; a probe on the
+  detailed route before repair took 1 of 140 cells out in its first round,
+  and the repair stage has not run with it. The
   register files' write data (-13.3 ps) and `scan_en` to SE pins of
   `u_data_buf` (-1.8 ps, probe) also miss.
 - The partition's clock slew (`rdu_part:clocks`, 71.86 ps at TT on
