@@ -59,14 +59,17 @@ stacked on the select path; `scan_en` to SE pins of `u_data_buf` at
 -1.8 ps in a probe on the same extraction), and clock slew, **71.86 ps** at
 TT on one pin whose leaf net the repair stage's clock hook left because it
 also drives an inverter. The electrical check failed only on its pending
-row, which is removed. The top, the checks after layout and the final
-revision were not judged by sign-off on the changed partition in that
-session, so every top figure below is still that of `f3a6dbd`, whose
-partition had the stray-header fault and held `scan_en` constant. The
-top's flow on the new views met `scan_en` at **-895.2 ps** at global
-route (SS, into `u_part3`): the top's 500 ps budget leaves nothing for
-its own distribution once the partition's view asks for 159.9 ps of
-setup (section 10).
+row, which is removed. The top's flow on the new views ran to a final
+database, whose repair stage's route ended with 35 markers, and met
+`scan_en` at **-895.2 ps** at global route (SS, into `u_part3`): the
+top's 500 ps budget leaves nothing for its own distribution once the
+partition's view asks for 159.9 ps of setup (section 10). Scan shift, the
+four-state check, the layout check and the hand-off views ran on the
+changed design (section 11). The top's whole sign-off run, flat timing
+and the final revision's layout did not run on it, so the top's sign-off
+figures below (slack, IR drop, route, DRC, LVS, flat timing) are still
+those of `f3a6dbd`, whose partition had the stray-header fault and held
+`scan_en` constant.
 
 Before the change, the partition was rebuilt from synthesis on the
 present machine at commit `434a561` (record
