@@ -19,6 +19,9 @@
 # the partition of 2026-12-23, the net of u_core_out/beat_second kept its
 # leaf buffers behind 30 ps more wire at FF once routed, and the registers
 # under them missed hold by 8.0 ps.
+# A net that drives an inverter besides its clock pins is split among
+# those clock pins alone: on the partition of 2026-12-24, one such leaf in
+# u_core_out/g_queue[15] read 71.86 ps of clock slew at TT and had been left.
 
 set clock_slew_ss 58.0
 
@@ -53,12 +56,22 @@ proc leaf_split {net} {
     puts "ECO clock: [$net getName] has no buffer driver inside, left"
     return 0
   }
+  # A leaf that also drives an inverter (the inverted clock of a lockup
+  # latch or a falling-edge register) keeps the inverter on its driver, and
+  # only its register clock pins are split.
+  set clock_sinks {}
   foreach iterm $sinks {
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
-      puts "ECO clock: [$net getName] drives [[[$iterm getInst] getMaster] getName] too, left"
+    set other [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend clock_sinks $iterm
+    } elseif {![string match INV* $other]} {
+      puts "ECO clock: [$net getName] drives $other too, left"
       return 0
+    } else {
+      puts "ECO clock: [$net getName] drives $other too, which stays on its driver"
     }
   }
+  set sinks $clock_sinks
   set inst   [$driver getInst]
   set master [$inst getMaster]
   if {![string match BUF* [$master getName]]} {
