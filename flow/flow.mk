@@ -154,8 +154,10 @@ BACK_END := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/dont_use.tcl $(FLO
 # database. On the partition that stage's route passes over the whole die:
 # with 166 nets changed it began at 1,562 markers and ended at none after
 # seven passes, in 82.5 minutes at 8 threads and 33 GB (2026-12-23).
-PART_ROUTED_STAGE ?= 11_eco
-TOP_ROUTED_STAGE  ?= 11_eco
+# The threshold swaps that follow it (flow/common/vt_swap.tcl) keep every
+# wire.
+PART_ROUTED_STAGE ?= 11_1_vt_swap
+TOP_ROUTED_STAGE  ?= 11_1_vt_swap
 
 # back_end BUILD, DESIGN, SDC, EXTRA, ROUTED_STAGE
 define back_end
@@ -194,6 +196,12 @@ $(call stamp,$(1)/stamps/11_eco.sha,$(FLOW_DIR)/common/eco.tcl \
 # The repair stage ends in a detailed route, at the router's thread count.
 $(1)/11_eco.odb: $(1)/stamps/11_eco.sha
 	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/eco.tcl,11_eco,,$(DETAIL_ROUTE_THREADS)) || { rm -f $$@; false; }
+$(call stamp,$(1)/stamps/11_1_vt_swap.sha,$(FLOW_DIR)/common/vt_swap.tcl \
+  $(1)/11_eco.odb $(BACK_END) $(3) $(4))
+
+# Threshold swaps on the repair stage's extraction, with no new route
+$(1)/11_1_vt_swap.odb: $(1)/stamps/11_1_vt_swap.sha
+	$$(call run_stage,$(1),$(2),$(FLOW_DIR)/common/vt_swap.tcl,11_1_vt_swap) || { rm -f $$@; false; }
 $(call stamp,$(1)/stamps/final.sha,$(FLOW_DIR)/common/final.tcl $(1)/$(5).odb)
 
 $(1)/final.odb: $(1)/stamps/final.sha
