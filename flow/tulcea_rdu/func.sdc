@@ -89,24 +89,6 @@ set_input_delay  {*}$link_outside -min 0   $fill_inputs
 set_output_delay {*}$link_outside -max 550 $fill_outputs
 set_output_delay {*}$link_outside -min 0   $fill_outputs
 
-# scan_en's budget of 500 ps against link_clk cannot be met at this level
-# (integration notes, section "Port budgets"). Each partition's timing view
-# asks for its scan_en 159.9 ps at SS ahead of its clock pin, since the
-# partition's own distribution to its 13,265 SE pins takes the rest of its
-# 500 ps, and the top's clock reaches the partitions' pins about 300 ps
-# before its own registers. On the top of make signoff-base at 7bd3264 that
-# left 12.8 ps from the top's port to u_part3/scan_en, 600 um away, against
-# 31 ps at the port alone. Timed at 500 ps in the flow, the repair strung 10
-# to 12 buffers with stretches of 76 to 101 ps between them across the die
-# (-674.9 ps at u_part3 after routing) and reworked 1,614 endpoints in the
-# repair stage. The flow (scan_en_free) therefore times scan_en's link_clk
-# paths at 300 ps, the figure that a direct repeated wire to the farthest
-# partition can reach, so that the repair builds that wire and leaves the
-# rest of the design alone. Sign-off times 500 ps, and its miss stands in
-# the pending list. (A delay with a reference pin cannot be replaced later,
-# so the figure is chosen here.)
-set scan_en_flow_max [expr {[info exists ::scan_en_free] ? 300 : 500}]
-
 # Scan, half the period. Chains 0 to 6 hold link_clk flip-flops and chain 7
 # the ring_clk ones, so chain 7's ports are timed to ring_clk (ring_clk
 # interfaces below).
@@ -114,9 +96,7 @@ set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                              scan_in[4] scan_in[5] scan_in[6]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                              scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$link_outside -max $scan_en_flow_max [get_ports scan_en]
-set_input_delay  {*}$link_outside -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-                                                       scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  {*}$link_outside -max 500 $scan_inputs
 set_input_delay  {*}$link_outside -min 0   $scan_inputs
 set_output_delay {*}$link_outside -max 500 $scan_outputs
 set_output_delay {*}$link_outside -min 0   $scan_outputs
