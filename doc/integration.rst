@@ -305,6 +305,24 @@ Ports                                   Clock        ``func``      ``shift``
 ``scan_en``, chain 7                    ``ring_clk`` 5,000 ps      4,000 ps
 ======================================= ============ ============= ==========
 
+``scan_en`` does not meet its ``func`` budget at the top. Each partition
+takes about 350 ps at SS to bring ``scan_en`` from its pin to its 13,265 SE
+pins, so its timing view asks for the signal 161.9 ps ahead of its own
+clock pin, and the top's clock reaches the partitions' clock pins about
+290 ps before the top's own registers. With 500 ps of input delay, 21.8 ps
+are left to take ``scan_en`` from the port at the south-west corner to
+``u_part3``, about 600 um away, against 47.8 ps at the port alone. These
+are the figures of the top's flow on the partition views of the run of
+``f5065db`` (``runs/2026-12-25-vt-swap.rst``), which read -826.3 ps at
+``u_part3/scan_en`` at SS at global route, and -139.8 ps at ``u_part0/scan_en``, the nearest
+partition; sign-off has not judged the top since. The true figure of the
+top is therefore an input delay of at most about -330 ps in ``func``,
+that is, ``scan_en`` settled about 330 ps before the clock edge at the
+top's registers, against the 500 ps of the table; the miss stands in
+``signoff/pending``. In ``shift`` the 4,000 ps budget is met at the
+partition (sign-off, +413.4 ps at SS), and the partition misses its own
+500 ps in ``func`` by 2.9 ps at one clock gate's SE pin (section 4.2).
+
 4.2 Partition
 -------------
 
@@ -329,6 +347,10 @@ Ports                                   Clock        ``func`` max / min  ``shift
 ``scan_en``, chains 0 to 6              ``link_clk`` 500 / 0 ps          4,000 / 0 ps
 ``scan_en``, chain 7                    ``ring_clk`` 5,000 / 0 ps        4,000 / 0 ps
 ======================================= ============ =================== ===================
+
+The partition has no share of the top's ``scan_en`` budget: its
+distribution to 13,265 SE pins takes about 350 ps at SS, and its timing
+view asks for ``scan_en`` 161.9 ps ahead of its clock pin.
 
 The bits of ``core_header`` that are reserved (17 and 22 to 31) are tied
 low inside the partition. Both levels' Liberty views state them as

@@ -137,6 +137,15 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-25 partition    whole sign-off run      -27.2      -211.6     +0.4   0          0     12,017.2     2026-12-24-stray-header.rst
 2026-12-25 top          global route            -895.2     -186,875.7 -17.8  0          --    --           2026-12-24-stray-header.rst
 2026-12-25 top          repair stage, routed    -674.7     --         +5.5   --         35    --           2026-12-24-stray-header.rst
+2026-12-25 top (test)   clock tree              -212.3     --         --     --         --    --           2026-12-25-vt-swap.rst
+2026-12-25 top (test)   global route, first     -755.8     --         --     --         --    --           2026-12-25-vt-swap.rst
+2026-12-25 partition    repair stage, all nets  -24.9      --         -0.5   --         0     --           2026-12-25-vt-swap.rst
+2026-12-25 partition    threshold swaps         -0.5       --         +0.7   --         0     --           2026-12-25-vt-swap.rst
+2026-12-25 partition    whole sign-off run      -4.66      -24.4      +2.9   0          0     12,018       2026-12-25-vt-swap.rst
+2026-12-25 top          global route            -826.3     -93,586.5  -8.9   0          --    --           2026-12-25-vt-swap.rst
+2026-12-25 top          detailed route          --         --         --     --         0     --           2026-12-25-vt-swap.rst
+2026-12-25 top          repair stage, all nets  -701.2     --         -1.2   --         35    --           2026-12-25-vt-swap.rst
+2026-12-25 top          threshold swaps         -701.2     --         -1.2   --         35    --           2026-12-25-vt-swap.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -180,3 +189,12 @@ every net again, on its own extraction after its route, and the
 partition's whole sign-off run, and the top's flow on that partition's
 views (its global route and its repair stage on its own extraction after
 its route).
+
+The rows of 2026-12-25-vt-swap.rst come from make signoff-base at f98389d
+(the partition's repair stage, on its own extraction after its route) and
+at f5065db (the threshold-swap stage on the same extraction, the
+partition's whole sign-off run, and the top's flow on its views); the
+rows marked test are the top to global route on the views of 7bd3264 with
+scan_en timed at 300 ps in the flow (f4f0b07), at its clock tree stage on
+estimated wires and at the start of its first global-route session's
+repair.

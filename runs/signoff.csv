@@ -6,19 +6,19 @@ rdu_part,bench_link_gbyte_s,64
 rdu_part,bench_random_gbyte_s,64
 rdu_part,bench_steady_end_ns,5055
 rdu_part,bench_steady_start_ns,655
-rdu_part,cell_area_um2,12017.2
+rdu_part,cell_area_um2,12017.5
 rdu_part,core_area_um2,26254.9
 rdu_part,die_area_um2,27119.2
 rdu_part,excepted_endpoints,80358
 rdu_part,exceptions,16
-rdu_part,hold_slack_ns,0.000368
+rdu_part,hold_slack_ns,0.002938
 rdu_part,max_delays_ns,11.5
 rdu_part,period_ns,1
-rdu_part,power_mw,87.6009
-rdu_part,setup_slack_ns,-0.027175
+rdu_part,power_mw,87.6205
+rdu_part,setup_slack_ns,-0.004657
 rdu_part,synth_cells,76252
 rdu_part,timed_endpoints,82320
-rdu_part,wire_length_um,751926
+rdu_part,wire_length_um,751864
 tulcea_rdu,bench_bursty_gbyte_s,64
 tulcea_rdu,bench_cycles,5953
 tulcea_rdu,bench_first_beat_latency_cycles,13

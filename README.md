@@ -42,34 +42,42 @@ routing its input in full and judged by the router itself (record
 `runs/2026-12-24-stray-header.rst`, section 6). On that flow the changed
 partition reached global route with no overflow (SS setup -9.3 ps, all
 `scan_en` to SE pins; FF hold -15.4 ps) and detailed route with **no
-marker** after six passes in 1 h 24 min at 14 threads. Its repair stage's
-route of the changed nets alone, with every other wire kept, did not
-converge (2,274 markers after a rerun on `DRT-1231`, section 7). From
-`019544e` that stage routes every signal net again on its kept guides,
-and from `7bd3264` its hold delay cells go on the first input along the
-hold path whose setup slack holds them. On that flow, `make signoff-base
-SIGNOFF_RECORD=--record` at `7bd3264` took the changed partition through
-its repair stage (**0 markers** after eight passes, 145.7 min at 14
-threads), its views and its whole sign-off run (section 9): **SIGNOFF
-FAIL**, 25 checks passed. Hold now passes at every corner in both modes
-(+0.37 ps at FF) and slew passes. Open are setup in `func` at SS,
-**-27.2 ps** on 36 endpoints (`fill_valid` to
-`u_tracker/lines_reserved[3]`, where delay cells of the hold repair
-stacked on the select path; `scan_en` to SE pins of `u_data_buf` at
--1.8 ps in a probe on the same extraction), and clock slew, **71.86 ps** at
-TT on one pin whose leaf net the repair stage's clock hook left because it
-also drives an inverter. The electrical check failed only on its pending
-row, which is removed. The top's flow on the new views ran to a final
-database, whose repair stage's route ended with 35 markers, and met
-`scan_en` at **-895.2 ps** at global route (SS, into `u_part3`): the
-top's 500 ps budget leaves nothing for its own distribution once the
-partition's view asks for 159.9 ps of setup (section 10). Scan shift, the
-four-state check, the layout check and the hand-off views ran on the
-changed design (section 11). The top's whole sign-off run, flat timing
-and the final revision's layout did not run on it, so the top's sign-off
-figures below (slack, IR drop, route, DRC, LVS, flat timing) are still
-those of `f3a6dbd`, whose partition had the stray-header fault and held
-`scan_en` constant.
+marker** after six passes in 1 h 24 min at 14 threads. Its repair
+stage routes every signal net again on the kept guides (`019544e`), puts
+hold delay cells on the first input along the hold path whose setup holds
+them (`7bd3264`), takes out again each one that leaves its output under
+5 ps of setup (`1490832`), and splits a clock leaf that also drives an
+inverter among its register clock pins (`f98389d`). A new stage after it
+swaps cells to their SLVT or LVT twins on the routed database, with no
+new route, for the last setup and hold misses (`flow/common/vt_swap.tcl`,
+`dea5855`). On that flow, `make signoff-base SIGNOFF_RECORD=--record` at
+`f5065db` (record `runs/2026-12-25-vt-swap.rst`) took the changed
+partition through its repair stage (**0 markers** after eight passes,
+87.8 min at 14 threads), the swap stage (25 cells to SLVT, 3 back to LVT)
+and its whole sign-off run: **SIGNOFF OPEN**, 27 checks passed, only
+slack open. Setup in `func` at SS misses by **4.66 ps** on 12 endpoints
+(TNS -24.4 ps), all on the notice and fill input paths (`wbn_valid` to
+`u_tracker/notice_skid[23]`), which the swap stage's own extraction read
+4 to 5 ps better. Hold passes at every corner in both modes (+2.9 ps at
+FF), and so do clock slew (56.2 ps at TT), the port registers' skew
+(37.4 ps at SS), slew, IR drop, DRC on the deck's sample, LVS,
+equivalence, gate simulation, coverage and mutants. The top's flow on
+the new views ran in the same schedule; `scan_en` misses its 500 ps
+budget in `func` at the top by hundreds of picoseconds (-826.3 ps into
+`u_part3` at global route), since the partition's view asks for it
+161.9 ps ahead of its clock pin and the top's clock reaches the
+partitions' pins about 290 ps before its own registers; the integration
+notes, section 4.1, give the true figure.
+The top's flow on those views routed with no marker, but its repair
+stage's route of every net again ended with 35 markers between
+clock-tree nets with the wide rule and the supply, the same count as its
+route of the changed nets alone at `7bd3264`; after it and the swap
+stage, SS setup -701.2 ps (`scan_en`) and FF hold -1.2 ps on its own
+extraction. The top's whole sign-off run, flat timing and the final
+revision's layout did not run to their end on the changed design, so the
+top's sign-off figures below (slack, IR drop, route, DRC, LVS, flat
+timing) are still those of `f3a6dbd`, whose partition had the
+stray-header fault and held `scan_en` constant.
 
 Before the change, the partition was rebuilt from synthesis on the
 present machine at commit `434a561` (record
@@ -146,24 +154,24 @@ The table gives each target against the latest run that measured it.
 | First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
-| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.45%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `7bd3264` |
-| Partition detailed route | changed design: detailed route (`b68995c`) **0** markers after six passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min on 14 threads, peak 34.0 GB; repair stage routing every net again on its guides (`7bd3264`) **0** markers after eight passes (28,437 to 0), 145.7 min on 14 threads, peak 37.5 GB; sign-off's routing check passes | `make signoff-base` at `b68995c` (detailed route) and at `7bd3264` (repair stage and partition whole run), `runs/2026-12-24-stray-header.rst`, sections 7 and 9 |
-| Partition SS setup / FF hold | setup **-27.2 ps** at SS in `func` (36 endpoints, `fill_valid` to `u_tracker/lines_reserved[3]`, and register-file write data at -13.3 ps; TNS -211.6 ps), +421.3 ps in `shift` / hold +0.37 ps at FF in both modes: passes | partition whole run in `make signoff-base` at `7bd3264` (`runs/2026-12-24-stray-header.rst`, section 9) |
-| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | slew: none over, passes; clock slew **71.86 ps** on one pin (`u_core_out/g_queue[15].g_entry[4].entry[0]`, a leaf net that also drives an inverter, which the repair stage's clock hook leaves) | partition whole run in `make signoff-base` at `7bd3264` |
-| Partition IR drop at most 1% | 0.41% (static): passes | partition whole run in `make signoff-base` at `7bd3264` |
+| Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.45%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f5065db` |
+| Partition detailed route | changed design: detailed route (`b68995c`) **0** markers after six passes (28,107, 3,530, 2,410, 176, 9, 0), 1 h 24 min on 14 threads, peak 34.0 GB; repair stage routing every net again on its guides (`f98389d`) **0** markers after eight passes (28,351 to 0), 87.8 min on 14 threads, peak 37.6 GB; threshold swaps after it keep every wire; sign-off's routing check passes (0 of 83,677 nets open, 0 violations) | `make signoff-base` at `b68995c` (detailed route), at `f98389d` (repair stage) and at `f5065db` (swap stage and partition whole run), `runs/2026-12-24-stray-header.rst`, section 7, and `runs/2026-12-25-vt-swap.rst`, sections 2, 3 and 5 |
+| Partition SS setup / FF hold | setup **-4.66 ps** at SS in `func` (12 of 40,227 endpoints, `wbn_valid` to `u_tracker/notice_skid[23]` and `fill_line` to `u_tracker/fill_skid`; TNS -24.4 ps), +65.8 ps at TT, +96.1 ps at FF, +413.4 ps in `shift` / hold +2.9 ps at FF in both modes: passes | partition whole run in `make signoff-base` at `f5065db` (`runs/2026-12-25-vt-swap.rst`, section 5) |
+| Partition slew at most 0.32 ns; clock slew at most 60 ps at TT | slew 0.3006 ns at most, passes; clock slew 56.2 ps at TT (`u_core_out/g_queue[1].g_entry[5].entry[9]`), passes | partition whole run in `make signoff-base` at `f5065db` |
+| Partition IR drop at most 1% | 0.41% (static, VSS; VDD 0.39%): passes | partition whole run in `make signoff-base` at `f5065db` |
 | Top SS setup / FF hold | +9.9 ps / **-13.86 ps** (22 endpoints at `u_part3`'s fill inputs, TNS -126 ps), both modes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top IR drop at most 2% (bumps on M9) | 1.74% VDD, 1.65% VSS; with the partition's 0.41%, 2.15% against 3%: passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Top detailed route and DRC | 0 router markers, repair stage included (62 nets again, 0 markers); DRC clean on the deck's sample of windows; LVS passes | top whole run in `make signoff-base` at `f3a6dbd` |
 | Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
-| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers 27.3 ps: passes; top port registers **45.6 ps** (`core3_ready`); between partitions **38.9 and 31.3 ps** (data, `u_part0` to `u_part1` and `u_part1` to `u_part2`), 28.6 ps (`u_part2` to `u_part3`); top to `u_part0` 23.6 ps (data); scan **30.9 ps** (`u_part0` to `u_part1`) and **36.7 ps** (top to `u_part3`); on a top whose repair route ended with 35 markers | `make check-layout` in `make signoff-base` at `7bd3264` |
-| SLVT at most 25% | 8.0% (partition) and 5.4% (top): passes | `make check-layout` in `make signoff-base` at `7bd3264` |
+| Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers 25.9 ps: passes; top port registers **36.5 ps** (`core3_ready`); between partitions **40.1 and 30.9 ps** (data, `u_part0` to `u_part1` and `u_part1` to `u_part2`), 28.0 ps (`u_part2` to `u_part3`); top to `u_part0` 17.5 ps (data); scan **32.4 ps** (`u_part0` to `u_part1`) and **36.8 ps** (top to `u_part3`); on a top whose repair route ended with 35 markers | `make check-layout` in `make signoff-base` at `f5065db` |
+| SLVT at most 25% | 8.0% (partition) and 6.9% (top): passes | `make check-layout` in `make signoff-base` at `f5065db` |
 | Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `7bd3264`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
-| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `7bd3264` |
+| Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f5065db` |
 | Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
-| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `7bd3264` with sign-off's extraction: `func` setup **-1.8 ps** at SS (`scan_en` to `u_data_buf/line_complete[26]`'s SE pin, in a probe outside sign-off; sign-off's report lists only the worst of its 36 setup misses), hold +9.0 ps at FF; `shift` meets setup (sign-off, +421.3 ps); sign-off's port-register skew item passes with `scan_en` timed (40.1 ps); top, flow's own figures on the new views: **-895.2 ps** at global route, -674.7 ps after its repair stage (SS, into `u_part3`), not judged by sign-off | partition whole run in `make signoff-base` at `7bd3264` and a probe on its database (`runs/2026-12-24-stray-header.rst`, section 9) |
-| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of `make signoff-base` at `7bd3264` (changed design's netlists) |
+| `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `f5065db` with sign-off's extraction: `func` setup **-2.9 ps** at SS (`scan_en` to the SE pin of `u_core_out/u_port_gate`'s clock gate, in a probe outside sign-off, among the 12 endpoints that sign-off's slack check fails), hold +12.0 ps at FF; `shift` meets setup (sign-off, +413.4 ps); top: **not met**, -826.3 ps at global route into `u_part3` (SS, flow's own figure on the views of `f5065db`); after the top's repair stage -701.2 ps | partition whole run in `make signoff-base` at `f5065db` and a probe on its database; the top's flow in the same run (`runs/2026-12-25-vt-swap.rst`, sections 5 and 6) |
+| No unknown control output after reset | none at either level; 2 of 2 planted faults caught at each | `make xcheck` as a step of `make signoff-base` at `f5065db` (changed design's netlists) |
 
 Closed: the specification with the freeze and the frozen outlines, the
 stray read header's mend in both revisions with its test, the
@@ -172,9 +180,10 @@ behaviours that it had left open (both revisions), the constraints that
 time `scan_en` in both modes at both levels, the partition's global
 route of the changed design in four sessions judged by the router itself
 and its detailed route with no marker, the changed partition's repair
-stage routing every net again with no marker and its whole sign-off run
-with hold, slew, IR drop, DRC on the deck's sample, LVS, equivalence and
-mutants passing (`7bd3264`), the
+stage routing every net again with no marker, its clock hook's split of a
+leaf that also drives an inverter, the threshold-swap stage on the routed
+database, and the changed partition's whole sign-off run with every check
+but slack passing, clock slew and hold among them (`f5065db`), the
 review table with a test or run for every row, the protocol models, the
 RTL of both levels, the testbench and reference model with the ready rule
 of `fill_ready` and `wbn_ready` checked every cycle, the constraints of
@@ -203,38 +212,26 @@ Open:
 - The layout and sign-off of the changed design (the stray-header mend
   and the timed `scan_en`) at the top and in the final revision. The
   changed partition has a final database, views and a whole sign-off run
-  of `7bd3264` (record `runs/2026-12-24-stray-header.rst`, section 9).
-  The top's flow on those views ran to a final database whose repair
-  stage's route ended with 35 markers, most against the supply on M3
-  (section 10); its whole run, flat timing and the final revision's
-  layout are still to run.
+  of `f5065db` (record `runs/2026-12-25-vt-swap.rst`, section 5), SIGNOFF
+  OPEN on its slack alone.The top's flow on those views reached a final
+  database (SS setup -701.2 ps on `scan_en`, FF hold -1.2 ps, 35 route
+  markers between wide-rule clock nets and the supply); its whole run,
+  flat timing and the final revision's layout are still to run.
 - `scan_en` in `func` at the top: its 500 ps budget (integration notes,
-  section 4.1) counts from the top's registers, and the partition's view
-  asks for it 159.9 ps ahead of its clock pin because the partition's own
-  distribution takes its whole 500 ps, so the path to a partition's pin
-  has about -28 ps before any wire. The top's global route read **-895.2
-  ps** at SS into `u_part3` (ten slow buffers across the die), and its
-  repair stage left -674.7 ps. Unlike the pass-through ports, the
-  `scan_en` budgets give the top no share. A true figure for the
-  integration notes, or a budget split that keeps a share for the top,
-  is still to be made (record, section 10).
-- The partition's setup in `func` at SS (`rdu_part:slack`, -27.2 ps on
-  36 endpoints, TNS -211.6 ps): the repair stage's hold delay cells along
-  the hold path stacked an HB2 (60.5 ps at SS, where the planner's rule of
-  2.3 times its FF delay allowed for 46 ps) and an HB1 on the select path
-  from `fill_valid`, and nothing took them back when setup then fell
-  below its margin. From `1490832` a guard takes out each new delay cell
-  whose output is left with under 5 ps of setup slack; a probe on the
-  detailed route before repair took 1 of 140 cells out in its first round,
-  and the repair stage has not run with it. The
-  register files' write data (-13.3 ps) and `scan_en` to SE pins of
-  `u_data_buf` (-1.8 ps, probe) also miss.
-- The partition's clock slew (`rdu_part:clocks`, 71.86 ps at TT on
-  `u_core_out/g_queue[15].g_entry[4].entry[0]`): its leaf net also drives
-  an INVx2, and the repair stage's clock hook leaves any leaf net that
-  drives more than clock pins, so that a split never moves tree buffers
-  (the hold miss of `u_core_out/beat_second` at `f3a6dbd`). Splitting
-  such a net's flip-flops alone would keep that rule.
+  section 4.1) counts from the top's registers, the partition's view asks
+  for it 161.9 ps ahead of its clock pin, and the top's clock reaches the
+  partitions' pins about 290 ps before its own registers, so nothing is
+  left for the 600 um from the port to `u_part3`. The integration notes
+  give the true figure. A flow target of 300 ps did not lead the repair to
+  a shorter distribution (record, section 4); planned repeaters on the
+  upper layers, or a faster distribution inside the partition that gives
+  the top a share, were not tried.
+- The partition's setup in `func` at SS (`rdu_part:slack`, -4.66 ps on
+  12 endpoints, TNS -24.4 ps): the notice and fill input paths and
+  `scan_en` to one clock gate's SE pin, which the threshold-swap stage's
+  own extraction read 4 to 5 ps better than sign-off's; its margin of
+  4 ps was not enough. The stage also found nothing to swap on one
+  register-file write-data path.
 - The partition's detailed route, whose last pass runs on one or two cores
   for the cluster of queue-entry clock gates and tree buffers in the
   middle of `u_core_out` (`runs/2026-12-24-route-windows.rst`, section
@@ -267,13 +264,13 @@ Open:
   routed extraction, which planned 7 buffers; its route was stopped by
   the kernel beside the partition's router, so the trim's result is not
   known (`runs/2026-12-23-route-again.rst`, section 3).
-- Clock skew at the top's port registers (45.6 ps, `core3_ready`) and
-  across the levels (38.9 and 31.3 ps between partitions, data; 30.9 and
-  36.7 ps on scan boundaries), against 30 ps (`clock_skew_top`,
-  `clock_skew_levels`; `make check-layout` at `7bd3264`, on a top whose
+- Clock skew at the top's port registers (36.5 ps, `core3_ready`) and
+  across the levels (40.1 and 30.9 ps between partitions, data; 32.4 and
+  36.8 ps on scan boundaries), against 30 ps (`clock_skew_top`,
+  `clock_skew_levels`; `make check-layout` at `f5065db`, on a top whose
   repair route ended with 35 markers). The partition's own port registers
-  now pass (27.3 ps). The registers behind a partition's pins spread over
-  47.7 ps at TT, and the repair stage's trim balances the trunks at SS.
+  pass (25.9 ps). The registers behind a partition's pins spread over
+  47.2 ps at TT, and the repair stage's trim balances the trunks at SS.
 - Flat timing (`flat_timing`): FF hold -24.0 ps (func) and -21.0 ps
   (shift) at `u_part3`'s fill inputs, the top's miss seen through the
   partition's netlist, and SS setup -1.9 ps inside each partition into
@@ -291,7 +288,7 @@ Open:
   `[frozen]` table that keeps the base's pins, pin order and outline, are
   in `eco/patches/06-signoff-frozen.patch` and have not been run.
 
-Known weaknesses. Barring the four complex cell families adds 5.3% of
+Known weaknesses. The threshold-swap stage judges slack on the flow's own extraction and constraints, which read the partition's notice and fill input paths 4 to 5 ps better than sign-off (`f5065db`). Barring the four complex cell families adds 5.3% of
 cells and 1.3% of cell area to the partition. A pass of the partition's
 detailed router holds up to 33 GB. Every pass-through port of the top
 carries the clock latency of both levels (about 800 ps at SS) with its 5%
@@ -400,8 +397,9 @@ the top's flow.
 | `make part-place`, `make top-place` | Synthesis through detailed placement of a level |
 | `make size-by-unit` | Cells and flip-flops of each partition unit from the latest partition synthesis |
 | `make part-route`, `make top-route` | Scan stitching, clock tree, global and detailed routing of a level (detailed routing at `DETAIL_ROUTE_THREADS`, 12) |
-| `make part-eco`, `make top-eco` | Repair stage on a level's routed database: extraction with sign-off's cut resistances, slew, setup and hold repair on it, the level's clock hook, hold delay cells along the hold path, and the route of the changed nets (the partition routes every net again on its guides, about 37 GB at 14 threads) |
-| `make part-final`, `make top-final` | Fill, the final database and the GDS of a level, from its repair stage |
+| `make part-eco`, `make top-eco` | Repair stage on a level's routed database: extraction with sign-off's cut resistances, slew, setup and hold repair on it, the level's clock hook, hold delay cells along the hold path, and the route of every signal net again on its guides (about 37 GB at 14 threads on the partition, 16 GB on the top) |
+| `build/flow/LEVEL/11_1_vt_swap.odb` | Threshold swaps on the repair stage's database and extraction, with no new route: SLVT twins on paths under 4 ps of setup at SS within 60 ps of zero, SLVT back to LVT on paths under 2 ps of hold at FF (`flow/common/vt_swap.tcl`) |
+| `make part-final`, `make top-final` | Fill, the final database and the GDS of a level, from its threshold-swap stage |
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
 | `make formal-mutants` | Proofs that survivors 19, 94, 95, 23, 4 and 102 of the top's draw and 18, 29 and 103 of the partition's change no port, the check that finds the late-assertion statement for survivor 8 false, and faults that the same miters must reject (outside CI, 26 minutes) |
