@@ -56,9 +56,10 @@ partition through its repair stage (**0 markers** after eight passes,
 87.8 min at 14 threads), the swap stage (25 cells to SLVT, 3 back to LVT)
 and its whole sign-off run: **SIGNOFF OPEN**, 27 checks passed, only
 slack open. Setup in `func` at SS misses by **4.66 ps** on 12 endpoints
-(TNS -24.4 ps), all on the notice and fill input paths (`wbn_valid` to
+(TNS -24.4 ps): the notice and fill input paths (`wbn_valid` to
 `u_tracker/notice_skid[23]`), which the swap stage's own extraction read
-4 to 5 ps better. Hold passes at every corner in both modes (+2.9 ps at
+4 to 5 ps better, and `scan_en` to one clock gate's SE pin (-2.9 ps in a
+probe). Hold passes at every corner in both modes (+2.9 ps at
 FF), and so do clock slew (56.2 ps at TT), the port registers' skew
 (37.4 ps at SS), slew, IR drop, DRC on the deck's sample, LVS,
 equivalence, gate simulation, coverage and mutants. The top's flow on
