@@ -398,10 +398,20 @@ cycles from the rising edge at which the header's flit is taken from
 ``link_flit`` to the rising edge at which its beat 0 is taken from the
 core port with ``ready`` high.
 
+The idle-link bound also holds for a read whose ``DATA`` header is in slot
+1 of its flit, behind a ``COMP`` header in slot 0 that completes one
+request of another core of the same partition, with quarters 0 and 1 in
+that flit and quarters 2 and 3 in the next, while no read of the partition
+is held or waits on the release list (section 5.1). The completion does not
+delay the read: both are decided in one cycle, and a read that is not held
+joins the release list only while that list already holds a read, or when
+a retirement ahead of it in the same cycle releases held reads.
+
 ==================================================== =========== ===========
 Case                                                 Partition 0 Partition 3
 ==================================================== =========== ===========
 Idle link                                            9           12
+Idle link, header behind another core's completion   9           12
 Link sending every cycle, one flit queued ahead      10          13
 ==================================================== =========== ===========
 

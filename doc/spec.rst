@@ -146,6 +146,12 @@ Partition       Idle link    One flit queued ahead
 3               12           13
 =============== ============ ==========================
 
+A ``DATA`` header in slot 1 behind a completion of another core of its
+partition is decided in the same cycle h+2 as that completion, in lane 1,
+and is pushed in that cycle by the rule of section 5.1, so its first beat
+keeps the idle-link figures. The ``latency`` run (2026-12-26) measured 9,
+10, 11 and 12 cycles for it in partitions 0 to 3.
+
 In the uncontended case quarters 0 and 2 both use SRAM pair 0, so quarter 2
 waits one cycle in staging and is written with quarter 3 in cycle h+1. All
 four quarters are therefore written before the grant in cycle h+3.

@@ -1062,12 +1062,35 @@ package rdu_bench_pkg;
                 0, tag_next);
     endfunction
 
+    // a read header in slot 1 behind the header in slot 0, quarters 0 and 1
+    // in its flit, quarters 2 and 3 in the next
+    function void send_behind(logic [127:0] ahead, rdu_request read, int tag_header);
+      logic [127:0] slots[$];
+      slots.push_back(ahead);
+      read.response_slots(slots);
+      send_slots(slots, 0, tag_header);
+    endfunction
+
     function int beat_latency(rdu_request read, int tag);
       if (!first_beat_at.exists(read.id) || !taken_cycle.exists(tag)) begin
         fail($sformatf("core%0d: no first beat seen for read %03x", read.group(), read.id));
         return 0;
       end
       return int'(first_beat_at[read.id] - taken_cycle[tag]);
+    endfunction
+
+    // first of count consecutive usable IDs of the group, so that each takes
+    // its own tracker bank and all of them one decision
+    function int lane_run(int group, int count);
+      for (int local_id = 0; local_id + count <= GROUP_IDS; local_id++) begin
+        bit ok = 1'b1;
+        for (int i = 0; i < count; i++)
+          ok &= traffic.usable(group * GROUP_IDS + local_id + i);
+        if (ok)
+          return group * GROUP_IDS + local_id;
+      end
+      fail($sformatf("core%0d: no %0d consecutive free IDs", group, count));
+      return group * GROUP_IDS;
     endfunction
 
     // cycles a flit waited in the ingress buffer beyond an idle link
@@ -1113,6 +1136,30 @@ package rdu_bench_pkg;
         $display("%s: partition %0d, idle link: first beat after %0d to %0d cycles (limit %0d)",
                  test_name, p, fastest, slowest, idle_limit[p]);
         worst = slowest > worst ? slowest : worst;
+      end
+
+      // idle link, the header in slot 1 behind a completion of another core of
+      // its partition in slot 0: the read takes lane 1 of its decision and,
+      // with no read of the partition held or released, has the bound of a
+      // read in lane 0 (interface section 6)
+      for (int p = 0; p < GROUPS; p++) begin
+        int         first      = lane_run(p, 2);
+        int         tag_header = new_tag();
+        rdu_request dataless   = make_request(first, ENTRY_DATALESS, 4, prng.line());
+        rdu_request read       = make_request(first + 1, ENTRY_READ, 3, prng.line());
+        int         latency;
+        post_and_wait({dataless, read});
+        wait_cycles(16);
+        send_behind(comp_header(dataless.id, 1, dataless.state), read, tag_header);
+        wait_idle(400, "idle-link latency behind a completion");
+        wait_credits(100);
+        latency = beat_latency(read, tag_header);
+        $display("%s: partition %0d, idle link, header behind a completion: %0d cycles (limit %0d)",
+                 test_name, p, latency, idle_limit[p]);
+        if (latency > idle_limit[p])
+          fail($sformatf("core%0d: idle-link first-beat latency %0d behind a completion, limit %0d",
+                         p, latency, idle_limit[p]));
+        worst = latency > worst ? latency : worst;
       end
 
       // link sending every cycle behind one queued flit, header first or second

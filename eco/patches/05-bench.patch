@@ -190,7 +190,7 @@
      endtask
  
      // ========================================================================
-@@ -1056,12 +1071,27 @@
+@@ -1056,18 +1071,41 @@
  
      // an uncontended read: header and quarters 0 to 2 in one flit, quarter 3 next
      function void send_uncontended(rdu_request read, int tag_header, int tag_next);
@@ -215,10 +215,26 @@
 +      send_flit('0, 0, tag_next);
 +    endfunction
 +
-     function int beat_latency(rdu_request read, int tag);
-       if (!first_beat_at.exists(read.id) || !taken_cycle.exists(tag)) begin
-         fail($sformatf("core%0d: no first beat seen for read %03x", read.group(), read.id));
-@@ -1077,7 +1107,7 @@
+     // a read header in slot 1 behind the header in slot 0, quarters 0 and 1
+-    // in its flit, quarters 2 and 3 in the next
++    // in its flit, quarters 2 and 3 in the next; a partial response has both
++    // its quarters in that flit
+     function void send_behind(logic [127:0] ahead, rdu_request read, int tag_header);
+       logic [127:0] slots[$];
+       slots.push_back(ahead);
+-      read.response_slots(slots);
++      if (latency_partial) begin
++        read.partial = 1'b1;
++        read.half    = read.core % 2;
++        read.enables = prng.next();
++        read.partial_slots(slots);
++      end else begin
++        read.response_slots(slots);
++      end
+       send_slots(slots, 0, tag_header);
+     endfunction
+ 
+@@ -1100,7 +1138,7 @@
        return int'(credit_delay[tag]) - idle_return;
      endfunction
  
@@ -227,7 +243,7 @@
        int idle_limit[GROUPS] = '{9, 12, 12, 12};
        int busy_limit[GROUPS] = '{10, 13, 13, 13};
        int worst              = 0;
-@@ -1178,7 +1208,7 @@
+@@ -1225,7 +1263,7 @@
          end
        end
  
@@ -236,7 +252,7 @@
      endtask
  
      // ========================================================================
-@@ -1667,10 +1697,11 @@
+@@ -1714,10 +1752,11 @@
      endtask
  
      // Writeback 0x3C4 holds 64 reads of its line, which reserve every line of
@@ -252,7 +268,7 @@
        int           group    = 3;
        int           core     = 9;
        logic [45:0]  line     = 46'h3D8C8C9742FA;
-@@ -1703,12 +1734,20 @@
+@@ -1750,12 +1789,20 @@
          reads[i].response_slots(slots);
        send_slots(slots);
  
@@ -278,7 +294,7 @@
        wait_taken(tag);
        foreach (reads[i])
          if (first_beat_at.exists(reads[i].id))
-@@ -2802,6 +2841,589 @@
+@@ -2849,6 +2896,589 @@
  
  
      // ========================================================================
@@ -868,7 +884,7 @@
      // Runs
      // ========================================================================
  
-@@ -2832,6 +3454,7 @@
+@@ -2879,6 +3509,7 @@
          "link_reset": begin watchdog_limit = 60000;  test_link_reset(); end
          "ring_reset": begin watchdog_limit = 40000;  test_ring_reset(); end
          "stress":     begin watchdog_limit = 30000;  test_stress();     end
