@@ -146,6 +146,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-25 top          detailed route          --         --         --     --         0     --           2026-12-25-vt-swap.rst
 2026-12-25 top          repair stage, all nets  -701.2     --         -1.2   --         35    --           2026-12-25-vt-swap.rst
 2026-12-25 top          threshold swaps         -701.2     --         -1.2   --         35    --           2026-12-25-vt-swap.rst
+2026-12-26 both         bench, read behind comp n/a        n/a        n/a    n/a        n/a   n/a          2026-12-26-read-lane.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -198,3 +199,7 @@ rows marked test are the top to global route on the views of 7bd3264 with
 scan_en timed at 300 ps in the flow (f4f0b07), at its clock tree stage on
 estimated wires and at the start of its first global-route session's
 repair.
+
+The row of 2026-12-26-read-lane.rst is the latency run with its new case
+of a read behind a completion in its flit, on the RTL of b273059, and the
+planted fault that it catches; no layout run.

@@ -199,8 +199,8 @@
 +both quarters in its issue cycle, because they use different SRAM pairs.
 +The ``partial`` run of the testbench sends every case of the table with
 +such a partial response, and measured the same first-beat latency as for a
-+``DATA`` response in each, 13 cycles at worst (``make eco-bench
-+BENCH_JOBS=2`` on commit ``51ef5ae``).
++``DATA`` response in each, 13 cycles at worst (``make eco-bench`` in
++``.ci/run`` on a clean clone of ``1d4dc93``).
 +
  The block sustains one flit per cycle (64 bytes per ns) when responses are
  spread over the partitions and the request-side condition of section 4.5

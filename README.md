@@ -152,7 +152,7 @@ The table gives each target against the latest run that measured it.
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
 | Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload`, frozen RTL (`runs/2026-12-21-bench-freeze.rst`) |
-| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link | bench, `+test=latency`, frozen RTL |
+| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link; 9 to 12 (partitions 0 to 3) with the header in slot 1 behind another core's completion, as on the idle link | bench, `+test=latency`, frozen RTL; the case behind a completion in `.ci/run` on a clean clone of `1d4dc93` (`runs/2026-12-26-read-lane.rst`) |
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.45%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f5065db` |
@@ -166,9 +166,9 @@ The table gives each target against the latest run that measured it.
 | Flat timing, both modes, SS and FF | func: setup **-1.9 ps** at SS (inside each partition, into the data buffer's write data), hold **-24.0 ps** at FF (`u_part3`'s fill inputs); shift: hold **-21.0 ps** at FF, SS passes; every R9 hop and credit lane meets | `make flat-timing` in `make signoff-base` at `f3a6dbd`, port reference over the top's registers |
 | Clock skew at port registers and across levels, at most 30 ps (TT) | partition port registers 25.9 ps: passes; top port registers **36.5 ps** (`core3_ready`); between partitions **40.1 and 30.9 ps** (data, `u_part0` to `u_part1` and `u_part1` to `u_part2`), 28.0 ps (`u_part2` to `u_part3`); top to `u_part0` 17.5 ps (data); scan **32.4 ps** (`u_part0` to `u_part1`) and **36.8 ps** (top to `u_part3`); on a top whose repair route ended with 35 markers | `make check-layout` in `make signoff-base` at `f5065db` |
 | SLVT at most 25% | 8.0% (partition) and 6.9% (top): passes | `make check-layout` in `make signoff-base` at `f5065db` |
-| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.67%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 93.3% (28 of 30, control logic 85.0%); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `7bd3264`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `ecc210b`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
+| Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.68%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 90.0% (27 of 30, control logic 85.0%, 17 of 20), survivors 4, 20 and 24 and control survivors 94, 95 and 102, each the same change as a survivor of the earlier draw that `make formal-mutants` proved equivalent (20 and 24 were numbered 19 and 23 there; that proof ran on `7a97ebf`, before the input unit's mend); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `7bd3264`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `1d4dc93`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f5065db` |
-| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
+| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`); bench 16 of 16 at each level again with the partial run's case behind a completion, 9 to 12 cycles as on the idle link (`.ci/run` on a clean clone of `1d4dc93`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
 | `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `f5065db` with sign-off's extraction: `func` setup **-2.9 ps** at SS (`scan_en` to the SE pin of `u_core_out/u_port_gate`'s clock gate, in a probe outside sign-off, among the 12 endpoints that sign-off's slack check fails), hold +12.0 ps at FF; `shift` meets setup (sign-off, +413.4 ps); top: **not met**, -826.3 ps at global route into `u_part3` (SS, flow's own figure on the views of `f5065db`); after the top's repair stage -701.2 ps | partition whole run in `make signoff-base` at `f5065db` and a probe on its database; the top's flow in the same run (`runs/2026-12-25-vt-swap.rst`, sections 5 and 6) |
@@ -200,6 +200,9 @@ the four-state check at both levels, the views' slew limit (the scan hop
 that flat timing found 57.4 ps short now meets), flat timing's port
 reference over the top's own registers as in the top's sign-off, the
 repair stage's detailed route keeping the untouched nets' wires,
+the latency case of a read behind another core's completion in its flit,
+which catches a read that joins an empty release list
+(`runs/2026-12-26-read-lane.rst`),
 the final revision's RTL, reference model and bench as patches in `eco/`
 with its mutants at the base's bar, its flow targets (`make eco-flow`)
 with each level's floorplan read from the base's database and compared
@@ -296,8 +299,9 @@ carries the clock latency of both levels (about 800 ps at SS) with its 5%
 derates, so its window is narrow. Seven mutants survived every draw up to
 the freeze (`tests/formal/mutants.rst`): the bench now kills survivor 26
 by the ready rule of the interface specification, section 4.6; survivors
-19, 94 and 95 (writeback table) and 23 (hop compare of partition 3) are
-proved equivalent by `make formal-mutants`, whose proofs assume the
+19, 94 and 95 (writeback table) and 23 (hop compare of partition 3),
+numbered 20 and 24 for 19 and 23 in the draw since the input unit's mend,
+are proved equivalent by `make formal-mutants`, whose proofs assume the
 tracker's result lanes as the specification states them; survivors 4 and
 102 (the ring node's request fields) are proved equivalent by the same
 target in a model of the whole ring on both clocks, whose proof assumes
@@ -312,7 +316,11 @@ data line only through the free list's present order, which the interface
 specification leaves open. The final revision adds almost no cells at
 synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
 that the statement of work estimates, so its partition lands near 50%
-rather than 53% in the frozen outline. The reference model stops the
+rather than 53% in the frozen outline. The latency run bounds a read behind one
+completion of another core; behind a packed completion of two or three
+IDs of other cores a read took 11 to 15 cycles in a probe, for which the
+interface specification states no bound and no run checks one
+(`runs/2026-12-26-read-lane.rst`, section 3). The reference model stops the
 simulation, rather than reporting, on a data beat for an ID with nothing
 due; the final revision's copy has the fix. The hold touch-up's
 margin (now in ps) and the clock-tree and global-route stages' reading of
@@ -372,7 +380,9 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `2bb08c1`, `HOME=$(mktemp -d) .ci/run` passed
+On a clean clone of commit `1d4dc93`, `HOME=$(mktemp -d) .ci/run` passed
+in 30 minutes on a machine that started without a build folder
+(2026-12-26, 16:28 to 16:58 UTC). On a clean clone of commit `2bb08c1`, it passed
 in 21 minutes beside a run of the final revision's mutants at 4 jobs
 (2026-12-24, from 18:08 UTC); on `02b12d3` it had failed in the
 partition's early run on constraints that sign-off's exceptions check
@@ -404,7 +414,7 @@ the top's flow.
 | `make part-views` | The partition's LEF and one Liberty view per corner, from its final database |
 | `make formal` | Partition inputs into clock-gate enables, and equivalence of the changed units against `8f1e5cd` with planted faults (outside CI, about an hour) |
 | `make formal-mutants` | Proofs that survivors 19, 94, 95, 23, 4 and 102 of the top's draw and 18, 29 and 103 of the partition's change no port, the check that finds the late-assertion statement for survivor 8 false, and faults that the same miters must reject (outside CI, 26 minutes) |
-| `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, about 6 minutes) |
+| `make bench-cases` | Planted RTL faults (`tests/cases/bench_*.sed`) that the bench must catch (outside CI, 8 faults, about 9 minutes) |
 | `make scan-shift`, `make xcheck` | Scan shift simulation and four-state reset check of both levels |
 | `make check-layout`, `make flat-timing` | Layout target checks of both final databases; flat timing across the hierarchy on the whole runs' netlists and parasitics, its port budgets counted from the top's own registers |
 | `make flat-timing-cases` | Planted faults that flat timing must fail on (`tests/cases/flat_timing_*`) |
