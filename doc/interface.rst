@@ -263,6 +263,12 @@ accept core port beats without waiting on their own fills or notices.
 A core port with ``ready`` low holds back the whole partition once that
 core's queue is full, but loses nothing.
 
+The core port of group ``k`` carries the beats of the 16 cores of the
+group. For each new response, an arbiter chooses among the cores that have
+a response ready to leave. It serves them in increasing core number,
+starting after the core that it served last, and from core 0 after a link
+reset. Section 6 gives the effect of this order on the first-beat latency.
+
 4.5 Request-side condition
 --------------------------
 
@@ -344,9 +350,10 @@ releases several reads at once.
 The beats for one core leave its core port in the order in which their
 responses were processed. A held read counts as processed when the
 completion that releases it is processed, right after that completion.
-Beats of different cores may interleave, at response boundaries only, and
-are not ordered with respect to each other. This includes reads of one
-line and a held read against the completion that released it.
+Beats of different cores may interleave, at response boundaries only.
+Their order follows the arbiter of section 4.4, not the order in which
+their responses were processed. This includes reads of one line and a held
+read against the completion that released it.
 
 5.3 Meetings in one cycle
 -------------------------
@@ -398,22 +405,28 @@ cycles from the rising edge at which the header's flit is taken from
 ``link_flit`` to the rising edge at which its beat 0 is taken from the
 core port with ``ready`` high.
 
-The idle-link bound also holds for a read whose ``DATA`` header is in slot
-1 of its flit, behind a ``COMP`` header in slot 0 that completes one
-request of another core of the same partition, with quarters 0 and 1 in
-that flit and quarters 2 and 3 in the next, while no read of the partition
-is held or waits on the release list (section 5.1). The completion does not
-delay the read: both are decided in one cycle, and a read that is not held
-joins the release list only while that list already holds a read, or when
-a retirement ahead of it in the same cycle releases held reads.
+A read whose ``DATA`` header is in slot 1 of its flit, behind a ``COMP``
+header in slot 0 that completes one request of another core of the same
+partition, with quarters 0 and 1 in that flit and quarters 2 and 3 in the
+next, while no read of the partition is held or waits on the release list
+(section 5.1), shares the core port with that completion, so it is not an
+uncontended read. With the two IDs on different tracker banks (section
+4.6), the read is decided in the same cycle as the completion. Its first
+beat then has the idle-link figure when the arbiter (section 4.4) serves
+the read's core before the completion's core, and two cycles more when it
+serves the completion's core first. With both IDs on one tracker bank, the
+read is decided one cycle after the completion, and its first beat takes
+one cycle more than on the idle link, in either order.
 
-==================================================== =========== ===========
-Case                                                 Partition 0 Partition 3
-==================================================== =========== ===========
-Idle link                                            9           12
-Idle link, header behind another core's completion   9           12
-Link sending every cycle, one flit queued ahead      10          13
-==================================================== =========== ===========
+================================================================== =========== ===========
+Case                                                               Partition 0 Partition 3
+================================================================== =========== ===========
+Idle link                                                          9           12
+Behind a completion, two banks, the read's core served first       9           12
+Behind a completion, two banks, the completion's core served first 11          14
+Behind a completion, one bank                                      10          13
+Link sending every cycle, one flit queued ahead                    10          13
+================================================================== =========== ===========
 
 The block sustains one flit per cycle (64 bytes per ns) when responses are
 spread over the partitions and the request-side condition of section 4.5

@@ -146,15 +146,39 @@ Partition       Idle link    One flit queued ahead
 3               12           13
 =============== ============ ==========================
 
-A ``DATA`` header in slot 1 behind a completion of another core of its
-partition is decided in the same cycle h+2 as that completion, in lane 1,
-and is pushed in that cycle by the rule of section 5.1, so its first beat
-keeps the idle-link figures. The ``latency`` run (2026-12-26) measured 9,
-10, 11 and 12 cycles for it in partitions 0 to 3.
-
 In the uncontended case quarters 0 and 2 both use SRAM pair 0, so quarter 2
 waits one cycle in staging and is written with quarter 3 in cycle h+1. All
 four quarters are therefore written before the grant in cycle h+3.
+
+A ``DATA`` header in slot 1 behind a completion of another core of its
+partition, with no read of the partition held or released, shares the core
+port with that completion (interface specification, section 6). With the
+two IDs on different tracker banks, both issue in cycle h and are decided
+in cycle h+2, the read in lane 1, and the read is pushed in that cycle by
+the rule of section 5.1. If the arbiter reaches the read's core first
+(interface specification, section 4.4), beat 0 is granted in cycle h+3 and
+taken at edge h+5, as on the idle link. If it reaches the completion's core
+first, the completion takes the grant in cycle h+3, the read is ready again
+in cycle h+5 (section 4.5), and beat 0 is taken at edge h+7. With both IDs
+on one tracker bank, the read issues in cycle h+1 (section 2.3) and is
+decided in cycle h+3. The completion has then had the grant of cycle h+3
+alone, so the read is granted in cycle h+4 whichever core the arbiter
+reaches first, and beat 0 is taken at edge h+6. The first-beat latencies,
+in cycles, are:
+
+=============== ==================== ========================== ============
+Partition       Read's core first    Completion's core first    One bank
+=============== ==================== ========================== ============
+0               9                    11                         10
+1               10                   12                         11
+2               11                   13                         12
+3               12                   14                         13
+=============== ==================== ========================== ============
+
+The ``latency`` run (2026-12-26) sends the first case only, a completion
+of core 4 ahead of a read of core 3 after a beat of core 15, and measured
+9, 10, 11 and 12 cycles. The other two columns follow from the cycle table
+and section 4.5, and no committed run measures them.
 
 2.2 Decoder
 -----------
@@ -363,10 +387,20 @@ result register again in the next cycle. Nothing is dropped.
 ``QUEUE_DEPTH`` must be at least 4, the number of lanes, or a register whose
 lanes all belong to one core never fits.
 
-A round-robin arbiter chooses among the cores whose queue head is ready. A
-data entry is ready when all four of its quarters are written, and a
-completion is always ready. The arbiter grants only against free entries of
-the four-beat output FIFO, counting beats already on their way from the data
+A round-robin arbiter chooses among the cores whose queue head is ready,
+in the order of the interface specification, section 4.4. A data entry is
+ready when all four of its quarters are written, and a completion is
+always ready. An entry pushed into an empty queue is looked up directly in
+the cycle after its push, so that an uncontended read is granted in cycle
+h+3. A head that is already written into its queue is looked up one cycle
+ahead, which keeps the lookup of the quarter-written bits out of the
+arbiter path. It is ready only if it was in the queue, as its head and
+without a grant, in the cycle before, with its quarters written then. A
+data entry that is not granted in the cycle after its push is therefore
+ready again two cycles later at the earliest, and a data head behind a
+granted completion of its core is ready in the second cycle after that
+grant at the earliest. The arbiter grants only against free entries of the
+four-beat output FIFO, counting beats already on their way from the data
 buffer. A data response takes two consecutive grants, beat 0 then beat 1,
 with the arbiter held on that core. A completion grant packs up to eight
 consecutive completions from the head of that core's queue into one beat.

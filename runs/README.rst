@@ -147,6 +147,7 @@ Date       Level        Stage reached           WNS (ps)   TNS (ps)   Hold   Ove
 2026-12-25 top          repair stage, all nets  -701.2     --         -1.2   --         35    --           2026-12-25-vt-swap.rst
 2026-12-25 top          threshold swaps         -701.2     --         -1.2   --         35    --           2026-12-25-vt-swap.rst
 2026-12-26 both         bench, read behind comp n/a        n/a        n/a    n/a        n/a   n/a          2026-12-26-read-lane.rst
+2026-12-26 both         latency probe, arbiter  n/a        n/a        n/a    n/a        n/a   n/a          2026-12-26-arbiter-order.rst
 ========== ============ ======================= ========== ========== ====== ========== ===== ============ =========================
 
 The figure in brackets is ``WB_DEPTH``. Rows of
@@ -203,3 +204,9 @@ repair.
 The row of 2026-12-26-read-lane.rst is the latency run with its new case
 of a read behind a completion in its flit, on the RTL of b273059, and the
 planted fault that it catches; no layout run.
+
+The row of 2026-12-26-arbiter-order.rst is a probe of the latency run, not
+committed, that sent reads behind completions of other cores in both
+orders of the core port arbiter and with both IDs on one tracker bank, on
+the RTL of ddcf570 and in the final revision's copy; it confirmed the
+figures that the specification, section 2.1, derives. No layout run.

@@ -1139,9 +1139,12 @@ package rdu_bench_pkg;
       end
 
       // idle link, the header in slot 1 behind a completion of another core of
-      // its partition in slot 0: the read takes lane 1 of its decision and,
-      // with no read of the partition held or released, has the bound of a
-      // read in lane 0 (interface section 6)
+      // its partition in slot 0, the two IDs on different tracker banks: the
+      // read takes lane 1 of its decision and, with no read of the partition
+      // held or released, has the idle-link bound when the arbiter serves its
+      // core before the completion's (interface section 6). The partition's
+      // last beat went to core 15, so the arbiter reaches core 3 before
+      // core 4 (interface section 4.4).
       for (int p = 0; p < GROUPS; p++) begin
         int         first      = lane_run(p, 2);
         int         tag_header = new_tag();

@@ -136,7 +136,7 @@
  completion beat carries one to eight completions of one core.
  
  ======= ============ ====================================================================
-@@ -270,7 +316,10 @@
+@@ -276,7 +322,10 @@
  flight. At the full link rate with reads spread evenly, a partition
  receives 0.2 read responses a cycle, so the time from a read fill's
  acceptance to its response at ``link_flit`` must stay under 320 cycles
@@ -148,7 +148,7 @@
  
  4.6 Fill and notice ready
  -------------------------
-@@ -388,6 +437,42 @@
+@@ -395,6 +444,42 @@
  Ring reset and a ring request                   Section 7.2
  =============================================== =========================================================
  
@@ -191,21 +191,26 @@
  6 Latency and throughput
  ========================
  
-@@ -405,6 +490,13 @@
- Link sending every cycle, one flit queued ahead      10          13
- ==================================================== =========== ===========
+@@ -428,6 +513,18 @@
+ Link sending every cycle, one flit queued ahead                    10          13
+ ================================================================== =========== ===========
  
 +A partial response whose header and two quarters arrive in one flit writes
 +both quarters in its issue cycle, because they use different SRAM pairs.
-+The ``partial`` run of the testbench sends every case of the table with
-+such a partial response, and measured the same first-beat latency as for a
-+``DATA`` response in each, 13 cycles at worst (``make eco-bench`` in
-+``.ci/run`` on a clean clone of ``1d4dc93``).
++Its first-beat latency is that of a ``DATA`` response in each case of the
++table, 14 cycles at worst (partition 3, behind a completion whose core the
++arbiter serves first). The ``partial`` run of the testbench sends the
++idle-link case, the case behind a completion with the read's core served
++first and the case with one flit queued ahead as partial responses, and
++measured the same figures as for a ``DATA`` response, 13 cycles at worst
++among them (``make eco-bench`` in ``.ci/run`` on a clean clone of
++``1d4dc93``). No committed run sends the other two cases as partial
++responses.
 +
  The block sustains one flit per cycle (64 bytes per ns) when responses are
  spread over the partitions and the request-side condition of section 4.5
  holds.
-@@ -417,7 +509,10 @@
+@@ -440,7 +537,10 @@
  
  ``link_rst_n`` resets every link-domain register of both levels, the
  configuration registers included, and empties every buffer, table and
@@ -217,7 +222,7 @@
  after the reset is asserted, and until its synchronizer releases the logic
  behind a port, no credit is returned, ``fill<k>_ready``, ``wbn<k>_ready``
  and ``core<k>_valid`` are low, and ``link_valid`` is ignored. At that edge
-@@ -438,8 +533,9 @@
+@@ -461,8 +561,9 @@
  ``ring_rst_n`` resets the ring nodes only, and it must be held low for at
  least one ``ring_clk`` cycle. A ring request in flight is
  lost without a response, although a write whose handshake with the link
@@ -229,7 +234,7 @@
  asserted and until the top's ring node has left reset. The first request
  that ``ring_in_ready`` allows is served.
  
-@@ -452,7 +548,9 @@
+@@ -475,7 +576,9 @@
  
  A request completes with ``ring_out_error`` high, and with no effect, when
  its node is 5 or more, its address is not in the register map, it writes a
@@ -240,7 +245,7 @@
  
  8 Register map
  ==============
-@@ -477,8 +575,12 @@
+@@ -500,8 +603,12 @@
                                                the decoder issues their flit
  0x04         ``STATUS``  RO      0            Bits 6:0: flits between the link input
                                                register and the decoder (0 to 64)
@@ -253,7 +258,7 @@
  8.3 Partition node (nodes 1 to 4)
  ---------------------------------
  
-@@ -532,8 +634,10 @@
+@@ -555,8 +662,10 @@
  Bits     Field            Description
  ======== ================ ===================================================================
  127:0    ``data``         The slot as received
@@ -266,7 +271,7 @@
  132      ``first_valid``  The slot is for the partition ``first_hops`` hops east
  134:133  ``first_hops``   Hops to the first destination
  135      ``second_valid`` A packed completion that crosses a group boundary also goes to
-@@ -551,6 +655,12 @@
+@@ -574,6 +683,12 @@
  both hop counts less one and the valid bit of the destination it took
  cleared.
  
@@ -279,7 +284,7 @@
  9.2 Credit lanes
  ----------------
  
-@@ -563,3 +673,7 @@
+@@ -586,3 +701,7 @@
  ``credit_out`` holds the lanes of partitions 0 to 3 in bits 2:0 to 11:9,
  each one cycle older than the one below it. ``u_part3.credit_in`` is
  tied low.
@@ -339,7 +344,7 @@
  The ports, encodings, registers, ordering rules and reset behaviour seen
  from outside are defined in the interface specification and are not repeated
  here. Cell counts, areas and timing come from the first synthesis and
-@@ -159,10 +165,14 @@
+@@ -189,10 +195,14 @@
  
  * A quarter still due goes to the partition of the header that it follows.
  * A ``DATA`` header goes to the partition of its ID and sets four quarters due.
@@ -356,7 +361,7 @@
  
  The decoder holds one slot credit counter for each partition, zero after
  reset. The head flit is issued only if every partition that it addresses has
-@@ -214,6 +224,16 @@
+@@ -244,6 +254,16 @@
  cycle finds the ID not outstanding, and its quarters are neither written
  nor marked. A bad response is counted in ``ERRORS`` and dropped.
  
@@ -373,7 +378,7 @@
  3 Memories
  ==========
  
-@@ -237,10 +257,10 @@
+@@ -267,10 +287,10 @@
                                                                 Quarter q is in pair q[0], beat q[1]
  ============== ======================= ============ ========== ==================================================
  
@@ -388,7 +393,7 @@
  
  3.2 Flip-flop arrays
  --------------------
-@@ -257,6 +277,7 @@
+@@ -287,6 +307,7 @@
  Writeback table            partition   8 x 60           480
  Held reads                 partition   64 x 22          1,408
  Quarter-written bits       partition   64 x 4           256
@@ -396,20 +401,50 @@
  Per-core queues            partition   16 x 8 x 19      2,432
  Output FIFO                partition   4 x 288          1,152
  ========================== =========== ================ ============
-@@ -358,8 +379,10 @@
- lanes all belong to one core never fits.
+@@ -389,23 +410,25 @@
  
- A round-robin arbiter chooses among the cores whose queue head is ready. A
--data entry is ready when all four of its quarters are written, and a
--completion is always ready. The arbiter grants only against free entries of
-+data entry is ready when all four of its quarter-written bits are set, and a
-+completion is always ready. A quarter of a partial response sets the bits
-+of its SRAM pair for both beats, so the line of a partial response is ready
-+once its two quarters are written. The arbiter grants only against free entries of
- the four-beat output FIFO, counting beats already on their way from the data
- buffer. A data response takes two consecutive grants, beat 0 then beat 1,
- with the arbiter held on that core. A completion grant packs up to eight
-@@ -441,6 +464,11 @@
+ A round-robin arbiter chooses among the cores whose queue head is ready,
+ in the order of the interface specification, section 4.4. A data entry is
+-ready when all four of its quarters are written, and a completion is
+-always ready. An entry pushed into an empty queue is looked up directly in
+-the cycle after its push, so that an uncontended read is granted in cycle
+-h+3. A head that is already written into its queue is looked up one cycle
+-ahead, which keeps the lookup of the quarter-written bits out of the
+-arbiter path. It is ready only if it was in the queue, as its head and
+-without a grant, in the cycle before, with its quarters written then. A
+-data entry that is not granted in the cycle after its push is therefore
+-ready again two cycles later at the earliest, and a data head behind a
+-granted completion of its core is ready in the second cycle after that
+-grant at the earliest. The arbiter grants only against free entries of the
+-four-beat output FIFO, counting beats already on their way from the data
+-buffer. A data response takes two consecutive grants, beat 0 then beat 1,
+-with the arbiter held on that core. A completion grant packs up to eight
+-consecutive completions from the head of that core's queue into one beat.
+-The FIFO drives ``core_valid``, ``core_header`` and ``core_data`` from
+-registers.
++ready when all four of its quarter-written bits are set, and a completion
++is always ready. A quarter of a partial response sets the bits of its SRAM
++pair for both beats, so the line of a partial response is ready once its
++two quarters are written. An entry pushed into an empty queue is looked up
++directly in the cycle after its push, so that an uncontended read is
++granted in cycle h+3. A head that is already written into its queue is
++looked up one cycle ahead, which keeps the lookup of the quarter-written
++bits out of the arbiter path. It is ready only if it was in the queue, as
++its head and without a grant, in the cycle before, with its quarter-written
++bits set then. A data entry that is not granted in the cycle after its
++push is therefore ready again two cycles later at the earliest, and a data
++head behind a granted completion of its core is ready in the second cycle
++after that grant at the earliest. The arbiter grants only against free
++entries of the four-beat output FIFO, counting beats already on their way
++from the data buffer. A data response takes two consecutive grants, beat 0
++then beat 1, with the arbiter held on that core. A completion grant packs
++up to eight consecutive completions from the head of that core's queue into
++one beat. The FIFO drives ``core_valid``, ``core_header`` and ``core_data``
++from registers.
+ 
+ The FIFO is the port register with three spill slots behind it, and its
+ clock-gate enables are taken from registers only (section 8). Every beat is
+@@ -481,6 +504,11 @@
  The ``holds`` run of the testbench replays the counterexamples at the
  ports.
  
@@ -421,7 +456,7 @@
  6 Clocking
  ==========
  
-@@ -1020,3 +1048,40 @@
+@@ -1060,3 +1088,40 @@
  
  The core ports carry 0.2 x 2 = 0.4 beats a cycle of read data each in the
  same case, against one beat a cycle that the output FIFO allows.

@@ -152,7 +152,7 @@ The table gives each target against the latest run that measured it.
 | Target (specification's limit) | Measured | Run |
 |---|---|---|
 | Sustained link throughput at least 63.9 GB/s | 64.0 GB/s, 25% packed completions | bench, `+test=workload`, frozen RTL (`runs/2026-12-21-bench-freeze.rst`) |
-| First-beat latency at most 13 cycles | 13 (partition 3, one flit queued ahead); 12 on an idle link; 9 to 12 (partitions 0 to 3) with the header in slot 1 behind another core's completion, as on the idle link | bench, `+test=latency`, frozen RTL; the case behind a completion in `.ci/run` on a clean clone of `1d4dc93` (`runs/2026-12-26-read-lane.rst`) |
+| First-beat latency at most 13 cycles (uncontended read) | 13 (partition 3, one flit queued ahead); 12 on an idle link. Behind another core's completion in its flit, which shares the core port and is not an uncontended read (interface specification, section 6): 9 to 12 (partitions 0 to 3) with the read's core served first, the case that the bench sends; 11 to 14 with the completion's core served first and 10 to 13 with both IDs on one tracker bank, derived from the cycle table (specification, section 2.1) and seen in a probe, not in a committed run | bench, `+test=latency`, frozen RTL; the case behind a completion in `.ci/run` on a clean clone of `1d4dc93` (`runs/2026-12-26-read-lane.rst`); the other two cases in a probe of the latency run on the RTL of `ddcf570`, in both revisions (`runs/2026-12-26-arbiter-order.rst`) |
 | Partition cells, limit 105,000 at synthesis (1.5 x 70,000) | 68,319 buffers and ties aside (76,373 with them and the SRAMs), with the four pin-access families barred: passes | `signoff run --only size` on the frozen RTL's netlist, 2026-12-22 |
 | Die areas: partition 27,000 to 27,120 um2, top 133,000 to 135,020 um2 | 27,119 and 135,013 um2 (frozen outlines) | `flow/common/frozen.tcl`; floorplan check |
 | Partition utilization 49%, 2:3 outline, channels at most 12 um | 50.3% after placement with the four families barred (49.7% before), 134.46 x 201.69 um, floorplan check passes; the layout check reads **49.45%** of the core in the synthesized netlist, above its band of 48.6 to 49.0%; outline and channels (widest 8.65 um) pass | frozen RTL, `make part-place` at `a290b85`; `make check-layout` in `make signoff-base` at `f5065db` |
@@ -168,7 +168,7 @@ The table gives each target against the latest run that measured it.
 | SLVT at most 25% | 8.0% (partition) and 6.9% (top): passes | `make check-layout` in `make signoff-base` at `f5065db` |
 | Coverage of lines and branches at least 90%; mutants at least 85% | lines 99.68%, branches 99.65% (top), 99.63% and 99.58% (partition); top's mutants 90.0% (27 of 30, control logic 85.0%, 17 of 20), survivors 4, 20 and 24 and control survivors 94, 95 and 102, each the same change as a survivor of the earlier draw that `make formal-mutants` proved equivalent (20 and 24 were numbered 19 and 23 there; that proof ran on `7a97ebf`, before the input unit's mend); partition's draw **90.0%** (27 of 30, control logic 95.0%, whole run at `7bd3264`): passes; survivors 18, 29 and 103 proved equivalent, 8 open (its late-assertion statement is false for a reset pulse shorter than a ring cycle); the top's survivors 4 and 102 proved equivalent | `make mutants` in `.ci/run` on a clean clone of `1d4dc93`; partition whole run in `make signoff-base` at `f3a6dbd` (`runs/2026-12-22-part-mutants.rst`); `make formal-mutants` on `7a97ebf` (`tests/formal/mutants.rst`, section 5) |
 | Scan chains shift clean, fail on planted faults | 8 of 8 chains of each level, 4 of 4 faults at each level | `make scan-shift` in `make signoff-base` at `f5065db` |
-| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`); bench 16 of 16 at each level again with the partial run's case behind a completion, 9 to 12 cycles as on the idle link (`.ci/run` on a clean clone of `1d4dc93`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
+| Final revision (patched copy): bench, throughput, latency, coverage, mutants | bench 16 of 16 at each level; partial workload 64.0 GB/s, first beat 13 cycles at worst in the cases that the partial run sends, 14 cycles (partition 3) behind another core's completion whose core is served first, seen in a probe only; lines 99.69%, branches 99.67%; mutants 90.0% caught (control 85.0%), survivors those of the base; the same figures on the mended RTL (`make eco-mutants ECO_JOBS=4` and `.ci/run` on clean clones of `2bb08c1`); mutant 4 (inverted quarter mark of the data buffer) killed by the partial run's late-quarter test (`runs/2026-12-22-eco-mutant-4.rst`); bench 16 of 16 at each level again with the partial run's case behind a completion with the read's core served first, 9 to 12 cycles as on the idle link (`.ci/run` on a clean clone of `1d4dc93`) | `make eco-mutants ECO_JOBS=2` and `make eco-bench BENCH_JOBS=2` on `5819eaf` |
 | Final revision in the base's outlines and pins | partition floorplan and grid read from the base's grid database and equal to it (1,714 pins, 8 macros, 1,446 rows, 77,003 supply shapes); 68,288 cells buffers and ties aside (base 68,319) with the present cell list; top not built | `make eco-part-compare` on `538de38` (`runs/2026-12-22-final-floorplan.rst`); `make eco-part-synth`, 2026-12-22 |
 | A read header to an ID that is not outstanding, with every data line held behind a writeback, is dropped and counted | `holds_bad_header_full`: `ERRORS` + 1, then the completion and the 64 held reads in order; fails on `c213646` (no beat for 1,000 cycles), passes from `af916d3` at both levels and in the final revision's partial run | `make bench` and `make eco-bench`, `.ci/run` on a clean clone of `2bb08c1` (`runs/2026-12-24-stray-header.rst`) |
 | `scan_en` budget (integration notes, section 4): 500 ps in `func`, 4,000 ps in `shift` | timed at every SE pin in both modes from `56ddbda`; partition, final database of `f5065db` with sign-off's extraction: `func` setup **-2.9 ps** at SS (`scan_en` to the SE pin of `u_core_out/u_port_gate`'s clock gate, in a probe outside sign-off, among the 12 endpoints that sign-off's slack check fails), hold +12.0 ps at FF; `shift` meets setup (sign-off, +413.4 ps); top: **not met**, -826.3 ps at global route into `u_part3` (SS, flow's own figure on the views of `f5065db`); after the top's repair stage -701.2 ps | partition whole run in `make signoff-base` at `f5065db` and a probe on its database; the top's flow in the same run (`runs/2026-12-25-vt-swap.rst`, sections 5 and 6) |
@@ -203,6 +203,9 @@ repair stage's detailed route keeping the untouched nets' wires,
 the latency case of a read behind another core's completion in its flit,
 which catches a read that joins an empty release list
 (`runs/2026-12-26-read-lane.rst`),
+the core port arbiter's order in the interface specification and the
+three latency cases of a read behind another core's completion that
+follow from it, in both revisions (`runs/2026-12-26-arbiter-order.rst`),
 the final revision's RTL, reference model and bench as patches in `eco/`
 with its mutants at the base's bar, its flow targets (`make eco-flow`)
 with each level's floorplan read from the base's database and compared
@@ -317,9 +320,13 @@ specification leaves open. The final revision adds almost no cells at
 synthesis (68,288 against 68,319 with buffers and ties aside), not the 8%
 that the statement of work estimates, so its partition lands near 50%
 rather than 53% in the frozen outline. The latency run bounds a read behind one
-completion of another core; behind a packed completion of two or three
-IDs of other cores a read took 11 to 15 cycles in a probe, for which the
-interface specification states no bound and no run checks one
+completion of another core only with the read's core served first; the
+other two cases of the interface specification, section 6 (11 to 14
+cycles with the completion's core served first, 10 to 13 with both IDs on
+one tracker bank), were seen in a probe and no committed run checks them
+(`runs/2026-12-26-arbiter-order.rst`). Behind a packed completion of two
+or three IDs of other cores a read took 11 to 15 cycles in a probe, for
+which the interface specification states no bound and no run checks one
 (`runs/2026-12-26-read-lane.rst`, section 3). The reference model stops the
 simulation, rather than reporting, on a data beat for an ID with nothing
 due; the final revision's copy has the fix. The hold touch-up's
