@@ -110,6 +110,12 @@ order starting after the core served last, and its wrap: a read of core 12
 went before a completion of core 2, and a completion of core 13 before a
 read of core 1.
 
+``.ci/run`` on a clean clone of ``8787256``, the commit of the change,
+with ``HOME`` empty, passed in 29 minutes (2026-12-26, 18:38 to 19:07
+UTC): bench 15 of 15 at each level and 16 of 16 in the final revision's
+copy, whose documents come from the regenerated specification patch;
+lines 99.68%, branches 99.65%, mutants 90.0% (control 85.0%).
+
 5 Not run
 =========
 
@@ -117,5 +123,4 @@ read of core 1.
   or with both IDs on one bank, in either revision; their figures in the
   specification are derived from the cycle table, and this probe is the
   only run that saw them.
-* ``.ci/run`` on the commit of this change is recorded in the README.
 * No layout or sign-off run.

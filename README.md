@@ -387,9 +387,12 @@ partition a black box, so the top's early run needs only the top's
 netlist and starts within a minute. Every step runs to its end, and
 `make ci` fails if any of them failed.
 
-On a clean clone of commit `1d4dc93`, `HOME=$(mktemp -d) .ci/run` passed
-in 30 minutes on a machine that started without a build folder
-(2026-12-26, 16:28 to 16:58 UTC). On a clean clone of commit `2bb08c1`, it passed
+On a clean clone of commit `8787256`, `HOME=$(mktemp -d) .ci/run` passed
+in 29 minutes (2026-12-26, 18:38 to 19:07 UTC): bench 15 of 15 at each
+level and 16 of 16 in the final revision's copy, lines 99.68% and
+branches 99.65%, mutants 90.0% (control 85.0%). On a clean clone of
+`1d4dc93` it passed in 30 minutes on a machine that started without a
+build folder (2026-12-26, 16:28 to 16:58 UTC). On a clean clone of commit `2bb08c1`, it passed
 in 21 minutes beside a run of the final revision's mutants at 4 jobs
 (2026-12-24, from 18:08 UTC); on `02b12d3` it had failed in the
 partition's early run on constraints that sign-off's exceptions check
